@@ -30,3 +30,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.03]
+
+# outline fixed at RTL freeze: 122.472 by 159.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 19510

@@ -82,3 +82,8 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 604 by 201.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 121706

@@ -223,6 +223,63 @@ depth, as the interface specification, section Clocks and resets, requires.
 Functional registers use it synchronously, and a clock gate is held open while
 reset is asserted.
 
+Timing exceptions
+-----------------
+
+Sign-off times both levels in two modes. Every exception of each mode is
+listed below with the endpoints that it covers, counted on the routed top at
+the SS corner. Case analysis on ``scan_en`` covers no endpoint. The
+partition has one exception in each mode, the case analysis, so it has two in
+all and no excepted endpoint. The top has nine in ``func`` and twelve in
+``shift``, 21 in all, covering 558 and 4,780 endpoints, 5,338 in all. These
+are the sign-off figures ``exceptions`` and ``excepted_endpoints`` of run
+``closure``.
+
+==========  ======  =================================================  ==========  ==================================================
+Level       Mode    Exception                                          Endpoints   Reason and endpoints
+==========  ======  =================================================  ==========  ==================================================
+Partition   func    ``set_case_analysis 0`` on ``scan_en``             none        Functional mode holds scan shift off
+Partition   shift   ``set_case_analysis 1`` on ``scan_en``             none        Shift mode holds the chains in shift
+Top         func    ``set_case_analysis 0`` on ``scan_en``             none        Functional mode holds scan shift off
+Top         both    ``set_max_delay 1000 -ignore_clock_latency``       2 each      Core reset assertion is asynchronous and must
+                    and ``set_false_path -hold`` from ``core_rst_n``               reach both synchronizer stages (``RESETN``)
+                                                                                   within one core cycle. Release is synchronized.
+Top         both    ``set_max_delay 4000 -ignore_clock_latency``       2 each      The same for ``ring_rst_n`` within one ring cycle
+                    and ``set_false_path -hold`` from ``ring_rst_n``
+Top         both    ``set_max_delay 1000 -ignore_clock_latency``       143 each    Ring to core crossing: three first synchronizer
+                    and ``set_false_path -hold``, ring node flags                  stages (request, closed, reset acknowledge) and
+                    and held words to ``core_clk``                                 the 140 registers that take the held command (4),
+                                                                                   address (8) and data (128) two synchronizer
+                                                                                   cycles after the request flag
+Top         both    ``set_max_delay 1000 -ignore_clock_latency``       132 each    Core to ring crossing: three first synchronizer
+                    and ``set_false_path -hold``, core side flags                  stages (done, closed, reset acknowledge) and
+                    and held response to ``ring_clk``                              the 129 response registers of the ring node
+                                                                                   (data and error bit), loaded after the done flag
+Top         shift   ``set_max_delay 10000 -ignore_clock_latency``      1,796 each  ``scan_en`` is timed against both clocks, so that
+                    and ``set_false_path -hold`` from ``ring_clk``                 each register is checked against its own clock.
+                    through ``scan_en`` to ``core_clk``                            These pairs launch on the ring clock's delay and
+                                                                                   capture on core registers: 1,792 scan enables of
+                                                                                   the top and the four partitions' ``scan_en`` pins
+Top         shift   The same from ``core_clk`` to ``ring_clk``         315 each    The 315 scan enables of the ring domain
+==========  ======  =================================================  ==========  ==================================================
+
+Every exception spans two clocks or starts at an asynchronous reset, so none
+lies inside one clock, and each covers exactly the endpoints of its reason.
+The endpoint lists were taken with the timer on the routed top (``-from``
+the launching registers ``-to`` the capturing clock, and ``-through``
+``scan_en`` in shift mode), and their counts equal those of sign-off.
+
+The flow adds exceptions of its own while placing, building the tree and
+routing, because it leaves ``scan_en`` free so that repair sees the shift
+paths. In the top's functional SDC, ``scan_en`` then gets ten core cycles for
+setup and keeps its hold check at the launch edge (multicycle 10 and 9), and
+two ring cycles against ``ring_clk``, with the same bounds between the clocks
+as in shift mode. These lie inside one clock. They stand in for the shift
+mode, whose 10 ns period gives ``scan_en`` the same time, and sign-off times
+the same paths without them: in ``shift`` with single-cycle checks at 10 ns
+on both clocks, and in ``func`` not at all, because ``scan_en`` is held at 0.
+No sign-off figure rests on them.
+
 Floorplan
 ---------
 

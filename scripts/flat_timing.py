@@ -20,6 +20,7 @@ def main():
     results = []
     clocks = []
     groups = []
+    srams = []
     for name in arguments.logs:
         log = Path(name)
         if not log.is_file():
@@ -36,6 +37,12 @@ def main():
             continue
         corner, mode, clocks_kind, setup, tns, hold = found[0]
         results.append((mode, corner, float(setup), float(tns), float(hold)))
+        worst = dict(re.findall(r"^sram worst (max|min) (\S+) macros \d+$", text, re.M))
+        if set(worst) != {"max", "min"}:
+            failures.append(f"{log.name}: no SRAM path lines")
+        else:
+            near = re.findall(r"^sram (max|min) (\S+) (\S+) (\S+)$", text, re.M)
+            srams.append((mode, corner, worst["max"], worst["min"], near))
         if clocks_kind != "propagated":
             failures.append(f"{log.name}: clocks {clocks_kind}, so insertion and skew are not measured")
             continue
@@ -68,6 +75,12 @@ def main():
         print(f"{'clock':9} {'corner':6} {'level':10} {'earliest':>9} {'latest':>9}")
     for clock, corner, group, low, high in sorted(groups):
         print(f"{clock:9} {corner:6} {group:10} {low:9.1f} {high:9.1f}")
+    if srams:
+        print(f"{'SRAM':6} {'corner':6} {'setup WNS':>10} {'hold WNS':>10}  within 10 ps")
+    for mode, corner, setup, hold, near in sorted(srams):
+        print(f"{mode:6} {corner:6} {setup:>10} {hold:>10}  {len(near)}")
+        for kind, slack, start, end in near:
+            print(f"  {kind} {slack} {start} -> {end}")
     if not results:
         failures.append("no session gave a result")
 

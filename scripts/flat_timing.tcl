@@ -67,8 +67,29 @@ if {$propagated} {
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
-report_checks -path_delay max -format full_clock_expanded -digits 1
-report_checks -path_delay min -format full_clock_expanded -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1 -group_path_count 5 -endpoint_path_count 1
+report_checks -path_delay min -format full_clock_expanded -digits 1 -group_path_count 5 -endpoint_path_count 1
+# Paths into and out of the SRAMs within 10 ps of their limit, because the
+# SRAM views are typical only and those figures are estimates.
+set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+foreach kind {max min} {
+  set worst ""
+  foreach side {-from -to} {
+    foreach path [find_timing_paths -path_delay $kind $side $srams -group_path_count 100000 -endpoint_path_count 1 \
+        -sort_by_slack] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 10.0} {
+        puts [format "sram %s %.1f %s %s" $kind $slack [get_full_name [get_property $path startpoint]] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+  puts [format "sram worst %s %s macros %d" $kind [expr {$worst eq "" ? "none" : [format %.1f $worst]}] [llength $srams]]
+}
+
 puts [format "result corner %s mode %s clocks %s setup %.1f tns %.1f hold %.1f" $corner $mode \
   $::env(CHECK_CLOCKS) $setup $tns $hold]
 

@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import math
+import re
+import shutil
+import sys
+from pathlib import Path
+
+SUPPLY = 0.63
+
+
+def fail(message):
+    print(f"handoff_ir: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def die_area(path):
+    if not Path(path).is_file():
+        fail(f"missing {path}")
+    text = Path(path).read_text(errors="replace")[:200000]
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        fail(f"no DIEAREA in {path}")
+    return [int(value) / float(units.group(1)) for value in die.groups()]
+
+
+def read_drops(path, rail, scale):
+    if not Path(path).is_file():
+        fail(f"missing {path}")
+    points = []
+    with open(path) as handle:
+        for row in csv.DictReader(handle):
+            try:
+                x, y, voltage = float(row["X location"]), float(row["Y location"]), float(row["Voltage"])
+            except (KeyError, TypeError, ValueError):
+                fail(f"{path}: cannot read {row}")
+            drop = SUPPLY - voltage if rail == "VDD" else voltage
+            points.append((x, y, drop * scale))
+    if not points:
+        fail(f"{path} holds no nodes")
+    return points
+
+
+def read_summary(path):
+    """Worst drops of each rail by level, and the node count of each map, as make ir-maps printed them."""
+    if not Path(path).is_file():
+        fail(f"missing {path}")
+    text = Path(path).read_text()
+    maps = {match.group(1): int(match.group(2)) for match in re.finditer(r"^map (\S+) with (\d+) nodes$", text, re.M)}
+    worst = {}
+    for match in re.finditer(r"^(VDD|VSS)\s+(\S+) mV\s+\S+%\s+(\S+) mV\s+\S+%\s+(\S+) mV\s+\S+%\s+(PASS|FAIL)$", text, re.M):
+        rail, top, replica, whole, verdict = match.groups()
+        worst[rail] = {"nhu_top": float(top), "nhu_replica": float(replica), "whole": float(whole), "verdict": verdict}
+    if not maps or set(worst) != {"VDD", "VSS"}:
+        fail(f"{path}: cannot read the maps and the worst drops")
+    return maps, worst
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--analysis", required=True, help="folder with VDD.voltage.csv and VSS.voltage.csv")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--scale", type=float, required=True, help="from the analysed power to 1.25 times peak")
+    parser.add_argument("--summary", required=True)
+    parser.add_argument("--pictures", required=True)
+    parser.add_argument("--tile", type=float, required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    x0, y0, x1, y1 = die_area(arguments.def_path)
+    maps, summary = read_summary(arguments.summary)
+    summary_time = Path(arguments.summary).stat().st_mtime
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    columns = math.ceil((x1 - x0) / arguments.tile - 1e-9)
+    rows = math.ceil((y1 - y0) / arguments.tile - 1e-9)
+    failures = []
+    for rail in ("VDD", "VSS"):
+        source = Path(arguments.analysis) / f"{rail}.voltage.csv"
+        points = read_drops(source, rail, arguments.scale)
+
+        # the map drawn from the same nodes in the same run
+        picture = Path(arguments.pictures) / f"checks_ir_{arguments.level}_{rail}.png"
+        if not picture.is_file():
+            fail(f"missing {picture}")
+        if maps.get(str(picture.resolve())) != len(points):
+            failures.append(f"{picture.name} was not drawn from the {len(points)} nodes of {source}")
+        if not source.stat().st_mtime <= picture.stat().st_mtime <= summary_time:
+            failures.append(f"{picture.name} is not from the run that wrote {arguments.summary}")
+        shutil.copyfile(picture, out / f"{arguments.level}_ir_{rail}.png")
+
+        tiles = {}
+        for x, y, drop in points:
+            column = min(max(int((x - x0) // arguments.tile), 0), columns - 1)
+            row = min(max(int((y - y0) // arguments.tile), 0), rows - 1)
+            tiles.setdefault((column, row), []).append(drop)
+        worst = max(drop for _, _, drop in points)
+        expected = summary[rail][arguments.level]
+        if abs(worst * 1e3 - expected) > 0.006:
+            failures.append(f"{rail} worst {worst * 1e3:.3f} mV here, {expected:.2f} mV in {arguments.summary}")
+
+        path = out / f"{arguments.level}_ir_{rail}_tiles.csv"
+        with open(path, "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["x_low_um", "y_low_um", "x_high_um", "y_high_um", "nodes", "worst_drop_mV",
+                             "worst_drop_pct", "mean_drop_mV"])
+            for row in range(rows):
+                for column in range(columns):
+                    drops = tiles.get((column, row), [])
+                    box = [x0 + column * arguments.tile, y0 + row * arguments.tile,
+                           min(x0 + (column + 1) * arguments.tile, x1), min(y0 + (row + 1) * arguments.tile, y1)]
+                    figures = ["", "", ""]
+                    if drops:
+                        figures = [f"{max(drops) * 1e3:.3f}", f"{100 * max(drops) / SUPPLY:.3f}",
+                                   f"{1e3 * sum(drops) / len(drops):.3f}"]
+                    writer.writerow([f"{value:.3f}" for value in box] + [len(drops)] + figures)
+        print(f"ir {arguments.level} {rail}: {len(points)} nodes in {len(tiles)} of {rows * columns} tiles of "
+              f"{arguments.tile:g} um, worst {worst * 1e3:.2f} mV ({100 * worst / SUPPLY:.2f}%) at 1.25 times peak")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+
+def fail(message):
+    print(f"handoff_manifest: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def git(root, *words):
+    result = subprocess.run(["git", "-C", root, *words], capture_output=True, text=True)
+    if result.returncode:
+        fail(f"git {' '.join(words)}: {result.stderr.strip()}")
+    return result.stdout
+
+
+def stamp(seconds):
+    return time.strftime("%Y-%m-%d %H:%M:%S UTC", time.gmtime(seconds))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--root", required=True, help="the project's checkout")
+    parser.add_argument("--handoff", required=True)
+    parser.add_argument("--origins", required=True, help="lines of FILE<tab>SOURCE<tab>MADE BY")
+    parser.add_argument("--run", required=True)
+    parser.add_argument("--note", action="append", default=[])
+    arguments = parser.parse_args()
+
+    handoff = Path(arguments.handoff)
+    origins = {}
+    if not Path(arguments.origins).is_file():
+        fail(f"missing {arguments.origins}")
+    for line in Path(arguments.origins).read_text().splitlines():
+        parts = line.split("\t")
+        if len(parts) != 3:
+            fail(f"{arguments.origins}: cannot read '{line}'")
+        origins[parts[0]] = parts[1:]
+
+    root = Path(arguments.root)
+    commit = git(arguments.root, "rev-parse", "HEAD").strip()
+    changes = [line for line in git(arguments.root, "status", "--porcelain").splitlines() if line.strip()]
+    files = sorted(path for path in handoff.rglob("*") if path.is_file() and path.name != "manifest.tsv")
+    rows = []
+    total = 0
+    for path in files:
+        name = str(path.relative_to(handoff))
+        if name not in origins:
+            fail(f"{name} has no recorded origin")
+        source, made_by = origins.pop(name)
+        digest = hashlib.sha256()
+        with open(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(block)
+        size = path.stat().st_size
+        total += size
+        if source == "-":
+            when = "this run"
+        else:
+            shown = Path(source).relative_to(root) if Path(source).is_relative_to(root) else source
+            when = f"{shown} of {stamp(Path(source).stat().st_mtime)}"
+        rows.append(f"{name}\t{size}\t{digest.hexdigest()}\t{made_by}, {when}")
+    if origins:
+        fail(f"recorded but not written: {sorted(origins)}")
+
+    lines = [
+        "# hand-off of nhu_top and nhu_replica",
+        f"# commit {commit}, tree {'dirty, ' + str(len(changes)) + ' paths changed or untracked' if changes else 'clean'}",
+        f"# run {arguments.run}, manifest written {stamp(time.time())}",
+        f"# {len(rows)} files, {total} bytes",
+    ] + [f"# {note}" for note in arguments.note] + ["file\tbytes\tsha256\tmade by"] + rows
+    (handoff / "manifest.tsv").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines[:4 + len(arguments.note)]))
+
+
+if __name__ == "__main__":
+    main()

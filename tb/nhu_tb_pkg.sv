@@ -138,6 +138,9 @@ package nhu_tb_pkg;
     localparam int READY_FREE = 0;
     localparam int READY_CREDIT = 1;
     localparam int READY_LOW = 2;
+    localparam int READ_LOOSE = 0;
+    localparam int READ_QUIET = 1;
+    localparam int READ_MACRO_FREE = 2;
 
     // rising clock edges, triggered by the bench module
     event core_rise;
@@ -192,6 +195,9 @@ package nhu_tb_pkg;
     int lane_index_bank [ALL_LANES];
     int lane_pointer_bank [ALL_LANES];
     int lane_fixed_index [ALL_LANES];
+    // every fourth offer of such a lane goes to the other bank of one table
+    int gap_phase [ALL_LANES];
+    bit gap_table [ALL_LANES];
     int forced_index [ALL_LANES][$];
     int lookups_accepted = 0;
     int responses_seen = 0;
@@ -542,6 +548,13 @@ package nhu_tb_pkg;
       end
       index_bank = (lane_index_bank[lane] < 0) ? random.below(BANKS) : lane_index_bank[lane];
       pointer_bank = (lane_pointer_bank[lane] < 0) ? random.below(BANKS) : lane_pointer_bank[lane];
+      if (gap_phase[lane] >= 0 && (cycle + gap_phase[lane]) % 4 == 0) begin
+        if (gap_table[lane] == TABLE_ADJ) begin
+          index_bank = (index_bank + 1) % BANKS;
+        end else begin
+          pointer_bank = (pointer_bank + 1) % BANKS;
+        end
+      end
       return adjacency_pool[index_bank][pointer_bank][random.below(adjacency_pool[index_bank][pointer_bank].size())];
     endfunction
 
@@ -1018,26 +1031,28 @@ package nhu_tb_pkg;
       return 1'b1;
     endfunction
 
+    // READ_QUIET waits until no lookup can read the slot. READ_MACRO_FREE is for traffic that leaves the macro free
+    // at least one cycle in four, in which the readback must go without holding a lookup.
     task entry_read(bit table_select, bit slot, int replica, int index, output logic [127:0] codeword,
-                    input bit exact = 1'b0);
+                    input int mode = READ_LOOSE);
       logic [15:0] status;
       logic [15:0] payload [$];
       logic [127:0] candidates [$];
       bit matched;
       payload.push_back({table_select, slot, 2'(replica), 3'b000, 9'(index)});
-      if (exact) begin
+      if (mode == READ_QUIET) begin
         for (int n = 0; n < 200 && !slot_quiet(replica, slot); n++) begin
           @(core_rise);
         end
         if (!slot_quiet(replica, slot)) begin
           mismatch($sformatf("replica %0d: lookups of slot %0d still in flight before its readback", replica, slot));
         end
-      end else begin
+      end else if (mode == READ_LOOSE) begin
         arbitration[replica].disturb();
         loose_until[replica] = NEVER;
       end
       ring_request(RING_ENTRY_READ, 8'h00, payload, status, codeword);
-      if (!exact) begin
+      if (mode == READ_LOOSE) begin
         loose_until[replica] = cycle + 24;
       end
       check_status(status, RING_ENTRY_READ, 8'h00, 1'b0, 1'b0);
@@ -1549,10 +1564,11 @@ package nhu_tb_pkg;
         wait_cycles(20);
         for (int r = 0; r < REPLICAS; r++) begin
           for (int bank = 0; bank < BANKS; bank++) begin
-            entry_read(TABLE_ADJ, !model.epoch, r, adjacency_pool[bank][(bank + r) % BANKS][0], codeword, 1'b1);
-            entry_read(TABLE_ENCAP, !model.epoch, r, encap_pool[bank][r % 4], codeword, 1'b1);
+            entry_read(TABLE_ADJ, !model.epoch, r, adjacency_pool[bank][(bank + r) % BANKS][0], codeword, READ_QUIET);
+            entry_read(TABLE_ENCAP, !model.epoch, r, encap_pool[bank][r % 4], codeword, READ_QUIET);
           end
         end
+        live_slot_reads();
         words.delete();
         update_words(2, 50, words);
         apply_batch(words);
@@ -1597,6 +1613,42 @@ package nhu_tb_pkg;
       wait_quiet();
       check_counts();
       reg_model(REG_ERROR);
+    endtask
+
+    // Readbacks of the live slot while the lanes keep the other bank busy, or the read macro busy three cycles in four.
+    // The readback goes in a free cycle and holds no lookup, so the timing model stays exact. Lookups give way only
+    // after four blocked cycles. The phase of the free cycle moves from one readback to the next.
+    task live_slot_reads();
+      logic [127:0] codeword;
+      int first;
+      int bank;
+      for (int r = 0; r < REPLICAS; r++) begin
+        first = LANES * r;
+        for (int b = 0; b < BANKS; b++) begin
+          for (int lane = first; lane < first + LANES; lane++) begin
+            lane_index_bank[lane] = lane % LANES;
+            lane_pointer_bank[lane] = (b + 1) % BANKS;
+          end
+          wait_cycles(20);
+          entry_read(TABLE_ENCAP, model.epoch, r, encap_pool[b][r % 4], codeword, READ_MACRO_FREE);
+        end
+        offer_percent[first + 1] = 0;
+        for (int trial = 0; trial < 8; trial++) begin
+          bank = (trial / 4 + r) % BANKS;
+          lane_index_bank[first] = bank;
+          lane_pointer_bank[first] = bank;
+          gap_table[first] = (trial % 2 == 0) ? TABLE_ADJ : TABLE_ENCAP;
+          gap_phase[first] = trial / 2;
+          wait_cycles(20);
+          if (gap_table[first] == TABLE_ADJ) begin
+            entry_read(TABLE_ADJ, model.epoch, r, adjacency_pool[bank][bank][0], codeword, READ_MACRO_FREE);
+          end else begin
+            entry_read(TABLE_ENCAP, model.epoch, r, encap_pool[bank][r % 4], codeword, READ_MACRO_FREE);
+          end
+        end
+        gap_phase[first] = -1;
+        traffic_conflict_free(100);
+      end
     endtask
 
     task run_registers();
@@ -2688,6 +2740,8 @@ package nhu_tb_pkg;
         lane_index_bank[lane] = lane % LANES;
         lane_pointer_bank[lane] = lane % LANES;
         lane_fixed_index[lane] = -1;
+        gap_phase[lane] = -1;
+        gap_table[lane] = TABLE_ADJ;
       end
       for (int index = 0; index < ENTRIES; index++) begin
         adjacency_pointer_bank[index] = -1;

@@ -23,11 +23,19 @@ UNIT_ORDER_SOURCES := $(UNIT_ROOT)/tb/unit/nhu_staging_order.sby $(UNIT_RTL)/nhu
 	$(UNIT_RTL)/nhu_sequencer.sv $(UNIT_RTL)/nhu_ecc_encoder.sv $(UNIT_ROOT)/tb/unit/nhu_clock_gate_free.sv \
 	$(UNIT_ROOT)/tb/unit/nhu_staging_order.sv
 
+# the partition with free inputs, for queue occupancy and for entry writes against waiting lookups. The stage
+# register stands in as an enable register, because the proofs run on one clock.
+UNIT_QUEUE_SOURCES := $(UNIT_ROOT)/tb/unit/nhu_replica_queues.sby $(UNIT_RTL)/nhu_pkg.sv $(UNIT_ROOT)/tb/unit/nhu_macro_free.sv \
+	$(UNIT_RTL)/nhu_sram_256x64.sv $(UNIT_RTL)/nhu_sram_256x128.sv $(UNIT_RTL)/nhu_ecc_decoder.sv \
+	$(UNIT_RTL)/nhu_replica_arbiter.sv $(UNIT_RTL)/nhu_replica_queue.sv $(UNIT_ROOT)/tb/unit/nhu_replica_stage_enable.sv \
+	$(UNIT_RTL)/nhu_replica_lane.sv $(UNIT_RTL)/nhu_replica.sv $(UNIT_ROOT)/tb/unit/nhu_replica_occupancy.sv \
+	$(UNIT_ROOT)/tb/unit/nhu_replica_write_guard.sv
+
 UNIT_RUNS := drain_tracker apply_parity
 
 .PHONY: unit
-unit: $(UNIT_RUNS:%=$(UNIT_OUT)/%.pass) $(UNIT_OUT)/staging_order.pass
-	@echo "unit: $(words $(UNIT_RUNS)) benches and the staging order proof passed"
+unit: $(UNIT_RUNS:%=$(UNIT_OUT)/%.pass) $(UNIT_OUT)/staging_order.pass $(UNIT_OUT)/replica_queues.pass
+	@echo "unit: $(words $(UNIT_RUNS)) benches, the staging order proof and the partition queue proofs passed"
 
 $(UNIT_OUT)/drain_tracker/unit_tb: $(UNIT_TRACKER_SOURCES)
 	@mkdir -p $(@D)
@@ -54,6 +62,16 @@ $(UNIT_OUT)/staging_order.pass: $(UNIT_ORDER_SOURCES)
 	cd $(UNIT_OUT)/staging_order && timeout $(UNIT_TIMEOUT) $(SBY) -f nhu_staging_order.sby > sby.log 2>&1 \
 		|| { tail -n 5 sby.log; exit 1; }
 	@grep -q 'DONE (PASS' $(UNIT_OUT)/staging_order/sby.log
+	@touch $@
+
+# two proofs and their two reachability checks, each of which must say PASS
+$(UNIT_OUT)/replica_queues.pass: $(UNIT_QUEUE_SOURCES)
+	@rm -rf $(UNIT_OUT)/replica_queues $@
+	@mkdir -p $(UNIT_OUT)/replica_queues
+	cp $^ $(UNIT_OUT)/replica_queues/
+	cd $(UNIT_OUT)/replica_queues && timeout $(UNIT_TIMEOUT) $(SBY) -j $(UNIT_THREADS) -f nhu_replica_queues.sby > sby.log 2>&1 \
+		|| { grep -E 'failed assertion|unreached|DONE|ERROR' sby.log | tail -n 5; exit 1; }
+	@test "$$(grep -c 'DONE (PASS' $(UNIT_OUT)/replica_queues/sby.log)" = 4
 	@touch $@
 
 # every planted fault in tests/cases must make the unit checks fail on a private copy of the design

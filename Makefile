@@ -26,7 +26,7 @@ bench:
 .PHONY: signoff-function
 signoff-function:
 	$(SIGNOFF) run signoff/nhu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function_top
-	$(SIGNOFF) run signoff/nhu_replica.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_function_replica
+	$(SIGNOFF) run signoff/nhu_replica.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function_replica
 
 # constraints and taps before routing, every level
 .PHONY: early

@@ -51,6 +51,9 @@ SRAMs at the specification's fixed power, so these are estimates.
 | `make layouts` | Both levels from the RTL to GDS, with the partition's views (LEF, Liberty at three corners) |
 | `make signoff` | `make layouts`, the sign-off command on both levels, the floorplan checks on the routed databases and the project checks (scan shift, four-state, flat timing, SLVT share, drop maps) |
 | `make place-replica`, `make place-top` | Synthesis, floorplan and placement of each level |
+| `make handoff` | After `make signoff`: the hand-off set of both levels in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode and corner, drop maps, manifest), each view read back and checked |
+| `make unit` | Unit benches and the proofs of the staging order and the partition's queues |
+| `make pin-table` | The pin table of the integration notes, from the routed top's abstract |
 
 The test command is `make ci`. `build/` holds every result and is never
 committed.

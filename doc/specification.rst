@@ -233,7 +233,7 @@ partition has one exception in each mode, the case analysis, so it has two in
 all and no excepted endpoint. The top has nine in ``func`` and twelve in
 ``shift``, 21 in all, covering 558 and 4,780 endpoints, 5,338 in all. These
 are the sign-off figures ``exceptions`` and ``excepted_endpoints`` of run
-``closure``.
+``release_1.0``.
 
 ==========  ======  =================================================  ==========  ==================================================
 Level       Mode    Exception                                          Endpoints   Reason and endpoints

@@ -11,3 +11,5 @@ replica_route,nhu_replica,routed,0,0,9.4,10,0,10529,"SIGNOFF PASS; setup +72.5 p
 replica_freeze,nhu_replica,routed,83.6,0,2.8,7,0,19510,"SIGNOFF PASS at the frozen outline 122.472 by 159.3 um, 54.03% routed; M5 straps from 0.66 um clear of the macro pin edges; mean clock arrival 195 ps at SS, skew 45 ps; static drop 0.257%; 13006 cells, 1.78% SLVT; area is the outline"
 top_freeze,nhu_top,routed,91.8,0,8.2,1,0,121706,"SIGNOFF PASS on 604 by 201.5 um with the frozen partition; flat: setup +73.9 ps SS, hold +12.9 ps FF, core_clk insertion 451 ps and skew 51 ps SS (326 and 74 ps FF); static drop 1.289% of 1.9%; whole block 1.93% of 3% at 1.25 times peak; area is the die"
 top_ir_bare_grid_frozen,nhu_top,bare grid,,,,,,121706,"frozen die 604 by 201.5 um, M7 straps every 6.25 um, partition abstract: static drop 0.93% VDD and 0.90% VSS of the top share 1.9%"
+replica_release_1.0,nhu_replica,routed,83.6,0,2.8,7,0,19510,"release 1.0 at 3a869fe from a fresh clone: SIGNOFF PASS, 28 checks with the outline goal (19,509.79 of 19,510 um2); mutants 30 of 30 and 19 of 20; layouts and recorded figures as at freeze"
+top_release_1.0,nhu_top,routed,91.8,0,8.2,1,0,121706,"release 1.0 at 3a869fe from a fresh clone: SIGNOFF PASS, 29 checks with the outline goal; flat +73.9 ps SS and +12.9 ps FF, nearest SRAM path 12.9 ps hold at FF; 21 exceptions over 5,338 endpoints; make handoff passed in 40 s"

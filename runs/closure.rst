@@ -12,7 +12,7 @@ Sign-off
 
 ``make signoff SIGNOFF_RECORD=--record`` ran in a fresh clone with an empty
 ``build/`` and an empty home folder at commit 3a869fe, which holds all the
-work below (run ``release_1.0``, recorded in ``release_1.0.rst``). It rebuilt
+work below (run ``release_1.0``, recorded in *Release 1.0*). It rebuilt
 both levels, ran the sign-off command on each, the floorplan checks on both
 routed databases and the project's checks, and exited 0 after 26 minutes::
 
@@ -169,7 +169,7 @@ Tests
 -----
 
 The partition's mutant survivors and the queue proof are recorded in
-``bench_mutants.rst``.
+*Mutant survivors and the tests that answer them*.
 
 Not run
 -------

@@ -74,7 +74,7 @@ Power at the workload, SS            70.2 mW partition, 303.6 mW top        the 
 ===================================  =====================================  ===========  ============
 
 The only changed figures are the partition's mutants, which the new
-readback tests raised (``bench_mutants.rst``).
+readback tests raised (*Mutant survivors and the tests that answer them*).
 
 Differences
 -----------

@@ -18,8 +18,8 @@ empty home folder, the whole sign-off run of `nhu_replica` and of `nhu_top`
 gave SIGNOFF PASS with the frozen outline as a goal of the locked limits, and
 the project's own checks passed. The RTL is frozen, and the partition outline
 of 122.472 by 159.3 um and the die of 604 by 201.5 um (121,706 um2) with it.
-`signoff/pending` has no row, so no target is open. The closure record and
-the release record are `runs/closure.rst` and `runs/release_1.0.rst`.
+`signoff/pending` has no row, so no target is open. The records *Closure against the
+frozen outline* and *Release 1.0* in `runs/` give the details.
 
 ## Targets and results
 

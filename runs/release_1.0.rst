@@ -81,9 +81,10 @@ Differences
 
 No figure of the layouts changed. The netlists, SPEF, LEF and Liberty views
 of the hand-off are byte for byte those of an earlier rehearsal of the same
-steps at commit 75f65c4. The GDS files differ from it in 596 bytes of the
-partition's 24.6 MB, starting with the date in the library header, because
-the stream writer stamps each file with its date.
+steps at commit 75f65c4. The GDS files differ from it in a few bytes (596
+of the partition's 24.6 MB), starting with the date in the library header.
+KLayout's layout comparison found both GDS files identical to the rehearsal's
+in every cell, layer and shape.
 
 Hand-off
 --------

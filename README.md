@@ -23,7 +23,8 @@ frozen outline* and *Release 1.0* in `runs/` give the details.
 
 ## Targets and results
 
-Figures come from the run named beside them (records in `runs/`). Figures
+Figures come from the run named beside them (records in `runs/`). Run
+`release_1.0` was built from commit 3a869fe. Figures
 through an SRAM rest on typical-only SRAM views, and power and drop take the
 SRAMs at the specification's fixed power, so these are estimates.
 

@@ -382,9 +382,15 @@ Protocol model
 --------------
 
 The epoch protocol was model-checked with Murphi before the sequencer, the
-drain tracker and the partition epoch logic were written. ``make model`` runs
-both models and seven copies in which one design rule is broken on purpose,
-each of which must stop with its own counterexample. It is not part of CI.
+drain tracker and the partition epoch logic were written. The release 1.1
+underflow block was added to both models before the patched RTL was run
+against a bench, so the release 1.1 results below check the rules of this
+section and not the patched RTL. The constant ``UNDERFLOW_BLOCK`` selects the
+release. Release 1.1 is the default of the model files, and release 1.0,
+which the released RTL implements, is run with the block taken out. ``make
+model`` runs both models at both releases, a count limit run, and twelve
+copies in which one design rule is broken on purpose, each of which must stop
+with its own counterexample. It is not part of CI.
 
 ================  ==================================================================
 Model             Content
@@ -392,56 +398,148 @@ Model             Content
 Messages          Sequencer, two staging buffers, update queues of depth 2 to two
                   partitions, ordered stamp streams of depth 2, the tracker, two
                   lookups that read the adjacency and then the encapsulation word,
-                  retires and software. Every component takes one message at a
-                  time in any order, and a message that a state does not expect
-                  is an error.
+                  retires, the error bits, ``TABLES_LOADED`` and software. Every
+                  component takes one message at a time in any order, and a
+                  message that a state does not expect is an error.
 Pipeline          One rule is one core cycle. Sequencer, update trunk with its
                   banks, two partitions at the places of ``u_replica1`` (update
                   delay 3, one return bank) and ``u_replica3`` (delay 5, two
                   banks) with their 8-stage lanes, stamp streams, stop path, one
-                  retire port, event, popcount and count registers.
+                  retire port, event, popcount and count registers, the underflow
+                  event register, ``ERROR`` bit 0 and ``TABLES_LOADED``.
 ================  ==================================================================
 
 Both models check ownership (no write to a slot of a replica while a lookup of
 that replica stamped with its epoch is accepted and not retired), data (every
 read returns the version that its epoch holds), order (stamps and epoch
-reports, and a partition never more than one flip behind the sequencer) and
-the counts (every count equals its stamps less its retires). The message
-model checks that every committed batch completes from every reachable state
-when retires keep coming. The pipeline model bounds the drain wait instead,
-and checks that no count passes its limit and that a stamp is counted before
-its own retire.
+reports, and every partition at the sequencer's epoch except while a flip is
+on its way to it) and the counts (every count equals its stamps less its
+retires). The message model checks that the sequencer can return to idle with
+no batch queued from every reachable state when retires keep coming. The
+pipeline model bounds the drain wait instead, and checks that no count passes
+its limit and that a stamp is counted before its own retire.
+
+Both models also tell a finished batch from a dropped one. A batch is finished
+only by the last write of its replay, which follows its one flip, and once its
+writes have reached every replica both slots of every replica hold it. A batch
+dropped before its flip (in the drain check, the broadcast or the flip cycle)
+leaves the epoch and every live slot unchanged. A batch dropped after its flip
+(in the drain wait or the replay) must find ``TABLES_LOADED`` already clear,
+and leaves the old slot of every replica without the batch, so it can never
+pass for a finished one. A buffer is applying only while a batch is in
+progress, and at release 1.1 no batch stays committed while
+``RETIRE_UNDERFLOW`` is set.
 
 Each run allows one unusual event: a core reset with retires still to come, a
 staging parity error, an upset between the parity check and a write, or a
-duplicate retire. The cases that were worked through are a stamp in the cycle
-the flip arrives, a retire in the cycle of a stamp, two partitions with
-different delays, lanes disabled in mid-traffic, the count limit with stamps
-on their way, a commit during the replay and a parity abort between the
-broadcast and the flip.
+duplicate retire that finds its count at zero. At release 1.1 that retire sets
+``RETIRE_UNDERFLOW``, and the block stays on until software clears it, which
+software may do at any time. In the pipeline model the clearing write may also
+fall in the cycle of the underflow event. The cases that were worked through
+are a stamp in the cycle the flip arrives, a retire in the cycle of a stamp,
+two partitions with different delays, lanes disabled in mid-traffic, the count
+limit with stamps on their way, a commit during the replay, a parity abort
+between the broadcast and the flip, an underflow in each busy state of the
+sequencer and the clearing write in the cycle of the underflow event. Copies
+with a probe rule, which ``make model`` does not run, showed that both models
+reach a stop in every busy state and that the pipeline model reaches the
+clearing write in the event cycle, also during a replay.
 
-Results of ``make model`` (2 threads, on a shared machine). The failing runs
-stop at their first counterexample, so their state counts vary from run to
-run.
+The pipeline model takes the release 1.1 cycles of the interface
+specification, section Retire underflow block. A retire that
+underflows at the retire port in cycle ``r`` is judged at the count register
+in cycle ``r + 2``, and the underflow event register is high in ``r + 3``.
+From ``r + 4`` ``ERROR`` bit 0 reads 1, ``TABLES_LOADED`` reads 0 and the
+sequencer issues no write or flip. In that cycle a busy sequencer frees its
+buffer and the staging control frees every committed one, and the sequencer is
+idle from ``r + 5``. The message model takes the underflow, the stop and the
+discard as one step. In the RTL the stop acts in the first cycle in which the
+bit reads 1, and a clearing write takes effect only in the cycle after it, so
+nothing can come between them.
 
-=======================  =========  =======  =====================================================
-Run                      States     Time     Result
-=======================  =========  =======  =====================================================
-Messages                 3,284,882  116 s    pass
-Pipeline                 3,272,003  155 s    pass
-Pipeline, count limit    11,267     1 s      pass at ``COUNT_STOP + 17``
-Count kept while         1,333      0 s      fails, count differs from stamps less retires
-disabled, off
-Queue discarded on       1,467,173  18 s     fails, a lookup reads another version
-parity, off
-Drain judged at event    670,834    26 s     fails, write under a lookup in flight
-registers
-Single net delta         1,606      0 s      fails, false retire cancels a stamp unseen
-Flipped epoch reported   528,162    18 s     fails, retire before its stamp
-in the flip cycle
-Count limit one lower    11,260     0 s      fails, count above its limit
-Drain wait bound 11      946,576    40 s     fails, drain wait outlasts its last retire
-=======================  =========  =======  =====================================================
+While the change was added, the models gave three counterexamples. The first
+reproduces a finding of the release 1.1 design review on purpose.
+
+1. Flip split (finding E5). With the flip sent on the bus in a stopped flip
+   cycle and the epoch toggle suppressed, both models fail the epoch check as
+   soon as the flip is on its way. In the pipeline trace the false retire is
+   at the retire port in the cycle in which the idle sequencer takes the
+   batch, the only write is issued while the event register is high, and the
+   bit first reads 1 in the flip cycle. The copies ``protocol_flip_split``
+   and ``pipeline_flip_split`` keep this case.
+2. The release 1.0 epoch check, which let a partition differ from the
+   sequencer only in the drain wait (and in the message model also in the flip
+   state), fails in both models at release 1.1. A stop in the first cycle of
+   the drain wait returns the sequencer to idle while its flip is still on the
+   trunk. The check was restated in the exact form above, which also catches
+   the flip split before the flip reaches a partition.
+3. A stopped batch leaves its writes in the idle slot. In the message trace a
+   batch that writes both words stops in the flip cycle, software clears the
+   block and commits a batch that writes only the adjacency word, and its flip
+   makes the stopped batch's encapsulation word live, so a lookup reads data
+   that was never applied. After a stop in the drain wait or the replay the
+   old slot lacks the stopped batch, which the next flip exposes in the same
+   way. The models' software therefore rewrites every word of the entry in
+   its first batch after the block, which is the reload that the interface
+   specification requires.
+
+The following had to be decided for the models.
+
+- The flip cycle counts as before the flip. A stop there keeps the live epoch,
+  and the idle slot holds the whole batch.
+- The models reload with the lanes enabled. Their only false retire is one
+  that finds its count at zero, after which the counts are exact, so no
+  lookup can be overrun. The procedure of the interface specification
+  disables the lanes because a false retire that does not underflow at once
+  leaves a count low.
+- The pipeline model refuses a commit that lands in the first cycle in which
+  the bit reads 1. The RTL accepts a commit made in the cycle before and
+  discards it at the end of the next one, so the batch is applied in neither.
+- A write of ``CONTROL.LANE_ENABLE`` = 1 in the cycle of the underflow event
+  leaves ``TABLES_LOADED`` clear, as the event also wins over a clearing
+  write of ``ERROR``.
+
+Results of ``make model`` with the model files as changed for release 1.1.
+Every run used 4 threads, one run at a time, on a shared machine, and the
+whole target took 10 min 39 s. Time is the checker's own, without generating
+and compiling it. The failing runs stop at their first counterexample, so
+their state counts vary from run to run. The earlier results of release 1.0
+(3,284,882 states for the messages and 3,272,003 for the pipeline) predate the
+change. The release 1.0 runs now count more states because both models gained
+the status bits and the batch outcome. The release 1.1 pipeline model, run
+once more at 2 threads, took 267 s, close to the five-minute limit, so ``make
+model`` uses 4 threads.
+
+===========================  =================================  =========  =====  ====================================
+Run                          Change                             States     Time   Result
+===========================  =================================  =========  =====  ====================================
+protocol                     none, release 1.1                  5,610,034  157 s  pass
+protocol_release_1_0         block taken out, release 1.0       4,734,394  131 s  pass
+pipeline                     none, release 1.1                  5,544,102  136 s  pass
+pipeline_release_1_0         block taken out, release 1.0       4,123,430  105 s  pass
+pipeline_limit               count limit run                    11,267     0 s    pass at ``COUNT_STOP + 17``
+protocol_retires_dropped     retires dropped while disabled     734        0 s    fails, count differs from stamps
+                                                                                  less retires
+protocol_queue_kept          queue kept on a parity error       3,373,017  25 s   fails, a lookup reads another
+                                                                                  version
+pipeline_judge_early         drain judged at event registers    632,585    11 s   fails, write under a lookup in
+                                                                                  flight
+pipeline_net_delta           single net delta                   6,456      0 s    fails, false retire cancels a
+                                                                                  stamp unseen
+pipeline_report_next         flipped epoch reported in the      324,636    5 s    fails, retire before its stamp
+                             flip cycle
+pipeline_limit_tight         count limit one lower              10,906     0 s    fails, count above its limit
+pipeline_wait_short          drain wait bound 11                662        0 s    fails, drain wait outlasts its
+                                                                                  last retire
+protocol_flip_split          flip sent in a stopped flip cycle  4,271      0 s    fails, epochs split
+pipeline_flip_split          flip sent in a stopped flip cycle  12,053     0 s    fails, epochs split
+protocol_buffer_kept         stop keeps the buffer              207        0 s    fails, buffer applying while the
+                                                                                  sequencer is idle
+protocol_queue_kept_blocked  stop keeps committed batches       60         0 s    fails, batch committed under the
+                                                                                  block
+protocol_loaded_kept         underflow keeps TABLES_LOADED      7,951      0 s    fails, batch dropped after its flip
+                                                                                  with the tables marked loaded
+===========================  =================================  =========  =====  ====================================
 
 What the models leave out. Both hold one entry. The message model gives that
 entry two words, and the pipeline model one word read at cycles 2 and 5. Each
@@ -450,7 +548,12 @@ most two lookups are unretired in the block, and software acts at most once a
 cycle. Bank conflicts, credits, readback arbitration, ECC and the ring domain
 are not modelled. The workload, conflicts, readback, ecc and ring runs of the
 testbench cover them. Without these cuts the pipeline model did not finish in
-five minutes.
+five minutes. As a run has one unusual event, an underflow never meets a parity
+error or a core reset, and the clearing write meets an underflow event only
+while the bit is clear. A false retire that finds other lookups of its epoch
+counted is not offered, so the case in which the block protects lookups (two
+false retires, with the count still low when the underflow is seen) is not
+modelled. The test cases below cover these for the testbench.
 
 Rules
 ~~~~~
@@ -488,6 +591,29 @@ The models fixed the following rules for the RTL.
     as not loaded and reload both slots with the lanes disabled.
 11. A core reset clears the trunk banks, the return banks and every tracker
     stage in the same cycle as the rest of the core.
+
+Release 1.1 adds the following rules.
+
+12. While ``RETIRE_UNDERFLOW`` is set, commits are refused and committed
+    batches are discarded with their buffers freed, as with ``STAGE_PARITY``
+    and ``APPLY_PARITY``.
+13. A batch in progress stops in the first cycle in which the bit reads 1,
+    whatever its state. No write or flip is issued from that cycle, its buffer
+    is freed, and the sequencer is idle from the next cycle. A flip sent
+    before that cycle stands, and the old slot is not replayed.
+14. In the flip cycle one term gates both the flip on the bus and the
+    sequencer's epoch toggle. Gating only one of them splits the epoch, and
+    the next drain never ends.
+15. The underflow event clears ``TABLES_LOADED`` at the edge at which it sets
+    the bit, so a batch stopped after its flip is never seen with the tables
+    marked loaded. The event wins over a write of ``CONTROL.LANE_ENABLE`` = 1
+    in the same cycle.
+16. A write of 1 to ``ERROR`` bit 0 in the cycle of an underflow event leaves
+    the bit set.
+17. After the block, software reloads both slots before it commits any other
+    batch. A stopped batch leaves its writes in the idle slot, even when it
+    stopped in the flip cycle, and the flip of a later batch that writes only
+    some entries would make them live.
 
 Test cases
 ~~~~~~~~~~
@@ -537,3 +663,60 @@ keeps its value. An upset cannot be caused from the ports, so the testbench
 must change a word in its model of the staging buffer after the check. Run:
 unit bench ``apply_parity`` (``make unit``), which upsets a word in the
 broadcast and in the replay, each with a batch queued.
+
+The cases below are for release 1.1. No bench run covers them yet. The first
+two follow the stops and the flip split of the models. The false-retire cases
+and the clearing write with the bit already set lie outside the models and
+follow the release 1.1 design review. In each case ``b`` is the first cycle in
+which ``ERROR.RETIRE_UNDERFLOW`` reads 1, four cycles after the retire that
+underflows is at ``retire_valid``.
+
+Underflow in each sequencer state. A batch is committed with a second batch
+queued, and a false retire is timed so that ``b`` falls in the drain check,
+the broadcast, the drain wait and the replay, one run each. In every run
+``TABLES_LOADED`` reads 0 from ``b``, no write or flip issued in ``b`` or
+later reaches a partition, ``STATUS.BUSY`` is clear and both buffers are free
+from ``b + 1``, and every commit is refused with ``COMMIT_REFUSED`` until the
+bit is cleared. Stopped in the drain check or the broadcast, ``STATUS.EPOCH``
+keeps its value and a readback of the live slot shows the old version in
+every replica. Stopped in the drain wait or the replay, ``STATUS.EPOCH``
+shows the new epoch, the live slot holds the batch, and a readback of the old
+slot shows the old version of every entry that the replay had not reached.
+Lookups return the live version throughout. After the bit is cleared, a
+reload of both slots completes, readbacks show both slots equal, and a write
+of ``CONTROL.LANE_ENABLE`` = 1 sets ``TABLES_LOADED``.
+
+Underflow in the flip cycle. As above, with ``b`` the cycle after the last
+write of the broadcast. No flip is sent, ``STATUS.EPOCH`` and
+``lane_rsp_epoch`` keep their values, and a readback of the idle slot shows
+the whole batch in every replica while the live slot shows the old version.
+After the bit is cleared, the reload passes its drain check without
+``DRAIN_TIMEOUT`` and completes. When ``b`` is one cycle later, in the first
+cycle of the drain wait, the flip stands and the drain wait case applies.
+
+One false retire. One lookup of epoch ``e`` is in flight and a batch waits on
+the drain of ``e``. A retire of ``e`` with no descriptor behind it brings the
+count to zero, the drain ends, and the batch writes the slot of ``e`` while
+the lookup is still in flight, its own retire held back. That retire then sets
+``RETIRE_UNDERFLOW``, ``TABLES_LOADED`` clears, both counts read zero, and
+updates stop from ``b``. The case shows what the block cannot undo, so the
+testbench expects the writes before ``b`` and checks that nothing is written
+from ``b`` on.
+
+Two false retires. One lookup of epoch ``e`` is in flight and a batch waits on
+the drain of ``e``. Two retires of ``e`` with no descriptor behind them are
+presented in one cycle. Together they take the count below zero, and ``b`` is
+the first cycle in which the sequencer sees the drain end, so the batch stops
+before its first write. No write to the slot of ``e``
+reaches a partition while the lookup is in flight, ``STATUS.BUSY`` clears,
+and the lookup returns the version that it was stamped with. Its own retire
+later finds the count at zero and the bit stays set. At release 1.0 the same
+sequence lets the batch write the slot under the lookup.
+
+Clearing write and underflow in one cycle. With ``RETIRE_UNDERFLOW`` set by an
+earlier false retire, software writes 1 to ``ERROR`` bit 0, and a second false
+retire is timed so that its underflow event falls in the cycle of that write.
+The bit stays set, and a read of ``ERROR`` afterwards shows bit 0 at 1 and
+commits are still refused. With the write one cycle earlier the bit reads 0
+for one cycle and is then set again, with the same result. With the write one
+cycle later the bit is cleared, and the next commit is accepted.

@@ -4,27 +4,39 @@ MODEL_OUT := $(MODEL_ROOT)/../build/model
 
 RUMUR ?= rumur
 MODEL_CC ?= cc
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 
-# runs that must pass
-MODEL_PASS := protocol pipeline pipeline_limit
+# runs that must pass, release 1.1 as the models stand and release 1.0
+# with the underflow block taken out
+MODEL_PASS := protocol pipeline pipeline_limit protocol_release_1_0 pipeline_release_1_0
 
 # runs with one design rule broken, each of which must fail with its message
 MODEL_FAIL := protocol_retires_dropped protocol_queue_kept pipeline_judge_early \
-	pipeline_net_delta pipeline_report_next pipeline_limit_tight pipeline_wait_short
+	pipeline_net_delta pipeline_report_next pipeline_limit_tight pipeline_wait_short \
+	protocol_flip_split pipeline_flip_split protocol_buffer_kept \
+	protocol_queue_kept_blocked protocol_loaded_kept
 
 MODEL_SOURCE_protocol := nhu_protocol
+MODEL_SOURCE_protocol_release_1_0 := nhu_protocol
 MODEL_SOURCE_protocol_retires_dropped := nhu_protocol
 MODEL_SOURCE_protocol_queue_kept := nhu_protocol
+MODEL_SOURCE_protocol_flip_split := nhu_protocol
+MODEL_SOURCE_protocol_buffer_kept := nhu_protocol
+MODEL_SOURCE_protocol_queue_kept_blocked := nhu_protocol
+MODEL_SOURCE_protocol_loaded_kept := nhu_protocol
 MODEL_SOURCE_pipeline := nhu_pipeline
+MODEL_SOURCE_pipeline_release_1_0 := nhu_pipeline
 MODEL_SOURCE_pipeline_limit := nhu_pipeline
 MODEL_SOURCE_pipeline_judge_early := nhu_pipeline
 MODEL_SOURCE_pipeline_net_delta := nhu_pipeline
 MODEL_SOURCE_pipeline_report_next := nhu_pipeline
 MODEL_SOURCE_pipeline_limit_tight := nhu_pipeline
 MODEL_SOURCE_pipeline_wait_short := nhu_pipeline
+MODEL_SOURCE_pipeline_flip_split := nhu_pipeline
 
+MODEL_EDIT_protocol_release_1_0 := s/^  UNDERFLOW_BLOCK: true;/  UNDERFLOW_BLOCK: false;/
+MODEL_EDIT_pipeline_release_1_0 := s/^  UNDERFLOW_BLOCK: true;/  UNDERFLOW_BLOCK: false;/
 MODEL_EDIT_pipeline_limit := s/^  LIMIT_RUN: false;/  LIMIT_RUN: true;/
 MODEL_EDIT_protocol_retires_dropped := s/^  COUNT_WHILE_DISABLED: true;/  COUNT_WHILE_DISABLED: false;/
 MODEL_EDIT_protocol_queue_kept := s/^  DISCARD_QUEUE_ON_PARITY: true;/  DISCARD_QUEUE_ON_PARITY: false;/
@@ -33,6 +45,11 @@ MODEL_EDIT_pipeline_net_delta := s/^  NET_DELTA: false;/  NET_DELTA: true;/
 MODEL_EDIT_pipeline_report_next := s/^  REPORT_NEXT_EPOCH: false;/  REPORT_NEXT_EPOCH: true;/
 MODEL_EDIT_pipeline_limit_tight := s/^  LIMIT_RUN: false;/  LIMIT_RUN: true;/;s/^  COUNT_LIMIT: COUNT_STOP + 17;/  COUNT_LIMIT: COUNT_STOP + 16;/
 MODEL_EDIT_pipeline_wait_short := s/^  DRAIN_LATENCY: 12;/  DRAIN_LATENCY: 11;/
+MODEL_EDIT_protocol_flip_split := s/^  STOP_HOLDS_FLIP: true;/  STOP_HOLDS_FLIP: false;/
+MODEL_EDIT_pipeline_flip_split := s/^  STOP_SENDS_FLIP: false;/  STOP_SENDS_FLIP: true;/
+MODEL_EDIT_protocol_buffer_kept := s/^  STOP_FREES_BUFFER: true;/  STOP_FREES_BUFFER: false;/
+MODEL_EDIT_protocol_queue_kept_blocked := s/^  STOP_DISCARDS_QUEUE: true;/  STOP_DISCARDS_QUEUE: false;/
+MODEL_EDIT_protocol_loaded_kept := s/^  STOP_CLEARS_LOADED: true;/  STOP_CLEARS_LOADED: false;/
 
 MODEL_EXPECT_protocol_retires_dropped := count equals stamps less retires
 MODEL_EXPECT_protocol_queue_kept := lookup read another version than its epoch holds
@@ -41,6 +58,11 @@ MODEL_EXPECT_pipeline_net_delta := false retire cancelled a stamp unseen
 MODEL_EXPECT_pipeline_report_next := retire reached the count before its stamp
 MODEL_EXPECT_pipeline_limit_tight := in-flight count above its limit
 MODEL_EXPECT_pipeline_wait_short := drain wait outlasts its last retire
+MODEL_EXPECT_protocol_flip_split := sequencer and partition epochs agree once no flip is on its way
+MODEL_EXPECT_pipeline_flip_split := sequencer and partition epochs agree once no flip is on its way
+MODEL_EXPECT_protocol_buffer_kept := a buffer is applying only while a batch is in progress
+MODEL_EXPECT_protocol_queue_kept_blocked := no batch stays committed while updates are blocked
+MODEL_EXPECT_protocol_loaded_kept := batch dropped after its flip with the tables marked loaded
 
 # the cycle model idles in place by design, so only a state without any
 # enabled rule counts as a deadlock there

@@ -13,10 +13,14 @@ const
   LIMIT_RUN: false;
   COUNT_LIMIT: COUNT_STOP + 17;
 
+  -- release 1.1 stops updates on RETIRE_UNDERFLOW, release 1.0 does not
+  UNDERFLOW_BLOCK: true;
+
   -- design rules, set true only to see a check fail
   JUDGE_AT_EVENTS: false;
   NET_DELTA: false;
   REPORT_NEXT_EPOCH: false;
+  STOP_SENDS_FLIP: false;
 
 type
   part_t: 0..PARTITIONS-1;
@@ -59,6 +63,7 @@ type
 
   buffer_state_t: enum { BUF_FREE, BUF_COMMITTED, BUF_APPLYING };
   seq_state_t: enum { SEQ_IDLE, SEQ_CHECK, SEQ_WAIT, SEQ_BROADCAST, SEQ_FLIP, SEQ_DRAIN, SEQ_REPLAY };
+  outcome_t: enum { OUT_NONE, OUT_FINISHED, OUT_DROPPED_EARLY, OUT_DROPPED_LATE };
 
 var
   -- staging and sequencer
@@ -70,10 +75,13 @@ var
   seq_epoch: epoch_t;
   lane_request: boolean;
 
-  -- status
+  -- status, with the ring writes of the current cycle
   lanes_enabled: boolean;
   counting: boolean;
+  tables_loaded: boolean;
   err_underflow: boolean;
+  write_loaded: boolean;
+  write_clear: boolean;
 
   -- update trunk, trunk[1] is the sequencer output register
   trunk: array [1..TRUNK] of upd_t;
@@ -95,6 +103,7 @@ var
   total_retires: array [epoch_t] of 0..1;
   total_epoch: array [part_t] of epoch_t;
   count: array [epoch_t] of count_t;
+  underflow_event: boolean;
   stop: array [0..BANKS_MAX-1] of boolean;
 
   -- reference
@@ -106,6 +115,7 @@ var
   expected: slots_t;
   software_acted: boolean;
   hidden_false_retire: boolean;
+  outcome: outcome_t;
   wait_cycles: 0..DRAIN_LATENCY+1;
   unusual_left: 0..1;
 
@@ -148,6 +158,33 @@ begin
   undefine queue[1];
   queue_used := queue_used - 1;
   seq_state := SEQ_IDLE;
+end;
+
+procedure drop_committed();
+begin
+  for b: buffer_id_t do
+    if buffer[b] = BUF_COMMITTED then
+      buffer[b] := BUF_FREE;
+      undefine staged[b];
+    endif;
+  endfor;
+  if queue_used > 0 & buffer[queue[0]] = BUF_FREE then
+    undefine queue;
+    queue_used := 0;
+  elsif queue_used = 2 then
+    undefine queue[1];
+    queue_used := 1;
+  endif;
+end;
+
+function flip_on_way(p: part_t): boolean;
+begin
+  return exists k: 1..TRUNK do k <= upd_tap(p) & trunk[k].op = UPD_FLIP endexists;
+end;
+
+function updates_on_way(): boolean;
+begin
+  return exists k: 1..TRUNK do trunk[k].op = UPD_WRITE | trunk[k].op = UPD_FLIP endexists;
 end;
 
 function in_pipe(p: part_t): 0..STAGES;
@@ -238,6 +275,10 @@ begin
   seq_epoch := 0;
   undefine lane_request;
   err_underflow := false;
+  write_loaded := false;
+  write_clear := false;
+  underflow_event := false;
+  outcome := OUT_NONE;
   for k: 1..TRUNK do
     no_upd(trunk[k]);
   endfor;
@@ -285,6 +326,8 @@ begin
   clear_core();
   lanes_enabled := true;
   counting := true;
+  tables_loaded := true;
+  outcome := OUT_FINISHED;
   for p: part_t do
     lane_enable[p] := true;
     ready[p] := true;
@@ -315,6 +358,7 @@ end;
 ruleset b: buffer_id_t do
   rule "commit"
     !LIMIT_RUN & !software_acted & buffer[b] = BUF_FREE
+    & !(UNDERFLOW_BLOCK & err_underflow)
   ==>
   var
     plan: boolean;
@@ -354,17 +398,19 @@ ruleset enable: boolean do
     lanes_enabled := enable;
     if enable then
       counting := true;
+      write_loaded := true;
     endif;
     lane_request := enable;
   end;
 endruleset;
 
+-- the clearing write may meet a new underflow event
 rule "clear errors"
-  !software_acted & err_underflow
+  !software_acted & (err_underflow | underflow_event)
 ==>
 begin
   software_acted := true;
-  err_underflow := false;
+  write_clear := true;
 end;
 
 -- every core register is reset at the same edge, and lookups in the
@@ -378,6 +424,7 @@ begin
   clear_core();
   lanes_enabled := false;
   counting := false;
+  tables_loaded := false;
   for p: part_t do
     lane_enable[p] := false;
     ready[p] := false;
@@ -421,6 +468,8 @@ ruleset offer0: boolean; offer1: boolean; retire: port_t do
     retires: array [epoch_t] of 0..1;
     stop_level: boolean;
     source: part_t;
+    underflow: boolean;
+    blocked: boolean;
   begin
     offer[0] := offer0;
     offer[1] := offer1;
@@ -461,6 +510,7 @@ ruleset offer0: boolean; offer1: boolean; retire: port_t do
     endswitch;
 
     -- count update, retires first
+    underflow := false;
     for e: epoch_t do
       if total_legal[e] > count[e] then
         error "retire reached the count before its stamp";
@@ -470,13 +520,13 @@ ruleset offer0: boolean; offer1: boolean; retire: port_t do
           next_count[e] := count[e] + total_stamps[e] - total_retires[e];
         else
           next_count[e] := 0;
-          err_underflow := true;
+          underflow := true;
         endif;
       elsif count[e] >= total_retires[e] then
         next_count[e] := count[e] - total_retires[e] + total_stamps[e];
       else
         next_count[e] := total_stamps[e];
-        err_underflow := true;
+        underflow := true;
       endif;
       if next_count[e] > COUNT_LIMIT then
         error "in-flight count above its limit";
@@ -490,13 +540,29 @@ ruleset offer0: boolean; offer1: boolean; retire: port_t do
       endif;
     endfor;
 
-    -- sequencer
+    -- sequencer, stopped from the first cycle with ERROR bit 0 set
     no_upd(m);
+    blocked := UNDERFLOW_BLOCK & err_underflow;
+    if blocked & seq_state != SEQ_IDLE then
+      if seq_state = SEQ_DRAIN | seq_state = SEQ_REPLAY then
+        if tables_loaded then
+          error "batch dropped after its flip with the tables marked loaded";
+        endif;
+        outcome := OUT_DROPPED_LATE;
+      else
+        outcome := OUT_DROPPED_EARLY;
+      endif;
+      if seq_state = SEQ_FLIP & STOP_SENDS_FLIP then
+        m.op := UPD_FLIP;
+      endif;
+      finish_batch();
+    endif;
     switch seq_state
     case SEQ_IDLE:
-      if queue_used > 0 then
+      if queue_used > 0 & !blocked then
         buffer[queue[0]] := BUF_APPLYING;
         seq_state := SEQ_CHECK;
+        outcome := OUT_NONE;
       endif;
     case SEQ_CHECK:
       seq_state := SEQ_WAIT;
@@ -524,8 +590,12 @@ ruleset offer0: boolean; offer1: boolean; retire: port_t do
       m.slot := 1 - seq_epoch;
       m.data := staged[queue[0]];
       expected[1 - seq_epoch] := golden;
+      outcome := OUT_FINISHED;
       finish_batch();
     endswitch;
+    if blocked then
+      drop_committed();
+    endif;
     if m.op = UPD_NONE & !isundefined(lane_request) then
       m.op := UPD_LANE_ENABLE;
       m.enable := lane_request;
@@ -553,7 +623,15 @@ ruleset offer0: boolean; offer1: boolean; retire: port_t do
       endif;
     endif;
 
+    -- sticky error and tables loaded, the event wins over a ring write
+    err_underflow := (err_underflow & !write_clear) | underflow_event;
+    tables_loaded := (tables_loaded | write_loaded)
+      & !(UNDERFLOW_BLOCK & underflow_event);
+    write_clear := false;
+    write_loaded := false;
+
     -- count register
+    underflow_event := underflow;
     for e: epoch_t do
       count[e] := next_count[e];
       total_stamps[e] := sum[e];
@@ -662,7 +740,25 @@ endruleset;
 -- a false retire among other counted lookups of its epoch cannot be seen
 assume "false retires are visible" !hidden_false_retire;
 
-invariant "sequencer epoch leads every partition by at most one flip"
+invariant "sequencer and partition epochs agree once no flip is on its way"
   forall p: part_t do
-    part_epoch[p] = seq_epoch | seq_state = SEQ_DRAIN
+    (part_epoch[p] = seq_epoch) != flip_on_way(p)
   endforall;
+
+invariant "a buffer is applying only while a batch is in progress"
+  seq_state = SEQ_IDLE
+  -> forall b: buffer_id_t do buffer[b] != BUF_APPLYING endforall;
+
+invariant "finished batch missing from a slot"
+  outcome = OUT_FINISHED & !updates_on_way()
+  -> forall p: part_t do forall e: epoch_t do
+       isundefined(golden) | slot[p][e] = golden
+     endforall endforall;
+
+invariant "batch dropped before its flip changed the live slot"
+  outcome = OUT_DROPPED_EARLY & !updates_on_way()
+  -> forall p: part_t do isundefined(golden) | slot[p][seq_epoch] = golden endforall;
+
+invariant "batch dropped after its flip looks finished"
+  outcome = OUT_DROPPED_LATE & !updates_on_way()
+  -> forall p: part_t do slot[p][1 - seq_epoch] != golden endforall;

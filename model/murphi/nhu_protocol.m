@@ -4,9 +4,16 @@ const
   STAMP_DEPTH: 2;
   LOOKUPS: 2;
 
+  -- release 1.1 stops updates on RETIRE_UNDERFLOW, release 1.0 does not
+  UNDERFLOW_BLOCK: true;
+
   -- design rules, set false only to see a check fail
   COUNT_WHILE_DISABLED: true;
   DISCARD_QUEUE_ON_PARITY: true;
+  STOP_HOLDS_FLIP: true;
+  STOP_FREES_BUFFER: true;
+  STOP_DISCARDS_QUEUE: true;
+  STOP_CLEARS_LOADED: true;
 
 type
   part_t: scalarset(PARTITIONS);
@@ -48,6 +55,8 @@ type
   end;
   buffer_state_t: enum { BUF_FREE, BUF_COMMITTED, BUF_APPLYING };
   seq_state_t: enum { SEQ_IDLE, SEQ_CHECK, SEQ_BROADCAST, SEQ_FLIP, SEQ_DRAIN, SEQ_REPLAY };
+  outcome_t: enum { OUT_NONE, OUT_FINISHED, OUT_DROPPED_EARLY, OUT_DROPPED_LATE };
+  reload_t: enum { RELOAD_NONE, RELOAD_FAILED, RELOAD_FULL };
 
   lookup_step_t: enum { READ_ADJ, READ_ENCAP, DELIVERED };
   lookup_t: record
@@ -75,6 +84,7 @@ var
   err_stage_parity: boolean;
   err_apply_parity: boolean;
   err_underflow: boolean;
+  tables_loaded: boolean;
 
   -- partitions
   upd: array [part_t] of upd_queue_t;
@@ -95,7 +105,8 @@ var
   golden: table_t;
   expected: slots_t;
   failed: batch_t;
-  reload_due: boolean;
+  reload_due: reload_t;
+  outcome: outcome_t;
   unusual_left: 0..1;
 
 -- queues
@@ -202,9 +213,23 @@ begin
   undefine seq_word;
 end;
 
+procedure record_drop();
+begin
+  if seq_state = SEQ_DRAIN | seq_state = SEQ_REPLAY then
+    if tables_loaded then
+      error "batch dropped after its flip with the tables marked loaded";
+    endif;
+    outcome := OUT_DROPPED_LATE;
+  else
+    outcome := OUT_DROPPED_EARLY;
+  endif;
+end;
+
 procedure apply_fault();
 begin
   err_apply_parity := true;
+  tables_loaded := false;
+  record_drop();
   failed := staged[queue[0]];
   unusual_left := unusual_left - 1;
   if DISCARD_QUEUE_ON_PARITY then
@@ -214,6 +239,64 @@ begin
   endif;
   seq_state := SEQ_IDLE;
   undefine seq_word;
+end;
+
+procedure send_flip();
+var
+  m: upd_t;
+begin
+  m.op := UPD_FLIP;
+  undefine m.slot;
+  undefine m.word;
+  undefine m.data;
+  undefine m.enable;
+  broadcast(m);
+end;
+
+-- underflow block, where a flip already sent stands
+procedure stop_updates();
+begin
+  if seq_state != SEQ_IDLE then
+    record_drop();
+    if seq_state = SEQ_FLIP & !STOP_HOLDS_FLIP & upd_room() then
+      send_flip();
+    endif;
+    if STOP_FREES_BUFFER then
+      finish_batch();
+    else
+      seq_state := SEQ_IDLE;
+      undefine seq_word;
+    endif;
+  endif;
+  if STOP_DISCARDS_QUEUE then
+    for b: buffer_id_t do
+      if buffer[b] = BUF_COMMITTED then
+        buffer[b] := BUF_FREE;
+        undefine staged[b];
+      endif;
+    endfor;
+    if queue_used > 0 & buffer[queue[0]] = BUF_FREE then
+      undefine queue;
+      queue_used := 0;
+    elsif queue_used = 2 then
+      undefine queue[1];
+      queue_used := 1;
+    endif;
+  endif;
+end;
+
+function flip_on_way(p: part_t): boolean;
+begin
+  return exists k: 0..UPD_DEPTH-1 do
+    k < upd[p].used & upd[p].item[k].op = UPD_FLIP
+  endexists;
+end;
+
+function updates_on_way(): boolean;
+begin
+  return exists p: part_t do exists k: 0..UPD_DEPTH-1 do
+    k < upd[p].used & upd[p].item[k].op != UPD_LANE_ENABLE
+  endexists endexists;
 end;
 
 -- drain judgement
@@ -308,6 +391,7 @@ ruleset unusual: 0..1 do
     err_stage_parity := false;
     err_apply_parity := false;
     err_underflow := false;
+    tables_loaded := true;
     for p: part_t do
       upd[p].used := 0;
       undefine upd[p].item;
@@ -340,7 +424,8 @@ ruleset unusual: 0..1 do
       golden[w] := false;
     endfor;
     undefine failed;
-    reload_due := false;
+    reload_due := RELOAD_NONE;
+    outcome := OUT_FINISHED;
     unusual_left := unusual;
   end;
 endruleset;
@@ -352,8 +437,9 @@ ruleset b: buffer_id_t; mask: 1..3; good: boolean do
   rule "commit"
     buffer[b] = BUF_FREE & mask != 2
     & !err_stage_parity & !err_apply_parity
+    & !(UNDERFLOW_BLOCK & err_underflow)
     & (good | unusual_left > 0)
-    & (!reload_due | (mask = 3 & good))
+    & (reload_due = RELOAD_NONE | (mask = 3 & good))
   ==>
   var
     plan: table_t;
@@ -366,9 +452,8 @@ ruleset b: buffer_id_t; mask: 1..3; good: boolean do
         plan := table_after(plan, staged[queue[q]]);
       endif;
     endfor;
-    if reload_due then
+    if reload_due = RELOAD_FAILED then
       batch := failed;
-      reload_due := false;
       undefine failed;
     else
       for w: word_t do
@@ -386,6 +471,7 @@ ruleset b: buffer_id_t; mask: 1..3; good: boolean do
         unusual_left := unusual_left - 1;
       endif;
     endif;
+    reload_due := RELOAD_NONE;
 
     buffer[b] := BUF_COMMITTED;
     staged[b] := batch;
@@ -406,6 +492,9 @@ ruleset enable: boolean do
     if enable | !COUNT_WHILE_DISABLED then
       counting := enable;
     endif;
+    if enable then
+      tables_loaded := true;
+    endif;
     lane_request := enable;
   end;
 endruleset;
@@ -414,8 +503,12 @@ rule "clear errors"
   err_stage_parity | err_apply_parity | err_underflow
 ==>
 begin
+  -- after an underflow the slots may differ, so software rewrites both
+  -- words before anything else
   if err_apply_parity then
-    reload_due := true;
+    reload_due := RELOAD_FAILED;
+  elsif err_underflow & UNDERFLOW_BLOCK then
+    reload_due := RELOAD_FULL;
   endif;
   err_stage_parity := false;
   err_apply_parity := false;
@@ -437,6 +530,7 @@ begin
   err_stage_parity := false;
   err_apply_parity := false;
   err_underflow := false;
+  tables_loaded := false;
   for p: part_t do
     upd[p].used := 0;
     undefine upd[p].item;
@@ -464,7 +558,8 @@ begin
   undefine golden;
   undefine expected;
   undefine failed;
-  reload_due := false;
+  reload_due := RELOAD_NONE;
+  outcome := OUT_NONE;
 end;
 
 -- sequencer
@@ -475,6 +570,7 @@ rule "start batch"
 begin
   buffer[queue[0]] := BUF_APPLYING;
   seq_state := SEQ_CHECK;
+  outcome := OUT_NONE;
 end;
 
 rule "parity check and drain wait"
@@ -484,6 +580,7 @@ rule "parity check and drain wait"
 begin
   if !staged[queue[0]].parity_ok then
     err_stage_parity := true;
+    outcome := OUT_DROPPED_EARLY;
     if DISCARD_QUEUE_ON_PARITY then
       drop_queue();
     else
@@ -523,6 +620,7 @@ ruleset upset: boolean do
         undefine seq_word;
       else
         expected[1 - seq_epoch] := golden;
+        outcome := OUT_FINISHED;
         finish_batch();
       endif;
     endif;
@@ -532,15 +630,8 @@ endruleset;
 rule "flip"
   seq_state = SEQ_FLIP & upd_room()
 ==>
-var
-  m: upd_t;
 begin
-  m.op := UPD_FLIP;
-  undefine m.slot;
-  undefine m.word;
-  undefine m.data;
-  undefine m.enable;
-  broadcast(m);
+  send_flip();
   seq_epoch := 1 - seq_epoch;
   golden := table_after(golden, staged[queue[0]]);
   expected[seq_epoch] := golden;
@@ -720,6 +811,12 @@ ruleset e: epoch_t do
     unusual_left := unusual_left - 1;
     if counting then
       err_underflow := true;
+      if UNDERFLOW_BLOCK then
+        if STOP_CLEARS_LOADED then
+          tables_loaded := false;
+        endif;
+        stop_updates();
+      endif;
     endif;
   end;
 endruleset;
@@ -727,10 +824,36 @@ endruleset;
 invariant "count equals stamps less retires"
   forall e: epoch_t do count[e] = counted(e) endforall;
 
-invariant "sequencer epoch leads every partition by at most one flip"
+invariant "sequencer and partition epochs agree once no flip is on its way"
   forall p: part_t do
-    part_epoch[p] = seq_epoch | seq_state = SEQ_DRAIN | seq_state = SEQ_FLIP
+    (part_epoch[p] = seq_epoch) != flip_on_way(p)
   endforall;
+
+invariant "a buffer is applying only while a batch is in progress"
+  seq_state = SEQ_IDLE
+  -> forall b: buffer_id_t do buffer[b] != BUF_APPLYING endforall;
+
+invariant "no batch stays committed while updates are blocked"
+  UNDERFLOW_BLOCK & err_underflow
+  -> forall b: buffer_id_t do buffer[b] != BUF_COMMITTED endforall;
+
+invariant "finished batch missing from a slot"
+  outcome = OUT_FINISHED & !updates_on_way()
+  -> forall p: part_t do forall e: epoch_t do forall w: word_t do
+       isundefined(golden[w]) | slot[p][e][w] = golden[w]
+     endforall endforall endforall;
+
+invariant "batch dropped before its flip changed the live slot"
+  outcome = OUT_DROPPED_EARLY & !updates_on_way()
+  -> forall p: part_t do forall w: word_t do
+       isundefined(golden[w]) | slot[p][seq_epoch][w] = golden[w]
+     endforall endforall;
+
+invariant "batch dropped after its flip looks finished"
+  outcome = OUT_DROPPED_LATE & !updates_on_way()
+  -> forall p: part_t do exists w: word_t do
+       !isundefined(golden[w]) & slot[p][1 - seq_epoch][w] != golden[w]
+     endexists endforall;
 
 liveness "every committed batch completes"
   seq_state = SEQ_IDLE & queue_used = 0;

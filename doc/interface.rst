@@ -6,6 +6,11 @@ partition ``nhu_replica``, and what the registers do. It is written to be
 verified from. The constants named here are in the design package
 (``rtl/nhu_pkg.sv``).
 
+Two releases are described. Release 1.0 is the RTL in ``rtl/``. Release 1.1
+differs from it only in what a retire underflow does to updates, as section
+Retire underflow block describes, and is built as an ECO on the routed top
+(``eco/underflow_block/``). Everything else holds for both.
+
 Ports of nhu_top
 ----------------
 
@@ -213,7 +218,8 @@ finds its count at zero. Otherwise the count stays one low until the last
 retire of that epoch, and a batch applied meanwhile can overwrite a slot
 under a lookup. After ``RETIRE_UNDERFLOW`` software must treat the tables as
 not loaded, disable the lanes, wait out the egress pipelines and reload both
-slots. Retire reports are discarded without error from a core
+slots. In release 1.1 the underflow also stops updates until software clears
+it (section Retire underflow block). Retire reports are discarded without error from a core
 reset until the first write of ``CONTROL.LANE_ENABLE = 1`` after it. From then
 on they are counted, also while the lanes are disabled later.
 
@@ -291,6 +297,70 @@ Error injection. ``INJECT`` flips up to two chosen bits of the next encoded
 word that the sequencer writes (broadcast or replay), and then clears
 itself. One bit gives a correctable error and two bits an uncorrectable one.
 Bits 64 to 127 have no effect on an adjacency word.
+
+Retire underflow block
+----------------------
+
+In release 1.1, while ``ERROR.RETIRE_UNDERFLOW`` is set, the top stops
+applying batches, as it already does while ``STAGE_PARITY`` or
+``APPLY_PARITY`` is set. No register, port or address is added.
+
+==============================  ===============  ==============================================
+Item                            Release 1.0      Release 1.1
+==============================  ===============  ==============================================
+Commit                          accepted         refused, sets ``COMMIT_REFUSED``
+Committed batch not yet taken   applied later    discarded, its buffer is freed
+Batch in progress               runs to its end  no further write or flip, its buffer is freed
+                                                 and the sequencer returns to idle
+``STATUS.TABLES_LOADED``        kept             cleared by the underflow
+Entry load, readback            as usual         unchanged
+Lane enable, retire counting    as usual         unchanged
+==============================  ===============  ==============================================
+
+A batch is in progress from the drain check through the broadcast, the flip
+and the drain wait to the end of its replay.
+
+Cycles. Let ``b`` be the first core cycle in which ``ERROR.RETIRE_UNDERFLOW``
+reads 1. The retire that underflows is at ``retire_valid`` in cycle
+``b - 4``, and ``STATUS.TABLES_LOADED`` reads 0 from cycle ``b``.
+
+- The last write or flip that the sequencer sends is the one it issues in
+  cycle ``b - 1``, which leaves its output register in cycle ``b``. From
+  cycle ``b`` it issues none.
+- A sequencer that is busy in cycle ``b`` reports its batch ended in that
+  cycle. Its buffer and every committed buffer read free (or loading, where
+  loading moves to it) from cycle ``b + 1``, and the sequencer is idle from
+  cycle ``b + 1``. The partitions keep every write and flip sent before.
+- If cycle ``b`` is the flip cycle, the cycle after the last write of the
+  broadcast, no flip is sent and ``STATUS.EPOCH`` keeps its value. The idle
+  slot then holds the whole batch and the live slot is unchanged.
+- If the flip was sent before cycle ``b``, it stands. The new epoch stays
+  live and the old slot is not replayed, so the two slots differ for the
+  entries of that batch.
+- A commit that reaches the staging control in cycle ``b`` or later is
+  refused. One in cycle ``b - 1`` is accepted and then discarded at the end
+  of cycle ``b``.
+- The loading buffer keeps its entries, and entry loads continue.
+- A write of ``CONTROL.LANE_ENABLE = 1`` in cycle ``b - 1``, the cycle of the
+  underflow event, leaves ``TABLES_LOADED`` clear, as with ``APPLY_PARITY``.
+  One in a later cycle sets it.
+
+A write of 1 to ``ERROR`` bit 0 in cycle ``w`` clears the bit from cycle
+``w + 1``, and a commit from that cycle on is accepted. If another underflow
+event is in cycle ``w``, the bit stays set and updates stay stopped. A core
+reset clears the bit and the block with the rest of the core domain. A ring
+reset alone leaves both.
+
+What the block cannot undo. A single false retire (duplicate or early) makes
+its epoch's count run one low. The drain of that epoch then ends while its
+last lookup is still in flight, and a batch can write the slot that lookup
+reads before anything is seen. The retire that finally underflows is that
+lookup's own, after which the count is exact again. The block therefore
+protects lookups only from the second false retire of an epoch on, when the
+count is still low at the moment of the underflow and lookups of that epoch
+are still in flight. After any underflow software must still treat the
+tables as not loaded, disable the lanes, wait out the egress pipelines,
+clear the error and reload both slots.
 
 Register ring
 -------------
@@ -401,7 +471,8 @@ Bit    Name             Meaning
 0      EPOCH            Live epoch as sent by the sequencer
 1      LANES_ENABLED    Value of CONTROL.LANE_ENABLE
 2      TABLES_LOADED    Set by writing LANE_ENABLE = 1, cleared by a core reset
-                        and by APPLY_PARITY
+                        and by APPLY_PARITY (in release 1.1 also by
+                        RETIRE_UNDERFLOW)
 3      BUSY             A batch is committed and not yet applied in full
 4      DRAINING         The sequencer waits for a drain longer than DRAIN_LIMIT
 5      STOPPED          An in-flight count is at or above the stop level
@@ -419,7 +490,8 @@ Bit    Name              Set when
 1      STAGE_PARITY      A batch was refused before writing, for parity
 2      APPLY_PARITY      A broadcast or replay stopped on a parity error
 3      COMMIT_REFUSED    A commit was refused: empty batch, no loading buffer,
-                         or STAGE_PARITY or APPLY_PARITY set
+                         or STAGE_PARITY or APPLY_PARITY set (in release 1.1
+                         also RETIRE_UNDERFLOW)
 4      LOAD_OVERRUN      An entry load found no loading buffer, or a full one
 5      DRAIN_TIMEOUT     A drain wait exceeded DRAIN_LIMIT
 =====  ================  =====================================================
@@ -444,6 +516,12 @@ Readback and flip                           In update-bus order. A readback sent
 Commit during a broadcast, drain or replay  Queued in the other buffer and applied after the
                                             current batch, unless a parity error discards it.
 Commit while a parity error is set          Refused, COMMIT_REFUSED.
+Commit while RETIRE_UNDERFLOW is set        Release 1.0: accepted. Release 1.1: refused,
+                                            COMMIT_REFUSED.
+Underflow and parity error in one cycle     Release 1.1: both error bits are set and the batch
+                                            stops at that word, as for either alone.
+Underflow and clearing write in one cycle   ERROR bit 0 stays set, in both releases. In release
+                                            1.1 updates stay stopped.
 Entry load with no loading buffer           Dropped, LOAD_OVERRUN, error response.
 Retire and stamp of one epoch in a cycle    Retires are subtracted first, then stamps added.
 Ring request while one is outstanding       Dropped, recorded in the waiting response.

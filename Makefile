@@ -8,6 +8,7 @@ include tools/flow.mk
 -include tb/unit.mk
 include scripts/checks.mk
 -include tools/handoff.mk
+-include tools/eco.mk
 include scripts/docs.mk
 
 .PHONY: help
@@ -50,10 +51,32 @@ layouts:
 	$(MAKE) gds-top views-top
 
 signoff: layouts
+	$(MAKE) eco-gds
 	status=0; \
 	$(SIGNOFF) run signoff/nhu_replica.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/replica_full || status=1; \
 	$(SIGNOFF) run signoff/nhu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top_full || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/eco_full || status=1; \
 	$(MAKE) check-floorplan REPLICA_CHECK_DB=$(REPLICA_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) check-floorplan-top TOP_CHECK_DB=$(TOP_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) project-checks IR_MAPS_SIGNOFF_REPLICA=$(SIGNOFF_OUT)/replica_full IR_MAPS_SIGNOFF_TOP=$(SIGNOFF_OUT)/top_full || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+# The project's checks on the ECO's top: its floorplan, scan shift through
+# the chains traced in its own database, the four-state run of the patched
+# RTL, flat timing with the partition, the Vt share and the drop maps from
+# its own sign-off run.
+ECO_CONFIG = signoff/nhu_top-$(ECO_NAME).toml
+ECO_CHECKS = $(ECO_BUILD)/checks
+
+.PHONY: eco-checks
+eco-checks:
+	status=0; \
+	$(MAKE) check-floorplan-top TOP_CHECK_DB=$(ECO_FINAL)/nhu_top.odb || status=1; \
+	$(MAKE) scan-chains SCAN_CHAINS_DEF=$(ECO_FINAL)/nhu_top.def SCAN_CHAINS_REPORT=$(ECO_CHECKS)/scan_chains.txt || status=1; \
+	$(MAKE) project-checks CHECKS_BUILD=$(ECO_CHECKS) CHECKS_TOP_DEF=$(ECO_FINAL)/nhu_top.def \
+	  CHECKS_TOP_CHAINS=$(ECO_CHECKS)/scan_chains.txt FOUR_STATE_DESIGN=designs/nhu_top-$(ECO_NAME).json \
+	  FLAT_TOP_NETLIST=$(ECO_FINAL)/nhu_top.v FLAT_TOP_SPEF_slow=$(ECO_FINAL)/nhu_top.spef FLAT_TOP_SPEF_fast=$(ECO_FINAL)/nhu_top.spef \
+	  CHECKS_PICTURES=$(ECO_BUILD)/pictures \
+	  IR_MAPS_SIGNOFF_REPLICA=$(SIGNOFF_OUT)/replica_full IR_MAPS_SIGNOFF_TOP=$(SIGNOFF_OUT)/eco_full || status=1; \
 	exit $$status

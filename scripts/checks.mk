@@ -69,9 +69,11 @@ scan-shift:
 FOUR_STATE_BUILD = $(CHECKS_BUILD)/four_state
 FOUR_STATE_PATCH ?=
 FOUR_STATE_SEED ?= 1
+FOUR_STATE_DESIGN ?= designs/nhu_top.json
 
 four-state:
 	python3 $(CHECKS_ROOT)/scripts/four_state.py prepare --out $(FOUR_STATE_BUILD) --patch "$(FOUR_STATE_PATCH)" \
+	  --design $(FOUR_STATE_DESIGN) \
 	  --model tb/macros/fakeram_256x64.sv tb/macros/fakeram_256x128.sv tb/cells/ICGx1_ASAP7_75t_L.sv \
 	  --bench tb/four_state/nhu_four_state_tb.sv
 	$(call checks_simulate,$(FOUR_STATE_BUILD)/files.f,nhu_four_state_tb,$(FOUR_STATE_SEED)) \
@@ -180,3 +182,17 @@ endif
 	  --replica-dir $(IR_MAPS_REPLICA_DIR) --replica-def $(CHECKS_REPLICA_DEF) \
 	  --top-dir $(IR_MAPS_TOP_DIR) --top-def $(CHECKS_TOP_DEF) > $(IR_MAPS_BUILD)/summary.txt; \
 	status=$$?; cat $(IR_MAPS_BUILD)/summary.txt; exit $$status
+
+# Chain report of a routed top, traced in its own database, for the scan
+# shift check of a database that the flow's stitch step did not write.
+SCAN_CHAINS_DEF ?= $(CHECKS_TOP_DEF)
+SCAN_CHAINS_REPORT ?= $(CHECKS_BUILD)/scan_chains.txt
+
+.PHONY: scan-chains
+scan-chains:
+	@mkdir -p $(dir $(SCAN_CHAINS_REPORT))
+	CHECK_LEFS="$(CHECKS_LEFS) $(CHECKS_REPLICA_LEF)" CHECK_DEF=$(SCAN_CHAINS_DEF) CHECK_HEAD_INSTANCE=u_replica3 \
+	  CHECK_PARTITION_CHAINS=8 CHECK_PORT_HEADS="scan_in[8]" CHECK_REPORT=$(SCAN_CHAINS_REPORT) \
+	  $(CHECKS_LAYOUT) $(CHECKS_ROOT)/scripts/scan_chains.tcl > $(SCAN_CHAINS_REPORT).log 2>&1 \
+	  || { tail -5 $(SCAN_CHAINS_REPORT).log; exit 1; }
+	grep "^scan_chains" $(SCAN_CHAINS_REPORT).log | tail -1

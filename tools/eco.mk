@@ -120,3 +120,16 @@ $(ECO_FINAL)/nhu_top.gds: $(ECO_RESULTS)/6_final.def $(TOP_REPLICA_GDS)
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/nhu_top.v
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/nhu_top.spef
 	cp $(ECO_RESULTS)/6_final.gds $@
+
+# views of the ECO's top for chip integration, one corner a session
+.PHONY: eco-views
+eco-views: $(ECO_FINAL)/nhu_top.gds
+	for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$(NHU_VIEW_LIBS_slow)";; typical) libs="$(NHU_VIEW_LIBS_typical)";; fast) libs="$(NHU_VIEW_LIBS_fast)";; esac; \
+	  VIEW_CELL=nhu_top VIEW_CORNER=$$corner VIEW_LIBS="$$libs $(NHU_LIB_DIR)/fakeram_256x128.lib $(TOP_REPLICA_VIEWS)/nhu_replica_$$corner.lib" \
+	  VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(TOP_SDC) VIEW_OUT=$(ECO_FINAL) PLATFORM_DIR=$(NHU_PLATFORM_DIR) \
+	  $(LAYPNR) -exit -no_splash -threads $(ECO_CORES) $(NHU_ROOT)/flow/common/views.tcl > $(ECO_FINAL)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_FINAL)/views_$$corner.log; exit 1; }; \
+	done
+	@grep -h "^worst slack" $(ECO_FINAL)/views_*.log || true

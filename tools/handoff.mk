@@ -8,27 +8,34 @@ HANDOFF_KLAYOUT_PYTHON ?= timeout $(HANDOFF_TIMEOUT) $(or $(PYTHON_EXE),python3)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 
+# Release 1.1: the top's views come from the ECO's database and its own
+# sign-off run, the partition's from its released run.
+HANDOFF_TOP_FINAL ?= $(ECO_FINAL)
+HANDOFF_TOP_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_PICTURES ?= $(ECO_BUILD)/pictures
+
 # databases and views that the hand-off takes, and the runs that make them
 HANDOFF_REPLICA_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(REPLICA_VIEWS)/nhu_replica_$(corner).lib)
-HANDOFF_TOP_VIEWS = $(TOP_FINAL)/nhu_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FINAL)/nhu_top_$(corner).lib)
+HANDOFF_TOP_VIEWS = $(HANDOFF_TOP_FINAL)/nhu_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_FINAL)/nhu_top_$(corner).lib)
 HANDOFF_SIGNOFF_REPLICA ?= $(NHU_ROOT)/build/signoff/replica_full
-HANDOFF_SIGNOFF_TOP ?= $(NHU_ROOT)/build/signoff/top_full
+HANDOFF_SIGNOFF_TOP ?= $(NHU_ROOT)/build/signoff/eco_full
 HANDOFF_IR_NODES = $(foreach rail,VDD VSS,$(HANDOFF_SIGNOFF_REPLICA)/ir/$(rail).voltage.csv $(HANDOFF_SIGNOFF_TOP)/ir/$(rail).voltage.csv)
-HANDOFF_IR_SUMMARY = $(CHECKS_BUILD)/ir_maps/summary.txt
+HANDOFF_IR_SUMMARY = $(ECO_CHECKS)/ir_maps/summary.txt
 
 $(REPLICA_VIEWS)/nhu_replica.lef $(HANDOFF_REPLICA_LIBS) &: $(REPLICA_FINAL)/nhu_replica.gds
 	$(MAKE) -f $(NHU_ROOT)/Makefile views-replica
 
-$(HANDOFF_TOP_VIEWS) &: $(TOP_FINAL)/nhu_top.gds $(HANDOFF_REPLICA_LIBS)
-	$(MAKE) -f $(NHU_ROOT)/Makefile views-top
+$(HANDOFF_TOP_VIEWS) &: $(HANDOFF_TOP_FINAL)/nhu_top.gds $(HANDOFF_REPLICA_LIBS)
+	$(MAKE) -f $(NHU_ROOT)/Makefile eco-views
 
 # The sign-off runs analyze the drop at the workload's power, which the maps
 # scale to 1.25 times peak. make signoff makes both runs.
 $(HANDOFF_IR_SUMMARY): $(HANDOFF_IR_NODES)
 	$(MAKE) -f $(NHU_ROOT)/Makefile ir-maps IR_MAPS_SIGNOFF_REPLICA=$(HANDOFF_SIGNOFF_REPLICA) \
-	  IR_MAPS_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP)
+	  IR_MAPS_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP) CHECKS_BUILD=$(ECO_CHECKS) CHECKS_TOP_DEF=$(HANDOFF_TOP_FINAL)/nhu_top.def \
+	  CHECKS_PICTURES=$(HANDOFF_PICTURES)
 
-HANDOFF_INPUTS = $(REPLICA_FINAL)/nhu_replica.gds $(TOP_FINAL)/nhu_top.gds $(TOP_LAYOUT_LEF) \
+HANDOFF_INPUTS = $(REPLICA_FINAL)/nhu_replica.gds $(HANDOFF_TOP_FINAL)/nhu_top.gds $(TOP_LAYOUT_LEF) \
   $(REPLICA_VIEWS)/nhu_replica.lef $(HANDOFF_REPLICA_LIBS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_IR_SUMMARY)
 
 # copy a file into the hand-off and record where it came from
@@ -41,17 +48,17 @@ define handoff-files
 	mkdir -p $(HANDOFF_OUT)/nhu_top $(HANDOFF_OUT)/nhu_replica $(HANDOFF_WORK)/sdc $(HANDOFF_WORK)/readback
 	date -u '+%Y-%m-%d %H:%M:%S UTC' > $(HANDOFF_WORK)/started
 	$(call handoff-take,nhu_replica/nhu_replica.gds,$(REPLICA_FINAL)/nhu_replica.gds,make final-replica)
-	$(call handoff-take,nhu_top/nhu_top.gds,$(TOP_FINAL)/nhu_top.gds,make gds-top with the partition merged)
+	$(call handoff-take,nhu_top/nhu_top.gds,$(HANDOFF_TOP_FINAL)/nhu_top.gds,make eco-gds with the partition merged)
 	$(call handoff-take,nhu_replica/nhu_replica.lef,$(TOP_LAYOUT_LEF),make views-replica with obstructions cut at the outline as the top reads it)
-	$(call handoff-take,nhu_top/nhu_top.lef,$(TOP_FINAL)/nhu_top.lef,make views-top)
+	$(call handoff-take,nhu_top/nhu_top.lef,$(HANDOFF_TOP_FINAL)/nhu_top.lef,make eco-views)
 	$(foreach corner,$(HANDOFF_CORNERS),
 	$(call handoff-take,nhu_replica/nhu_replica_$(corner).lib,$(REPLICA_VIEWS)/nhu_replica_$(corner).lib,make views-replica)
-	$(call handoff-take,nhu_top/nhu_top_$(corner).lib,$(TOP_FINAL)/nhu_top_$(corner).lib,make views-top))
+	$(call handoff-take,nhu_top/nhu_top_$(corner).lib,$(HANDOFF_TOP_FINAL)/nhu_top_$(corner).lib,make eco-views))
 	$(call handoff-take,nhu_replica/nhu_replica.v,$(REPLICA_FINAL)/nhu_replica.v,make final-replica)
-	cat $(REPLICA_FINAL)/nhu_replica.v $(TOP_FINAL)/nhu_top.v > $(HANDOFF_OUT)/nhu_top/nhu_top.v
-	$(call handoff-note,nhu_top/nhu_top.v,$(TOP_FINAL)/nhu_top.v,make gds-top with module nhu_replica of make final-replica ahead)
+	cat $(REPLICA_FINAL)/nhu_replica.v $(HANDOFF_TOP_FINAL)/nhu_top.v > $(HANDOFF_OUT)/nhu_top/nhu_top.v
+	$(call handoff-note,nhu_top/nhu_top.v,$(HANDOFF_TOP_FINAL)/nhu_top.v,make eco-gds with module nhu_replica of make final-replica ahead)
 	$(call handoff-take,nhu_replica/nhu_replica.spef,$(REPLICA_FINAL)/nhu_replica.spef,make final-replica)
-	$(call handoff-take,nhu_top/nhu_top.spef,$(TOP_FINAL)/nhu_top.spef,make final-top)
+	$(call handoff-take,nhu_top/nhu_top.spef,$(HANDOFF_TOP_FINAL)/nhu_top.spef,make eco-gds)
 endef
 
 # Port delays as numbers. A session on the routed level resolves the helper's
@@ -63,7 +70,7 @@ HANDOFF_LIBS_slow = $(NHU_VIEW_LIBS_slow) $(NHU_MACRO_LIBS)
 HANDOFF_LIBS_typical = $(NHU_VIEW_LIBS_typical) $(NHU_MACRO_LIBS)
 HANDOFF_LIBS_fast = $(NHU_VIEW_LIBS_fast) $(NHU_MACRO_LIBS)
 HANDOFF_LEVEL_nhu_replica = HANDOFF_NETLIST=$(REPLICA_FINAL)/nhu_replica.v HANDOFF_SPEF=$(REPLICA_FINAL)/nhu_replica.spef
-HANDOFF_LEVEL_nhu_top = HANDOFF_NETLIST=$(TOP_FINAL)/nhu_top.v HANDOFF_SPEF=$(TOP_FINAL)/nhu_top.spef
+HANDOFF_LEVEL_nhu_top = HANDOFF_NETLIST=$(HANDOFF_TOP_FINAL)/nhu_top.v HANDOFF_SPEF=$(HANDOFF_TOP_FINAL)/nhu_top.spef
 HANDOFF_PARTITION_nhu_top = $(HANDOFF_OUT)/nhu_replica/nhu_replica_$(1).lib
 
 # $(call handoff-sdc-session,LEVEL,MODE,CORNER)
@@ -151,12 +158,14 @@ define handoff-readback
 endef
 
 # Check of the abstracts: pins and outline of each LEF against its routed
-# database. HANDOFF_LEF_EDIT names a script that writes a bad copy of the
+# database, and of the top's against release 1.0's. HANDOFF_LEF_EDIT names a script that writes a bad copy of the
 # top's LEF from the good one, and the check then reads the copy.
 HANDOFF_LEF_EDIT ?=
 HANDOFF_CHECK_LEF ?= $(HANDOFF_OUT)/nhu_top/nhu_top.lef
-HANDOFF_DB_nhu_top = $(TOP_RESULTS)/6_final.odb
+HANDOFF_DB_nhu_top = $(HANDOFF_TOP_RESULTS)/6_final.odb
 HANDOFF_DB_nhu_replica = $(REPLICA_RESULTS)/6_final.odb
+# release 1.1's abstract also against release 1.0's routed top: pins and outline unchanged
+HANDOFF_DB_released = $(TOP_RESULTS)/6_final.odb
 HANDOFF_LEF_nhu_replica = $(HANDOFF_OUT)/nhu_replica/nhu_replica.lef
 HANDOFF_LEF_nhu_top = $(if $(HANDOFF_LEF_EDIT),$(HANDOFF_WORK)/check_lef/nhu_top_edited.lef,$(HANDOFF_CHECK_LEF))
 
@@ -165,9 +174,11 @@ define handoff-check-lef
 	mkdir -p $(HANDOFF_WORK)/check_lef
 	$(if $(HANDOFF_LEF_EDIT),python3 $(HANDOFF_LEF_EDIT) $(HANDOFF_CHECK_LEF) $(HANDOFF_LEF_nhu_top))
 	status=0; \
-	for level in nhu_replica nhu_top; do \
+	for level in nhu_replica nhu_top nhu_top_release_1_0; do \
 	  case $$level in nhu_top) db=$(HANDOFF_DB_nhu_top); lef=$(HANDOFF_LEF_nhu_top);; \
+	    nhu_top_release_1_0) db=$(HANDOFF_DB_released); lef=$(HANDOFF_LEF_nhu_top);; \
 	    *) db=$(HANDOFF_DB_nhu_replica); lef=$(HANDOFF_LEF_nhu_replica);; esac; \
+	  echo "abstract $$level"; \
 	  HANDOFF_DB=$$db HANDOFF_OUT=$(HANDOFF_WORK)/check_lef/$$level.pins \
 	    $(HANDOFF_LAYOUT) $(NHU_ROOT)/scripts/handoff_pins.tcl > $(HANDOFF_WORK)/check_lef/$$level.log 2>&1 \
 	    || { tail -5 $(HANDOFF_WORK)/check_lef/$$level.log; status=1; continue; }; \
@@ -227,11 +238,11 @@ define handoff-ir
 	$(foreach level,nhu_replica nhu_top,
 	python3 $(NHU_ROOT)/scripts/handoff_ir.py --level $(level) --scale 1.25 --tile $(HANDOFF_TILE) \
 	  --analysis $(HANDOFF_IR_$(level)) \
-	  --def $(if $(filter nhu_top,$(level)),$(TOP_FINAL)/nhu_top.def,$(REPLICA_FINAL)/nhu_replica.def) \
-	  --summary $(HANDOFF_IR_SUMMARY) --pictures $(CHECKS_PICTURES) --out $(HANDOFF_OUT)/$(level) \
+	  --def $(if $(filter nhu_top,$(level)),$(HANDOFF_TOP_FINAL)/nhu_top.def,$(REPLICA_FINAL)/nhu_replica.def) \
+	  --summary $(HANDOFF_IR_SUMMARY) --pictures $(HANDOFF_PICTURES) --out $(HANDOFF_OUT)/$(level) \
 	  > $(HANDOFF_WORK)/ir_$(level).txt; status=$$?; cat $(HANDOFF_WORK)/ir_$(level).txt; exit $$status
 	$(foreach rail,VDD VSS,
-	$(call handoff-note,$(level)/$(level)_ir_$(rail).png,$(CHECKS_PICTURES)/checks_ir_$(level)_$(rail).png,make ir-maps)
+	$(call handoff-note,$(level)/$(level)_ir_$(rail).png,$(HANDOFF_PICTURES)/checks_ir_$(level)_$(rail).png,make ir-maps)
 	$(call handoff-note,$(level)/$(level)_ir_$(rail)_tiles.csv,$(HANDOFF_SIGNOFF_$(if $(filter nhu_top,$(level)),TOP,REPLICA))/ir/$(rail).voltage.csv,make handoff from the drop of make signoff times 1.25)))
 	$(call handoff-take,ir_summary.txt,$(HANDOFF_IR_SUMMARY),make ir-maps)
 endef

@@ -25,9 +25,10 @@ bench:
 
 # function checks of the sign-off command
 .PHONY: signoff-function
-signoff-function:
+signoff-function: eco-src
 	$(SIGNOFF) run signoff/nhu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function_top
 	$(SIGNOFF) run signoff/nhu_replica.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function_replica
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function_eco
 
 # constraints and taps before routing, every level
 .PHONY: early
@@ -36,7 +37,12 @@ early: place-replica synth-top
 	$(SIGNOFF) run signoff/nhu_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_CORES) --out build/signoff/ci_early_top
 
 .PHONY: ci
-ci: signoff-function ci-flow early unit
+ci: signoff-function ci-flow early unit eco-unit
+
+# unit benches and proofs on the patched copy of release 1.1
+.PHONY: eco-unit
+eco-unit: eco-src
+	$(MAKE) -f $(ECO_SRC)/tb/unit.mk unit UNIT_OUT=$(ECO_BUILD)/unit
 
 # Every level from its sources to GDS and views, the whole sign-off run of
 # each level, the floorplan checks on the routed databases and the project's

@@ -80,3 +80,90 @@ Case   Failing case                                Severity  Fix                
 6      An in-flight count overflows while the      moderate  16-bit counts, stop level 64,512, at most   review (stop level in both epochs),
        lanes keep stamping.                                  64,583 reached                              pipeline model (limit exact)
 =====  ==========================================  ========  ==========================================  ===========================================
+
+Release 1.1
+-----------
+
+The release 1.1 change was reviewed in the same way, against the
+requirements, the proposed change and the released design, before the
+models or the RTL were changed. The first proposal was a read-only register
+``UNDERFLOW_SOURCE`` that recorded the retire slots and the epoch of each
+underflow, so that software could trace a bad retire to its egress pipeline.
+Its review found four cases. Runs and cases named in lower case belong to
+the patched testbench (``eco/underflow_block/``), which the release 1.1
+sign-off configuration runs with the others.
+
+=====  ==========================================  ========  ==========================================  ===========================================
+Row    Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ===========================================
+E1     The register names the wrong pipeline in    serious   Register dropped. The underflow now stops   underflow, cases idle, queued, check,
+       the commonest case. Epoch 0 holds three               updates instead, clears ``TABLES_LOADED``   broadcast, flip, flip_queued, drain and
+       lookups that egress pipelines 0, 1 and 2              and refuses commits until software clears   replay (an underflow in every state of the
+       will retire, and pipeline 3 sends a                   it                                          sequencer)
+       duplicate retire (count 2, no error).
+       Pipelines 0 and 1 retire (count 0), and
+       the genuine retire of pipeline 2
+       underflows and is recorded.
+E2     Read-then-clear loses source bits. An       moderate  Dropped with E1                             none
+       underflow between the read and the
+       clearing write, some 50 core cycles apart
+       over the ring, is cleared unseen.
+E3     The scan shift check reads the released     moderate  The change adds no flip-flop. The checks    scan shift check of the ECO's top, on the
+       chain report, so the register's                       of the ECO's top read the chains of its     chains traced in its own database
+       flip-flops in a chain would fail it on the            own database                                (``make signoff``)
+       ECO's top.
+E4     The budget placed the new paths in the      moderate  The budget names the west column for        sign-off timing and flat timing of the
+       south band, but the tracker's popcount and            every new path                              ECO's top
+       count stages and ``retire_underflow``
+       stand in the west column beside the
+       status unit. Only the event registers are
+       in the south band.
+=====  ==========================================  ========  ==========================================  ===========================================
+
+The register was dropped for the change that the interface specification
+describes in section Retire underflow block, and the replacement was
+reviewed in turn.
+
+=====  ==========================================  ========  ==========================================  ===========================================
+Row    Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ===========================================
+E5     An underflow in the flip cycle splits the   serious   In the flip state one term gates both the   underflow, cases flip and flip_queued, and
+       epoch. The stop skips the sequencer's                 flip on the bus and the epoch toggle. The   the model copies
+       epoch toggle while the flip decode still              live epoch stays and the idle slot holds    ``protocol_flip_split`` and
+       puts the flip on the bus, so every                    the whole batch                             ``pipeline_flip_split`` (``make model``)
+       partition flips and the sequencer does
+       not. The next drain never ends
+       (``DRAIN_TIMEOUT``), and only a core
+       reset recovers.
+E6     The ECO route cannot be kept to the         serious   Every net whose wiring changes is counted,  ECO sign-off checks ``frozen`` and
+       changed nets. The router also moves                   under a ceiling from a trial route. After   ``goals`` (cells added, removed, moved and
+       neighbouring wires and the clock trunk,               routing every endpoint of both modes is     resized, nets rerouted), the ECO's timing
+       which starts beside this logic, so a                  timed at SS and FF, and hold is repaired    stage (every endpoint at SS and FF, and a
+       ceiling taken from the patch fails. A                 wherever it moved                           list of the endpoints within 30 ps of a
+       moved trunk wire can take the top's worst                                                         hold miss at FF whose hold moved against
+       hold margin (8.2 ps at FF into                                                                    the released database), and slack and flat
+       ``u_replica0``), which a repair on the                                                            timing of the ECO's top
+       changed nets alone would not see.
+E7     Stopping a started batch protects no        moderate  The reason for the change states this       underflow, cases false_one and false_two
+       lookup when only one retire is false. The             limit, and the interface specification
+       count runs one low, the drain ends with               says what the block cannot undo
+       the last lookup in flight, and that
+       lookup's own retire is the one that
+       underflows, after which the count is
+       exact.
+E8     The change alters the batch rules (a        moderate  Both models take the stop in every busy     ``make model`` (specification, section
+       flipped batch can end without its replay,             state, the flip rule and a property that    Protocol model)
+       an underflow drops queued batches), but               tells a dropped batch from a finished one,
+       the proposal left the protocol models as              and were run before the patched RTL was
+       they were.                                            tested
+=====  ==========================================  ========  ==========================================  ===========================================
+
+The second review found the rest of the replacement sound: the staging
+buffers under the block (commits refused, committed buffers freed, the
+loading buffer kept), the stops in the drain check, the broadcast, the drain
+wait and the replay, bus order with readbacks and lane enables, an underflow
+in the same cycle as a parity fault, a commit, a clearing write or a lane
+enable, each reset alone, scan and the four-state check (no flip-flop is
+added), equivalence with register names kept, the abstract, and the area and
+timing of the new paths. The meetings and the resets are cases of the run
+underflow_meet (specification, section Test cases).

@@ -664,59 +664,173 @@ must change a word in its model of the staging buffer after the check. Run:
 unit bench ``apply_parity`` (``make unit``), which upsets a word in the
 broadcast and in the replay, each with a batch queued.
 
-The cases below are for release 1.1. No bench run covers them yet. The first
-two follow the stops and the flip split of the models. The false-retire cases
-and the clearing write with the bit already set lie outside the models and
-follow the release 1.1 design review. In each case ``b`` is the first cycle in
-which ``ERROR.RETIRE_UNDERFLOW`` reads 1, four cycles after the retire that
-underflows is at ``retire_valid``.
+The cases below are for release 1.1. They are cases of two runs of the patched
+testbench, underflow (``+test=underflow +seed=10``) and underflow_meet
+(``+test=underflow_meet +seed=11``), and ``+case=NAME`` runs one case alone.
+The first two follow the stops and the flip split of the models. The
+false-retire cases, the meetings and the resets lie outside the models and
+follow the release 1.1 design review.
 
-Underflow in each sequencer state. A batch is committed with a second batch
-queued, and a false retire is timed so that ``b`` falls in the drain check,
-the broadcast, the drain wait and the replay, one run each. In every run
-``TABLES_LOADED`` reads 0 from ``b``, no write or flip issued in ``b`` or
-later reaches a partition, ``STATUS.BUSY`` is clear and both buffers are free
-from ``b + 1``, and every commit is refused with ``COMMIT_REFUSED`` until the
-bit is cleared. Stopped in the drain check or the broadcast, ``STATUS.EPOCH``
-keeps its value and a readback of the live slot shows the old version in
-every replica. Stopped in the drain wait or the replay, ``STATUS.EPOCH``
-shows the new epoch, the live slot holds the batch, and a readback of the old
-slot shows the old version of every entry that the replay had not reached.
-Lookups return the live version throughout. After the bit is cleared, a
-reload of both slots completes, readbacks show both slots equal, and a write
-of ``CONTROL.LANE_ENABLE`` = 1 sets ``TABLES_LOADED``.
+In each case ``b`` is the first cycle in which ``ERROR.RETIRE_UNDERFLOW``
+reads 1, four cycles after the retire that underflows is at
+``retire_valid``. A batch is held in its drain check or its drain wait by a
+lookup whose retire the testbench holds back. Registers are read over the
+ring some tens of cycles after ``b``, so the testbench checks the cycle
+``b`` itself through the writes and flips that reach the partitions, by
+readback of both slots in every replica. After each case the error is
+cleared, the entries left in the loading buffer, if any, are committed and
+must reach both slots of every replica, and the lanes are enabled again.
 
-Underflow in the flip cycle. As above, with ``b`` the cycle after the last
-write of the broadcast. No flip is sent, ``STATUS.EPOCH`` and
-``lane_rsp_epoch`` keep their values, and a readback of the idle slot shows
-the whole batch in every replica while the live slot shows the old version.
-After the bit is cleared, the reload passes its drain check without
-``DRAIN_TIMEOUT`` and completes. When ``b`` is one cycle later, in the first
-cycle of the drain wait, the flip stands and the drain wait case applies.
+Underflow in each sequencer state. In every case of this group
+``TABLES_LOADED`` reads 0 after ``b``, ``STATUS.BUSY`` is clear and every
+committed buffer is free, a commit is refused with ``COMMIT_REFUSED``, the
+loading buffer keeps its entries, and both counts read as the model gives
+them. No write or flip issued in ``b`` or later reaches a partition, and
+every lookup returns the version in the slot of the epoch that it was
+stamped with. Run: underflow, with these cases:
 
-One false retire. One lookup of epoch ``e`` is in flight and a batch waits on
-the drain of ``e``. A retire of ``e`` with no descriptor behind it brings the
-count to zero, the drain ends, and the batch writes the slot of ``e`` while
-the lookup is still in flight, its own retire held back. That retire then sets
-``RETIRE_UNDERFLOW``, ``TABLES_LOADED`` clears, both counts read zero, and
-updates stop from ``b``. The case shows what the block cannot undo, so the
-testbench expects the writes before ``b`` and checks that nothing is written
-from ``b`` on.
+================  ============================================================
+Case              Set-up and outcome
+================  ============================================================
+idle              Two batches have completed and a third is being loaded.
+                  Its entries are in neither slot until they are committed
+                  after the bit is cleared. An idle sequencer takes a
+                  committed batch at once, so an idle sequencer with
+                  committed batches cannot be reached from the ports.
+check             A batch waits in its drain check. It is in neither slot,
+                  and ``STATUS.EPOCH`` keeps its value.
+broadcast         ``b`` falls three cycles before the flip cycle of a batch
+                  of six words. The idle slot of every replica holds the
+                  first three words and the live slot none, and no flip is
+                  sent.
+drain             A batch of two words has flipped and waits in its drain
+                  wait. The flip stands, ``STATUS.EPOCH`` shows the new
+                  epoch, the new live slot holds the batch and the old slot
+                  does not.
+queued            As drain, with a second batch committed behind it
+                  (``BATCH`` reads no buffer free). The second batch is in
+                  neither slot. Both buffers are freed in the same cycle,
+                  and the interface specification leaves open which of them
+                  then takes the loading.
+replay            ``b`` falls in two successive cycles of the replay of a
+                  batch of six words, one trial each. The live slot holds
+                  the batch. The old slot of every replica holds the same
+                  leading words of it, at least one and fewer than six, and
+                  the later trial holds exactly one more. Every other entry
+                  of the old slot keeps its old version.
+================  ============================================================
 
-Two false retires. One lookup of epoch ``e`` is in flight and a batch waits on
-the drain of ``e``. Two retires of ``e`` with no descriptor behind them are
-presented in one cycle. Together they take the count below zero, and ``b`` is
-the first cycle in which the sequencer sees the drain end, so the batch stops
-before its first write. No write to the slot of ``e``
-reaches a partition while the lookup is in flight, ``STATUS.BUSY`` clears,
-and the lookup returns the version that it was stamped with. Its own retire
-later finds the count at zero and the bit stays set. At release 1.0 the same
-sequence lets the batch write the slot under the lookup.
+Underflow in the flip cycle. A batch of six words waits in its drain check
+until the held retire is released, and lane 0 offers a lookup in every
+cycle. The first lookup that returns with the new epoch places the flip,
+because it is accepted four cycles after the flip is issued. With ``b`` in
+the flip cycle, the cycle after the last write of the broadcast, no flip is
+sent, ``STATUS.EPOCH`` and ``lane_rsp_epoch`` keep their values, and the
+idle slot of every replica holds the whole batch while the live slot holds
+none of it. With ``b`` one cycle earlier, the last word is not written. With
+``b`` one cycle later, in the first cycle of the drain wait, the flip is
+issued in the same cycle as without an underflow and stands, the new live
+slot holds the batch, and the old slot is not replayed. Case flip_queued
+stops a batch in its flip cycle that was committed behind another batch in
+its drain wait, so that its drain check, broadcast and flip follow the replay
+of the batch ahead, which reaches both slots. In case flip, the batch
+committed after each stop passes its drain check and completes, which a split
+epoch would prevent.
+Run: underflow, cases flip and flip_queued.
 
-Clearing write and underflow in one cycle. With ``RETIRE_UNDERFLOW`` set by an
-earlier false retire, software writes 1 to ``ERROR`` bit 0, and a second false
-retire is timed so that its underflow event falls in the cycle of that write.
-The bit stays set, and a read of ``ERROR`` afterwards shows bit 0 at 1 and
-commits are still refused. With the write one cycle earlier the bit reads 0
-for one cycle and is then set again, with the same result. With the write one
-cycle later the bit is cleared, and the next commit is accepted.
+One false retire. A batch of three words has flipped and waits in its drain
+wait on one lookup of the old epoch ``e``, whose retire is held back. A
+retire of ``e`` with no descriptor behind it brings the count to zero, the
+drain ends, and the replay writes the slot of ``e`` while that lookup is
+still unretired, so both slots hold the batch. Its own retire then
+underflows. ``RETIRE_UNDERFLOW`` is set, ``TABLES_LOADED`` is cleared, both
+counts read zero, commits are refused, and both slots are left as they were.
+The case shows what the block cannot undo. Run: underflow, case false_one.
+
+Two false retires. A lookup of the idle epoch is held unretired, so a batch
+of three words waits in its drain check. Two lookups of the live epoch ``e``
+are accepted in ``u_replica0`` and ``u_replica1``, and their retires are
+held back. Two retires of ``e`` with no descriptor behind them, two cycles
+apart, bring the count of ``e`` to zero without an error. The first genuine
+retire of ``e`` then underflows and stops the batch in its drain check while
+the second lookup of ``e`` is still unretired. Once the held retire of the
+idle epoch is released the batch does not resume. It is in neither slot, so
+no write reaches the slot of ``e`` under its lookup. The last genuine retire
+of ``e`` underflows as well, the bit stays set, both counts read zero, and
+lookups of the held entries and of the batch's adjacency entries on every
+lane return the live version. At release 1.0 the batch runs once the idle
+epoch drains, finds the count of ``e`` at zero after its flip, and replays
+into the slot of ``e`` under that lookup. Run: underflow, case false_two.
+Two false retires in one cycle against a batch that waits on the drain of
+their own epoch, which underflow at once, are not run.
+
+Clearing write and underflow. With ``RETIRE_UNDERFLOW`` set, software writes
+1 to ``ERROR`` bit 0, and a second false retire is timed so that ``b``
+falls from 8 cycles before to 40 cycles after the first core cycle that
+follows the write's last flit, in steps of six cycles and then of one cycle
+wherever the outcome changes. Where the underflow event comes before the
+cycle of the write, the write clears the bit. From the cycle of the write
+on, the bit reads 1 afterwards, because the event either keeps it set or
+sets it again, and a commit is refused with ``COMMIT_REFUSED``. The outcome
+changes exactly once over the offsets, and ``ERROR`` reads as the model
+gives it in every trial. Run: underflow_meet, case clear_meet.
+
+Commit behind the clearing write. With the bit set and a batch in the loading
+buffer, a write of 1 to ``ERROR`` bits 0 and 3 is sent, and a COMMIT follows
+as soon as the response of the write has been collected. The commit is
+accepted and the batch reaches both slots of every replica. Run:
+underflow_meet, case clear_commit.
+
+Lane enable and underflow. With the lanes disabled and the error clear, a
+write of ``CONTROL.LANE_ENABLE`` = 1 is timed against an underflow over the
+same offsets as the clearing write. Where the event comes before the cycle of
+the write, ``TABLES_LOADED`` reads 1 afterwards. From the cycle of the write
+on, it reads 0. In every trial every ``lane_req_ready`` is high afterwards, so
+the lane enable itself is never blocked. When case clear_meet runs first in
+the same run, the outcome must change at the same offset as for the clearing
+write. Run: underflow_meet, case lane_enable.
+
+Parity fault and underflow. A batch of eight words whose last word has a
+parity error is committed while a held lookup keeps it in its drain check,
+and an underflow is timed against the commit from 8 cycles before to 48
+cycles after its last flit. As ``b`` moves later, the outcomes follow in
+this order and each must be seen:
+
+1. The commit reaches the staging control in cycle ``b`` or later and is
+   refused. ``ERROR`` reads ``RETIRE_UNDERFLOW`` and ``COMMIT_REFUSED``.
+2. The commit is accepted, and the batch is dropped in its drain check
+   before the check reaches the last word. ``ERROR`` reads
+   ``RETIRE_UNDERFLOW`` alone.
+3. The parity error is found no later than ``b``, and the batch is refused
+   for it. ``ERROR`` reads ``RETIRE_UNDERFLOW`` and ``STAGE_PARITY``, which
+   is also the outcome when both fall in one cycle.
+
+In every trial a readback of the batch's first word in the slot that it
+would write shows the old data. Run: underflow_meet, case parity.
+
+Readback and underflow. A readback of the slot that a held batch of two
+words would write is timed against an underflow from 8 cycles before to 40
+cycles after its last flit, in steps of four cycles. Every readback is
+answered without error and returns the data that the model holds for the
+slot, and the batch is dropped. Run: underflow_meet, case readback.
+
+Ring reset alone while blocked. Lookups are offered on every lane at half
+rate, a batch is in the loading buffer, and an underflow sets the bit. A
+ring reset of three ring cycles follows, and the header of a COMMIT is the
+first flit taken after it, at the third edge. The commit is refused with an
+error response and ``COMMIT_REFUSED``. ``ERROR``, ``STATUS`` and ``BATCH``
+read as the model gives them, so the bit and the block are kept, and the
+loading buffer keeps its entries, which reach both slots once the bit is
+cleared. Run: underflow_meet, case ring_reset.
+
+Core reset alone while blocked. Lookups are offered on every lane at half
+rate, a batch is in the loading buffer, and an underflow sets the bit.
+``core_rst_n`` is then held low for 20 cycles. From the cycle in which it
+rises, an ENTRY_LOAD is sent with a COMMIT right behind it, and the pair is
+sent again while the ring side answers with error responses because the core
+is still in reset. A pair sent more than 40 cycles after the release must be
+carried out. Its commit is accepted, because the reset cleared the bit and
+the block with the staging state, and the one entry reaches both slots of
+every replica. ``lane_req_ready`` stays low from the reset until software
+enables the lanes, after a reload of both slots of every entry. Run:
+underflow_meet, case core_reset.

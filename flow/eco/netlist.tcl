@@ -59,10 +59,14 @@ set patch [open $::env(ECO_PATCH)]
 set lines [split [string trim [read $patch]] "\n"]
 close $patch
 
+# Synthesis maps the cones with wires estimated by fan-out, and in RVT they
+# left the new paths 47 ps short of the released setup margin at SS. The
+# patch takes its RVT cells in LVT, the plan's base, with the same footprints.
 foreach line $lines {
   set words [split $line " "]
   if {[lindex $words 0] eq "cell"} {
     lassign $words - name master_name
+    regsub {_R$} $master_name {_L} master_name
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
       error "eco: no master $master_name"

@@ -37,7 +37,19 @@ early: place-replica synth-top
 	$(SIGNOFF) run signoff/nhu_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_CORES) --out build/signoff/ci_early_top
 
 .PHONY: ci
-ci: signoff-function ci-flow early unit eco-unit
+ci: signoff-function ci-flow early unit eco-unit eco-bench-released
+
+# Each release 1.1 case of the patched testbench, run alone on the released
+# RTL, must fail. ECO_BENCH_RTL names another RTL, for a bad input.
+ECO_BENCH_RTL ?= $(NHU_ROOT)/rtl
+ECO_CASES = run=underflow idle queued check broadcast flip flip_queued drain replay false_one false_two \
+  run=underflow_meet clear_meet clear_commit lane_enable parity readback ring_reset core_reset
+
+.PHONY: eco-bench-released
+eco-bench-released: eco-src
+	rm -rf $(ECO_BUILD)/bench_released
+	mkdir -p $(ECO_BUILD)/bench_released
+	scripts/eco_bench_released.sh $(ECO_SRC) $(ECO_BENCH_RTL) $(ECO_BUILD)/bench_released $(ECO_CASES)
 
 # unit benches and proofs on the patched copy of release 1.1
 .PHONY: eco-unit
@@ -66,6 +78,7 @@ signoff: layouts
 	$(MAKE) check-floorplan-top TOP_CHECK_DB=$(TOP_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) project-checks IR_MAPS_SIGNOFF_REPLICA=$(SIGNOFF_OUT)/replica_full IR_MAPS_SIGNOFF_TOP=$(SIGNOFF_OUT)/top_full || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-bench-released || status=1; \
 	exit $$status
 
 # The project's checks on the ECO's top: its floorplan, scan shift through

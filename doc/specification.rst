@@ -170,6 +170,20 @@ leaves the sequencer's output register, or after the last retire of the old
 epoch is at the port, whichever is later. Each register that the RTL places
 between the judgement and the first write adds one cycle to this figure.
 
+Update block (release 1.1). The status unit derives one block from
+``ERROR`` bits 0 to 2 (``RETIRE_UNDERFLOW``, ``STAGE_PARITY``,
+``APPLY_PARITY``). In release 1.0 bit 0 is not part of it. The staging
+control refuses commits, offers no batch and frees committed buffers under
+the block. The sequencer takes the block as a stop in any busy state. It
+reports the batch done, so the staging control frees the applying buffer,
+kills its staging read pipeline and returns to idle. In the flip state the
+term ``flip_issue`` (flip state and no block) gates the flip on the bus and
+the epoch toggle together. Bus fields follow the word that is ready, and only
+``bus_valid`` and the clearing of ``INJECT`` follow the write that is issued,
+so the block changes few registers. The underflow event clears
+``TABLES_LOADED`` beside ``APPLY_PARITY``. No flip-flop is added. Release
+1.1 is built as an ECO on the released top (``eco/underflow_block/``).
+
 In-flight limit
 ---------------
 

@@ -187,12 +187,13 @@ endif
 # shift check of a database that the flow's stitch step did not write.
 SCAN_CHAINS_DEF ?= $(CHECKS_TOP_DEF)
 SCAN_CHAINS_REPORT ?= $(CHECKS_BUILD)/scan_chains.txt
+SCAN_CHAINS_EDIT ?=
 
 .PHONY: scan-chains
 scan-chains:
 	@mkdir -p $(dir $(SCAN_CHAINS_REPORT))
 	CHECK_LEFS="$(CHECKS_LEFS) $(CHECKS_REPLICA_LEF)" CHECK_DEF=$(SCAN_CHAINS_DEF) CHECK_HEAD_INSTANCE=u_replica3 \
-	  CHECK_PARTITION_CHAINS=8 CHECK_PORT_HEADS="scan_in[8]" CHECK_REPORT=$(SCAN_CHAINS_REPORT) \
+	  CHECK_PARTITION_CHAINS=8 CHECK_PORT_HEADS="scan_in[8]" CHECK_REPORT=$(SCAN_CHAINS_REPORT) CHECK_EDIT=$(SCAN_CHAINS_EDIT) \
 	  $(CHECKS_LAYOUT) $(CHECKS_ROOT)/scripts/scan_chains.tcl > $(SCAN_CHAINS_REPORT).log 2>&1 \
 	  || { tail -5 $(SCAN_CHAINS_REPORT).log; exit 1; }
 	grep "^scan_chains" $(SCAN_CHAINS_REPORT).log | tail -1

@@ -9,6 +9,11 @@ read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
 
+# a bad input for the check edits the database here
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+  source $::env(CHECK_EDIT)
+}
+
 proc fail {message} {
   puts "scan_chains: FAIL $message"
   exit 1

@@ -32,3 +32,20 @@ nhu_top,setup_slack_ns,0.091772
 nhu_top,synth_cells,6030
 nhu_top,timed_endpoints,15637
 nhu_top,wire_length_um,181463
+nhu_top-underflow_block,bench_latency_cycles,8
+nhu_top-underflow_block,bench_lookups_per_cycle,8
+nhu_top-underflow_block,bench_window_end_ns,10893
+nhu_top-underflow_block,bench_window_start_ns,4394
+nhu_top-underflow_block,cell_area_um2,1846.72
+nhu_top-underflow_block,core_area_um2,121243
+nhu_top-underflow_block,die_area_um2,121706
+nhu_top-underflow_block,excepted_endpoints,5338
+nhu_top-underflow_block,exceptions,21
+nhu_top-underflow_block,hold_slack_ns,0.008471
+nhu_top-underflow_block,max_delays_ns,15
+nhu_top-underflow_block,period_ns,1
+nhu_top-underflow_block,power_mw,303.535
+nhu_top-underflow_block,setup_slack_ns,0.091719
+nhu_top-underflow_block,synth_cells,6220
+nhu_top-underflow_block,timed_endpoints,15637
+nhu_top-underflow_block,wire_length_um,183100

@@ -254,6 +254,7 @@ define handoff-manifest
 	$(call handoff-note,checks.txt,-,make handoff)
 	python3 $(NHU_ROOT)/scripts/handoff_manifest.py --root $(NHU_ROOT) --handoff $(HANDOFF_OUT) \
 	  --origins $(HANDOFF_WORK)/origins --run "make handoff started $$(cat $(HANDOFF_WORK)/started)" \
+	  --note "Release 1.1: the top is the ECO $(ECO_NAME) on the routed top of release 1.0, with the same pins and outline; the partition is release 1.0's." \
 	  --note "The platform has one set of RC rules, so each level has one SPEF, which serves the slow, typical and fast corners." \
 	  --note "The top's SPEF leaves the partitions out: read nhu_replica.spef once for each of u_replica0 to u_replica3 (read_spef -path)." \
 	  --note "SDC files are by mode and corner, because their port delays hold the clock arrival of that corner." \

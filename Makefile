@@ -7,8 +7,8 @@ include tools/flow.mk
 -include model/model.mk
 -include tb/unit.mk
 include scripts/checks.mk
--include tools/handoff.mk
 -include tools/eco.mk
+-include tools/handoff.mk
 include scripts/docs.mk
 
 .PHONY: help

@@ -48,7 +48,8 @@ def read_summary(path):
     if not Path(path).is_file():
         fail(f"missing {path}")
     text = Path(path).read_text()
-    maps = {match.group(1): int(match.group(2)) for match in re.finditer(r"^map (\S+) with (\d+) nodes$", text, re.M)}
+    maps = {str(Path(match.group(1)).resolve()): int(match.group(2))
+            for match in re.finditer(r"^map (\S+) with (\d+) nodes$", text, re.M)}
     worst = {}
     for match in re.finditer(r"^(VDD|VSS)\s+(\S+) mV\s+\S+%\s+(\S+) mV\s+\S+%\s+(\S+) mV\s+\S+%\s+(PASS|FAIL)$", text, re.M):
         rail, top, replica, whole, verdict = match.groups()

@@ -13,3 +13,5 @@ top_freeze,nhu_top,routed,91.8,0,8.2,1,0,121706,"SIGNOFF PASS on 604 by 201.5 um
 top_ir_bare_grid_frozen,nhu_top,bare grid,,,,,,121706,"frozen die 604 by 201.5 um, M7 straps every 6.25 um, partition abstract: static drop 0.93% VDD and 0.90% VSS of the top share 1.9%"
 replica_release_1.0,nhu_replica,routed,83.6,0,2.8,7,0,19510,"release 1.0 at 3a869fe from a fresh clone: SIGNOFF PASS, 28 checks with the outline goal (19,509.79 of 19,510 um2); mutants 30 of 30 and 19 of 20; layouts and recorded figures as at freeze"
 top_release_1.0,nhu_top,routed,91.8,0,8.2,1,0,121706,"release 1.0 at 3a869fe from a fresh clone: SIGNOFF PASS, 29 checks with the outline goal; flat +73.9 ps SS and +12.9 ps FF, nearest SRAM path 12.9 ps hold at FF; 21 exceptions over 5,338 endpoints; make handoff passed in 40 s"
+eco_full_try,nhu_top-underflow_block,routed ECO,44.7,0,8.3,0,0,121706,"release 1.1 ECO with the patch's cells in RVT as synthesized: 348 cells added, 182 removed, 767 nets rerouted; all checks passed but record (no row yet); flat setup +17.2 ps SS on the new buffer_length cone"
+eco_full,nhu_top-underflow_block,routed ECO,91.7,0,8.5,0,0,121706,"release 1.1 ECO with the patch's cells in LVT: SIGNOFF PASS, 30 checks, frozen and goals (348 added, 182 removed, 0 moved or resized, 766 nets rerouted of at most 800); flat +74.5 ps SS and +12.9 ps FF; drop maps 1.77% VDD and 1.93% VSS at 1.25 times peak"

@@ -133,3 +133,11 @@ eco-views: $(ECO_FINAL)/nhu_top.gds
 	    || { tail -20 $(ECO_FINAL)/views_$$corner.log; exit 1; }; \
 	done
 	@grep -h "^worst slack" $(ECO_FINAL)/views_*.log || true
+
+# picture of the ECO's cells in the routed top
+ECO_IMAGE ?= $(NHU_ROOT)/runs/eco_underflow_block.png
+
+.PHONY: eco-image
+eco-image: $(ECO_FINAL)/nhu_top.gds
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(NHU_IMAGE_LEFS) $(TOP_LAYOUT_LEF)" IMAGE_DEF=$(ECO_FINAL)/nhu_top.def \
+	  IMAGE_PNG=$(ECO_IMAGE) IMAGE_PREFIX=$(ECO_PREFIX) $(OPENROAD) -gui -no_splash $(NHU_ROOT)/flow/eco/image.tcl

@@ -151,6 +151,15 @@ benches and proofs on the patched copy, shows that state unreachable with
 the block in place. Each of the 17 new cases fails on the released RTL when
 run alone (``make eco-bench-released``).
 
+The released review run expects ``STATUS.TABLES_LOADED`` = 1 after its
+false-retire sweep, whose retires underflow. In release 1.1 the underflow
+clears it, and the run writes no ``CONTROL.LANE_ENABLE`` = 1 before these
+reads, so the bench patch changes three expectations of that run: STATUS
+after the lanes are disabled in mid-traffic (0x004C to 0x0048 with the live
+epoch, mask 0x004F), STATUS after the release that follows (0x0044 to
+0x0040, mask 0x0046), and STATUS right after the sweep, which the reference
+model now gives as 0x0443 in place of 0x0447.
+
 Project checks on the ECO's top (``make eco-checks``): the floorplan check
 passes on the ECO's database, the scan shift passes through all 9 chains
 traced in that database (2,099 flops, the same order as the released

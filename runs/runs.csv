@@ -15,3 +15,6 @@ replica_release_1.0,nhu_replica,routed,83.6,0,2.8,7,0,19510,"release 1.0 at 3a86
 top_release_1.0,nhu_top,routed,91.8,0,8.2,1,0,121706,"release 1.0 at 3a869fe from a fresh clone: SIGNOFF PASS, 29 checks with the outline goal; flat +73.9 ps SS and +12.9 ps FF, nearest SRAM path 12.9 ps hold at FF; 21 exceptions over 5,338 endpoints; make handoff passed in 40 s"
 eco_full_try,nhu_top-underflow_block,routed ECO,44.7,0,8.3,0,0,121706,"release 1.1 ECO with the patch's cells in RVT as synthesized: 348 cells added, 182 removed, 767 nets rerouted; all checks passed but record (no row yet); flat setup +17.2 ps SS on the new buffer_length cone"
 eco_full,nhu_top-underflow_block,routed ECO,91.7,0,8.5,0,0,121706,"release 1.1 ECO with the patch's cells in LVT: SIGNOFF PASS, 30 checks, frozen and goals (348 added, 182 removed, 0 moved or resized, 766 nets rerouted of at most 800); flat +74.5 ps SS and +12.9 ps FF; drop maps 1.77% VDD and 1.93% VSS at 1.25 times peak"
+replica_release_1.1,nhu_replica,routed,83.6,0,2.8,7,0,19510,"release 1.1 at 8f89560 from a fresh clone, release mode: SIGNOFF PASS, 29 checks with record; as in release 1.0"
+top_release_1.1,nhu_top,routed,91.8,0,8.2,1,0,121706,"release 1.1 at 8f89560 from a fresh clone, release mode: the released top, SIGNOFF PASS, 30 checks with record; the ECO's start"
+eco_release_1.1,nhu_top-underflow_block,routed ECO,91.7,0,8.5,0,0,121706,"release 1.1 at 8f89560 from a fresh clone, release mode: SIGNOFF PASS, 31 checks with record; DEF equal to eco_full's; make signoff 44 min 32 s, make handoff 57 s"

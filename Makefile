@@ -51,6 +51,13 @@ eco-bench-released: eco-src
 	mkdir -p $(ECO_BUILD)/bench_released
 	scripts/eco_bench_released.sh $(ECO_SRC) $(ECO_BENCH_RTL) $(ECO_BUILD)/bench_released $(ECO_CASES)
 
+# The ECO's frozen table and its list of added and removed cells, both
+# committed, from the netlist stage's cell report.
+.PHONY: eco-frozen
+eco-frozen: $(ECO_RESULTS)/eco_1_netlist.odb
+	python3 scripts/eco_frozen.py --cells $(ECO_BUILD)/eco_1_netlist.txt --start build/top/final/nhu_top.def \
+	  --out $(ECO_DIR)/frozen.toml --list $(ECO_DIR)/cells.tsv
+
 # unit benches and proofs on the patched copy of release 1.1
 .PHONY: eco-unit
 eco-unit: eco-src

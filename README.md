@@ -121,7 +121,7 @@ with its ASAP7 platform, OpenROAD, KLayout, Verilator, Python 3 and Rumur
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file, as released in 1.0 |
-| `eco/` | Patches of release 1.1 (RTL, testbench, reference model) and the ECO's frozen table |
+| `eco/` | Patches of release 1.1 (RTL, testbench, reference model), the ECO's frozen table and its list of added and removed cells |
 | `tb/`, `model/` | Testbench and reference model; Murphi models in `model/murphi/` |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/` | Floorplan, power grid, scan, placement and clock scripts of each level, and the ECO stages |

@@ -9,6 +9,8 @@ include tools/flow.mk
 include scripts/checks.mk
 -include tools/eco.mk
 -include tools/handoff.mk
+-include tools/grade.mk
+-include scripts/grade_checks.mk
 include scripts/docs.mk
 
 .PHONY: help

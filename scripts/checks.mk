@@ -115,6 +115,10 @@ FLAT_TOP_SPEF_slow = $(FLAT_BUILD)/nhu_top.spef
 FLAT_TOP_SPEF_fast = $(FLAT_BUILD)/nhu_top.spef
 endif
 
+# the top's constraints of each mode, which a speed grade replaces
+FLAT_SDC_func ?= $(CHECKS_ROOT)/constraints/nhu_top_func.sdc
+FLAT_SDC_shift ?= $(CHECKS_ROOT)/constraints/nhu_top_shift.sdc
+
 # clocks stay ideal until both levels have their trees
 FLAT_CLOCKS ?= $(if $(filter %placed.def %3_place.def,$(CHECKS_REPLICA_DEF) $(CHECKS_TOP_DEF)),ideal,propagated)
 
@@ -122,7 +126,7 @@ define flat-session
 	CHECK_STAGE=flat CHECK_CLOCKS=$(FLAT_CLOCKS) CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_LEFS="$(CHECKS_LEFS)" CHECK_LIBS="$(CHECKS_LIBS_$(1))" \
 	  CHECK_REPLICA_NETLIST=$(FLAT_REPLICA_NETLIST) CHECK_REPLICA_SPEF=$(FLAT_REPLICA_SPEF_$(1)) \
 	  CHECK_TOP_NETLIST=$(FLAT_TOP_NETLIST) CHECK_TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) \
-	  CHECK_SDC=$(CHECKS_ROOT)/constraints/nhu_top_$(2).sdc \
+	  CHECK_SDC=$(FLAT_SDC_$(2)) \
 	  $(CHECKS_LAYOUT) $(CHECKS_ROOT)/scripts/flat_timing.tcl > $(FLAT_BUILD)/$(2)_$(1).log 2>&1 || true
 
 endef
@@ -152,6 +156,7 @@ IR_MAPS_ENV = PLATFORM_DIR=$(NHU_PLATFORM_DIR) CHECK_LIBS="$(CHECKS_LIBS_slow)"
 IR_MAPS_SIGNOFF_REPLICA ?=
 IR_MAPS_SIGNOFF_TOP ?=
 IR_MAPS_REPLICA_EDIT ?=
+IR_MAPS_PREFIX ?= checks
 
 ifeq ($(IR_MAPS_SIGNOFF_REPLICA)$(IR_MAPS_SIGNOFF_TOP),)
 IR_MAPS_REPLICA_DIR = $(IR_MAPS_BUILD)/nhu_replica
@@ -178,7 +183,7 @@ ifeq ($(IR_MAPS_SCALE),1.0)
 	  || { tail -5 $(IR_MAPS_BUILD)/nhu_top.log; exit 1; }
 	grep -h "^power" $(IR_MAPS_BUILD)/nhu_replica.log $(IR_MAPS_BUILD)/nhu_top.log
 endif
-	python3 $(CHECKS_ROOT)/scripts/ir_maps.py --pictures $(CHECKS_PICTURES) --scale $(IR_MAPS_SCALE) \
+	python3 $(CHECKS_ROOT)/scripts/ir_maps.py --pictures $(CHECKS_PICTURES) --prefix $(IR_MAPS_PREFIX) --scale $(IR_MAPS_SCALE) \
 	  --replica-dir $(IR_MAPS_REPLICA_DIR) --replica-def $(CHECKS_REPLICA_DEF) \
 	  --top-dir $(IR_MAPS_TOP_DIR) --top-def $(CHECKS_TOP_DEF) > $(IR_MAPS_BUILD)/summary.txt; \
 	status=$$?; cat $(IR_MAPS_BUILD)/summary.txt; exit $$status

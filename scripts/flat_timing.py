@@ -21,6 +21,7 @@ def main():
     clocks = []
     groups = []
     srams = []
+    kit = []
     for name in arguments.logs:
         log = Path(name)
         if not log.is_file():
@@ -43,6 +44,14 @@ def main():
         else:
             near = re.findall(r"^sram (max|min) (\S+) (\S+) (\S+)$", text, re.M)
             srams.append((mode, corner, worst["max"], worst["min"], near))
+        sides = {prefix + kind: (start, end) for prefix, kind, start, end in
+                 re.findall(r"^(sram|sram_kit) sides (max|min) from (\S+) to (\S+)$", text, re.M)}
+        factor = re.findall(r"^sram_kit factor (late|early) (\S+)$", text, re.M)
+        if len(sides) != 4 or len(factor) != 1:
+            failures.append(f"{log.name}: no SRAM lines at the kit's factor")
+        else:
+            near = re.findall(r"^sram_kit (max|min) (\S+) (\S+) (\S+)$", text, re.M)
+            kit.append((mode, corner, " ".join(factor[0]), sides, near))
         if clocks_kind != "propagated":
             failures.append(f"{log.name}: clocks {clocks_kind}, so insertion and skew are not measured")
             continue
@@ -81,6 +90,20 @@ def main():
         print(f"{mode:6} {corner:6} {setup:>10} {hold:>10}  {len(near)}")
         for kind, slack, start, end in near:
             print(f"  {kind} {slack} {start} -> {end}")
+    if kit:
+        print("SRAM paths with the SDC's derate and with the kit's corner factor on the SRAM arcs (estimates)")
+        print(f"{'mode':6} {'corner':6} {'derate':10} {'setup from':>10} {'setup to':>10} {'hold from':>10} {'hold to':>10}")
+    risks = 0
+    for mode, corner, factor, sides, near in sorted(kit):
+        for label, prefix in (("SDC", "sram"), (factor, "sram_kit")):
+            print(f"{mode:6} {corner:6} {label:10} {sides[prefix + 'max'][0]:>10} {sides[prefix + 'max'][1]:>10} "
+                  f"{sides[prefix + 'min'][0]:>10} {sides[prefix + 'min'][1]:>10}")
+        for kind, slack, start, end in near:
+            word = "risk" if float(slack) < 0 else "near"
+            risks += word == "risk"
+            print(f"  {word} {kind} {slack} {start} -> {end}")
+    if kit:
+        print(f"{risks} SRAM paths fail at the kit's factor, each a risk and not a failure of this check")
     if not results:
         failures.append("no session gave a result")
 

@@ -72,68 +72,99 @@ report_checks -path_delay min -format full_clock_expanded -digits 1 -group_path_
 # Paths into and out of the SRAMs within 10 ps of their limit, because the
 # SRAM views are typical only and those figures are estimates.
 set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
-foreach kind {max min} {
-  set worst ""
-  foreach side {-from -to} {
-    foreach path [find_timing_paths -path_delay $kind $side $srams -group_path_count 100000 -endpoint_path_count 1 \
-        -sort_by_slack] {
-      set slack [get_property $path slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
+proc sram_paths {prefix} {
+  global srams
+  foreach kind {max min} {
+    set worst ""
+    set sides {}
+    foreach side {-from -to} {
+      set side_worst ""
+      foreach path [find_timing_paths -path_delay $kind $side $srams -group_path_count 100000 -endpoint_path_count 1 \
+          -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {$side_worst eq "" || $slack < $side_worst} {
+          set side_worst $slack
+        }
+        if {$slack < 10.0} {
+          puts [format "%s %s %.1f %s %s" $prefix $kind $slack [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+        }
       }
-      if {$slack < 10.0} {
-        puts [format "sram %s %.1f %s %s" $kind $slack [get_full_name [get_property $path startpoint]] \
-          [get_full_name [get_property $path endpoint]]]
+      if {$side_worst ne "" && ($worst eq "" || $side_worst < $worst)} {
+        set worst $side_worst
       }
+      lappend sides [expr {$side_worst eq "" ? "none" : [format %.1f $side_worst]}]
     }
+    puts [format "%s worst %s %s macros %d" $prefix $kind [expr {$worst eq "" ? "none" : [format %.1f $worst]}] \
+      [llength $srams]]
+    puts [format "%s sides %s from %s to %s" $prefix $kind {*}$sides]
   }
-  puts [format "sram worst %s %s macros %d" $kind [expr {$worst eq "" ? "none" : [format %.1f $worst]}] [llength $srams]]
 }
+sram_paths sram
 
 puts [format "result corner %s mode %s clocks %s setup %.1f tns %.1f hold %.1f" $corner $mode \
   $::env(CHECK_CLOCKS) $setup $tns $hold]
 
 # Latency of every register and macro clock pin, late derate, from the
 # clock port. Clock gates are no sinks.
-if {$mode ne "func" || !$propagated} {
-  exit
-}
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set sinks 0
-  set macros 0
-  set low [dict create]
-  set high [dict create]
-  foreach {edge filter} {rise -rise_clock fall -fall_clock} {
-    set offset [expr {$edge eq "rise" ? 0.0 : [lindex [$clock waveform] 1] * 1e12}]
-    foreach pin [all_registers $filter $clock -edge_triggered -clock_pins] {
-      set cell [$pin instance]
-      if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} continue
-      set latency [expr {[get_property $pin arrival_max_$edge] - $offset}]
-      set pin_name [get_full_name $pin]
-      incr sinks
-      if {[string match fakeram* [get_property $cell ref_name]]} {
-        incr macros
-      }
-      foreach group [list all [expr {[string match u_replica* $pin_name] ? "partitions" : "top"}]] {
-        if {![dict exists $low $group] || $latency < [lindex [dict get $low $group] 0]} {
-          dict set low $group [list $latency $pin_name]
+if {$mode eq "func" && $propagated} {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set sinks 0
+    set macros 0
+    set low [dict create]
+    set high [dict create]
+    foreach {edge filter} {rise -rise_clock fall -fall_clock} {
+      set offset [expr {$edge eq "rise" ? 0.0 : [lindex [$clock waveform] 1] * 1e12}]
+      foreach pin [all_registers $filter $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} continue
+        set latency [expr {[get_property $pin arrival_max_$edge] - $offset}]
+        set pin_name [get_full_name $pin]
+        incr sinks
+        if {[string match fakeram* [get_property $cell ref_name]]} {
+          incr macros
         }
-        if {![dict exists $high $group] || $latency > [lindex [dict get $high $group] 0]} {
-          dict set high $group [list $latency $pin_name]
+        foreach group [list all [expr {[string match u_replica* $pin_name] ? "partitions" : "top"}]] {
+          if {![dict exists $low $group] || $latency < [lindex [dict get $low $group] 0]} {
+            dict set low $group [list $latency $pin_name]
+          }
+          if {![dict exists $high $group] || $latency > [lindex [dict get $high $group] 0]} {
+            dict set high $group [list $latency $pin_name]
+          }
         }
       }
     }
-  }
-  if {$sinks == 0} {
-    error "flat_timing: no sinks on $name"
-  }
-  set earliest [lindex [dict get $low all] 0]
-  set latest [lindex [dict get $high all] 0]
-  puts [format "clock corner %s clock %s sinks %d macros %d insertion %.1f skew %.1f" $corner $name $sinks $macros \
-    $latest [expr {$latest - $earliest}]]
-  foreach group [dict keys $low] {
-    puts [format "clock %s %s from %.1f at %s to %.1f at %s" $name $group {*}[dict get $low $group] \
-      {*}[dict get $high $group]]
+    if {$sinks == 0} {
+      error "flat_timing: no sinks on $name"
+    }
+    set earliest [lindex [dict get $low all] 0]
+    set latest [lindex [dict get $high all] 0]
+    puts [format "clock corner %s clock %s sinks %d macros %d insertion %.1f skew %.1f" $corner $name $sinks $macros \
+      $latest [expr {$latest - $earliest}]]
+    foreach group [dict keys $low] {
+      puts [format "clock %s %s from %.1f at %s to %.1f at %s" $name $group {*}[dict get $low $group] \
+        {*}[dict get $high $group]]
+    }
   }
 }
+
+# The SRAM arcs again with the kit's own corner factor in place of the
+# view's 10%. The kit's cells take about 1.42 times their TT delay at SS and
+# 0.71 to 0.79 times at FF, so the late side takes 1.42 at SS and the early
+# side 1/1.42 at FF. The other side keeps the SDC's factor, which is already
+# the pessimistic one at that corner. The SRAMs' own setup and hold checks
+# keep the view's values. A slack here is a risk to name, not a failure.
+set kit_factor 1.42
+set sram_lib_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+if {[llength $sram_lib_cells] != 2} {
+  error "flat_timing: [llength $sram_lib_cells] SRAM library cells found, expected 2"
+}
+if {$corner eq "slow"} {
+  set_timing_derate -late $kit_factor -cell_delay $sram_lib_cells
+  puts [format "sram_kit factor late %.2f" $kit_factor]
+} else {
+  set_timing_derate -early [expr {1.0 / $kit_factor}] -cell_delay $sram_lib_cells
+  puts [format "sram_kit factor early %.2f" [expr {1.0 / $kit_factor}]]
+}
+sram_paths sram_kit

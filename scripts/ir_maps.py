@@ -134,6 +134,7 @@ def main():
     parser.add_argument("--top-dir", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--pictures", required=True)
+    parser.add_argument("--prefix", default="checks")
     parser.add_argument("--scale", type=float, default=1.0,
                         help="factor from the power of the analysis to 1.25 times peak")
     parser.add_argument("--limit", type=float, default=3.0)
@@ -150,7 +151,7 @@ def main():
             points = read_nodes(Path(folder) / f"{net}.voltage.csv", net)
             points[:, 2] *= arguments.scale
             worst[level, net] = points[:, 2].max()
-            picture = Path(arguments.pictures) / f"checks_ir_{level}_{net}.png"
+            picture = Path(arguments.pictures) / f"{arguments.prefix}_ir_{level}_{net}.png"
             draw(picture, points, die, worst[level, net])
             print(f"map {picture} with {len(points)} nodes")
 

@@ -166,7 +166,10 @@ set pin_slew [get_property [get_pins [lindex $replica_pins 0]] slew_max]
 set insertion [dict create slow [view_insertion $::env(NHU_REPLICA_SLOW_LIB) $pin_slew] \
   fast [view_insertion $::env(NHU_REPLICA_FAST_LIB) $pin_slew]]
 set registers [concat [dict get $::register_pins core_clk] {*}[dict values [dict get $::gated_pins core_clk]]]
-set replica_arrival [expr {[mean_arrival $replica_pins slow] + [dict get $insertion slow]}]
+# TOP_BALANCE_LATE_PS aims the top's registers that much after the
+# partitions' view at SS, where flat timing finds the view early.
+set late [expr {[info exists ::env(TOP_BALANCE_LATE_PS)] ? $::env(TOP_BALANCE_LATE_PS) : 0.0}]
+set replica_arrival [expr {[mean_arrival $replica_pins slow] + [dict get $insertion slow] + $late}]
 set register_arrival [mean_arrival $registers slow]
 utl::info FLW 165 [format "before balance at SS: partitions %.1f ps (%.1f ps inside), registers %.1f ps" \
   $replica_arrival [dict get $insertion slow] $register_arrival]
@@ -203,9 +206,10 @@ repair_timing_helper
 # levels that mean is set by the partitions' registers, which the FF corner
 # clocks about 40 ps after the top's own, and the ends of the chains lie in
 # the top. Two buffers at each of these ports hold that difference.
+set hold_buffer BUFx2_ASAP7_75t_[expr {[info exists ::env(PORT_BUFFER_VT)] ? $::env(PORT_BUFFER_VT) : "R"}]
 foreach chain {0 1 2 3 4 5 6 7} {
   foreach step {1 2} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports "scan_out\[$chain\]"]] \
+    insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects [get_ports "scan_out\[$chain\]"]] \
       -buffer_name scan_out_hold_${chain}_$step -net_name scan_out_hold_${chain}_$step
   }
 }
@@ -215,14 +219,17 @@ foreach chain {0 1 2 3 4 5 6 7} {
 # margin, so each lane input gets four buffers ahead of its partition pin.
 # The valid inputs get eight, because inside the partition they enable
 # clock gates, whose hold requirement is the larger. These paths have over
-# 150 ps of setup slack.
-foreach iterm [get_pins -of_objects [get_cells -filter "ref_name == nhu_replica" *] -filter "direction == input"] {
-  set name [get_full_name $iterm]
-  if {![string match */lane_req_* $name]} continue
-  set count [expr {[string match */lane_req_valid* $name] ? 8 : 4}]
-  for {set step 1} {$step <= $count} {incr step} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $name] \
-      -buffer_name lane_hold_$step -net_name lane_hold_$step
+# 150 ps of setup slack at 1.0 GHz. The 1.2 GHz grade sets LANE_HOLD_CHAINS
+# to 0 and repairs lane hold inside the partition instead.
+if {![info exists ::env(LANE_HOLD_CHAINS)] || $::env(LANE_HOLD_CHAINS)} {
+  foreach iterm [get_pins -of_objects [get_cells -filter "ref_name == nhu_replica" *] -filter "direction == input"] {
+    set name [get_full_name $iterm]
+    if {![string match */lane_req_* $name]} continue
+    set count [expr {[string match */lane_req_valid* $name] ? 8 : 4}]
+    for {set step 1} {$step <= $count} {incr step} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $name] \
+        -buffer_name lane_hold_$step -net_name lane_hold_$step
+    }
   }
 }
 detailed_placement

@@ -3,7 +3,25 @@
 # clears of its synchronizer.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set port_buffer BUFx4_ASAP7_75t_[expr {[info exists ::env(PORT_BUFFER_VT)] ? $::env(PORT_BUFFER_VT) : "R"}]
 set added 0
+
+# Without the lane hold chains, a lane input keeps a buffer at its port,
+# never a delay cell, however the placement's repair sized it.
+set lanes_kept [expr {[info exists ::env(LANE_HOLD_CHAINS)] && !$::env(LANE_HOLD_CHAINS)}]
+if {$lanes_kept} {
+  set buffer_master [[ord::get_db] findMaster $port_buffer]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![string match lane_req_* [$bterm getName]]} continue
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    if {[string match HB* [[$inst getMaster] getName]]} {
+      $inst swapMaster $buffer_master
+    }
+  }
+}
+
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -12,15 +30,28 @@ foreach bterm [$block getBTerms] {
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set label input_[regsub -all {\W} [$bterm getName] _]
-  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer \
     -location [list [expr {[$box xMax] / double($dbu) + 1.0}] [expr {[$box yMin] / double($dbu)}]] \
     -buffer_name $label -net_name ${label}_out
   incr added
 }
 
+# Without the lane hold chains, the lane input buffers and the nets to the
+# partition pins are kept as they are, so that no repair puts hold delay
+# or a delay cell ahead of a partition pin. The partition holds these
+# inputs on its register branches.
+if {$lanes_kept} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![string match lane_req_* [$bterm getName]]} continue
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+
 # Every output port is driven by a buffer that drives nothing else. The
 # scan stitch joins the scan outputs to their chains after port buffering.
-set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set master [[ord::get_db] findMaster $port_buffer]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue

@@ -1,0 +1,15 @@
+# the 1.2 GHz grade: the released partition flow with the grade's constraints
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export SDC_FILE = $(NHU_ROOT)/constraints/nhu_replica_1200_func.sdc
+export NHU_SDC = $(SDC_FILE)
+export SYNTH_NETLIST_FILES = $(NHU_ROOT)/build/replica_1200/synth/nhu_replica.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# LVT base, with SLVT where LVT is short
+NHU_VT = LVT SLVT
+
+# The delay cells HB1xp67 to HB4xp67 serve hold repair. HB4xp67 gives about
+# 300 ps of delay per um2 at FF against 180 for BUFx2, and LVT flops on the
+# scan hops need several thousand picoseconds of hold delay in all.
+override export DONT_USE_CELLS = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*

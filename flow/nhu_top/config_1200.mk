@@ -1,0 +1,29 @@
+# the 1.2 GHz grade: the released top flow with the grade's constraints and partition
+NHU_REPLICA_VIEWS ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)/build/replica_1200/views
+export NHU_REPLICA_GDS ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)/build/replica_1200/final/nhu_replica.gds
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export SDC_FILE = $(NHU_ROOT)/constraints/nhu_top_1200_func.sdc
+export NHU_TOP_SDC = $(SDC_FILE)
+export SYNTH_NETLIST_FILES = $(NHU_ROOT)/build/top_1200/synth/nhu_top.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# LVT base, with SLVT where LVT is short
+NHU_VT = LVT SLVT
+
+# Lane hold is repaired inside the partition, after the split into the
+# input registers and the clock-gate enables, so no hold cell stands
+# between a lane port and its partition pin.
+export LANE_HOLD_CHAINS = 0
+
+# port buffers and the scan output hold buffers in the base threshold
+export PORT_BUFFER_VT = L
+
+# The delay cells HB1xp67 to HB4xp67 serve hold repair, for about 1.7 times
+# the delay per um2 of BUFx2 at FF.
+override export DONT_USE_CELLS = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# In flat timing of the first closure runs the top's registers ran 20 ps
+# before the partitions' at SS and 38 ps at FF. Aiming 30 ps after the
+# partitions' view at SS splits that between the corners.
+export TOP_BALANCE_LATE_PS = 30

@@ -1,0 +1,112 @@
+GRADE_CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# The project's checks on the 1.2 GHz grade. Release databases can stand in
+# for the grade's: release_1.1 (the released partition and the ECO's top)
+# for a dry run, and release_1.0, whose top has four to eight hold buffers
+# on every lane input, as the bad input of the lane input check.
+GRADE_CHECKS_DATA ?= grade
+
+ifeq ($(GRADE_CHECKS_DATA),grade)
+GRADE_CHECKS_REPLICA = $(GRADE_CHECKS_ROOT)/build/replica_1200
+GRADE_CHECKS_TOP_FINAL = $(GRADE_CHECKS_ROOT)/build/top_1200/final
+GRADE_CHECKS_DESIGN = designs/nhu_top_1200.json
+GRADE_CHECKS_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_top_1200_func.sdc
+GRADE_CHECKS_SIGNOFF_REPLICA = build/signoff/replica_1200_full
+GRADE_CHECKS_SIGNOFF_TOP = build/signoff/top_1200_full
+GRADE_CHECKS_FLOW_REPLICA = $(GRADE_REPLICA_VARS)
+GRADE_CHECKS_FLOW_TOP = $(GRADE_TOP_VARS)
+GRADE_CHECKS_BUILD ?= $(GRADE_CHECKS_ROOT)/build/checks_1200
+GRADE_CHECKS_PICTURES ?= $(GRADE_CHECKS_ROOT)/runs
+else ifeq ($(GRADE_CHECKS_DATA),release_1.1)
+GRADE_CHECKS_REPLICA = $(GRADE_CHECKS_ROOT)/build/replica
+GRADE_CHECKS_TOP_FINAL = $(GRADE_CHECKS_ROOT)/build/eco/underflow_block/final
+GRADE_CHECKS_DESIGN = designs/nhu_top-underflow_block.json
+GRADE_CHECKS_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_top_func.sdc
+GRADE_CHECKS_SIGNOFF_REPLICA = build/signoff/replica_full
+GRADE_CHECKS_SIGNOFF_TOP = build/signoff/eco_full
+else ifeq ($(GRADE_CHECKS_DATA),release_1.0)
+GRADE_CHECKS_REPLICA = $(GRADE_CHECKS_ROOT)/build/replica
+GRADE_CHECKS_TOP_FINAL = $(GRADE_CHECKS_ROOT)/build/top/final
+GRADE_CHECKS_DESIGN = designs/nhu_top.json
+GRADE_CHECKS_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_top_func.sdc
+GRADE_CHECKS_SIGNOFF_REPLICA = build/signoff/replica_full
+GRADE_CHECKS_SIGNOFF_TOP = build/signoff/top_full
+else
+$(error GRADE_CHECKS_DATA is grade, release_1.1 or release_1.0, not $(GRADE_CHECKS_DATA))
+endif
+
+# a stand-in writes nothing where the grade's results go
+GRADE_CHECKS_BUILD ?= $(GRADE_CHECKS_ROOT)/build/checks_1200_$(GRADE_CHECKS_DATA)
+GRADE_CHECKS_PICTURES ?= $(GRADE_CHECKS_BUILD)/pictures
+GRADE_CHECKS_PICTURE_PREFIX ?= checks_1200
+
+GRADE_CHECKS_REPLICA_FINAL = $(GRADE_CHECKS_REPLICA)/final
+GRADE_CHECKS_REPLICA_VIEWS = $(GRADE_CHECKS_REPLICA)/views
+
+GRADE_CHECKS_VARS = CHECKS_BUILD=$(GRADE_CHECKS_BUILD) \
+  CHECKS_REPLICA_DEF=$(GRADE_CHECKS_REPLICA_FINAL)/nhu_replica.def \
+  CHECKS_REPLICA_LEF=$(GRADE_CHECKS_REPLICA_VIEWS)/nhu_replica.lef \
+  CHECKS_REPLICA_CHAINS=$(GRADE_CHECKS_REPLICA)/orfs/reports/asap7/nhu_replica/base/scan_chains.txt \
+  CHECKS_TOP_DEF=$(GRADE_CHECKS_TOP_FINAL)/nhu_top.def \
+  CHECKS_TOP_CHAINS=$(GRADE_CHECKS_BUILD)/scan_chains.txt \
+  FOUR_STATE_DESIGN=$(GRADE_CHECKS_DESIGN) \
+  FLAT_REPLICA_NETLIST=$(GRADE_CHECKS_REPLICA_FINAL)/nhu_replica.v \
+  FLAT_REPLICA_SPEF_slow=$(GRADE_CHECKS_REPLICA_FINAL)/nhu_replica.spef \
+  FLAT_REPLICA_SPEF_fast=$(GRADE_CHECKS_REPLICA_FINAL)/nhu_replica.spef \
+  FLAT_TOP_NETLIST=$(GRADE_CHECKS_TOP_FINAL)/nhu_top.v \
+  FLAT_TOP_SPEF_slow=$(GRADE_CHECKS_TOP_FINAL)/nhu_top.spef \
+  FLAT_TOP_SPEF_fast=$(GRADE_CHECKS_TOP_FINAL)/nhu_top.spef \
+  FLAT_SDC_func=$(GRADE_CHECKS_SDC) \
+  CHECKS_PICTURES=$(GRADE_CHECKS_PICTURES) IR_MAPS_PREFIX=$(GRADE_CHECKS_PICTURE_PREFIX) \
+  IR_MAPS_SIGNOFF_REPLICA=$(GRADE_CHECKS_SIGNOFF_REPLICA) IR_MAPS_SIGNOFF_TOP=$(GRADE_CHECKS_SIGNOFF_TOP)
+
+GRADE_CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+GRADE_CHECKS = scan-chains scan-shift four-state flat-timing vt-share ir-maps lane-inputs
+
+# Each check runs in its own make, so a failure stops none of the others.
+# The scan chains are traced in the grade top's own database before the
+# shift runs through them.
+.PHONY: grade-checks
+grade-checks: eco-src
+	@failed=""; \
+	$(GRADE_CHECKS_MAKE) check-floorplan $(GRADE_CHECKS_FLOW_REPLICA) REPLICA_CHECK_DB=$(GRADE_CHECKS_REPLICA_FINAL)/nhu_replica.odb \
+	  || failed="$$failed check-floorplan"; \
+	$(GRADE_CHECKS_MAKE) check-floorplan-top $(GRADE_CHECKS_FLOW_TOP) TOP_CHECK_DB=$(GRADE_CHECKS_TOP_FINAL)/nhu_top.odb \
+	  || failed="$$failed check-floorplan-top"; \
+	for check in $(GRADE_CHECKS); do \
+	  $(GRADE_CHECKS_MAKE) $$check $(GRADE_CHECKS_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "grade-checks on $(GRADE_CHECKS_DATA): FAIL$$failed"; exit 1; fi; \
+	echo "grade-checks on $(GRADE_CHECKS_DATA): PASS"
+
+# No cell but the port buffer between a lane input port and its partition
+# pin, with each path's delay at SS and FF from the top's parasitics.
+# LANE_INPUTS_EDIT names a script that edits the top first, for a test
+# input, and then no delays are taken, because the parasitics no longer
+# match.
+LANE_INPUTS_BUILD = $(GRADE_CHECKS_BUILD)/lane_inputs
+LANE_INPUTS_LOG = $(LANE_INPUTS_BUILD)/lane_inputs.log
+LANE_INPUTS_DEF ?= $(GRADE_CHECKS_TOP_FINAL)/nhu_top.def
+LANE_INPUTS_SPEF ?= $(GRADE_CHECKS_TOP_FINAL)/nhu_top.spef
+LANE_INPUTS_SDC ?= $(GRADE_CHECKS_SDC)
+LANE_INPUTS_EDIT ?=
+LANE_INPUTS_LIBS_slow = $(if $(LANE_INPUTS_EDIT),,$(CHECKS_LIBS_slow) $(GRADE_CHECKS_REPLICA_VIEWS)/nhu_replica_slow.lib)
+LANE_INPUTS_LIBS_fast = $(if $(LANE_INPUTS_EDIT),,$(CHECKS_LIBS_fast) $(GRADE_CHECKS_REPLICA_VIEWS)/nhu_replica_fast.lib)
+
+.PHONY: lane-inputs
+lane-inputs:
+	rm -rf $(LANE_INPUTS_BUILD)
+	mkdir -p $(LANE_INPUTS_BUILD)
+	CHECK_LEFS="$(CHECKS_LEFS) $(GRADE_CHECKS_REPLICA_VIEWS)/nhu_replica.lef" CHECK_DEF=$(LANE_INPUTS_DEF) \
+	  CHECK_LIBS_slow="$(LANE_INPUTS_LIBS_slow)" CHECK_LIBS_fast="$(LANE_INPUTS_LIBS_fast)" \
+	  CHECK_SPEF=$(LANE_INPUTS_SPEF) CHECK_SDC=$(LANE_INPUTS_SDC) CHECK_EDIT=$(LANE_INPUTS_EDIT) \
+	  CHECK_REPORT=$(LANE_INPUTS_BUILD)/report.txt \
+	  $(CHECKS_LAYOUT) $(GRADE_CHECKS_ROOT)/scripts/lane_inputs.tcl > $(LANE_INPUTS_LOG) 2>&1; \
+	status=$$?; \
+	grep "^FAIL" $(LANE_INPUTS_LOG) | head -12; \
+	grep "^lane_inputs" $(LANE_INPUTS_LOG) || tail -5 $(LANE_INPUTS_LOG); \
+	grep -q "^lane_inputs: PASS" $(LANE_INPUTS_LOG) || status=1; \
+	if grep -qE "STA-(1647|1650|1651|1652|1653|1654|1655)|has no (node|pin|net)" $(LANE_INPUTS_LOG); then \
+	  echo "FAIL $(LANE_INPUTS_SPEF) does not match $(LANE_INPUTS_DEF)"; status=1; fi; \
+	echo "every port and cell in $(LANE_INPUTS_BUILD)/report.txt"; \
+	exit $$status

@@ -1,0 +1,54 @@
+include = "signoff/nhu_replica_1200.limits.toml"
+design = "designs/nhu_replica_1200.json"
+
+[files]
+synth = "build/replica_1200/synth/nhu_replica.v"
+def = "build/replica_1200/final/nhu_replica.def"
+gds = "build/replica_1200/final/nhu_replica.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nhu_replica_1200_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nhu_replica_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# port budgets of the partition at 833 ps, derived in the specification
+[[timing.port]]
+name = ["lane_*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

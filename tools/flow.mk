@@ -40,7 +40,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-REPLICA_SYNTH_INPUTS = $(REPLICA_RTL) $(REPLICA_SDC) $(NHU_ROOT)/tools/synth.tcl $(NHU_ROOT)/flow/common/asap7.mk
+REPLICA_SYNTH_INPUTS = $(REPLICA_RTL) $(REPLICA_SDC) $(NHU_ROOT)/tools/synth.tcl $(NHU_ROOT)/flow/common/asap7.mk $(REPLICA_CONFIG)
 REPLICA_FLOORPLAN_INPUTS = $(REPLICA_NETLIST) $(REPLICA_SDC) $(REPLICA_CONFIG) \
   $(filter-out %/views.tcl,$(wildcard $(NHU_ROOT)/flow/common/*.tcl)) $(NHU_ROOT)/flow/nhu_replica/floorplan.tcl \
   $(NHU_ROOT)/flow/nhu_replica/pdn.tcl

@@ -43,7 +43,7 @@ TOP_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_
   SYNTH_NETLIST_FILES=$(TOP_NETLIST) NHU_REPLICA_LEF=$(TOP_LAYOUT_LEF) NHU_REPLICA_SLOW_LIB=$(TOP_REPLICA_LIB) \
   NHU_REPLICA_FAST_LIB=$(TOP_REPLICA_FAST_LIB)
 
-TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBS) $(NHU_ROOT)/tools/synth.tcl $(NHU_ROOT)/flow/common/asap7.mk
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBS) $(NHU_ROOT)/tools/synth.tcl $(NHU_ROOT)/flow/common/asap7.mk $(TOP_CONFIG)
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth $(TOP_NETLIST) $(TOP_CONFIG) $(TOP_LAYOUT_LEF) \
   $(NHU_ROOT)/flow/common/scan_swap.tcl $(NHU_ROOT)/flow/common/tapcell.tcl \
   $(addprefix $(NHU_ROOT)/flow/nhu_top/,post_floorplan.tcl floorplan.tcl pins.tcl pdn.tcl bumps.tcl post_pdn.tcl)

@@ -1,0 +1,34 @@
+# The 1.2 GHz grade: the same flows as release 1.1, with the grade's
+# constraints and build folders. Any flow target NAME-replica or NAME-top is
+# NAME-replica-1200 or NAME-top-1200 here.
+GRADE = 1200
+GRADE_REPLICA_BUILD = $(NHU_ROOT)/build/replica_$(GRADE)
+GRADE_TOP_BUILD = $(NHU_ROOT)/build/top_$(GRADE)
+
+# Synthesis takes the grade's threshold voltages from its partition configuration.
+GRADE_VT := $(shell sed -n 's/^NHU_VT = //p' $(NHU_ROOT)/flow/nhu_replica/config_$(GRADE).mk)
+GRADE_REPLICA_VARS = NHU_VT="$(GRADE_VT)" REPLICA_BUILD=$(GRADE_REPLICA_BUILD) \
+  REPLICA_CONFIG=$(NHU_ROOT)/flow/nhu_replica/config_$(GRADE).mk \
+  REPLICA_SDC=$(NHU_ROOT)/constraints/nhu_replica_$(GRADE)_func.sdc \
+  REPLICA_DESIGN=$(NHU_ROOT)/designs/nhu_replica_$(GRADE).json \
+  REPLICA_IMAGE=$(NHU_ROOT)/runs/nhu_replica_$(GRADE)_placed.png \
+  REPLICA_ROUTED_IMAGE=$(NHU_ROOT)/runs/nhu_replica_$(GRADE)_routed.png
+
+GRADE_TOP_VARS = NHU_VT="$(GRADE_VT)" TOP_BUILD=$(GRADE_TOP_BUILD) \
+  TOP_CONFIG=$(NHU_ROOT)/flow/nhu_top/config_$(GRADE).mk \
+  TOP_SDC=$(NHU_ROOT)/constraints/nhu_top_$(GRADE)_func.sdc \
+  TOP_DESIGN=$(NHU_ROOT)/designs/nhu_top_$(GRADE).json \
+  TOP_REPLICA_VIEWS=$(GRADE_REPLICA_BUILD)/views \
+  TOP_REPLICA_GDS=$(GRADE_REPLICA_BUILD)/final/nhu_replica.gds \
+  TOP_IMAGE=$(NHU_ROOT)/runs/nhu_top_$(GRADE)_placed.png \
+  TOP_ROUTED_IMAGE=$(NHU_ROOT)/runs/nhu_top_$(GRADE)_routed.png \
+  TOP_SMALL_IMAGE=$(NHU_ROOT)/runs/nhu_top_$(GRADE).png
+
+GRADE_MAKE = $(MAKE) --no-print-directory -f $(NHU_ROOT)/Makefile
+
+%-replica-1200:
+	$(GRADE_MAKE) $*-replica $(GRADE_REPLICA_VARS)
+
+# the top is built from the release 1.1 copy of the sources
+%-top-1200: eco-src
+	$(GRADE_MAKE) $*-top $(GRADE_TOP_VARS)

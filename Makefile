@@ -11,6 +11,7 @@ include scripts/checks.mk
 -include tools/handoff.mk
 -include tools/grade.mk
 -include scripts/grade_checks.mk
+-include scripts/correlation.mk
 include scripts/docs.mk
 
 .PHONY: help

@@ -36,14 +36,15 @@ set outside [at_mean_arrival core_clk]
 # partition pin leave 470 ps outside. The top adds no hold cells on these
 # nets, so the input registers take their hold delay inside the partition.
 # The top's own timing counts lane inputs from the mean clock arrival of its
-# registers, which the tree balances with the partitions at SS only. At FF
-# they ran 28 to 60 ps before the partitions' registers in the trial and
-# the first closure runs, and the shortest path to the pin takes about
-# 10 ps, so -40 ps holds at the top without a hold cell on these nets.
+# registers, which the tree balances with the partitions at SS. At FF they
+# run about 22 ps before the partitions' registers, and the shortest path
+# from a lane port to the partition pin takes 14 ps, so a lane input can
+# reach the pin 8 ps before the partition's mean. -30 ps leaves 22 ps for
+# the spread between the partitions and for routing.
 set lane_inputs [get_ports {lane_req_valid* lane_req_index* lane_req_tag*}]
 set lane_outputs [get_ports {lane_req_ready* lane_rsp_valid* lane_rsp_epoch* lane_rsp_desc* lane_rsp_tag*}]
 set_input_delay {*}$outside -max 470 $lane_inputs
-set_input_delay {*}$outside -min -40 $lane_inputs
+set_input_delay {*}$outside -min -30 $lane_inputs
 set_output_delay {*}$outside -max 470 $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
 

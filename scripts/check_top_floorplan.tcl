@@ -100,7 +100,7 @@ if {[llength $staging] == 2} {
 check staging_buffers [expr {[llength $staging] == 2 && [llength $notes] == 0}] \
   "[llength $staging] staging buffers, MY against the west edge, stacked [join $notes {, }]"
 
-# partition pin on a net, past the port buffers
+# partition pin on a net, past the port buffers and delay cells
 proc partition_pin {net} {
   set front [list $net]
   set seen {}
@@ -115,7 +115,7 @@ proc partition_pin {net} {
         if {$master eq "nhu_replica"} {
           return $iterm
         }
-        if {[string match BUF* $master]} {
+        if {[string match BUF* $master] || [string match HB* $master]} {
           foreach other [$inst getITerms] {
             if {([$other isInputSignal] || [$other isOutputSignal]) && [$other getNet] ne "NULL"} {
               lappend next [$other getNet]

@@ -22,6 +22,7 @@ def main():
     groups = []
     srams = []
     kit = []
+    classes = []
     for name in arguments.logs:
         log = Path(name)
         if not log.is_file():
@@ -52,6 +53,11 @@ def main():
         else:
             near = re.findall(r"^sram_kit (max|min) (\S+) (\S+) (\S+)$", text, re.M)
             kit.append((mode, corner, " ".join(factor[0]), sides, near))
+        found_classes = re.findall(r"^class (\w+) (max|min) (\S+) (\S+) (\S+)$", text, re.M)
+        if not found_classes:
+            failures.append(f"{log.name}: no path class lines")
+        for label, kind, slack, start, end in found_classes:
+            classes.append((label, mode, corner, kind, slack, start, end))
         if clocks_kind != "propagated":
             failures.append(f"{log.name}: clocks {clocks_kind}, so insertion and skew are not measured")
             continue
@@ -104,6 +110,17 @@ def main():
             print(f"  {word} {kind} {slack} {start} -> {end}")
     if kit:
         print(f"{risks} SRAM paths fail at the kit's factor, each a risk and not a failure of this check")
+    if classes:
+        print("worst path of each class, setup at SS and hold at FF (ps; none: no such path in the mode)")
+        print(f"{'class':14} {'mode':6} {'setup':>8} {'hold':>8}  worst setup path")
+    for label in dict.fromkeys(entry[0] for entry in classes):
+        for mode in ("func", "shift"):
+            setup = [entry for entry in classes if entry[:4] == (label, mode, "slow", "max")]
+            hold = [entry for entry in classes if entry[:4] == (label, mode, "fast", "min")]
+            if not setup or not hold:
+                continue
+            path = f"{setup[0][5]} -> {setup[0][6]}" if setup[0][4] != "none" else ""
+            print(f"{label:14} {mode:6} {setup[0][4]:>8} {hold[0][4]:>8}  {path}")
     if not results:
         failures.append("no session gave a result")
 

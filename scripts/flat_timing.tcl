@@ -149,6 +149,43 @@ if {$mode eq "func" && $propagated} {
   }
 }
 
+# worst setup and hold of each class of path, for the closure record
+proc class_worst {kind args} {
+  foreach {option objects} $args {
+    if {![llength $objects]} {
+      return [list none - -]
+    }
+  }
+  set paths [find_timing_paths -path_delay $kind {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return [list none - -]
+  }
+  set path [lindex $paths 0]
+  list [format %.1f [get_property $path slack]] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]
+}
+
+set gate_enables [get_pins -hierarchical *u_icg/ENA]
+set replica_registers [get_cells -hierarchical -filter "is_sequential == true" u_replica*/*]
+set classes [list \
+  lane_to_gates [list -from [get_ports lane_req_valid*] -to $gate_enables] \
+  lane_inputs [list -from [get_ports lane_req_*]] \
+  lane_outputs [list -to [get_ports lane_*]] \
+  update_trunk [list -through [get_pins u_replica*/upd_*]] \
+  stamps [list -through [get_pins u_replica*/stamp_*]] \
+  tracker_count [list -to [get_pins -hierarchical u_drain_tracker.count*/D]] \
+  retire_ports [list -from [get_ports retire_*]] \
+  sram_reads [list -from $srams] \
+  sram_writes [list -to $srams] \
+  scan_hops [list -to [get_pins -hierarchical */SI]] \
+  ring_to_core [list -from [get_clocks ring_clk] -to [get_clocks core_clk]] \
+  core_to_ring [list -from [get_clocks core_clk] -to [get_clocks ring_clk]]]
+foreach {label arguments} $classes {
+  foreach kind {max min} {
+    puts [format "class %s %s %s" $label $kind [class_worst $kind {*}$arguments]]
+  }
+}
+
 # The SRAM arcs again with the kit's own corner factor in place of the
 # view's 10%. The kit's cells take about 1.42 times their TT delay at SS and
 # 0.71 to 0.79 times at FF, so the late side takes 1.42 at SS and the early

@@ -13,3 +13,11 @@ NHU_VT = LVT SLVT
 # 300 ps of delay per um2 at FF against 180 for BUFx2, and LVT flops on the
 # scan hops need several thousand picoseconds of hold delay in all.
 override export DONT_USE_CELLS = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# lane valid inputs take their hold delay after the split
+export LANE_VALID_KEPT = 1
+
+# Hold cells added after the last slew repair left a long SRAM write data
+# net above the 320 ps limit once extracted.
+export PRE_GLOBAL_ROUTE_TCL = $(NHU_ROOT)/flow/nhu_replica/pre_global_route.tcl
+export GRT_SLEW_MARGIN = 20

@@ -16,3 +16,20 @@ foreach inst [$block getInsts] {
   lappend ::macro_clock_pins $pin
 }
 utl::info FLW 142 "[llength $::macro_clock_pins] macro clock pins wait for the register tree"
+
+# With LANE_VALID_KEPT, no hold cell goes on a lane valid input ahead of
+# the split into the clock-gate enables of the spare entries and the
+# registers, so that hold repair delays the register branches only.
+if {[info exists ::env(LANE_VALID_KEPT)] && $::env(LANE_VALID_KEPT)} {
+  foreach bterm [$block getBTerms] {
+    if {![string match lane_req_valid* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        [[$inst findITerm Y] getNet] setDoNotTouch 1
+      }
+    }
+  }
+}

@@ -6,21 +6,21 @@ set dbu [$block getDbUnitsPerMicron]
 set port_buffer BUFx4_ASAP7_75t_[expr {[info exists ::env(PORT_BUFFER_VT)] ? $::env(PORT_BUFFER_VT) : "R"}]
 set added 0
 
-# Without the lane hold chains, a lane input keeps a buffer at its port,
-# never a delay cell, however the placement's repair sized it.
-set lanes_kept [expr {[info exists ::env(LANE_HOLD_CHAINS)] && !$::env(LANE_HOLD_CHAINS)}]
-if {$lanes_kept} {
-  set buffer_master [[ord::get_db] findMaster $port_buffer]
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || ![string match lane_req_* [$bterm getName]]} continue
-    set loads [[$bterm getNet] getITerms]
-    if {[llength $loads] != 1} continue
-    set inst [[lindex $loads 0] getInst]
-    if {[string match HB* [[$inst getMaster] getName]]} {
-      $inst swapMaster $buffer_master
-    }
+# Where the delay cells may serve hold repair, the placement's sizing can
+# also take one for a port buffer, as the smallest buffer. Every port keeps
+# a buffer at placement, and hold repair may size it later.
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    $inst swapMaster $buffer_master
   }
 }
+set lanes_kept [expr {[info exists ::env(LANE_HOLD_CHAINS)] && !$::env(LANE_HOLD_CHAINS)}]
 
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

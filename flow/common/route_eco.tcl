@@ -1,0 +1,88 @@
+# The last repair, on the routed database, with sign-off's view of timing:
+# the open extractor's parasitics of this layout and the mode's SDC read
+# again. Only the nets of new, moved or resized cells are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ROUTE_ECO_START).odb $::env(ROUTE_ECO_SDC)
+set block [ord::get_db_block]
+
+set ::env(NHU_TIMING_SPEF) $::env(ROUTE_ECO_SPEF)
+source $::env(FLOW_COMMON)/timing_setup.tcl
+
+proc eco_figures {label} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  puts [format "route eco %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $label $setup $hold $slew $capacitance]
+}
+eco_figures before
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+# cells as routed
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+global_route -start_incremental
+
+# Hold stays as the global route's repair left it. Repaired here, with the
+# output delays taken as plain numbers, it put about 1,400 delay cells on
+# the top's lane outputs that sign-off did not ask for, at the cost of 70 ps
+# of setup in flat timing.
+repair_design
+repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -skip_pin_swap
+detailed_placement
+check_placement
+
+# Every net of a new, moved or resized cell loses its wiring and is routed
+# again. Cells that left are counted.
+set dirty [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    dict unset before $name
+    continue
+  }
+  if {[dict exists $before $name]} {
+    dict unset before $name
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+set removed 0
+foreach {name entry} $before {
+  if {![string match FILLER* [lindex $entry 0]] && ![string match DECAP* [lindex $entry 0]]} {
+    incr removed
+  }
+}
+dict for {name net} $dirty {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "route eco: $changed cells new, moved or resized, $removed removed, [dict size $dirty] nets to route again"
+
+global_route -end_incremental
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_route_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_route_eco.sdc

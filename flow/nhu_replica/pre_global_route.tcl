@@ -1,0 +1,6 @@
+# Extracted slew came out above the global route's estimate on long SRAM
+# write data nets, so the slew repair of this stage keeps a fifth in hand.
+# Earlier stages keep none, which leaves their sizing as it was.
+if {[info exists ::env(GRT_SLEW_MARGIN)]} {
+  set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+}

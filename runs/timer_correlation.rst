@@ -1,0 +1,261 @@
+Timer correlation
+=================
+
+The flow repairs and reports timing with the layout tool's own timer, and
+sign-off judges it with its own. Before the 1.2 GHz grade is closed, the two
+were compared path by path on the released databases: the partition
+(``build/replica/final``), the released top (``build/top/final``, with the
+partition's views) and the release 1.1 top from the ECO
+(``build/eco/underflow_block/final``). Sign-off's side comes from the whole
+runs ``replica_full``, ``top_full`` and ``eco_full``. Unless another run is
+named, every figure here is from run ``timer_correlation`` (``make
+timer-correlation``, results in ``build/timer_correlation/run``, working tree
+at commit d3f2005 with the files of this record added). All figures are in
+ps, and a difference is the layout session's slack minus sign-off's, so a
+positive difference means that the layout tool reads the path too well.
+
+Method
+------
+
+For each level and mode (func, shift), the 20 worst setup paths at SS and the
+20 worst hold paths at FF are taken from sign-off's record of every endpoint
+in the run's timing folder. Its worst slack is checked against
+``setup.rpt`` and ``hold.rpt``. A session of the layout tool then times each
+of these paths from its startpoint to its endpoint, and also writes the worst
+slack of every endpoint at both corners. ``scripts/timer_correlation.tcl``
+runs the session and ``scripts/timer_correlation.py`` compares it with
+sign-off.
+
+Each session loads timing the way the flow does: both corners in one
+session (``define_corners slow fast``), the platform's libraries with the
+SRAM and partition views of each corner, the routed database, the SDC that
+the flow wrote (``6_final.sdc``), the platform's wire settings and
+propagated clocks. The shift mode has no written SDC, so its SDC is read
+the way the clock tree stage reads the functional one. The sessions then
+differ only in how parasitics and port delays are set:
+
+=============  ==============================================================
+Session        Parasitics and port delays
+=============  ==============================================================
+``final``      the flow's own extraction read once, as in the final report
+``eco``        extraction without reading the result, as in the ECO stages
+``open_spef``  ``final`` with the open extractor's SPEF for each corner
+``joint``      ``open_spef`` with joint inputs off (``tools/``)
+``fixed_own``  ``flow/common/timing_setup.tcl`` on the layout tool's SPEF
+``fixed``      ``flow/common/timing_setup.tcl`` on the open extractor's SPEF
+=============  ==============================================================
+
+The open extractor is the one that sign-off runs, on the level's DEF with the
+platform's rules and via resistances (``scripts/extract_spef.tcl``). Its SPEF
+of each level is identical to the SS SPEF of the level's sign-off run apart
+from the date line.
+
+Only the ``fixed`` session is judged, with a tolerance of 5 ps. It passes when all 40
+paths of each mode are found and within 5 ps, and every endpoint that sign-off
+times is timed, within 5 ps at SS for setup and at FF for hold. A lost path or
+endpoint, a missing report, an unread line, a crash or a time-out fails the
+check in every setup.
+
+Results
+-------
+
+Largest difference over the 40 paths of each mode, with the number of paths
+beyond 5 ps in brackets:
+
+=======  =====  ============  ============  ============  ===========  ============  ==========
+Level    Mode   final         eco           open_spef     joint        fixed_own     fixed
+=======  =====  ============  ============  ============  ===========  ============  ==========
+replica  func   -10.1 (13)    +124.8 (25)   -6.6 (1)      +1.7 (0)     -9.7 (2)      +0.6 (0)
+replica  shift  -39.0 (37)    +172.5 (26)   -31.6 (39)    -31.6 (39)   -12.1 (5)     +0.6 (0)
+top      func   -31.0 (37)    +340.2 (30)   -25.8 (17)    -5.8 (12)    +17.1 (26)    -1.7 (0)
+top      shift  +23.8 (19)    +54.9 (38)    +9.0 (13)     +9.0 (13)    +17.1 (11)    +0.2 (0)
+eco      func   -42.8 (37)    +396.2 (32)   -22.8 (12)    -5.7 (8)     -42.8 (27)    -2.1 (0)
+eco      shift  +23.7 (19)    +55.1 (38)    +9.1 (13)     +9.1 (13)    +17.0 (11)    +0.2 (0)
+=======  =====  ============  ============  ============  ===========  ============  ==========
+
+Worst slack as each side reads it, func mode:
+
+=======  ===========  =============  =========  ===========  =============  =========
+Level    Setup, SS    Setup, SS      Setup, SS  Hold, FF     Hold, FF       Hold, FF
+         sign-off     final / eco    fixed      sign-off     final / eco    fixed
+=======  ===========  =============  =========  ===========  =============  =========
+replica  83.6         78.2 / 144.4   83.9       2.8          4.9 / -20.3    3.4
+top      91.8         75.6 / 85.7    90.0       8.2          14.3 / -3.3    8.2
+eco      91.7         75.6 / 85.7    89.6       8.5          14.3 / -3.3    8.5
+=======  ===========  =============  =========  ===========  =============  =========
+
+Some rows of the top, func mode:
+
+=====  ===============================================  ========  =====  =====  =====
+Check  Path                                             Sign-off  final  eco    fixed
+=====  ===============================================  ========  =====  =====  =====
+setup  ``lane_req_valid[4]`` to ``u_replica2``          92.6      75.6   85.7   90.9
+setup  ``count[16]`` to ``count[31]`` (drain tracker)   108.1     82.1   111.1  108.1
+setup  ``count[0]`` to ``count[14]`` (drain tracker)    136.2     105.2  148.3  136.2
+hold   ``u_bank0.out_word[40]`` to ``u_replica0``       8.2       23.2   58.2   8.2
+hold   ``lane_req_tag[65]`` to ``u_replica2``           14.3      32.4   66.4   14.3
+=====  ===============================================  ========  =====  =====  =====
+
+Every table of paths is in ``build/timer_correlation/run/LEVEL/MODE_SETUP.txt``
+and the summary of every endpoint in ``summary.txt`` beside it.
+
+Causes
+------
+
+**The ECO stages time without wires.** The stage script extracts the routed
+layout but never reads the result, and the layout tool hands extracted
+parasitics to its timer only through a SPEF. Its log says so::
+
+    [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction
+
+The ``eco`` setup reproduces the stage's own figures (``routed slow setup
+85.7``, ``routed fast ... hold -3.3`` in ``eco_4_timing.txt`` of the ECO) and
+misses sign-off by up to 396 ps. In the RVT trial of the ECO, whose layout is
+kept only as sign-off's DEF in run ``eco_full_try``, this setup read the new
+cone's worst path, ``u_sequencer.state[2]`` to
+``u_staging_control.buffer_length[16]``, at +128.5 ps against sign-off's
++44.7 ps, 83.7 ps too well (run ``timer_correlation_rvt_trial``,
+``build/timer_correlation/rvt_trial``). That is the reading that hid the cone
+in release 1.1. The same setup read the trunk's hold into ``u_replica0`` at
+58.2 ps, so the ECO's search for endpoints within 30 ps of a hold miss could
+not have found the top's worst hold path of 8.2 ps.
+
+**The layout tool's extraction gives more capacitance.** Over every net, its
+SPEF has a median 12.0% (partition), 13.3% (top) and 13.2% (ECO's top) more
+capacitance than the open extractor's, and 1.7% less resistance. Long wires
+carry the difference. From ``final`` to ``open_spef`` only the parasitics
+change: ``lane_req_valid[4]`` at the top gains 11.2 ps of setup and the reset
+fan-out of the ECO's top 42.9 ps, while hold on the trunk into ``u_replica0``
+loses 15.0 ps and on ``lane_req_tag[65]`` 13.2 ps, which the layout tool's
+extraction had read too well. Trials with the layout tool's own extraction
+settings (context depth, coupling reach, engine version) did not bring it to
+the open extractor's, so the sessions read the open extractor's SPEF.
+
+**Joint inputs.** The layout tool times the inputs of a gate that carry one
+signal as switching together, which sign-off does not. On the drain
+tracker's count loop, a chain of full adders, this made ``count[0]`` to
+``count[14]`` read 25.8 ps worse (``open_spef``) and 0.0 ps off once it was
+turned off (``joint``). On the RVT cone of the ECO it cost 12.1 ps.
+
+**Port delays.** Port delays count from a register near the mean clock
+arrival. The written SDC keeps the register that was picked right after the
+clock tree was built, on estimated wires, so the lane inputs of the top read
+5.8 ps worse in ``joint`` and 1.7 ps in ``fixed``, where the SDC of the mode
+is read again on the extracted tree. A port whose delays the SDC adds with
+``-add_delay`` also keeps the delay of the SDC before the tree, counted from
+the ideal clock. At the top that is ``scan_in[8]``, whose hold into
+``u_ring_interface.u_node.buffer_data[86]`` read 100.3 ps worse at SS and
+62.5 ps worse at FF. The released top carries seven hold buffers on that
+path, where sign-off finds 100.9 ps of hold at FF.
+
+**Output delays with a reference pin.** Sign-off counts an output delay from
+the reference register's late arrival for setup and its early arrival for
+hold, with no credit for the clock path that they share. The layout tool
+does the opposite. In ``joint`` the top's output ports read 12 to 46 ps worse
+for setup at SS and 10 to 36 ps worse for hold at FF, and the partition's
+worst setup paths in shift mode, which are all output ports, up to 31.6 ps
+worse. The fix sets these delays as plain numbers from the slow corner's
+late arrival and the fast corner's early arrival, and the top's output
+ports then agree within 1.8 ps for setup at SS and 0.2 ps for hold at FF.
+
+**Two corners in one session.** The port reference is then one register for
+both corners, against one for each corner in sign-off, which leaves up to
+2.2 ps at the top's ports. The layout tool also passes over the A-to-Y arcs
+of the RVT XOR2 and XNOR2 cells of the FF library, whose groups differ from
+those of the SS library (``STA-1122`` in every log). Paths through them read
+up to 8.2 ps too well for setup at FF, and up to 3.9 ps for hold at FF
+(``epoch`` of the partition).
+
+Derates, clock propagation, the SRAM derates and the partition's views are
+set the same way on both sides. In ``fixed`` every SRAM pin agrees within
+0.7 ps and every partition pin at the top within 2.2 ps, for setup and hold
+at both corners, so none of these adds a difference. Reading
+one extraction once or once for each corner gives the same timing in the
+layout tool, which applies a SPEF read without ``-corner`` to every corner.
+
+Fix
+---
+
+``flow/common/timing_setup.tcl`` holds the setup, in OpenROAD's commands. A
+flow session sources it after its database and SDC are loaded, with these
+variables:
+
+=======================  ==============================================================
+Variable                 Value
+=======================  ==============================================================
+``NHU_TIMING_SDC``       the mode's SDC, for the grade ``constraints/nhu_*_1200_func.sdc``
+``NHU_TIMING_SPEF``      the open extractor's SPEF of this layout, empty before routing
+``NHU_TIMING_TOOL_TCL``  ``tools/timing_setup_tool.tcl`` (joint inputs off), set in ``tools/``
+``CORNERS``              ``slow fast``, as the flow has it
+=======================  ==============================================================
+
+It propagates the clocks, reads the SPEF for each corner, removes every port
+delay and reads the mode's SDC again with the tree built, reads the SPEF once
+more because a load set after it is not timed, and sets the output delays
+with a reference pin as plain numbers. ``scripts/extract_spef.tcl`` writes the
+SPEF from the layout's DEF.
+
+The grade's flow should source it in these places:
+
+- In the clock tree hooks of both levels, in place of ``read_sdc`` after
+  ``set ::clock_tree_built 1`` and before ``estimate_parasitics
+  -placement`` and the repair, with ``NHU_TIMING_SPEF`` empty.
+- In every session on a routed layout (the final report's
+  ``POST_FINAL_REPORT_TCL``, any repair or ECO stage after routing, in place
+  of an ``extract_parasitics`` that is not read back), right after
+  ``load_design``, with the SPEF that ``scripts/extract_spef.tcl`` wrote from
+  that stage's DEF. A session that changes wiring must extract again before
+  it judges the result.
+
+Before and after, largest difference over the 40 paths and the worst
+difference over every endpoint at SS for setup and at FF for hold:
+
+=======  =====  ================  ================  =================
+Level    Mode   Paths, final      Paths, fixed      Endpoints, fixed
+=======  =====  ================  ================  =================
+replica  func   -10.1             +0.6              +3.9
+replica  shift  -39.0             +0.6              +3.9
+top      func   -31.0             -1.7              -1.8
+top      shift  +23.8             +0.2              -1.8
+eco      func   -42.8             -2.1              -2.2
+eco      shift  +23.7             +0.2              -2.2
+=======  =====  ================  ================  =================
+
+The RVT trial of the ECO agrees as well, within 0.3 ps on its 40 func paths
+(run ``timer_correlation_rvt_trial``).
+
+What is not met or was not checked
+----------------------------------
+
+- Output ports with a reference pin read too well for setup at FF (46 to
+  153 ps at the top) and for hold at SS (38 to 132 ps), because one number
+  serves both corners. Sign-off's worst output slack at those corners is
+  well above its slack at the judged ones (top outputs 340 against 215 ps for
+  setup, 120 against 52 ps for hold), so repair is not misled at 1.0 GHz,
+  but these two checks are not judged and must not be read from the flow.
+- Up to 8.2 ps too well for setup at FF and 3.9 ps for hold at FF through the
+  RVT XOR2 and XNOR2 cells, while both corners share one session. The grade
+  uses LVT and SLVT, whose FF libraries raised no such warning, but this was
+  not timed on its databases.
+- With the layout tool's own extraction (``fixed_own``) the difference is
+  still 17 ps for hold and 43 ps for setup, so the open extractor's SPEF is
+  part of the fix, and a session that rewires must extract again with it.
+- Only routed databases were compared. The placement and clock tree stages
+  time estimated wires, which no sign-off run judges, and TT was not
+  compared.
+- The grade's databases do not exist yet. ``make timer-correlation
+  CORRELATION_LEVELS="replica_1200 top_1200"`` compares them once they and
+  their whole sign-off runs are built.
+- The setup was run in the layout tool only. For OpenROAD itself, sign-off's
+  SDC helper warns that the timer can crash after an input delay with a
+  reference pin is removed, and refuses the removal once it is loaded, so
+  the removal step was not tried there.
+- The partition's views and the flat timing check still read the layout
+  tool's own extraction, with its 12% more capacitance.
+
+The check was seen to fail on a bad input: with
+``CORRELATION_EDIT=tests/cases/timer_correlation_cut_path.tcl``, which cuts
+the enable of the partition's worst setup path, the ``fixed`` setup lost that
+path and its endpoint and the target failed (run
+``timer_correlation_cut_path``). ``tests/cases/timer_correlation_short_line.tsv``
+fails the comparison on an unread line.

@@ -40,9 +40,13 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# scripts of the last repair on the routed database, which only the grade runs
+ROUTE_ECO_SCRIPTS = $(addprefix $(NHU_ROOT)/flow/common/,route_eco.tcl timing_setup.tcl write_layout_def.tcl) \
+  $(NHU_ROOT)/scripts/extract_spef.tcl $(NHU_ROOT)/tools/timing_setup_tool.tcl
+
 REPLICA_SYNTH_INPUTS = $(REPLICA_RTL) $(REPLICA_SDC) $(NHU_ROOT)/tools/synth.tcl $(NHU_ROOT)/flow/common/asap7.mk $(REPLICA_CONFIG)
 REPLICA_FLOORPLAN_INPUTS = $(REPLICA_NETLIST) $(REPLICA_SDC) $(REPLICA_CONFIG) \
-  $(filter-out %/views.tcl,$(wildcard $(NHU_ROOT)/flow/common/*.tcl)) $(NHU_ROOT)/flow/nhu_replica/floorplan.tcl \
+  $(filter-out %/views.tcl $(ROUTE_ECO_SCRIPTS),$(wildcard $(NHU_ROOT)/flow/common/*.tcl)) $(NHU_ROOT)/flow/nhu_replica/floorplan.tcl \
   $(NHU_ROOT)/flow/nhu_replica/pdn.tcl
 REPLICA_PLACE_INPUTS = $(REPLICA_STAMPS)/floorplan $(NHU_ROOT)/flow/nhu_replica/pins.tcl
 
@@ -105,9 +109,40 @@ final-replica: $(REPLICA_FINAL)/nhu_replica.gds
 $(REPLICA_RESULTS)/5_1_grt.odb: $(REPLICA_RESULTS)/4_cts.odb
 	$(REPLICA_ORFS) do-5_1_grt
 
-$(REPLICA_RESULTS)/5_route.odb: $(REPLICA_RESULTS)/5_1_grt.odb
-	$(REPLICA_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(REPLICA_RESULTS)/5_route.odb: $(REPLICA_RESULTS)/5_1_grt.odb $(if $(REPLICA_ROUTE_ECO),$(ROUTE_ECO_SCRIPTS))
+	$(REPLICA_ORFS) do-5_2_route do-5_3_fillcell
+ifeq ($(REPLICA_ROUTE_ECO),)
+	$(REPLICA_ORFS) do-5_route do-5_route.sdc
+else
+	$(call route-eco,$(REPLICA_ORFS),$(REPLICA_RESULTS),$(REPLICA_LOGS),$(ROUTE_ECO_LEFS),$(REPLICA_SDC))
+endif
 	@grep -h "DRT-0199\|DRT-9910" $(REPLICA_LOGS)/5_2_route.log | tail -2
+
+# The last repair on the routed database, with the open extractor's
+# parasitics of the layout: $(1) the flow's command, $(2) its results and
+# $(3) its logs, $(4) the LEFs of the layout, $(5) the mode's SDC.
+ROUTE_ECO_LEFS = $(NHU_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(NHU_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(NHU_MACRO_LEFS)
+ROUTE_ECO_SETUP_MARGIN ?= 5
+
+define route-eco
+	LAYOUT_DB=$(2)/5_3_fillcell.odb LAYOUT_DEF=$(2)/5_3_fillcell.def \
+	  $(LAYPNR) -exit -no_splash $(NHU_ROOT)/flow/common/write_layout_def.tcl > $(3)/5_4_route_eco_def.log 2>&1 \
+	  || { tail -5 $(3)/5_4_route_eco_def.log; exit 1; }
+	EXTRACT_LEFS="$(4)" EXTRACT_DEF=$(2)/5_3_fillcell.def EXTRACT_WIRE_RC=$(NHU_PLATFORM_DIR)/setRC.tcl \
+	  EXTRACT_RULES=$(NHU_PLATFORM_DIR)/rcx_patterns.rules EXTRACT_SPEF=$(2)/5_3_fillcell.spef \
+	  $(OPENROAD) -no_splash -no_init -threads $(NUM_CORES) -exit $(NHU_ROOT)/scripts/extract_spef.tcl \
+	  > $(3)/5_4_route_eco_extract.log 2>&1 || { tail -5 $(3)/5_4_route_eco_extract.log; exit 1; }
+	rm -f $(2)/5_4_route_eco.odb
+	$(1) run RUN_SCRIPT=$(NHU_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+	  ROUTE_ECO_START=5_3_fillcell ROUTE_ECO_SDC=5_1_grt.sdc ROUTE_ECO_SPEF=$(2)/5_3_fillcell.spef NHU_TIMING_SDC=$(5) \
+	  NHU_TIMING_TOOL_TCL=$(NHU_ROOT)/tools/timing_setup_tool.tcl \
+	  ROUTE_ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) > /dev/null
+	@test -f $(2)/5_4_route_eco.odb || { tail -30 $(3)/5_4_route_eco.log; echo "route eco failed"; exit 1; }
+	@grep -h "^route eco" $(3)/5_4_route_eco.log
+	cp $(2)/5_4_route_eco.odb $(2)/5_route.odb
+	cp $(2)/5_4_route_eco.sdc $(2)/5_route.sdc
+endef
 
 # final database, extraction and the merged GDS, copied where sign-off reads them
 $(REPLICA_FINAL)/nhu_replica.gds: $(REPLICA_RESULTS)/5_route.odb

@@ -110,8 +110,13 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	@grep -h "GRT-0096\|overflow" $(TOP_BUILD)/orfs/logs/asap7/nhu_top/base/5_1_grt.log | tail -3
 
 # detailed route and fill cells
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(if $(TOP_ROUTE_ECO),$(ROUTE_ECO_SCRIPTS))
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
+ifeq ($(TOP_ROUTE_ECO),)
+	$(TOP_ORFS) do-5_route do-5_route.sdc
+else
+	$(call route-eco,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_BUILD)/orfs/logs/asap7/nhu_top/base,$(ROUTE_ECO_LEFS) $(TOP_LAYOUT_LEF),$(TOP_SDC))
+endif
 
 # fill, then the final database, DEF, netlist and parasitics
 .PHONY: final-top

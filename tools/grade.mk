@@ -7,14 +7,14 @@ GRADE_TOP_BUILD = $(NHU_ROOT)/build/top_$(GRADE)
 
 # Synthesis takes the grade's threshold voltages from its partition configuration.
 GRADE_VT := $(shell sed -n 's/^NHU_VT = //p' $(NHU_ROOT)/flow/nhu_replica/config_$(GRADE).mk)
-GRADE_REPLICA_VARS = NHU_VT="$(GRADE_VT)" REPLICA_BUILD=$(GRADE_REPLICA_BUILD) \
+GRADE_REPLICA_VARS = NHU_VT="$(GRADE_VT)" REPLICA_ROUTE_ECO=1 REPLICA_BUILD=$(GRADE_REPLICA_BUILD) \
   REPLICA_CONFIG=$(NHU_ROOT)/flow/nhu_replica/config_$(GRADE).mk \
   REPLICA_SDC=$(NHU_ROOT)/constraints/nhu_replica_$(GRADE)_func.sdc \
   REPLICA_DESIGN=$(NHU_ROOT)/designs/nhu_replica_$(GRADE).json \
   REPLICA_IMAGE=$(NHU_ROOT)/runs/nhu_replica_$(GRADE)_placed.png \
   REPLICA_ROUTED_IMAGE=$(NHU_ROOT)/runs/nhu_replica_$(GRADE)_routed.png
 
-GRADE_TOP_VARS = NHU_VT="$(GRADE_VT)" TOP_BUILD=$(GRADE_TOP_BUILD) \
+GRADE_TOP_VARS = NHU_VT="$(GRADE_VT)" TOP_ROUTE_ECO=1 TOP_BUILD=$(GRADE_TOP_BUILD) \
   TOP_CONFIG=$(NHU_ROOT)/flow/nhu_top/config_$(GRADE).mk \
   TOP_SDC=$(NHU_ROOT)/constraints/nhu_top_$(GRADE)_func.sdc \
   TOP_DESIGN=$(NHU_ROOT)/designs/nhu_top_$(GRADE).json \

@@ -39,8 +39,17 @@ early: place-replica synth-top
 	$(SIGNOFF) run signoff/nhu_replica.toml --early $(REPLICA_BUILD)/placed.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early_replica
 	$(SIGNOFF) run signoff/nhu_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_CORES) --out build/signoff/ci_early_top
 
+# The 1.2 GHz grade in CI: the testbench at 833 ps, and the partition
+# through placement with its checks, equivalence and early sign-off run.
+# Its top is left to make signoff.
+.PHONY: ci-grade
+ci-grade: eco-src
+	$(SIGNOFF) run signoff/nhu_top_1200.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_function_top_1200
+	$(GRADE_MAKE) ci-flow $(GRADE_REPLICA_VARS)
+	$(SIGNOFF) run signoff/nhu_replica_1200.toml --early build/replica_1200/placed.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early_replica_1200
+
 .PHONY: ci
-ci: signoff-function ci-flow early unit eco-unit eco-bench-released
+ci: signoff-function ci-flow early unit eco-unit eco-bench-released ci-grade
 
 # Each release 1.1 case of the patched testbench, run alone on the released
 # RTL, must fail. ECO_BENCH_RTL names another RTL, for a bad input.

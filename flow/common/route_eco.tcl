@@ -26,6 +26,40 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The global route's hold repair judged port paths against another clock
+# reference than sign-off, and left delay cells on paths that now miss
+# setup. Each such cell is made one size smaller, in place, where every
+# path through it keeps ROUTE_ECO_HOLD_KEEP of hold at FF.
+set smaller [dict create HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67]
+set traded 0
+for {set round 0} {$round < 12} {incr round} {
+  set changed 0
+  set paths [find_timing_paths -path_delay max -scene slow -slack_max $::env(ROUTE_ECO_SETUP_MARGIN) \
+    -group_path_count 500 -endpoint_path_count 1]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      set name [get_full_name [get_cells -of_objects $pin]]
+      set inst [$block findInst $name]
+      if {![regexp {^(HB[234]xp67)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} continue
+      set old [$inst getMaster]
+      $inst swapMaster [[ord::get_db] findMaster [dict get $smaller $size]_ASAP7_75t_$vt]
+      set hold [find_timing_paths -path_delay min -scene fast -through [get_pins $name/Y] -group_path_count 1]
+      if {[llength $hold] && [get_property [lindex $hold 0] slack] < $::env(ROUTE_ECO_HOLD_KEEP)} {
+        $inst swapMaster $old
+      } else {
+        incr changed
+        incr traded
+      }
+      break
+    }
+  }
+  if {!$changed} break
+}
+puts "route eco: $traded delay cells made smaller for setup"
+eco_figures traded
+
 remove_fillers
 source $::env(FASTROUTE_TCL)
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {

@@ -71,30 +71,71 @@ read_sdc $::env(NHU_TIMING_SDC)
 set_propagated_clock [all_clocks]
 timing_setup_parasitics $timing_corners
 
-# Sign-off times an output delay with a reference pin against that pin's
-# late arrival for setup and its early arrival for hold, with no credit for
-# the shared clock path. The layout's timer does the opposite, so it reads
-# such ports worse by the gap between the early and the late clock path.
-# Each delay becomes a plain number taken from the slow corner's late
-# arrival for setup and the fast corner's early arrival for hold, so those
-# two checks match sign-off. Setup at the fast corner and hold at the slow
-# corner then read these ports too well, by the tree's spread between the
-# corners, and must not be judged here.
-set outputs [dict create]
+# Sign-off times each corner in a session of its own and counts a port's
+# delays from the register nearest that corner's mean clock arrival: its
+# late arrival for setup, its early arrival for hold, with no credit for the
+# shared clock path. With both corners in one session the SDC picks one
+# register for both, which sat 40 to 50 ps after the mean at FF on the 1.2
+# GHz top, so the flow put hold cells on outputs that sign-off passed by
+# over 130 ps. Every output delay with a reference register becomes a plain
+# number, from the slow corner's register for -max and the fast corner's
+# for -min. Setup at the fast corner and hold at the slow corner then read
+# outputs wrongly and must not be judged here. Input delays keep their
+# register, because sign-off's SDC helper refuses to unset a referenced
+# input delay, on which OpenSTA can crash.
+# register clock pins of a clock with their latency at one corner, midway
+# between early and late, from sign-off's SDC helper in either of its forms
+proc timing_setup_sinks {clock corner} {
+  if {[info commands ::clock_arrival::sinks] ne ""} {
+    set found [::clock_arrival::sinks $clock]
+    return [expr {[dict exists $found $corner] ? [dict get $found $corner] : {}}]
+  }
+  lassign [::clock_arrival::measure $clock] name all means
+  set pins {}
+  dict for {pin corners} $all {
+    if {[dict exists $corners $corner]} {
+      dict set pins $pin [dict get $corners $corner]
+    }
+  }
+  return $pins
+}
+
+proc timing_setup_reference {clock corner} {
+  set pins [timing_setup_sinks $clock $corner]
+  if {![dict size $pins]} {
+    error "timing_setup: no register of $clock at the $corner corner"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+  set best ""
+  dict for {pin time} $pins {
+    set off [expr {abs($time - $mean)}]
+    if {$best eq "" || $off < [lindex $best 0]} {
+      set best [list $off $pin]
+    }
+  }
+  lindex $best 1
+}
+
+set references [dict create]
+set ports [dict create]
 foreach delay [timing_setup_port_delays] {
   lassign $delay kind port clock side value reference
   if {$kind ne "output" || $reference eq ""} continue
   set corner [expr {$side eq "max" ? "slow" : "fast"}]
-  set arrival [timing_setup_arrival [get_pins $reference] $corner $side]
-  dict lappend outputs $port [list $clock $side [expr {$value - $arrival}]]
+  if {![dict exists $references $clock,$corner]} {
+    dict set references $clock,$corner [timing_setup_reference $clock $corner]
+  }
+  set arrival [timing_setup_arrival [dict get $references $clock,$corner] $corner $side]
+  dict lappend ports [list $kind $port] [list $clock $side [expr {$value - $arrival}]]
 }
-dict for {port delays} $outputs {
+dict for {key delays} $ports {
+  lassign $key kind port
   foreach clock [lsort -unique [lmap entry $delays {lindex $entry 0}]] {
-    unset_output_delay -clock [get_clocks $clock] [get_ports $port]
+    unset_${kind}_delay -clock [get_clocks $clock] [get_ports $port]
   }
   foreach entry $delays {
     lassign $entry clock side value
-    set_output_delay $value -clock [get_clocks $clock] -$side -add_delay [get_ports $port]
+    set_${kind}_delay $value -clock [get_clocks $clock] -$side -add_delay [get_ports $port]
   }
 }
-utl::info FLW 170 "timing setup: $removed port delays read again, [dict size $outputs] outputs timed against plain clock edges"
+utl::info FLW 170 "timing setup: $removed port delays read again, [dict size $ports] outputs timed against plain clock edges"

@@ -197,7 +197,11 @@ close $report
 
 # port budgets follow the tree
 set ::clock_tree_built 1
-read_sdc $::env(NHU_TOP_SDC)
+if {[info exists ::env(NHU_TIMING_SDC)]} {
+  source $::env(FLOW_COMMON)/timing_setup.tcl
+} else {
+  read_sdc $::env(NHU_TOP_SDC)
+}
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -91,7 +91,7 @@ $(REPLICA_RESULTS)/3_place.odb: $(REPLICA_RESULTS)/3_3_place_gp.odb
 
 # clock tree: SRAM clocks on the register tree, then setup and hold repair at both corners
 REPLICA_CTS_INPUTS = $(REPLICA_STAMPS)/place $(NHU_ROOT)/flow/nhu_replica/pre_cts.tcl \
-  $(NHU_ROOT)/flow/nhu_replica/post_cts.tcl
+  $(NHU_ROOT)/flow/nhu_replica/post_cts.tcl $(if $(REPLICA_ROUTE_ECO),$(ROUTE_ECO_SCRIPTS))
 $(eval $(call content-stamp,$(REPLICA_STAMPS)/cts,$(REPLICA_CTS_INPUTS)))
 
 .PHONY: cts-replica
@@ -124,6 +124,7 @@ endif
 ROUTE_ECO_LEFS = $(NHU_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(NHU_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(NHU_MACRO_LEFS)
 ROUTE_ECO_SETUP_MARGIN ?= 5
+ROUTE_ECO_HOLD_KEEP ?= 8
 
 define route-eco
 	LAYOUT_DB=$(2)/5_3_fillcell.odb LAYOUT_DEF=$(2)/5_3_fillcell.def \
@@ -137,7 +138,7 @@ define route-eco
 	$(1) run RUN_SCRIPT=$(NHU_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
 	  ROUTE_ECO_START=5_3_fillcell ROUTE_ECO_SDC=5_1_grt.sdc ROUTE_ECO_SPEF=$(2)/5_3_fillcell.spef NHU_TIMING_SDC=$(5) \
 	  NHU_TIMING_TOOL_TCL=$(NHU_ROOT)/tools/timing_setup_tool.tcl \
-	  ROUTE_ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) > /dev/null
+	  ROUTE_ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) ROUTE_ECO_HOLD_KEEP=$(ROUTE_ECO_HOLD_KEEP) > /dev/null
 	@test -f $(2)/5_4_route_eco.odb || { tail -30 $(3)/5_4_route_eco.log; echo "route eco failed"; exit 1; }
 	@grep -h "^route eco" $(3)/5_4_route_eco.log
 	cp $(2)/5_4_route_eco.odb $(2)/5_route.odb
@@ -166,8 +167,8 @@ check-floorplan:
 # every mode's SDC on the placed partition: no unmatched name, no unconstrained endpoint
 .PHONY: check-constraints
 check-constraints:
-	for mode in func shift; do \
-	  CHECK_DB=$(REPLICA_CHECK_DB) CHECK_SDC=$(NHU_ROOT)/constraints/nhu_replica_$$mode.sdc $(REPLICA_ORFS) command SCAN_EN_FREE=0 \
+	for sdc in $(REPLICA_SDC) $(NHU_ROOT)/constraints/nhu_replica_shift.sdc; do \
+	  CHECK_DB=$(REPLICA_CHECK_DB) CHECK_SDC=$$sdc $(REPLICA_ORFS) command SCAN_EN_FREE=0 \
 	    OPENROAD_ARGS="-exit -no_splash $(NHU_ROOT)/flow/common/check_constraints.tcl" || exit 1; \
 	done
 

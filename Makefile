@@ -19,7 +19,7 @@ help:
 	@echo "make ci        checks that CI runs on every landing"
 	@echo "make bench     every run of the testbench"
 	@echo "make model     the protocol models"
-	@echo "make signoff   both levels to GDS and the sign-off command"
+	@echo "make signoff   every level of both grades to GDS and the sign-off command"
 
 # testbench runs on the RTL
 .PHONY: bench
@@ -75,9 +75,9 @@ eco-frozen: $(ECO_RESULTS)/eco_1_netlist.odb
 eco-unit: eco-src
 	$(MAKE) -f $(ECO_SRC)/tb/unit.mk unit UNIT_OUT=$(ECO_BUILD)/unit
 
-# Every level from its sources to GDS and views, the whole sign-off run of
-# each level, the floorplan checks on the routed databases and the project's
-# own checks. A failure of one step does not stop the others. With
+# Every level of both speed grades from its sources to GDS and views, the
+# whole sign-off run of each level, the floorplan checks on the routed
+# databases and the project's own checks on every top. A failure of one step does not stop the others. With
 # SIGNOFF_RECORD=--record the runs write their figures to runs/signoff.csv.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_RECORD ?=
@@ -86,6 +86,8 @@ SIGNOFF_RECORD ?=
 layouts:
 	$(MAKE) final-replica views-replica
 	$(MAKE) gds-top views-top
+	$(MAKE) final-replica-1200 views-replica-1200
+	$(MAKE) gds-top-1200 views-top-1200
 
 signoff: layouts
 	$(MAKE) eco-gds
@@ -93,11 +95,14 @@ signoff: layouts
 	$(SIGNOFF) run signoff/nhu_replica.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/replica_full || status=1; \
 	$(SIGNOFF) run signoff/nhu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top_full || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/eco_full || status=1; \
+	$(SIGNOFF) run signoff/nhu_replica_1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/replica_1200_full || status=1; \
+	$(SIGNOFF) run signoff/nhu_top_1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top_1200_full || status=1; \
 	$(MAKE) check-floorplan REPLICA_CHECK_DB=$(REPLICA_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) check-floorplan-top TOP_CHECK_DB=$(TOP_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) project-checks IR_MAPS_SIGNOFF_REPLICA=$(SIGNOFF_OUT)/replica_full IR_MAPS_SIGNOFF_TOP=$(SIGNOFF_OUT)/top_full || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-bench-released || status=1; \
+	$(MAKE) grade-checks || status=1; \
 	exit $$status
 
 # The project's checks on the ECO's top: its floorplan, scan shift through

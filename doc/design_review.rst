@@ -167,3 +167,61 @@ enable, each reset alone, scan and the four-state check (no flip-flop is
 added), equivalence with register names kept, the abstract, and the area and
 timing of the new paths. The meetings and the resets are cases of the run
 underflow_meet (specification, section Test cases).
+
+Release 1.2 speed grade
+-----------------------
+
+The 1.2 GHz grade of release 1.1 was reviewed in the same way, against the
+requirements and the plan for the grade, before its constraints and layout
+settings were written. The review recomputed the slack each level loses at
+833 ps (about 83 ps in the partition, 75 ps at the top and 93 ps flat), the
+SRAM power at 1.2 GHz (4.8 and 8.4 mW) and the drop, and found them right.
+Its findings and how the grade answers them follow. Runs are those of the
+grade's record (``runs/speed_1200.rst``).
+
+=====  ==========================================  ========  ==========================================  ===========================================
+Row    Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ===========================================
+G1     The top's four to eight hold buffers on     serious   No cell but the port buffer between a lane  ``make grade-checks``, check
+       each lane input (105 to 250 ps at SS) sit             port and its partition pin: the top keeps   ``lane-inputs`` (0 cells on 208 inputs;
+       ahead of the split into the input                     those nets and buffers untouched. The       fails on the release 1.0 top with 870),
+       register and the spare entries' clock-gate            partition takes lane hold on its register   and the lane classes of flat timing at SS
+       enables, and the enables carry that delay             branches, with the lane valid nets kept     and FF
+       in the worst setup path (about -93 ps                 free of hold cells ahead of the split, and
+       flat at 833 ps).                                      a lane input hold budget of -30 ps
+G2     Useful skew has about 27 ps left at FF.     serious   No useful skew. The top's registers are     insertion and skew of flat timing at SS
+       Advancing trunk bank 0 by 20 ps would                 balanced with the partitions at SS, 30 ps   and FF, flat hold of the update trunk
+       turn the trunk's +8.2 ps hold margin into             after the partitions' view, which splits
+       u_replica0 negative at FF.                            the two corners' difference
+G3     The cells kept from Vt swaps were taken     moderate  The grade is built on LVT from synthesis    flat hold at FF in both modes after every
+       from each level's hold margins alone, while           on, and the repair of each flow run         layout run, SRAM pins included
+       the flat worst hold is +12.9 ps into an               chooses SLVT. No Vt swap ran on a routed
+       SRAM data input, whose typical-only arc               database, so no list of cells kept from
+       does not speed up at FF.                              swaps was needed
+G4     A tracker count loop patched as one net     moderate  No RTL change. The count loop closes by     R4's case in the review run of the locked
+       delta would hide an underflow when a                  layout (flat setup +18 ps at SS)            bench at 833 ps
+       stamp and a false retire of an empty
+       epoch meet (finding R4).
+G5     The SRAM figures at 833 ps rest on          moderate  Every slack through an SRAM is marked as    flat timing lists the SRAM paths with the
+       typical views with a 10% derate, while the            an estimate, and SRAM paths are listed      view's derate and with 1.42 on the SRAM
+       kit's cells slow 1.42 times from TT to SS.            again with the kit's factor                 arcs
+G6     Activity, power, drop and throughput of a   serious   The locked bench runs at 833 ps with the    the grade's bench runs in sign-off, its
+       bench run at 1000 ps are 1.0 GHz's, and the           ring at 4 ns and the seed's offset, on a    power and drop, and the drop maps at 1.25
+       ring-to-core phases of 833 ps are never               100 fs time step, so that the half period   times peak
+       simulated.                                            of 416.5 ps is kept exactly
+G7     Sizing and hold cells push the partition    serious   Hold is repaired with the kit's delay       floorplan check on the grade's routed
+       past 54%: half a point is about 4% more               cells, which give about 1.7 times the       partition (54.14%)
+       cell area.                                            delay per area of a buffer at FF, so the
+                                                             LVT base fits the outline
+G8     Both grades' cells are named ``nhu_top``    moderate  A hand-off set of its own whose manifest    the grade's hand-off check of the
+       and ``nhu_replica`` with the same pins and            names the grade; the top reads the grade's  partition cell, seen to fail on the
+       outline, so a merge with the 1.0 GHz                  partition views; the partition cell in the  1.0 GHz partition
+       partition passes DRC and LVS.                         merged GDS is compared with the grade's
+                                                             partition GDS
+G9     The plan's table gave release 1.1 an LVT    minor     Table corrected                             none
+       base; release 1.0 is mostly RVT.
+=====  ==========================================  ========  ==========================================  ===========================================
+
+A renaming of the grade's cells after synthesis was proposed for G8 and not
+taken: the module names come from the locked RTL and a chip takes one grade,
+so the checks of G8 catch a swap instead.

@@ -294,6 +294,54 @@ the same paths without them: in ``shift`` with single-cycle checks at 10 ns
 on both clocks, and in ``func`` not at all, because ``scan_en`` is held at 0.
 No sign-off figure rests on them.
 
+1.2 GHz grade
+-------------
+
+Release 1.2 is a second implementation of release 1.1 with ``core_clk`` at
+833 ps, on the same outline, pins, grid and clock structure. Function,
+names, modes and the top's port budgets in picoseconds are those of release
+1.1, and the testbench runs unchanged at the grade's period. The levels are
+``nhu_replica_1200`` and ``nhu_top_1200``, and their cells keep the names
+``nhu_replica`` and ``nhu_top``.
+
+The grade is built on LVT from synthesis on. The layout repair chooses SLVT
+where LVT is short, and hold is repaired with the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``), which give about 1.7 times the delay per area
+of a buffer at FF and keep the partition at 54% of its outline. No hold
+cell stands between a lane port and its partition pin. The top keeps each
+lane input's port buffer and its net to the partition pin as placed, and
+the partition delays its input registers instead. The lane valid nets inside
+the partition carry no hold cell ahead of the split into the spare entries'
+clock-gate enables and the registers. The top's registers are balanced with
+the partitions at SS, 30 ps after the latest register path of the
+partition's view, because in flat timing the view runs early at SS and the
+top's registers run early at FF. A last repair on the routed database times
+the layout with the open extractor's parasitics as sign-off does, makes
+delay cells one size smaller on paths that miss setup where hold at FF keeps
+8 ps, and repairs slew.
+
+The partition's port budgets at 833 ps count from its own mean clock
+arrival.
+
+===========================  ===========  ===========  =====================================================
+Ports                        1.0 GHz      1.2 GHz      Derivation at 833 ps
+===========================  ===========  ===========  =====================================================
+Lane inputs, late            550 ps       470 ps       400 ps outside the block, the top's port buffer and
+                                                       its 5 um to the pin (32 to 36 ps at SS), and the top's
+                                                       registers running up to 35 ps after the partitions'
+Lane inputs, early           0 ps         -30 ps       The top counts from its registers' mean, which runs
+                                                       about 22 ps before the partitions' at FF, and its
+                                                       shortest path to the pin takes 14 ps: a lane input
+                                                       can reach the pin 8 ps early, and 22 ps are left
+Lane outputs, late / early   550 / 0 ps   470 / 0 ps   As the lane inputs
+Update bus, stamps,          300 / 0 ps   300 / 0 ps   The trunk bank below the partition takes about
+readback, errors, reset                                110 ps, unchanged by the grade
+Scan ports (shift)           300 / 0 ps   300 / 0 ps   Shift runs at 10 ns
+===========================  ===========  ===========  =====================================================
+
+Flat timing across both levels judges these budgets in both modes at SS and
+FF, and the top's own sign-off times the partitions by their views.
+
 Floorplan
 ---------
 

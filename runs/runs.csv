@@ -18,3 +18,19 @@ eco_full,nhu_top-underflow_block,routed ECO,91.7,0,8.5,0,0,121706,"release 1.1 E
 replica_release_1.1,nhu_replica,routed,83.6,0,2.8,7,0,19510,"release 1.1 at 8f89560 from a fresh clone, release mode: SIGNOFF PASS, 29 checks with record; as in release 1.0"
 top_release_1.1,nhu_top,routed,91.8,0,8.2,1,0,121706,"release 1.1 at 8f89560 from a fresh clone, release mode: the released top, SIGNOFF PASS, 30 checks with record; the ECO's start"
 eco_release_1.1,nhu_top-underflow_block,routed ECO,91.7,0,8.5,0,0,121706,"release 1.1 at 8f89560 from a fresh clone, release mode: SIGNOFF PASS, 31 checks with record; DEF equal to eco_full's; make signoff 44 min 32 s, make handoff 57 s"
+timer_correlation,nhu_top,routed,,,,,,,"the layout's timer against sign-off on the released levels and the ECO's top: the flow's sessions off by up to 43 ps (final report) and 396 ps (ECO stages, no wires); with the timing setup and the open extractor's parasitics every judged path within 2.2 ps"
+speed_1200_trial,nhu_replica_1200,routed,22.9,0,3.3,,,19510,"released scripts with the grade's constraints at 833 ps: sign-off slack only; 13941 cells, 82% RVT, 54.35% of the outline"
+speed_1200_trial,nhu_top_1200,routed,6.3,0,3.0,,,121706,"released scripts with the grade's constraints: sign-off slack +6.3/+3.0 ps; flat -6.0 ps (TNS -19.1) on the retire ports, hold +5.7 ps; the global route removed 968 lane hold buffers"
+speed_1200_lvt,nhu_replica_1200,routed,38.3,0,11.9,,,19510,"LVT and SLVT only, buffers for hold: 4575 hold cells, 54.96% of the outline, over the floorplan check's 54% bar"
+speed_1200_delay_cells,nhu_replica_1200,routed,44.7,0,10.8,,,19510,"delay cells HB1xp67 to HB4xp67 for hold: 3039 hold cells, 53.91%; slack from the flow"
+speed_1200_top_lvt,nhu_top_1200,routed,22.0,0,8.4,,,121706,"top in LVT without lane hold chains: flat +28.9/+8.4 ps; lane port buffers sized into delay cells, top floorplan check failed on pins; slack from the flow"
+speed_1200_balance,nhu_top_1200,routed,14.0,0,7.4,,,121706,"lane input hold -40 ps, lane buffers and nets kept, top aimed 30 ps after the partitions' view: flat +20.6/+7.6 ps; partition's whole sign-off failed slew on three pins"
+speed_1200_slew,nhu_replica_1200,routed,19.7,0,-18.3,,,19510,"slew margin of 20% in every repair: partition hold -18.3 ps in the flow on the lane valid path; dropped"
+speed_1200_valid_kept,nhu_replica_1200,routed,14.0,0,9.1,,,19510,"lane valid nets free of hold cells ahead of the split, lane input hold -30 ps: 54.14%; at -40 ps hold was -24.6 ps; slack from the flow"
+speed_1200_route_eco,nhu_top_1200,routed,-0.8,0,11.9,,,121706,"last repair on the routed database with hold repair: 1371 delay cells on lane outputs, flat -84.4 ps; its hold repair dropped"
+speed_1200_route_setup,nhu_top_1200,routed,-2.2,-2.9,6.3,,,121706,"last repair with slew and setup only: partition +11.6/+9.3 ps with slew met; top misses on two retire inputs; flat +13.9/+11.8 ps"
+speed_1200_hold15,nhu_top_1200,routed,,,,,,121706,"top hold margin 15 ps: flat -21.6 ps on the lane outputs; dropped"
+speed_1200_cts_timing,nhu_top_1200,routed,-7.7,-23.7,3.1,,,121706,"port delays per corner after the tree: top hold cells 5921 to 3405, but lane input setup -7.7 ps in sign-off and flat -2.2 ps; dropped"
+speed_1200_outputs,nhu_top_1200,routed,-10.0,-65.3,0.5,,,121706,"partition lane outputs 500 ps: top -10.0 ps, flat -18.6 ps; dropped"
+speed_1200,nhu_replica_1200,routed,11.6,0,9.3,0,0,19510,"the grade's partition: 14676 cells, 3.19% SLVT, 3659 hold cells, 54.14% of the outline"
+speed_1200,nhu_top_1200,routed,4.4,0,6.4,0,,121706,"the grade's top: the last repair made 11 delay cells smaller for setup; flat +14.1/+11.8 ps; insertion 472/61 ps SS, 334/62 ps FF"

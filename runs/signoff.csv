@@ -15,6 +15,22 @@ nhu_replica,setup_slack_ns,0.083635
 nhu_replica,synth_cells,9184
 nhu_replica,timed_endpoints,13920
 nhu_replica,wire_length_um,182454
+nhu_replica_1200,bench_latency_cycles,8
+nhu_replica_1200,bench_lookups_per_cycle,8
+nhu_replica_1200,bench_window_end_ns,10409
+nhu_replica_1200,bench_window_start_ns,4185
+nhu_replica_1200,cell_area_um2,2066.37
+nhu_replica_1200,core_area_um2,19509.8
+nhu_replica_1200,die_area_um2,19509.8
+nhu_replica_1200,excepted_endpoints,0
+nhu_replica_1200,exceptions,2
+nhu_replica_1200,hold_slack_ns,0.009338
+nhu_replica_1200,period_ns,0.833
+nhu_replica_1200,power_mw,83.9669
+nhu_replica_1200,setup_slack_ns,0.011639
+nhu_replica_1200,synth_cells,9344
+nhu_replica_1200,timed_endpoints,13920
+nhu_replica_1200,wire_length_um,199088
 nhu_top,bench_latency_cycles,8
 nhu_top,bench_lookups_per_cycle,8
 nhu_top,bench_window_end_ns,10892
@@ -49,3 +65,20 @@ nhu_top-underflow_block,setup_slack_ns,0.091719
 nhu_top-underflow_block,synth_cells,6220
 nhu_top-underflow_block,timed_endpoints,15637
 nhu_top-underflow_block,wire_length_um,183100
+nhu_top_1200,bench_latency_cycles,8
+nhu_top_1200,bench_lookups_per_cycle,8
+nhu_top_1200,bench_window_end_ns,10409
+nhu_top_1200,bench_window_start_ns,4185
+nhu_top_1200,cell_area_um2,1778.18
+nhu_top_1200,core_area_um2,121243
+nhu_top_1200,die_area_um2,121706
+nhu_top_1200,excepted_endpoints,5338
+nhu_top_1200,exceptions,21
+nhu_top_1200,hold_slack_ns,0.00635
+nhu_top_1200,max_delays_ns,15.833
+nhu_top_1200,period_ns,0.833
+nhu_top_1200,power_mw,362.681
+nhu_top_1200,setup_slack_ns,0.004402
+nhu_top_1200,synth_cells,6011
+nhu_top_1200,timed_endpoints,15637
+nhu_top_1200,wire_length_um,171142

@@ -220,9 +220,10 @@ What was not run or stays weak
   SS and 23 ps before it at FF, because the top's delay buffers and the
   trunk scale differently between the corners.
 - The flow's hold repair after the clock tree and at global route still
-  judges port paths against one reference register for both corners, so
-  the top carries about 2,000 more hold cells than sign-off asks for. The
-  run that fixed it after the tree lost the top's lane input setup.
+  judges port paths against one reference register for both corners. Run
+  ``speed_1200_cts_timing``, which read them per corner after the tree,
+  needed 2,516 fewer hold cells at the top but lost the top's lane input
+  setup, so the grade carries those cells.
 - Flat timing derates the partitions' SRAMs by the plain 5% (see SRAM
   paths above).
 - The grade's power at 1.0 GHz, and timing at TT beyond sign-off's own

@@ -8,73 +8,80 @@ a batch writes only the slot that no live packet reads, and a drain tracker
 counts the lookups in flight per epoch before a slot is rewritten. The block
 is `nhu_top`, with four copies of one hardened partition `nhu_replica` (one
 table replica, eight SRAMs) and two staging SRAMs of its own, in ASAP7 at
-1.0 GHz.
+1.0 GHz, and as a 1.2 GHz speed grade of the same function, outline and
+pins.
 
 ![Routed top: the west column with the staging buffers, four partitions along the north edge, the update trunk in the south band](runs/nhu_top.png)
 
-This is release 1.1, built from commit 8f89560. Release 1.1 is release 1.0
-(commit 3a869fe) with one functional change made as an ECO on its routed top:
-while `ERROR.RETIRE_UNDERFLOW` is set, commits are refused, queued batches
-are discarded, a batch in progress stops and `STATUS.TABLES_LOADED` is
-cleared (interface specification, section Retire underflow block). The
-released RTL, testbench and layout scripts are unchanged; the change lives
-in `eco/underflow_block/` as patches that `make` applies to a copy, and in
-the ECO stages of `flow/eco/`. In run `release_1.1`, from a fresh clone with
-an empty build folder and an empty home folder, `make signoff` with the
-sign-off command's release mode gave SIGNOFF PASS for `nhu_replica`, for the
-released `nhu_top` and for the ECO's top `nhu_top-underflow_block`, and the
-project's checks passed on both tops. The outline is unchanged: partition
-122.472 by 159.3 um, die 604 by 201.5 um (121,706 um2). `signoff/pending`
-has no row, so no target is open. The records *ECO underflow_block* and
-*Release 1.1* in `runs/` give the details, and *Release 1.0* those of the
-first release.
+This is release 1.2. It adds the 1.2 GHz grade of release 1.1: the same
+sources, outline, pins and grid, implemented again with `core_clk` at 833 ps
+as the levels `nhu_replica_1200` and `nhu_top_1200`, whose cells keep the
+names `nhu_replica` and `nhu_top` (specification, section 1.2 GHz grade).
+The grade is LVT-based, repairs hold with the kit's delay cells, keeps every
+hold cell off the lane ports and ends with a repair on the routed database
+timed as sign-off times it. Both levels of the grade gave SIGNOFF PASS in
+the working tree (run `speed_1200`, record *1.2 GHz grade*), and the
+project's checks passed on its top. Release 1.1 (commit 8f89560) is release
+1.0 (commit 3a869fe) with one functional change made as an ECO on its routed
+top: while `ERROR.RETIRE_UNDERFLOW` is set, commits are refused, queued
+batches are discarded, a batch in progress stops and `STATUS.TABLES_LOADED`
+is cleared (interface specification, section Retire underflow block). Its
+change lives in `eco/underflow_block/` as patches that `make` applies to a
+copy, and in the ECO stages of `flow/eco/`, and the 1.0 GHz levels are still
+built and signed off by `make signoff`. The outline is unchanged: partition
+122.472 by 159.3 um, die 604 by 201.5 um (121,706 um2). `signoff/pending` has
+no row, so no target is open. The records *1.2 GHz grade*, *Timer
+correlation*, *ECO underflow_block*, *Release 1.1* and *Release 1.0* in
+`runs/` give the details.
 
 ## Targets and results
 
 Figures come from the run named beside them (records in `runs/`). Run
-`release_1.0` was built from commit 3a869fe and run `release_1.1` from commit
-8f89560; the partition is the same in both. Figures through an SRAM rest
-on typical-only SRAM views, and power and drop take the SRAMs at the
-specification's fixed power, so these are estimates.
+`release_1.1` was built from commit 8f89560; run `speed_1200` is the grade's
+layouts with their whole sign-off runs. Figures through an SRAM rest on
+typical-only SRAM views, and power and drop take the SRAMs at the
+specification's fixed power, so these are estimates. Slack is setup at SS
+and hold at FF.
 
-| Target | Limit | Result | Run |
+| Target | Limit | 1.0 GHz (release 1.1) | 1.2 GHz grade (`speed_1200`) |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps setup and 10 ps hold uncertainty | setup +83.6 ps and hold +2.8 ps (partition), +91.7 ps and +8.5 ps (ECO's top); flat +74.5 ps and +12.9 ps | `release_1.1` |
-| Ring clock | 250 MHz, asynchronous | crossings listed and passed; flat setup and hold met | `release_1.1` |
-| Throughput | 8 lookups per cycle for the block | 8.000 | `release_1.1`, bench `test=workload` |
-| Latency | at most 12 cycles | 8 | `release_1.1`, bench `test=workload` |
-| Clock insertion and skew | 600 ps and 100 ps | 451 ps and 51 ps at SS, 326 ps and 73 ps at FF, flat | `release_1.1` |
-| SLVT share | at most 25% of cells | 1.78% partition, 4.27% top, 2.34% block | `release_1.1` |
-| Outline | at most 19,510 um2 (partition) and 121,706 um2 (top), locked goals | 19,509.79 um2 and 121,706 um2 | `release_1.1` |
-| Partition utilization and shape | 54%, about 1.3 times taller than wide | 54.0% routed, 122.472 by 159.3 um (1.30) | `release_1.1` |
-| Channels | at most 12 um | 11.88 um | `release_1.1` |
-| Pins | lanes north, retire south, ring west | held by both floorplan checks on the routed databases; release 1.1's abstract has release 1.0's pins and outline | `release_1.1` |
-| Layers | partition M6, top M7, M8 and M9 power | held by sign-off's routing check | `release_1.1` |
-| Static IR drop | 3% per rail at 1.25 times peak (1.9% top, 0.5% partition at peak) | top 1.29%, partition 0.26% at peak (sign-off); whole block 1.77% VDD and 1.93% VSS at 1.25 times peak (maps) | `release_1.1` |
-| DRC | no error | 0 at every level, on sign-off's sampled windows | `release_1.1` |
-| Mutants and coverage | 26 of 30 and 14 of 20 | partition 30 and 19, top 29 and 20, ECO top 29 and 20; 99.5% of lines and 99.3% of branches (ECO top) | `release_1.1` |
-| Timing exceptions | each with its reason | 2 in the partition, 21 in the top over 5,338 endpoints, listed in the specification | `release_1.1` |
-| Cells | about 20,000 per partition, 15,000 at the top | 9,175 and 6,027 logic cells synthesized (ECO's top 6,217), 13,006 and 15,117 routed (ECO's top); 67,141 in the block | `release_1.1` |
-| SRAMs | 34 | 34 (`BANKS` = 2) | |
-| ECO | its own ceilings, nothing moved | 348 cells added, 182 removed, 0 moved or resized, 766 nets rerouted of at most 800; equivalent to the resynthesized patch | `release_1.1` |
-| Sign-off | SIGNOFF PASS at every level | PASS for `nhu_replica`, `nhu_top` and `nhu_top-underflow_block`, release mode | `release_1.1` |
+| Core clock | 1.0 GHz, and 833 ps for the grade, at SS, 5% OCV, 30 ps setup and 10 ps hold uncertainty | partition +83.6 / +2.8 ps, ECO's top +91.7 / +8.5 ps, flat +74.5 / +12.9 ps | partition +11.6 / +9.3 ps, top +4.4 / +6.4 ps, flat +14.1 / +11.8 ps |
+| Ring clock | 250 MHz, asynchronous | crossings listed and passed; flat met | crossings listed and passed; flat met |
+| Throughput | 8 lookups per cycle for the block | 8.000 | 8.000 at 833 ps (9.6 G lookups a second) |
+| Latency | at most 12 cycles | 8 | 8 |
+| Clock insertion and skew | 600 ps and 100 ps, at SS and FF | 451 / 51 ps SS, 326 / 73 ps FF (flat) | 472 / 61 ps SS, 334 / 62 ps FF (flat) |
+| SLVT share | at most 25% of cells | 1.78% partition, 4.27% top, 2.34% block | 3.19% partition, 8.84% top, 4.40% block (LVT base) |
+| Outline | at most 19,510 um2 (partition) and 121,706 um2 (top), locked goals | 19,509.79 and 121,706 um2 | the same outline |
+| Partition utilization and shape | 54%, about 1.3 times taller than wide | 54.0% routed, 122.472 by 159.3 um (1.30) | 54.14% routed, same outline |
+| Channels | at most 12 um | 11.88 um | 11.88 um |
+| Pins | lanes north, retire south, ring west | held by both floorplan checks; abstract equals release 1.0's | held by both floorplan checks; no cell but the port buffer on the 208 lane inputs |
+| Layers | partition M6, top M7, M8 and M9 power | held by sign-off's routing check | held by sign-off's routing check |
+| Static IR drop | 3% per rail at 1.25 times peak (1.9% top, 0.5% partition at peak) | top 1.29%, partition 0.26% at peak; whole 1.77% VDD, 1.93% VSS at 1.25 times peak | top 1.54%, partition 0.31% at peak; whole 2.12% VDD, 2.31% VSS at 1.25 times peak |
+| Power (workload) | none | 303.5 mW block, 70.2 mW partition | 362.7 mW block, 84.0 mW partition |
+| DRC | no error | 0 at every level, on sign-off's sampled windows | 0 at both levels, on sampled windows |
+| Mutants and coverage | 26 of 30 and 14 of 20 | partition 30 and 19, ECO top 29 and 20; 99.5% lines, 99.3% branches | the same, at 833 ps |
+| Timing exceptions | each with its reason | 2 in the partition, 21 in the top over 5,338 endpoints | the same exceptions, bounds at 833 ps |
+| Cells | about 20,000 per partition, 15,000 at the top | 9,175 and 6,217 logic cells synthesized; 13,006 and 15,117 routed | 9,335 and 6,008 synthesized; 14,676 and 15,957 routed |
+| SRAMs | 34 | 34 (`BANKS` = 2) | 34 |
+| ECO | its own ceilings, nothing moved | 348 cells added, 182 removed, 0 moved or resized, 766 nets rerouted of at most 800 | not an ECO: a full implementation |
+| Sign-off | SIGNOFF PASS at every level | PASS for `nhu_replica`, `nhu_top` and `nhu_top-underflow_block`, release mode | PASS for `nhu_replica_1200` and `nhu_top_1200` |
 
 Three kinds of figure meet their limits as estimates only: timing through
-the SRAMs, whose views are typical only (the nearest SRAM path has 12.9 ps of
-hold at FF), power and drop, which take the SRAMs at a fixed power, and DRC,
-which sign-off runs on sampled windows. The cell counts stay well below the
-plan's estimates, and no logic was added to reach them. The release 1.0 top
-(`nhu_top`) is still built and signed off by `make signoff`, because the ECO
-starts from its routed database.
+the SRAMs, whose views are typical only (at the grade, SRAM paths keep their
+margin also with the kit's TT-to-SS factor of 1.42 on the SRAM arcs), power
+and drop, which take the SRAMs at a fixed power, and DRC, which sign-off runs
+on sampled windows. The cell counts stay well below the plan's estimates,
+and no logic was added to reach them.
 
 What stays open: no target and no sign-off item. These limits stay and are
-written down in the records: hold margins are thin (+2.8 ps in the
-partition, +8.5 ps at the top at FF), the SRAM views are typical only, DRC
-runs on sampled windows, the kit has no antenna rules, and most cells are
-RVT although the plan names LVT as the base (the ECO's cells are LVT). The
-release 1.1 block cannot undo the harm of a single false retire, which is
-done before the underflow is seen (interface specification, section Retire
-underflow block).
+written down in the records: the grade's margins are thin (+4.4 ps of setup
+at the top, +6.4 ps of hold at the top and +9.3 ps in the partition), the
+release's hold margins are thin too (+2.8 ps in the partition, +8.5 ps at
+the top), the SRAM views are typical only, DRC runs on sampled windows, the
+kit has no antenna rules, and the 1.0 GHz levels are mostly RVT although the
+plan names LVT as the base. The release 1.1 function cannot undo the harm of
+a single false retire, which is done before the underflow is seen (interface
+specification, section Retire underflow block).
 
 ## Hand-off
 
@@ -93,13 +100,14 @@ what changed for integration in release 1.1 (nothing at the pins).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks of every landing: sign-off's function checks of both levels and of the ECO's top, the partition flow through placement with its floorplan and constraint checks and equivalence, the early sign-off run of both levels, the unit benches of both releases, and the release 1.1 cases on the released RTL |
+| `make ci` | The checks of every landing: sign-off's function checks of both levels and of the ECO's top, the partition flow through placement with its floorplan and constraint checks and equivalence, the early sign-off run of both levels, the unit benches of both releases, the release 1.1 cases on the released RTL, and for the 1.2 GHz grade its testbench at 833 ps and its partition through placement with its checks, equivalence and early sign-off run (its top is left to `make signoff`) |
 | `make bench` | Every run of the testbench on the RTL |
 | `make model` | The Murphi models of the epoch protocol at both releases (outside CI, about eleven minutes) |
-| `make layouts` | Both levels from the RTL to GDS, with the partition's views (LEF, Liberty at three corners) |
-| `make signoff` | `make layouts`, the ECO (`make eco-gds`), the sign-off command on the partition, the released top and the ECO's top, the floorplan checks on the routed databases and the project checks on both tops (scan shift, four-state, flat timing, SLVT share, drop maps), and the release 1.1 cases on the released RTL |
+| `make layouts` | Both levels of both grades from the RTL to GDS, with the partitions' views (LEF, Liberty at three corners); the grade's targets end in `-1200` (`make final-replica-1200`, `make gds-top-1200`) |
+| `make signoff` | `make layouts`, the ECO (`make eco-gds`), the sign-off command on all five configurations (`nhu_replica`, `nhu_top`, `nhu_top-underflow_block`, `nhu_replica_1200`, `nhu_top_1200`), the floorplan checks on the routed databases, the project checks on every top (scan shift, four-state, flat timing, SLVT share, drop maps, and for the grade the lane input check), and the release 1.1 cases on the released RTL |
 | `make eco-gds` | The ECO of release 1.1 on the released top, stage by stage: patched copy, synthesis, differing registers, cones, netlist, placement, route, timing, fill, GDS |
-| `make place-replica`, `make place-top` | Synthesis, floorplan and placement of each level |
+| `make place-replica`, `make place-top` | Synthesis, floorplan and placement of each level (`-1200` for the grade) |
+| `make grade-checks`, `make timer-correlation` | The project's checks on the grade's top, and the comparison of the layout's timer with sign-off's path by path |
 | `make handoff` | After `make signoff`: the hand-off set of both levels in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode and corner, drop maps, manifest), each view read back and checked |
 | `make unit`, `make eco-unit` | Unit benches and the proofs of the staging order and the partition's queues, on the released RTL and on the patched copy |
 | `make pin-table` | The pin table of the integration notes, from the routed top's abstract |

@@ -63,6 +63,12 @@ eco-bench-released: eco-src
 	mkdir -p $(ECO_BUILD)/bench_released
 	scripts/eco_bench_released.sh $(ECO_SRC) $(ECO_BENCH_RTL) $(ECO_BUILD)/bench_released $(ECO_CASES)
 
+# The grade's partition pins, from release 1.0's routed partition; the
+# table is committed.
+.PHONY: frozen-pins
+frozen-pins: $(REPLICA_FINAL)/nhu_replica.gds
+	python3 scripts/frozen_pins.py --def $(REPLICA_FINAL)/nhu_replica.def --out flow/nhu_replica/frozen_pins.tsv
+
 # The ECO's frozen table and its list of added and removed cells, both
 # committed, from the netlist stage's cell report.
 .PHONY: eco-frozen

@@ -29,13 +29,19 @@ foreach inst [$block getInsts] {
 # The global route's hold repair judged port paths against another clock
 # reference than sign-off, and left delay cells on paths that now miss
 # setup. Each such cell is made one size smaller, in place, where every
-# path through it keeps ROUTE_ECO_HOLD_KEEP of hold at FF.
+# path through it keeps ROUTE_ECO_HOLD_KEEP of hold at FF. Output paths
+# are taken up to ROUTE_ECO_PORT_MARGIN, because flat timing counts them
+# from the mean of every register, which runs before the top's own at SS.
 set smaller [dict create HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67]
 set traded 0
 for {set round 0} {$round < 12} {incr round} {
   set changed 0
   set paths [find_timing_paths -path_delay max -scene slow -slack_max $::env(ROUTE_ECO_SETUP_MARGIN) \
     -group_path_count 500 -endpoint_path_count 1]
+  if {[llength [all_outputs]]} {
+    lappend paths {*}[find_timing_paths -path_delay max -scene slow -to [all_outputs] \
+      -slack_max $::env(ROUTE_ECO_PORT_MARGIN) -group_path_count 500 -endpoint_path_count 1]
+  }
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -48,10 +54,10 @@ for {set round 0} {$round < 12} {incr round} {
       set hold [find_timing_paths -path_delay min -scene fast -through [get_pins $name/Y] -group_path_count 1]
       if {[llength $hold] && [get_property [lindex $hold 0] slack] < $::env(ROUTE_ECO_HOLD_KEEP)} {
         $inst swapMaster $old
-      } else {
-        incr changed
-        incr traded
+        continue
       }
+      incr changed
+      incr traded
       break
     }
   }
@@ -67,12 +73,53 @@ if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
 }
 global_route -start_incremental
 
-# Hold stays as the global route's repair left it. Repaired here, with the
-# output delays taken as plain numbers, it put about 1,400 delay cells on
-# the top's lane outputs that sign-off did not ask for, at the cost of 70 ps
-# of setup in flat timing.
-repair_design
-repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -skip_pin_swap
+# Hold is mended only at the endpoints that miss it at FF, each with one
+# delay cell ahead of its pin where setup at SS keeps its margin, because
+# the global route's hold repair stops at its buffer limit with a few
+# endpoints left. The router's own hold repair was tried here and added
+# hundreds of cells for margin, some on lane inputs and outputs. Partition
+# pins and ports are left alone: no hold cell may stand ahead of a lane pin.
+set delay_cells {HB1xp67 11 HB2xp67 17 HB3xp67 23 HB4xp67 30}
+set mended 0
+set left {}
+for {set round 0} {$round < 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -scene fast -slack_max $::env(ROUTE_ECO_HOLD_MARGIN) \
+    -group_path_count 1000 -endpoint_path_count 1]
+  if {![llength $paths]} break
+  set changed 0
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port]} {
+      lappend left $name
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} {
+      lappend left $name
+      continue
+    }
+    set need [expr {$::env(ROUTE_ECO_HOLD_MARGIN) - [get_property $path slack]}]
+    set cell HB4xp67
+    foreach {candidate delay} $delay_cells {
+      if {$delay >= $need} {
+        set cell $candidate
+        break
+      }
+    }
+    set setup [find_timing_paths -path_delay max -scene slow -to $pin -group_path_count 1]
+    if {[llength $setup] && [get_property [lindex $setup 0] slack] < $::env(ROUTE_ECO_SETUP_MARGIN) + 2.0 * $need} {
+      lappend left $name
+      continue
+    }
+    insert_buffer -buffer_cell ${cell}_ASAP7_75t_L -load_pins [list $name] -buffer_name hold_mend -net_name hold_mend
+    incr mended
+    incr changed
+  }
+  if {!$changed} break
+}
+puts "route eco: $mended delay cells at endpoints that missed hold; left: [lsort -unique $left]"
+eco_figures repaired
 detailed_placement
 check_placement
 

@@ -21,3 +21,9 @@ export LANE_VALID_KEPT = 1
 # net above the 320 ps limit once extracted.
 export PRE_GLOBAL_ROUTE_TCL = $(NHU_ROOT)/flow/nhu_replica/pre_global_route.tcl
 export GRT_SLEW_MARGIN = 20
+
+# The pins stay exactly where release 1.0 has them, so that the grade is a
+# drop-in for its abstract. The table is generated from release 1.0's
+# routed partition by make frozen-pins.
+export PRE_IO_PLACEMENT_TCL = $(NHU_ROOT)/flow/nhu_replica/pins_frozen.tcl
+export FROZEN_PINS = $(NHU_ROOT)/flow/nhu_replica/frozen_pins.tsv

@@ -48,7 +48,8 @@ REPLICA_SYNTH_INPUTS = $(REPLICA_RTL) $(REPLICA_SDC) $(NHU_ROOT)/tools/synth.tcl
 REPLICA_FLOORPLAN_INPUTS = $(REPLICA_NETLIST) $(REPLICA_SDC) $(REPLICA_CONFIG) \
   $(filter-out %/views.tcl $(ROUTE_ECO_SCRIPTS),$(wildcard $(NHU_ROOT)/flow/common/*.tcl)) $(NHU_ROOT)/flow/nhu_replica/floorplan.tcl \
   $(NHU_ROOT)/flow/nhu_replica/pdn.tcl
-REPLICA_PLACE_INPUTS = $(REPLICA_STAMPS)/floorplan $(NHU_ROOT)/flow/nhu_replica/pins.tcl
+REPLICA_PLACE_INPUTS = $(REPLICA_STAMPS)/floorplan $(NHU_ROOT)/flow/nhu_replica/pins.tcl \
+  $(if $(REPLICA_ROUTE_ECO),$(NHU_ROOT)/flow/nhu_replica/pins_frozen.tcl $(NHU_ROOT)/flow/nhu_replica/frozen_pins.tsv)
 
 $(eval $(call content-stamp,$(REPLICA_STAMPS)/synth,$(REPLICA_SYNTH_INPUTS)))
 $(eval $(call content-stamp,$(REPLICA_STAMPS)/floorplan,$(REPLICA_FLOORPLAN_INPUTS)))
@@ -125,6 +126,8 @@ ROUTE_ECO_LEFS = $(NHU_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(NHU_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(NHU_MACRO_LEFS)
 ROUTE_ECO_SETUP_MARGIN ?= 5
 ROUTE_ECO_HOLD_KEEP ?= 8
+ROUTE_ECO_HOLD_MARGIN ?= 2
+ROUTE_ECO_PORT_MARGIN ?= 60
 
 define route-eco
 	LAYOUT_DB=$(2)/5_3_fillcell.odb LAYOUT_DEF=$(2)/5_3_fillcell.def \
@@ -138,7 +141,7 @@ define route-eco
 	$(1) run RUN_SCRIPT=$(NHU_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
 	  ROUTE_ECO_START=5_3_fillcell ROUTE_ECO_SDC=5_1_grt.sdc ROUTE_ECO_SPEF=$(2)/5_3_fillcell.spef NHU_TIMING_SDC=$(5) \
 	  NHU_TIMING_TOOL_TCL=$(NHU_ROOT)/tools/timing_setup_tool.tcl \
-	  ROUTE_ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) ROUTE_ECO_HOLD_KEEP=$(ROUTE_ECO_HOLD_KEEP) > /dev/null
+	  ROUTE_ECO_SETUP_MARGIN=$(ROUTE_ECO_SETUP_MARGIN) ROUTE_ECO_HOLD_KEEP=$(ROUTE_ECO_HOLD_KEEP) ROUTE_ECO_HOLD_MARGIN=$(ROUTE_ECO_HOLD_MARGIN) ROUTE_ECO_PORT_MARGIN=$(ROUTE_ECO_PORT_MARGIN) > /dev/null
 	@test -f $(2)/5_4_route_eco.odb || { tail -30 $(3)/5_4_route_eco.log; echo "route eco failed"; exit 1; }
 	@grep -h "^route eco" $(3)/5_4_route_eco.log
 	cp $(2)/5_4_route_eco.odb $(2)/5_route.odb

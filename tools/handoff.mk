@@ -1,42 +1,114 @@
-# hand-off folders, threads and time-out
-HANDOFF_OUT ?= $(NHU_ROOT)/build/handoff
-HANDOFF_WORK ?= $(NHU_ROOT)/build/handoff_work
+# threads, time-out and sessions
 HANDOFF_THREADS ?= 4
 HANDOFF_TIMEOUT ?= 600
 HANDOFF_LAYOUT = timeout $(HANDOFF_TIMEOUT) $(LAYPNR) -threads $(HANDOFF_THREADS) -exit -no_splash
 HANDOFF_KLAYOUT_PYTHON ?= timeout $(HANDOFF_TIMEOUT) $(or $(PYTHON_EXE),python3)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
+HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(NHU_ROOT)/Makefile
 
-# Release 1.1: the top's views come from the ECO's database and its own
-# sign-off run, the partition's from its released run.
+# Each speed grade has a set of its own. HANDOFF_SET 1000 is release 1.1:
+# the top comes from the ECO's database and its own sign-off run, the
+# partition from its released run. HANDOFF_SET 1200 is the 1.2 GHz grade,
+# with both levels from the grade's own build folders.
+HANDOFF_SET ?= 1000
+
+ifeq ($(HANDOFF_SET),1000)
+HANDOFF_OUT ?= $(NHU_ROOT)/build/handoff
+HANDOFF_WORK ?= $(NHU_ROOT)/build/handoff_work
+HANDOFF_GRADE = 1.0 GHz, release 1.1
+HANDOFF_CLOCK = core_clk 1000
+HANDOFF_NOTE = Release 1.1: the top is the ECO $(ECO_NAME) on the routed top of release 1.0, with the same pins and outline; the partition is release 1.0's.
+HANDOFF_REPLICA_FINAL = $(REPLICA_FINAL)
+HANDOFF_REPLICA_VIEWS = $(REPLICA_VIEWS)
 HANDOFF_TOP_FINAL ?= $(ECO_FINAL)
-HANDOFF_TOP_RESULTS ?= $(ECO_RESULTS)
-HANDOFF_PICTURES ?= $(ECO_BUILD)/pictures
-
-# databases and views that the hand-off takes, and the runs that make them
-HANDOFF_REPLICA_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(REPLICA_VIEWS)/nhu_replica_$(corner).lib)
-HANDOFF_TOP_VIEWS = $(HANDOFF_TOP_FINAL)/nhu_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_FINAL)/nhu_top_$(corner).lib)
+HANDOFF_TOP_LAYOUT_LEF = $(TOP_LAYOUT_LEF)
+HANDOFF_SDC_nhu_replica_func = $(NHU_ROOT)/constraints/nhu_replica_func.sdc
+HANDOFF_SDC_nhu_top_func = $(NHU_ROOT)/constraints/nhu_top_func.sdc
 HANDOFF_SIGNOFF_REPLICA ?= $(NHU_ROOT)/build/signoff/replica_full
 HANDOFF_SIGNOFF_TOP ?= $(NHU_ROOT)/build/signoff/eco_full
-HANDOFF_IR_NODES = $(foreach rail,VDD VSS,$(HANDOFF_SIGNOFF_REPLICA)/ir/$(rail).voltage.csv $(HANDOFF_SIGNOFF_TOP)/ir/$(rail).voltage.csv)
-HANDOFF_IR_SUMMARY = $(ECO_CHECKS)/ir_maps/summary.txt
+HANDOFF_IR_SUMMARY = $(ECO_BUILD)/checks/ir_maps/summary.txt
+HANDOFF_PICTURES ?= $(ECO_BUILD)/pictures
+HANDOFF_PICTURE_PREFIX = checks
+HANDOFF_LEF_LEVELS = nhu_replica nhu_top nhu_top_release_1_0
+HANDOFF_MADE_REPLICA = make final-replica
+HANDOFF_MADE_REPLICA_VIEWS = make views-replica
+HANDOFF_MADE_TOP = make eco-gds
+HANDOFF_MADE_TOP_VIEWS = make eco-views
+HANDOFF_MADE_MAPS = make ir-maps
+HANDOFF_MADE_DROP = make signoff
 
-$(REPLICA_VIEWS)/nhu_replica.lef $(HANDOFF_REPLICA_LIBS) &: $(REPLICA_FINAL)/nhu_replica.gds
-	$(MAKE) -f $(NHU_ROOT)/Makefile views-replica
+else ifeq ($(HANDOFF_SET),1200)
+HANDOFF_OUT ?= $(NHU_ROOT)/build/handoff_1200
+HANDOFF_WORK ?= $(NHU_ROOT)/build/handoff_1200_work
+HANDOFF_GRADE = 1.2 GHz, release 1.2
+HANDOFF_CLOCK = core_clk 833
+HANDOFF_NOTE = Release 1.2 is the 1.2 GHz grade of release 1.1, with both levels implemented again on the outline, pins and grid of release 1.0. Its cells are named nhu_top and nhu_replica as in release 1.1, so a chip takes one grade, and the partition inside nhu_top.gds is checked against this set's nhu_replica.gds.
+HANDOFF_REPLICA_FINAL = $(NHU_ROOT)/build/replica_1200/final
+HANDOFF_REPLICA_VIEWS = $(NHU_ROOT)/build/replica_1200/views
+HANDOFF_TOP_FINAL ?= $(NHU_ROOT)/build/top_1200/final
+HANDOFF_TOP_LAYOUT_LEF = $(NHU_ROOT)/build/top_1200/views/nhu_replica.lef
+HANDOFF_SDC_nhu_replica_func = $(NHU_ROOT)/constraints/nhu_replica_1200_func.sdc
+HANDOFF_SDC_nhu_top_func = $(NHU_ROOT)/constraints/nhu_top_1200_func.sdc
+HANDOFF_SIGNOFF_REPLICA ?= $(NHU_ROOT)/build/signoff/replica_1200_full
+HANDOFF_SIGNOFF_TOP ?= $(NHU_ROOT)/build/signoff/top_1200_full
+HANDOFF_IR_SUMMARY = $(NHU_ROOT)/build/checks_1200/ir_maps/summary.txt
+HANDOFF_PICTURES ?= $(NHU_ROOT)/runs
+HANDOFF_PICTURE_PREFIX = checks_1200
+HANDOFF_LEF_LEVELS = nhu_replica nhu_top nhu_top_release_1_0 nhu_replica_release_1_0
+HANDOFF_MADE_REPLICA = make final-replica-1200
+HANDOFF_MADE_REPLICA_VIEWS = make views-replica-1200
+HANDOFF_MADE_TOP = make gds-top-1200
+HANDOFF_MADE_TOP_VIEWS = make views-top-1200
+HANDOFF_MADE_MAPS = make grade-checks
+HANDOFF_MADE_DROP = the sign-off runs of the grade
+
+else
+$(error HANDOFF_SET is 1000 or 1200, not $(HANDOFF_SET))
+endif
+
+HANDOFF_SDC_nhu_replica_shift = $(NHU_ROOT)/constraints/nhu_replica_shift.sdc
+HANDOFF_SDC_nhu_top_shift = $(NHU_ROOT)/constraints/nhu_top_shift.sdc
+
+# databases and views that the hand-off takes, and the runs that make them
+HANDOFF_REPLICA_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPLICA_VIEWS)/nhu_replica_$(corner).lib)
+HANDOFF_TOP_VIEWS = $(HANDOFF_TOP_FINAL)/nhu_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_FINAL)/nhu_top_$(corner).lib)
+HANDOFF_IR_NODES = $(foreach rail,VDD VSS,$(HANDOFF_SIGNOFF_REPLICA)/ir/$(rail).voltage.csv $(HANDOFF_SIGNOFF_TOP)/ir/$(rail).voltage.csv)
+
+ifeq ($(HANDOFF_SET),1000)
+$(HANDOFF_REPLICA_VIEWS)/nhu_replica.lef $(HANDOFF_REPLICA_LIBS) &: $(HANDOFF_REPLICA_FINAL)/nhu_replica.gds
+	$(HANDOFF_MAKE) views-replica
 
 $(HANDOFF_TOP_VIEWS) &: $(HANDOFF_TOP_FINAL)/nhu_top.gds $(HANDOFF_REPLICA_LIBS)
-	$(MAKE) -f $(NHU_ROOT)/Makefile eco-views
+	$(HANDOFF_MAKE) eco-views
 
 # The sign-off runs analyze the drop at the workload's power, which the maps
 # scale to 1.25 times peak. make signoff makes both runs.
 $(HANDOFF_IR_SUMMARY): $(HANDOFF_IR_NODES)
-	$(MAKE) -f $(NHU_ROOT)/Makefile ir-maps IR_MAPS_SIGNOFF_REPLICA=$(HANDOFF_SIGNOFF_REPLICA) \
-	  IR_MAPS_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP) CHECKS_BUILD=$(ECO_CHECKS) CHECKS_TOP_DEF=$(HANDOFF_TOP_FINAL)/nhu_top.def \
+	$(HANDOFF_MAKE) ir-maps IR_MAPS_SIGNOFF_REPLICA=$(HANDOFF_SIGNOFF_REPLICA) \
+	  IR_MAPS_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP) CHECKS_BUILD=$(ECO_BUILD)/checks CHECKS_TOP_DEF=$(HANDOFF_TOP_FINAL)/nhu_top.def \
 	  CHECKS_PICTURES=$(HANDOFF_PICTURES)
 
-HANDOFF_INPUTS = $(REPLICA_FINAL)/nhu_replica.gds $(HANDOFF_TOP_FINAL)/nhu_top.gds $(TOP_LAYOUT_LEF) \
-  $(REPLICA_VIEWS)/nhu_replica.lef $(HANDOFF_REPLICA_LIBS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_IR_SUMMARY)
+else
+# The hand-off never rebuilds a level of the grade, so views that are missing
+# or older than their layout stop it.
+$(HANDOFF_REPLICA_VIEWS)/nhu_replica.lef $(HANDOFF_REPLICA_LIBS) &: $(HANDOFF_REPLICA_FINAL)/nhu_replica.gds
+	@echo "the partition's views are missing or older than its GDS: make views-replica-1200"; exit 1
+
+$(HANDOFF_TOP_VIEWS) &: $(HANDOFF_TOP_FINAL)/nhu_top.gds $(HANDOFF_REPLICA_LIBS)
+	@echo "the top's views are missing or older than its GDS or the partition's views: make views-top-1200"; exit 1
+
+# the grade's drop maps, as make grade-checks draws them
+$(HANDOFF_IR_SUMMARY): $(HANDOFF_IR_NODES)
+	$(HANDOFF_MAKE) ir-maps $(GRADE_CHECKS_VARS)
+endif
+
+HANDOFF_INPUTS = $(HANDOFF_REPLICA_FINAL)/nhu_replica.gds $(HANDOFF_TOP_FINAL)/nhu_top.gds $(HANDOFF_TOP_LAYOUT_LEF) \
+  $(HANDOFF_REPLICA_VIEWS)/nhu_replica.lef $(HANDOFF_REPLICA_LIBS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_IR_SUMMARY)
+
+# The databases that the checks read beside the set are copied with it, so
+# that a level rebuilt during the hand-off cannot mix two layouts in one set.
+HANDOFF_SOURCE = $(HANDOFF_WORK)/source
 
 # copy a file into the hand-off and record where it came from
 # $(call handoff-take,LEVEL/NAME,SOURCE,MADE BY)
@@ -45,20 +117,21 @@ handoff-note = printf '%s\t%s\t%s\n' '$(1)' '$(2)' '$(3)' >> $(HANDOFF_WORK)/ori
 
 define handoff-files
 	rm -rf $(HANDOFF_OUT) $(HANDOFF_WORK)
-	mkdir -p $(HANDOFF_OUT)/nhu_top $(HANDOFF_OUT)/nhu_replica $(HANDOFF_WORK)/sdc $(HANDOFF_WORK)/readback
+	mkdir -p $(HANDOFF_OUT)/nhu_top $(HANDOFF_OUT)/nhu_replica $(HANDOFF_WORK)/sdc $(HANDOFF_WORK)/readback $(HANDOFF_SOURCE)
 	date -u '+%Y-%m-%d %H:%M:%S UTC' > $(HANDOFF_WORK)/started
-	$(call handoff-take,nhu_replica/nhu_replica.gds,$(REPLICA_FINAL)/nhu_replica.gds,make final-replica)
-	$(call handoff-take,nhu_top/nhu_top.gds,$(HANDOFF_TOP_FINAL)/nhu_top.gds,make eco-gds with the partition merged)
-	$(call handoff-take,nhu_replica/nhu_replica.lef,$(TOP_LAYOUT_LEF),make views-replica with obstructions cut at the outline as the top reads it)
-	$(call handoff-take,nhu_top/nhu_top.lef,$(HANDOFF_TOP_FINAL)/nhu_top.lef,make eco-views)
+	cp $(addprefix $(HANDOFF_REPLICA_FINAL)/nhu_replica.,def odb) $(addprefix $(HANDOFF_TOP_FINAL)/nhu_top.,def odb v) $(HANDOFF_SOURCE)
+	$(call handoff-take,nhu_replica/nhu_replica.gds,$(HANDOFF_REPLICA_FINAL)/nhu_replica.gds,$(HANDOFF_MADE_REPLICA))
+	$(call handoff-take,nhu_top/nhu_top.gds,$(HANDOFF_TOP_FINAL)/nhu_top.gds,$(HANDOFF_MADE_TOP) with the partition merged)
+	$(call handoff-take,nhu_replica/nhu_replica.lef,$(HANDOFF_TOP_LAYOUT_LEF),$(HANDOFF_MADE_REPLICA_VIEWS) with obstructions cut at the outline as the top reads it)
+	$(call handoff-take,nhu_top/nhu_top.lef,$(HANDOFF_TOP_FINAL)/nhu_top.lef,$(HANDOFF_MADE_TOP_VIEWS))
 	$(foreach corner,$(HANDOFF_CORNERS),
-	$(call handoff-take,nhu_replica/nhu_replica_$(corner).lib,$(REPLICA_VIEWS)/nhu_replica_$(corner).lib,make views-replica)
-	$(call handoff-take,nhu_top/nhu_top_$(corner).lib,$(HANDOFF_TOP_FINAL)/nhu_top_$(corner).lib,make eco-views))
-	$(call handoff-take,nhu_replica/nhu_replica.v,$(REPLICA_FINAL)/nhu_replica.v,make final-replica)
-	cat $(REPLICA_FINAL)/nhu_replica.v $(HANDOFF_TOP_FINAL)/nhu_top.v > $(HANDOFF_OUT)/nhu_top/nhu_top.v
-	$(call handoff-note,nhu_top/nhu_top.v,$(HANDOFF_TOP_FINAL)/nhu_top.v,make eco-gds with module nhu_replica of make final-replica ahead)
-	$(call handoff-take,nhu_replica/nhu_replica.spef,$(REPLICA_FINAL)/nhu_replica.spef,make final-replica)
-	$(call handoff-take,nhu_top/nhu_top.spef,$(HANDOFF_TOP_FINAL)/nhu_top.spef,make eco-gds)
+	$(call handoff-take,nhu_replica/nhu_replica_$(corner).lib,$(HANDOFF_REPLICA_VIEWS)/nhu_replica_$(corner).lib,$(HANDOFF_MADE_REPLICA_VIEWS))
+	$(call handoff-take,nhu_top/nhu_top_$(corner).lib,$(HANDOFF_TOP_FINAL)/nhu_top_$(corner).lib,$(HANDOFF_MADE_TOP_VIEWS)))
+	$(call handoff-take,nhu_replica/nhu_replica.v,$(HANDOFF_REPLICA_FINAL)/nhu_replica.v,$(HANDOFF_MADE_REPLICA))
+	cat $(HANDOFF_REPLICA_FINAL)/nhu_replica.v $(HANDOFF_TOP_FINAL)/nhu_top.v > $(HANDOFF_OUT)/nhu_top/nhu_top.v
+	$(call handoff-note,nhu_top/nhu_top.v,$(HANDOFF_TOP_FINAL)/nhu_top.v,$(HANDOFF_MADE_TOP) with module nhu_replica of $(HANDOFF_MADE_REPLICA) ahead)
+	$(call handoff-take,nhu_replica/nhu_replica.spef,$(HANDOFF_REPLICA_FINAL)/nhu_replica.spef,$(HANDOFF_MADE_REPLICA))
+	$(call handoff-take,nhu_top/nhu_top.spef,$(HANDOFF_TOP_FINAL)/nhu_top.spef,$(HANDOFF_MADE_TOP))
 endef
 
 # Port delays as numbers. A session on the routed level resolves the helper's
@@ -69,20 +142,20 @@ HANDOFF_SDC_EDIT ?=
 HANDOFF_LIBS_slow = $(NHU_VIEW_LIBS_slow) $(NHU_MACRO_LIBS)
 HANDOFF_LIBS_typical = $(NHU_VIEW_LIBS_typical) $(NHU_MACRO_LIBS)
 HANDOFF_LIBS_fast = $(NHU_VIEW_LIBS_fast) $(NHU_MACRO_LIBS)
-HANDOFF_LEVEL_nhu_replica = HANDOFF_NETLIST=$(REPLICA_FINAL)/nhu_replica.v HANDOFF_SPEF=$(REPLICA_FINAL)/nhu_replica.spef
-HANDOFF_LEVEL_nhu_top = HANDOFF_NETLIST=$(HANDOFF_TOP_FINAL)/nhu_top.v HANDOFF_SPEF=$(HANDOFF_TOP_FINAL)/nhu_top.spef
+HANDOFF_LEVEL_nhu_replica = HANDOFF_NETLIST=$(HANDOFF_OUT)/nhu_replica/nhu_replica.v HANDOFF_SPEF=$(HANDOFF_OUT)/nhu_replica/nhu_replica.spef
+HANDOFF_LEVEL_nhu_top = HANDOFF_NETLIST=$(HANDOFF_SOURCE)/nhu_top.v HANDOFF_SPEF=$(HANDOFF_OUT)/nhu_top/nhu_top.spef
 HANDOFF_PARTITION_nhu_top = $(HANDOFF_OUT)/nhu_replica/nhu_replica_$(1).lib
 
 # $(call handoff-sdc-session,LEVEL,MODE,CORNER)
 define handoff-sdc-session
-	HANDOFF_STAGE=resolve HANDOFF_LEVEL=$(1) $(HANDOFF_LEVEL_$(1)) HANDOFF_SDC=$(NHU_ROOT)/constraints/$(1)_$(2).sdc \
+	HANDOFF_STAGE=resolve HANDOFF_LEVEL=$(1) $(HANDOFF_LEVEL_$(1)) HANDOFF_SDC=$(HANDOFF_SDC_$(1)_$(2)) \
 	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(3)) $(call HANDOFF_PARTITION_$(1),$(3))" HANDOFF_OUT=$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3) \
 	  $(HANDOFF_LAYOUT) $(NHU_ROOT)/scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).resolve.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).resolve.log; exit 1; }
-	python3 $(NHU_ROOT)/scripts/handoff_sdc.py write --sdc $(NHU_ROOT)/constraints/$(1)_$(2).sdc --corner $(3) \
+	python3 $(NHU_ROOT)/scripts/handoff_sdc.py write --sdc $(HANDOFF_SDC_$(1)_$(2)) --corner $(3) \
 	  --arrivals $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).arrivals --out $(HANDOFF_OUT)/$(1)/$(1)_$(2)_$(3).sdc
 	$(if $(HANDOFF_SDC_EDIT),python3 $(HANDOFF_SDC_EDIT) $(HANDOFF_OUT)/$(1)/$(1)_$(2)_$(3).sdc $(HANDOFF_OUT)/$(1)/$(1)_$(2)_$(3).sdc)
-	$(call handoff-note,$(1)/$(1)_$(2)_$(3).sdc,$(NHU_ROOT)/constraints/$(1)_$(2).sdc,make handoff at the $(3) corner)
+	$(call handoff-note,$(1)/$(1)_$(2)_$(3).sdc,$(HANDOFF_SDC_$(1)_$(2)),make handoff at the $(3) corner)
 	HANDOFF_STAGE=apply HANDOFF_LEVEL=$(1) $(HANDOFF_LEVEL_$(1)) HANDOFF_SDC=$(HANDOFF_OUT)/$(1)/$(1)_$(2)_$(3).sdc \
 	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(3)) $(call HANDOFF_PARTITION_$(1),$(3))" HANDOFF_OUT=$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3)_numbers \
 	  $(HANDOFF_LAYOUT) $(NHU_ROOT)/scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).apply.log 2>&1 \
@@ -158,14 +231,16 @@ define handoff-readback
 endef
 
 # Check of the abstracts: pins and outline of each LEF against its routed
-# database, and of the top's against release 1.0's. HANDOFF_LEF_EDIT names a script that writes a bad copy of the
-# top's LEF from the good one, and the check then reads the copy.
+# database, and against release 1.0's routed levels, whose pins and outline
+# every later release keeps. HANDOFF_LEF_EDIT names a script that writes a
+# bad copy of the top's LEF from the good one, and the check then reads the
+# copy.
 HANDOFF_LEF_EDIT ?=
 HANDOFF_CHECK_LEF ?= $(HANDOFF_OUT)/nhu_top/nhu_top.lef
-HANDOFF_DB_nhu_top = $(HANDOFF_TOP_RESULTS)/6_final.odb
-HANDOFF_DB_nhu_replica = $(REPLICA_RESULTS)/6_final.odb
-# release 1.1's abstract also against release 1.0's routed top: pins and outline unchanged
-HANDOFF_DB_released = $(TOP_RESULTS)/6_final.odb
+HANDOFF_DB_nhu_top = $(HANDOFF_SOURCE)/nhu_top.odb
+HANDOFF_DB_nhu_replica = $(HANDOFF_SOURCE)/nhu_replica.odb
+HANDOFF_DB_nhu_top_release_1_0 = $(TOP_FINAL)/nhu_top.odb
+HANDOFF_DB_nhu_replica_release_1_0 = $(REPLICA_FINAL)/nhu_replica.odb
 HANDOFF_LEF_nhu_replica = $(HANDOFF_OUT)/nhu_replica/nhu_replica.lef
 HANDOFF_LEF_nhu_top = $(if $(HANDOFF_LEF_EDIT),$(HANDOFF_WORK)/check_lef/nhu_top_edited.lef,$(HANDOFF_CHECK_LEF))
 
@@ -174,10 +249,10 @@ define handoff-check-lef
 	mkdir -p $(HANDOFF_WORK)/check_lef
 	$(if $(HANDOFF_LEF_EDIT),python3 $(HANDOFF_LEF_EDIT) $(HANDOFF_CHECK_LEF) $(HANDOFF_LEF_nhu_top))
 	status=0; \
-	for level in nhu_replica nhu_top nhu_top_release_1_0; do \
-	  case $$level in nhu_top) db=$(HANDOFF_DB_nhu_top); lef=$(HANDOFF_LEF_nhu_top);; \
-	    nhu_top_release_1_0) db=$(HANDOFF_DB_released); lef=$(HANDOFF_LEF_nhu_top);; \
-	    *) db=$(HANDOFF_DB_nhu_replica); lef=$(HANDOFF_LEF_nhu_replica);; esac; \
+	for level in $(HANDOFF_LEF_LEVELS); do \
+	  case $$level in nhu_top*) lef=$(HANDOFF_LEF_nhu_top);; *) lef=$(HANDOFF_LEF_nhu_replica);; esac; \
+	  case $$level in nhu_top) db=$(HANDOFF_DB_nhu_top);; nhu_replica) db=$(HANDOFF_DB_nhu_replica);; \
+	    nhu_top_release_1_0) db=$(HANDOFF_DB_nhu_top_release_1_0);; *) db=$(HANDOFF_DB_nhu_replica_release_1_0);; esac; \
 	  echo "abstract $$level"; \
 	  HANDOFF_DB=$$db HANDOFF_OUT=$(HANDOFF_WORK)/check_lef/$$level.pins \
 	    $(HANDOFF_LAYOUT) $(NHU_ROOT)/scripts/handoff_pins.tcl > $(HANDOFF_WORK)/check_lef/$$level.log 2>&1 \
@@ -190,8 +265,8 @@ endef
 # Check of the top's timing model: every port path timed at SS in functional
 # mode, flat on both levels' netlists and parasitics, and on the slow Liberty
 # of the top in a wrapper, with the hand-off SDC on both sides. A path may
-# differ by HANDOFF_TOLERANCE ps, 1% of the core period and a third of the
-# setup uncertainty. That is below the 5% derate on the shortest
+# differ by HANDOFF_TOLERANCE ps, a third of the setup uncertainty and 1% of
+# the 1.0 GHz period. That is below the 5% derate on the shortest
 # clock-to-output path (ring outputs, about 260 ps), so a model that lost its
 # derates or took another corner fails. HANDOFF_LIB_EDIT names a script that
 # writes a bad copy of the Liberty.
@@ -224,9 +299,29 @@ define handoff-check-lib
 	  > $(HANDOFF_WORK)/check_lib/result.txt; status=$$?; cat $(HANDOFF_WORK)/check_lib/result.txt; exit $$status
 endef
 
+# The partition inside the merged GDS against the partition's own GDS, layer
+# by layer and label by label. Both grades name their cells nhu_top and
+# nhu_replica with the same pins and outline, so a merge that took the other
+# grade's partition would pass DRC and LVS. The header dates differ between
+# runs, so geometry is compared and not bytes. HANDOFF_PARTITION_GDS names
+# the reference, for a bad input.
+HANDOFF_PARTITION_GDS ?= $(HANDOFF_OUT)/nhu_replica/nhu_replica.gds
+HANDOFF_MERGED_GDS ?= $(HANDOFF_OUT)/nhu_top/nhu_top.gds
+
+define handoff-check-partition
+	rm -rf $(HANDOFF_WORK)/check_partition
+	mkdir -p $(HANDOFF_WORK)/check_partition
+	$(HANDOFF_KLAYOUT_PYTHON) $(NHU_ROOT)/scripts/handoff_partition.py --merged $(HANDOFF_MERGED_GDS) \
+	  --reference $(HANDOFF_PARTITION_GDS) --cell nhu_replica --threads $(HANDOFF_THREADS) \
+	  --layers $(NHU_PLATFORM_DIR)/KLayout/asap7.lyp > $(HANDOFF_WORK)/check_partition/result.txt 2>&1; \
+	  status=$$?; cat $(HANDOFF_WORK)/check_partition/result.txt; exit $$status
+endef
+
 # Drop maps of make ir-maps with the figures of 25 um tiles, half the bump
-# pitch, from the nodes that the maps were drawn from. HANDOFF_IR_EDIT names a
-# script that writes a bad copy of the partition's VDD nodes.
+# pitch, from the nodes that the maps were drawn from. The sign-off run must
+# have analysed the layout of the set, by the checksum in its report.
+# HANDOFF_IR_EDIT names a script that writes a bad copy of the partition's
+# VDD nodes.
 HANDOFF_TILE ?= 25
 HANDOFF_IR_EDIT ?=
 HANDOFF_IR_nhu_replica = $(if $(HANDOFF_IR_EDIT),$(HANDOFF_WORK)/ir_edited,$(HANDOFF_SIGNOFF_REPLICA)/ir)
@@ -238,40 +333,58 @@ define handoff-ir
 	$(foreach level,nhu_replica nhu_top,
 	python3 $(NHU_ROOT)/scripts/handoff_ir.py --level $(level) --scale 1.25 --tile $(HANDOFF_TILE) \
 	  --analysis $(HANDOFF_IR_$(level)) \
-	  --def $(if $(filter nhu_top,$(level)),$(HANDOFF_TOP_FINAL)/nhu_top.def,$(REPLICA_FINAL)/nhu_replica.def) \
-	  --summary $(HANDOFF_IR_SUMMARY) --pictures $(HANDOFF_PICTURES) --out $(HANDOFF_OUT)/$(level) \
+	  --def $(HANDOFF_SOURCE)/$(level).def \
+	  --analysed $(if $(filter nhu_top,$(level)),$(HANDOFF_TOP_FINAL),$(HANDOFF_REPLICA_FINAL))/$(level).def \
+	  --report $(HANDOFF_SIGNOFF_$(if $(filter nhu_top,$(level)),TOP,REPLICA))/report.json --root $(NHU_ROOT) \
+	  --summary $(HANDOFF_IR_SUMMARY) --pictures $(HANDOFF_PICTURES) --prefix $(HANDOFF_PICTURE_PREFIX) \
+	  --out $(HANDOFF_OUT)/$(level) \
 	  > $(HANDOFF_WORK)/ir_$(level).txt; status=$$?; cat $(HANDOFF_WORK)/ir_$(level).txt; exit $$status
 	$(foreach rail,VDD VSS,
-	$(call handoff-note,$(level)/$(level)_ir_$(rail).png,$(HANDOFF_PICTURES)/checks_ir_$(level)_$(rail).png,make ir-maps)
-	$(call handoff-note,$(level)/$(level)_ir_$(rail)_tiles.csv,$(HANDOFF_SIGNOFF_$(if $(filter nhu_top,$(level)),TOP,REPLICA))/ir/$(rail).voltage.csv,make handoff from the drop of make signoff times 1.25)))
-	$(call handoff-take,ir_summary.txt,$(HANDOFF_IR_SUMMARY),make ir-maps)
+	$(call handoff-note,$(level)/$(level)_ir_$(rail).png,$(HANDOFF_PICTURES)/$(HANDOFF_PICTURE_PREFIX)_ir_$(level)_$(rail).png,$(HANDOFF_MADE_MAPS))
+	$(call handoff-note,$(level)/$(level)_ir_$(rail)_tiles.csv,$(HANDOFF_SIGNOFF_$(if $(filter nhu_top,$(level)),TOP,REPLICA))/ir/$(rail).voltage.csv,make handoff from the drop of $(HANDOFF_MADE_DROP) times 1.25)))
+	$(call handoff-take,ir_summary.txt,$(HANDOFF_IR_SUMMARY),$(HANDOFF_MADE_MAPS))
 endef
 
 define handoff-manifest
 	cat $(HANDOFF_WORK)/readback/views.txt $(HANDOFF_WORK)/readback/levels.txt $(HANDOFF_WORK)/readback/gds_*.txt \
-	  $(HANDOFF_WORK)/check_lef/result.txt $(HANDOFF_WORK)/check_lib/result.txt $(HANDOFF_WORK)/ir_*.txt \
+	  $(HANDOFF_WORK)/check_lef/result.txt $(HANDOFF_WORK)/check_lib/result.txt \
+	  $(HANDOFF_WORK)/check_partition/result.txt $(HANDOFF_WORK)/ir_*.txt \
 	  > $(HANDOFF_OUT)/checks.txt
 	$(call handoff-note,checks.txt,-,make handoff)
 	python3 $(NHU_ROOT)/scripts/handoff_manifest.py --root $(NHU_ROOT) --handoff $(HANDOFF_OUT) \
 	  --origins $(HANDOFF_WORK)/origins --run "make handoff started $$(cat $(HANDOFF_WORK)/started)" \
-	  --note "Release 1.1: the top is the ECO $(ECO_NAME) on the routed top of release 1.0, with the same pins and outline; the partition is release 1.0's." \
+	  --grade "$(HANDOFF_GRADE)" --clock $(HANDOFF_CLOCK) \
+	  --note "$(HANDOFF_NOTE)" \
 	  --note "The platform has one set of RC rules, so each level has one SPEF, which serves the slow, typical and fast corners." \
 	  --note "The top's SPEF leaves the partitions out: read nhu_replica.spef once for each of u_replica0 to u_replica3 (read_spef -path)." \
 	  --note "SDC files are by mode and corner, because their port delays hold the clock arrival of that corner." \
 	  --note "The SRAM cells fakeram_256x64 and fakeram_256x128 have no layout in either GDS, as the kit gives them as abstracts only."
 endef
 
-.PHONY: handoff handoff-sdc handoff-readback handoff-check-lef handoff-check-lib handoff-ir
-handoff: $(HANDOFF_INPUTS)
+# make handoff builds the set of each grade, each in a make of its own
+.PHONY: handoff handoff-1000 handoff-1200 handoff-set
+handoff: handoff-1000 handoff-1200
+
+handoff-1000 handoff-1200:
+	$(HANDOFF_MAKE) handoff-set HANDOFF_SET=$(subst handoff-,,$@)
+
+handoff-set: $(HANDOFF_INPUTS)
 	$(handoff-files)
 	$(handoff-sdc)
 	$(handoff-readback)
 	$(handoff-check-lef)
 	$(handoff-check-lib)
+	$(handoff-check-partition)
 	$(handoff-ir)
 	$(handoff-manifest)
 
-# parts of the hand-off on the files that it already holds
+# Parts of a set, on the files that it already holds. HANDOFF_SET=1200
+# picks the grade's set.
+.PHONY: handoff-files handoff-sdc handoff-readback handoff-check-lef handoff-check-lib handoff-check-partition handoff-ir \
+  handoff-manifest
+handoff-files:
+	$(handoff-files)
+
 handoff-sdc:
 	mkdir -p $(HANDOFF_WORK)/sdc
 	$(handoff-sdc)
@@ -286,5 +399,11 @@ handoff-check-lef:
 handoff-check-lib:
 	$(handoff-check-lib)
 
+handoff-check-partition:
+	$(handoff-check-partition)
+
 handoff-ir:
 	$(handoff-ir)
+
+handoff-manifest:
+	$(handoff-manifest)

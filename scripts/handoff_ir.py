@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import hashlib
+import json
 import math
 import re
 import shutil
@@ -59,6 +61,24 @@ def read_summary(path):
     return maps, worst
 
 
+def analysed(report, root, name, layout):
+    """The sign-off run must have analysed this very layout, by the checksum that it gives for the input NAME."""
+    if not Path(report).is_file():
+        fail(f"missing {report}")
+    try:
+        inputs = json.loads(Path(report).read_text())["inputs"]
+    except (ValueError, KeyError, TypeError):
+        fail(f"{report}: cannot read its inputs")
+    recorded = [digest for item, digest in inputs.items() if (Path(root) / item).resolve() == Path(name).resolve()]
+    if len(recorded) != 1:
+        fail(f"{report} lists no input {name}")
+    digest = hashlib.sha256()
+    with open(layout, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return recorded[0] == digest.hexdigest(), recorded[0], digest.hexdigest()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -67,24 +87,31 @@ def main():
     parser.add_argument("--scale", type=float, required=True, help="from the analysed power to 1.25 times peak")
     parser.add_argument("--summary", required=True)
     parser.add_argument("--pictures", required=True)
+    parser.add_argument("--prefix", default="checks", help="how the names of the maps begin")
     parser.add_argument("--tile", type=float, required=True)
+    parser.add_argument("--analysed", required=True, help="the layout as the sign-off run names it, a copy of --def")
+    parser.add_argument("--report", required=True, help="report of the sign-off run that analysed the drop")
+    parser.add_argument("--root", required=True, help="the project's checkout, where the report's paths start")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     x0, y0, x1, y1 = die_area(arguments.def_path)
+    same, recorded, actual = analysed(arguments.report, arguments.root, arguments.analysed, arguments.def_path)
+    print(f"ir {arguments.level}: {arguments.report} analysed {arguments.analysed} with sha256 {recorded[:12]}, "
+          f"{'the same as the set' if same else 'the set has ' + actual[:12]}")
     maps, summary = read_summary(arguments.summary)
     summary_time = Path(arguments.summary).stat().st_mtime
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     columns = math.ceil((x1 - x0) / arguments.tile - 1e-9)
     rows = math.ceil((y1 - y0) / arguments.tile - 1e-9)
-    failures = []
+    failures = [] if same else [f"the drop was analysed on another {Path(arguments.def_path).name}"]
     for rail in ("VDD", "VSS"):
         source = Path(arguments.analysis) / f"{rail}.voltage.csv"
         points = read_drops(source, rail, arguments.scale)
 
         # the map drawn from the same nodes in the same run
-        picture = Path(arguments.pictures) / f"checks_ir_{arguments.level}_{rail}.png"
+        picture = Path(arguments.pictures) / f"{arguments.prefix}_ir_{arguments.level}_{rail}.png"
         if not picture.is_file():
             fail(f"missing {picture}")
         if maps.get(str(picture.resolve())) != len(points):

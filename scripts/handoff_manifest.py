@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import re
 import subprocess
 import sys
 import time
@@ -29,6 +30,9 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--origins", required=True, help="lines of FILE<tab>SOURCE<tab>MADE BY")
     parser.add_argument("--run", required=True)
+    parser.add_argument("--grade", required=True, help="speed grade and release of the set")
+    parser.add_argument("--clock", nargs=2, required=True, metavar=("CLOCK", "PERIOD"),
+                        help="the grade's clock and its period in ps, as every functional SDC must define it")
     parser.add_argument("--note", action="append", default=[])
     arguments = parser.parse_args()
 
@@ -41,6 +45,16 @@ def main():
         if len(parts) != 3:
             fail(f"{arguments.origins}: cannot read '{line}'")
         origins[parts[0]] = parts[1:]
+
+    # every functional SDC of the set at the grade's period
+    clock, period = arguments.clock
+    constraints = sorted(handoff.rglob("*_func_*.sdc"))
+    if not constraints:
+        fail(f"no functional SDC in {handoff}")
+    for path in constraints:
+        periods = re.findall(rf"^create_clock -name {re.escape(clock)} -period (\S+) ", path.read_text(), re.M)
+        if len(periods) != 1 or float(periods[0]) != float(period):
+            fail(f"{path.name} defines {clock} with period {periods or 'none'}, not {period} ps as {arguments.grade}")
 
     root = Path(arguments.root)
     commit = git(arguments.root, "rev-parse", "HEAD").strip()
@@ -70,12 +84,13 @@ def main():
 
     lines = [
         "# hand-off of nhu_top and nhu_replica",
+        f"# grade {arguments.grade}, {clock} period {period} ps as in its {len(constraints)} functional SDC files",
         f"# commit {commit}, tree {'dirty, ' + str(len(changes)) + ' paths changed or untracked' if changes else 'clean'}",
         f"# run {arguments.run}, manifest written {stamp(time.time())}",
         f"# {len(rows)} files, {total} bytes",
     ] + [f"# {note}" for note in arguments.note] + ["file\tbytes\tsha256\tmade by"] + rows
     (handoff / "manifest.tsv").write_text("\n".join(lines) + "\n")
-    print("\n".join(lines[:4 + len(arguments.note)]))
+    print("\n".join(lines[:5 + len(arguments.note)]))
 
 
 if __name__ == "__main__":

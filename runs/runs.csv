@@ -32,5 +32,9 @@ speed_1200_route_setup,nhu_top_1200,routed,-2.2,-2.9,6.3,,,121706,"last repair w
 speed_1200_hold15,nhu_top_1200,routed,,,,,,121706,"top hold margin 15 ps: flat -21.6 ps on the lane outputs; dropped"
 speed_1200_cts_timing,nhu_top_1200,routed,-7.7,-23.7,3.1,,,121706,"port delays per corner after the tree: top hold cells 5921 to 3405, but lane input setup -7.7 ps in sign-off and flat -2.2 ps; dropped"
 speed_1200_outputs,nhu_top_1200,routed,-10.0,-65.3,0.5,,,121706,"partition lane outputs 500 ps: top -10.0 ps, flat -18.6 ps; dropped"
-speed_1200,nhu_replica_1200,routed,11.6,0,9.3,0,0,19510,"the grade's partition: 14676 cells, 3.19% SLVT, 3659 hold cells, 54.14% of the outline"
-speed_1200,nhu_top_1200,routed,4.4,0,6.4,0,,121706,"the grade's top: the last repair made 11 delay cells smaller for setup; flat +14.1/+11.8 ps; insertion 472/61 ps SS, 334/62 ps FF"
+speed_1200_trade,nhu_replica_1200,routed,11.6,0,9.3,0,0,19510,"14676 cells, 3.19% SLVT, 3659 hold cells, 54.14% of the outline; whole sign-off PASS, 28 checks; pins moved from release 1.0's"
+speed_1200_trade,nhu_top_1200,routed,4.4,0,6.4,0,0,121706,"the last repair made 11 delay cells smaller for setup; flat +14.1/+11.8 ps; whole sign-off PASS, 29 checks; 376 pins moved from release 1.0's"
+speed_1200_pins,nhu_top_1200,routed,2.9,0,-12.2,,,121706,"partition pins frozen at release 1.0's: pins of both levels equal release 1.0's; top hold -12.2 ps on retire_valid[6] left by the global route's hold repair at its buffer limit; the router's own hold repair in the last stage put cells on 74 lane inputs"
+speed_1200,nhu_replica_1200,routed,14.8,0,9.4,0,0,19510,"the grade's partition: pins at release 1.0's positions; 14446 cells, 2.28% SLVT, 3384 hold cells, 54.08% of the outline; whole sign-off PASS, 28 checks (replica_1200_full); power 84.0 mW, drop 0.31% at peak"
+speed_1200,nhu_top_1200,routed,2.9,0,5.2,0,0,121706,"the grade's top: the last repair mended one hold endpoint and made 344 delay cells smaller on output paths; whole sign-off PASS, 29 checks (top_1200_full); flat +1.5/+11.1 ps; insertion 465/60 ps SS, 319/61 ps FF; drop 2.12% VDD and 2.31% VSS at 1.25 times peak"
+handoff_1200,nhu_top_1200,hand-off,,,,,,121706,"both hand-off sets in 2 min 56 s; the grade's abstracts equal release 1.0's pins and outline; the partition cell of the merged GDS equals the set's, and the check fails on release 1.0's partition (20 of 39 layers)"

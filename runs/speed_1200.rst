@@ -31,18 +31,18 @@ released layout had left with margin:
 Class           Release 1.0,       Trial, 833 ps    Grade, 833 ps
                 1000 ps (flat)     (flat)           (flat)
 ==============  =================  ===============  =============
-Lane valid to   +73.9 / +127.4     +53.4 / +63.7    +26.2 / +28.1
+Lane valid to   +73.9 / +127.4     +53.4 / +63.7    +29.3 / +68.9
 clock gates
-Lane inputs     +73.9 / +54.6      +42.4 / +35.5    +14.1 / +28.1
-Lane outputs    +198.0 / +61.0     +113.7 / +44.5   +25.0 / +75.9
-Update trunk    +169.2 / +23.0     +87.9 / +37.9    +156.5 / +31.3
-Stamps          +131.5 / +58.2     +54.9 / +68.2    +119.4 / +40.6
-Tracker count   +82.1 / +24.8      +61.7 / +26.8    +18.0 / +20.7
-Retire ports    +171.0 / +41.6     -6.0 / +31.2     +20.0 / +25.7
-SRAM reads      +312.6 / +183.5    +184.2 / +185.9  +231.0 / +163.4
-SRAM writes     +126.0 / +12.9     +94.0 / +5.7     +118.7 / +20.5
-Scan hops       +193.2 / +14.3     +35.2 / +17.0    +82.5 / +11.8
-Ring to core    +755.2 / none      +582.9 / none    +619.6 / none
+Lane inputs     +73.9 / +54.6      +42.4 / +35.5    +15.9 / +38.7
+Lane outputs    +198.0 / +61.0     +113.7 / +44.5   +1.5 / +94.2
+Update trunk    +169.2 / +23.0     +87.9 / +37.9    +93.3 / +41.8
+Stamps          +131.5 / +58.2     +54.9 / +68.2    +90.3 / +50.9
+Tracker count   +82.1 / +24.8      +61.7 / +26.8    +22.2 / +18.8
+Retire ports    +171.0 / +41.6     -6.0 / +31.2     +54.1 / +20.1
+SRAM reads      +312.6 / +183.5    +184.2 / +185.9  +255.9 / +149.3
+SRAM writes     +126.0 / +12.9     +94.0 / +5.7     +129.7 / +11.1
+Scan hops       +193.2 / +14.3     +35.2 / +17.0    +73.2 / +13.1
+Ring to core    +755.2 / none      +582.9 / none    +623.7 / none
 ==============  =================  ===============  =============
 
 Each entry is setup at SS and hold at FF of the worst path of the class, in
@@ -58,7 +58,7 @@ Closure by class
 Lane valid into the clock gates. The partition's lane inputs take 470 ps
 outside at 833 ps (400 ps beyond the block, the top's port buffer and wire,
 and the top's registers running after the partitions'), and its LVT cones
-meet that with +11.6 ps in the partition's sign-off. The lane valid nets
+meet that with +14.8 ps in the partition's sign-off. The lane valid nets
 inside the partition are kept free of hold cells ahead of the split into the
 clock-gate enables and the registers (run ``speed_1200_valid_kept``), so the
 hold delay that the input registers need stays off the enables.
@@ -83,7 +83,28 @@ them about 19 ps after the partitions' mean at SS and 23 ps before it at FF
 (run ``speed_1200_balance``). The last repair on the routed database then
 made delay cells one size smaller where a path missed setup and hold at FF
 kept 8 ps: 11 cells on the retire inputs took the top's own setup from
--1.4 ps to +5.2 ps as that repair timed it (run ``speed_1200``).
+-1.4 ps to +5.2 ps as that repair timed it (run ``speed_1200_trade``).
+
+Lane outputs. Flat timing counts the lane outputs from the mean clock
+arrival of every register, which at SS runs before the top's own registers,
+so flat timing reads them about 45 ps worse than the top's own timing does.
+The top's hold repair had padded them with delay cells for its own, earlier
+reference at FF (flat hold +94 ps). The last repair also makes those cells
+smaller on output paths that the top times within 60 ps of setup, where hold
+at FF keeps 8 ps: 344 cells, which took the lane outputs in flat timing from
+-9.3 ps to +1.5 ps (run ``speed_1200``).
+
+Pins. The first grade layouts had release 1.0's outline, pin names, layers
+and edges, but the placer orders the pins inside each group's stretch of the
+partition's edge from the cells that they drive, so 205 partition pins and
+with them 376 top pins stood up to 5.2 um from release 1.0's (the hand-off's
+abstract check). The grade's partition now places every signal pin at its
+position in release 1.0's routed partition, from a table that ``make
+frozen-pins`` generates (``flow/nhu_replica/frozen_pins.tsv``), and the
+pins of both levels equal release 1.0's in position, layer and shape (run
+``speed_1200_pins``). With the new pins the global route's hold repair
+stopped at its buffer limit with ``retire_valid[6]`` at -12.2 ps, which the
+last repair now mends with one delay cell at the endpoint.
 
 Scan hops and utilization (finding G7). LVT flops on the scan hops need
 several thousand picoseconds of hold delay in all. With buffers for hold the
@@ -100,10 +121,10 @@ of the view's 1.10 at SS, and its FF counterpart of 0.70 in place of 0.90:
 ======  ============  ==========  ========  ==========  ========
 Corner  SRAM derate   Setup from  Setup to  Hold from   Hold to
 ======  ============  ==========  ========  ==========  ========
-SS      view's 1.10   +231.0      +118.7    +162.4      +74.7
-SS      kit's 1.42    +161.2      +118.7    +162.4      +74.7
-FF      view's 0.90   +353.8      +417.3    +163.4      +20.5
-FF      kit's 0.70    +353.8      +417.3    +120.8      +20.5
+SS      view's 1.10   +255.9      +129.7    +158.8      +50.4
+SS      kit's 1.42    +186.1      +129.7    +158.8      +50.4
+FF      view's 0.90   +377.4      +418.7    +149.3      +11.1
+FF      kit's 0.70    +377.4      +418.7    +106.6      +11.1
 ======  ============  ==========  ========  ==========  ========
 
 No SRAM path fails at the kit's factor, so none is named as a risk. The
@@ -147,8 +168,15 @@ Run                         Change                                              
 ``speed_1200_hold15``       top hold margin 15 ps                                flat -21.6 (lane outputs); dropped
 ``speed_1200_cts_timing``   port delays per corner after the tree                top -7.7 (lane inputs); dropped
 ``speed_1200_outputs``      partition lane outputs 500 ps                        top -10.0, flat -18.6; dropped
-``speed_1200``              the last repair also trades delay cells for setup    partition +11.6 / +9.3, top +4.4 / +6.4, flat
-                                                                                 +14.1 / +11.8: every target met
+``speed_1200_trade``        the last repair also trades delay cells for setup    partition +11.6 / +9.3, top +4.4 / +6.4, flat
+                                                                                 +14.1 / +11.8, but pins moved from release 1.0's
+``speed_1200_pins``         partition pins frozen at release 1.0's positions     pins equal release 1.0's; top hold -12.2 on
+                                                                                 ``retire_valid[6]``; the router's own hold
+                                                                                 repair in the last stage added cells on lane
+                                                                                 inputs (lane input check failed); dropped for
+                                                                                 one delay cell at each missing endpoint
+``speed_1200``              the last repair mends hold at endpoints and trades   partition +14.8 / +9.4, top +2.9 / +5.2, flat
+                            delay cells on output paths up to 60 ps              +1.5 / +11.1: every target met
 ==========================  ===================================================  ==============================================
 
 Slack of the levels is sign-off's (``--only slack,electrical``) unless
@@ -162,7 +190,7 @@ Sign-off
 
 The whole sign-off runs of the grade's layouts of run ``speed_1200``
 (``replica_1200_full`` and ``top_1200_full``, with ``--record``) both
-passed::
+passed, the top's in 23 minutes::
 
     SIGNOFF PASS nhu_replica_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS nhu_top_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -176,22 +204,22 @@ check.
 ========================================  ==============================  ==============================
 Figure                                    Release 1.1, 1.0 GHz            Grade, 1.2 GHz
 ========================================  ==============================  ==============================
-Partition setup / hold (sign-off)         +83.6 / +2.8                    +11.6 / +9.3
-Top setup / hold (sign-off)               +91.7 / +8.5 (ECO's top)        +4.4 / +6.4
-Flat setup / hold                         +74.5 / +12.9                   +14.1 / +11.8
-Insertion / skew at SS (flat)             451 / 51                        472 / 61
-Insertion / skew at FF (flat)             326 / 73                        334 / 62
-Cells, partition (routed)                 13,006                          14,676
-Cells, top's own (routed)                 15,117 (ECO's top)              15,957
-Hold cells, partition / top               2,326 / 4,038                   3,659 / 6,138
-Cell area, partition / top (um2)          2,038.9 / 1,846.7               2,066.4 / 1,778.2
-Partition utilization                     54.00%                          54.14%
-Vt, partition                             96.3% RVT, 1.8% SLVT            96.8% LVT, 3.2% SLVT
-Vt, top's own cells                       89.4% RVT, 4.3% SLVT            91.2% LVT, 8.8% SLVT
-SLVT share of the block                   2.34%                           4.40%
-Power, partition (workload)               70.2 mW, leakage 1.11 mW        84.0 mW, leakage 1.24 mW
-Power, block (workload)                   303.5 mW                        362.7 mW
-Energy of the workload run, block         3,752.6 nJ in 12,363 ns         4,303.8 nJ in 11,867 ns
+Partition setup / hold (sign-off)         +83.6 / +2.8                    +14.8 / +9.4
+Top setup / hold (sign-off)               +91.7 / +8.5 (ECO's top)        +2.9 / +5.2
+Flat setup / hold                         +74.5 / +12.9                   +1.5 / +11.1
+Insertion / skew at SS (flat)             451 / 51                        465 / 60
+Insertion / skew at FF (flat)             326 / 73                        319 / 61
+Cells, partition (routed)                 13,006                          14,446
+Cells, top's own (routed)                 15,117 (ECO's top)              15,987
+Hold cells, partition / top               2,326 / 4,038                   3,384 / 6,136
+Cell area, partition / top (um2)          2,038.9 / 1,846.7               2,054.7 / 1,834.8
+Partition utilization                     54.00%                          54.08%
+Vt, partition                             96.3% RVT, 1.8% SLVT            97.7% LVT, 2.3% SLVT
+Vt, top's own cells                       89.4% RVT, 4.3% SLVT            91.8% LVT, 8.2% SLVT
+SLVT share of the block                   2.34%                           3.57%
+Power, partition (workload)               70.2 mW, leakage 1.11 mW        84.0 mW, leakage 1.23 mW
+Power, block (workload)                   303.5 mW                        363.0 mW
+Energy of the workload run, block         3,752.6 nJ in 12,363 ns         4,307.9 nJ in 11,867 ns
 Drop at peak, top / partition (sign-off)  1.29% / 0.26%                   1.54% / 0.31%
 Drop at 1.25 times peak, whole block      1.77% VDD, 1.93% VSS            2.12% VDD, 2.31% VSS
 Mutants, top / partition                  29 and 20 / 30 and 19           29 and 20 / 30 and 19
@@ -202,8 +230,8 @@ Throughput / latency (workload)           8 lookups a cycle / 8 cycles    8 look
 Slack, insertion and skew are in ps. Power is sign-off's, from the
 workload run at each grade's period, with the SRAMs at the specification's
 power (4.8 and 8.4 mW for the grade), so power and drop are estimates. The
-block draws 19% more at 1.2 GHz, close to the clock ratio, because the
-SRAMs' fixed power is most of it. The partition's leakage rose by 0.13 mW
+block draws 20% more at 1.2 GHz, close to the clock ratio, because the
+SRAMs' fixed power is most of it. The partition's leakage rose by 0.12 mW
 with LVT. The drop came where the plan expected it (about 2.3% of 3% for the
 whole block, 1.55% of 1.9% for the top and 0.31% of 0.5% for the
 partition). The grade's power at 1.0 GHz was not run.
@@ -211,8 +239,9 @@ partition). The grade's power at 1.0 GHz was not run.
 What was not run or stays weak
 ------------------------------
 
-- Margins are thin: +4.4 ps of setup at the top (the retire inputs), +6.4 ps
-  of hold at the top and +9.3 ps in the partition at FF. Small changes to
+- Margins are thin: +1.5 ps of setup in flat timing (the lane outputs),
+  +2.9 ps of setup and +5.2 ps of hold at the top, and +9.4 ps of hold in
+  the partition at FF. Small changes to
   the top's clock balance moved the top's own and the flat figures by 10 to
   20 ps in opposite directions (the runs above).
 - The top's registers are balanced by a fixed 30 ps after the partition's

@@ -224,6 +224,21 @@ eco      shift  +23.7             +0.2              -2.2
 The RVT trial of the ECO agrees as well, within 0.3 ps on its 40 func paths
 (run ``timer_correlation_rvt_trial``).
 
+Use in the 1.2 GHz grade
+------------------------
+
+The grade's last stage on the routed database (``flow/common/route_eco.tcl``)
+times the layout through this setup, with the open extractor's parasitics of
+that layout. On the grade's top the first setup's single reference register
+for the outputs sat 40 to 50 ps after the FF corner's mean, and the flow had
+put delay cells on lane outputs that sign-off passed by over 130 ps at FF.
+The setup now takes each output's reference per corner, the register nearest
+that corner's mean, as sign-off does. In run ``speed_1200_pins`` the stage
+read the top at +5.9 ps of setup and -10.8 ps of hold before its repairs,
+where sign-off read +2.9 and -12.2 ps on the same layout, and in the final
+grade run the partition at +14.7 and +9.4 ps against sign-off's +14.8 and
++9.4 ps (record *1.2 GHz grade*).
+
 What is not met or was not checked
 ----------------------------------
 
@@ -243,9 +258,9 @@ What is not met or was not checked
 - Only routed databases were compared. The placement and clock tree stages
   time estimated wires, which no sign-off run judges, and TT was not
   compared.
-- The grade's databases do not exist yet. ``make timer-correlation
-  CORRELATION_LEVELS="replica_1200 top_1200"`` compares them once they and
-  their whole sign-off runs are built.
+- The path-by-path comparison was not run on the grade's databases.
+  ``make timer-correlation CORRELATION_LEVELS="replica_1200 top_1200"``
+  compares them with their whole sign-off runs.
 - The setup was run in the layout tool only. For OpenROAD itself, sign-off's
   SDC helper warns that the timer can crash after an input delay with a
   reference pin is removed, and refuses the removal once it is loaded, so

@@ -45,23 +45,23 @@ and hold at FF.
 
 | Target | Limit | 1.0 GHz (release 1.1) | 1.2 GHz grade (`speed_1200`) |
 |---|---|---|---|
-| Core clock | 1.0 GHz, and 833 ps for the grade, at SS, 5% OCV, 30 ps setup and 10 ps hold uncertainty | partition +83.6 / +2.8 ps, ECO's top +91.7 / +8.5 ps, flat +74.5 / +12.9 ps | partition +11.6 / +9.3 ps, top +4.4 / +6.4 ps, flat +14.1 / +11.8 ps |
+| Core clock | 1.0 GHz, and 833 ps for the grade, at SS, 5% OCV, 30 ps setup and 10 ps hold uncertainty | partition +83.6 / +2.8 ps, ECO's top +91.7 / +8.5 ps, flat +74.5 / +12.9 ps | partition +14.8 / +9.4 ps, top +2.9 / +5.2 ps, flat +1.5 / +11.1 ps |
 | Ring clock | 250 MHz, asynchronous | crossings listed and passed; flat met | crossings listed and passed; flat met |
 | Throughput | 8 lookups per cycle for the block | 8.000 | 8.000 at 833 ps (9.6 G lookups a second) |
 | Latency | at most 12 cycles | 8 | 8 |
-| Clock insertion and skew | 600 ps and 100 ps, at SS and FF | 451 / 51 ps SS, 326 / 73 ps FF (flat) | 472 / 61 ps SS, 334 / 62 ps FF (flat) |
-| SLVT share | at most 25% of cells | 1.78% partition, 4.27% top, 2.34% block | 3.19% partition, 8.84% top, 4.40% block (LVT base) |
+| Clock insertion and skew | 600 ps and 100 ps, at SS and FF | 451 / 51 ps SS, 326 / 73 ps FF (flat) | 465 / 60 ps SS, 319 / 61 ps FF (flat) |
+| SLVT share | at most 25% of cells | 1.78% partition, 4.27% top, 2.34% block | 2.28% partition, 8.21% top, 3.57% block (LVT base) |
 | Outline | at most 19,510 um2 (partition) and 121,706 um2 (top), locked goals | 19,509.79 and 121,706 um2 | the same outline |
-| Partition utilization and shape | 54%, about 1.3 times taller than wide | 54.0% routed, 122.472 by 159.3 um (1.30) | 54.14% routed, same outline |
+| Partition utilization and shape | 54%, about 1.3 times taller than wide | 54.0% routed, 122.472 by 159.3 um (1.30) | 54.08% routed, same outline |
 | Channels | at most 12 um | 11.88 um | 11.88 um |
-| Pins | lanes north, retire south, ring west | held by both floorplan checks; abstract equals release 1.0's | held by both floorplan checks; no cell but the port buffer on the 208 lane inputs |
+| Pins | lanes north, retire south, ring west | held by both floorplan checks; abstract equals release 1.0's | release 1.0's pins exactly in both abstracts; no cell but the port buffer on the 208 lane inputs |
 | Layers | partition M6, top M7, M8 and M9 power | held by sign-off's routing check | held by sign-off's routing check |
 | Static IR drop | 3% per rail at 1.25 times peak (1.9% top, 0.5% partition at peak) | top 1.29%, partition 0.26% at peak; whole 1.77% VDD, 1.93% VSS at 1.25 times peak | top 1.54%, partition 0.31% at peak; whole 2.12% VDD, 2.31% VSS at 1.25 times peak |
-| Power (workload) | none | 303.5 mW block, 70.2 mW partition | 362.7 mW block, 84.0 mW partition |
+| Power (workload) | none | 303.5 mW block, 70.2 mW partition | 363.0 mW block, 84.0 mW partition |
 | DRC | no error | 0 at every level, on sign-off's sampled windows | 0 at both levels, on sampled windows |
 | Mutants and coverage | 26 of 30 and 14 of 20 | partition 30 and 19, ECO top 29 and 20; 99.5% lines, 99.3% branches | the same, at 833 ps |
 | Timing exceptions | each with its reason | 2 in the partition, 21 in the top over 5,338 endpoints | the same exceptions, bounds at 833 ps |
-| Cells | about 20,000 per partition, 15,000 at the top | 9,175 and 6,217 logic cells synthesized; 13,006 and 15,117 routed | 9,335 and 6,008 synthesized; 14,676 and 15,957 routed |
+| Cells | about 20,000 per partition, 15,000 at the top | 9,175 and 6,217 logic cells synthesized; 13,006 and 15,117 routed | 9,335 and 6,009 synthesized; 14,446 and 15,987 routed |
 | SRAMs | 34 | 34 (`BANKS` = 2) | 34 |
 | ECO | its own ceilings, nothing moved | 348 cells added, 182 removed, 0 moved or resized, 766 nets rerouted of at most 800 | not an ECO: a full implementation |
 | Sign-off | SIGNOFF PASS at every level | PASS for `nhu_replica`, `nhu_top` and `nhu_top-underflow_block`, release mode | PASS for `nhu_replica_1200` and `nhu_top_1200` |
@@ -74,8 +74,9 @@ on sampled windows. The cell counts stay well below the plan's estimates,
 and no logic was added to reach them.
 
 What stays open: no target and no sign-off item. These limits stay and are
-written down in the records: the grade's margins are thin (+4.4 ps of setup
-at the top, +6.4 ps of hold at the top and +9.3 ps in the partition), the
+written down in the records: the grade's margins are thin (+1.5 ps of setup
+in flat timing, +2.9 ps of setup and +5.2 ps of hold at the top, +9.4 ps of
+hold in the partition), the
 release's hold margins are thin too (+2.8 ps in the partition, +8.5 ps at
 the top), the SRAM views are typical only, DRC runs on sampled windows, the
 kit has no antenna rules, and the 1.0 GHz levels are mostly RVT although the
@@ -85,16 +86,19 @@ specification, section Retire underflow block).
 
 ## Hand-off
 
-`make signoff` followed by `make handoff` builds the hand-off set of
-release 1.1 in `build/handoff/nhu_top` and `build/handoff/nhu_replica`: GDS
-(the ECO's top with the partition merged, and the partition alone), LEF
+`make signoff` followed by `make handoff` builds one hand-off set for each
+grade: release 1.1 in `build/handoff` and the 1.2 GHz grade in
+`build/handoff_1200`, each with folders `nhu_top` and `nhu_replica`. A set
+holds GDS (the top with its partition merged, and the partition alone), LEF
 abstracts, Liberty at SS, TT and FF, the routed netlists, SPEF,
 self-contained SDC by mode and corner, the drop maps of both rails at 1.25
-times peak with their tile figures, and a manifest with the commit and a
-checksum of every file. Each view is read back before the manifest is
-written, and the top's abstract is checked against both the ECO's and
-release 1.0's routed database. The integration notes describe the set and
-what changed for integration in release 1.1 (nothing at the pins).
+times peak with their tile figures, and a manifest that names the grade and
+gives the commit and a checksum of every file. Each view is read back before
+the manifest is written, each top's abstract is checked against its own and
+release 1.0's routed database, and the partition cell inside each merged GDS
+is compared with the set's own partition GDS, because both grades' cells are
+named `nhu_top` and `nhu_replica`. The integration notes describe the sets
+and what differs between the grades (nothing at the pins).
 
 ## Use
 
@@ -108,7 +112,7 @@ what changed for integration in release 1.1 (nothing at the pins).
 | `make eco-gds` | The ECO of release 1.1 on the released top, stage by stage: patched copy, synthesis, differing registers, cones, netlist, placement, route, timing, fill, GDS |
 | `make place-replica`, `make place-top` | Synthesis, floorplan and placement of each level (`-1200` for the grade) |
 | `make grade-checks`, `make timer-correlation` | The project's checks on the grade's top, and the comparison of the layout's timer with sign-off's path by path |
-| `make handoff` | After `make signoff`: the hand-off set of both levels in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode and corner, drop maps, manifest), each view read back and checked |
+| `make handoff` | After `make signoff`: the hand-off set of each grade (`build/handoff`, `build/handoff_1200`): GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode and corner, drop maps, manifest; each view read back and checked, and the merged partition compared with the set's own |
 | `make unit`, `make eco-unit` | Unit benches and the proofs of the staging order and the partition's queues, on the released RTL and on the patched copy |
 | `make pin-table` | The pin table of the integration notes, from the routed top's abstract |
 

@@ -199,7 +199,7 @@ G3     The cells kept from Vt swaps were taken     moderate  The grade is built 
        SRAM data input, whose typical-only arc               database, so no list of cells kept from
        does not speed up at FF.                              swaps was needed
 G4     A tracker count loop patched as one net     moderate  No RTL change. The count loop closes by     R4's case in the review run of the locked
-       delta would hide an underflow when a                  layout (flat setup +18 ps at SS)            bench at 833 ps
+       delta would hide an underflow when a                  layout (flat setup +22 ps at SS)            bench at 833 ps
        stamp and a false retire of an empty
        epoch meet (finding R4).
 G5     The SRAM figures at 833 ps rest on          moderate  Every slack through an SRAM is marked as    flat timing lists the SRAM paths with the
@@ -210,7 +210,7 @@ G6     Activity, power, drop and throughput of a   serious   The locked bench ru
        ring-to-core phases of 833 ps are never               100 fs time step, so that the half period   times peak
        simulated.                                            of 416.5 ps is kept exactly
 G7     Sizing and hold cells push the partition    serious   Hold is repaired with the kit's delay       floorplan check on the grade's routed
-       past 54%: half a point is about 4% more               cells, which give about 1.7 times the       partition (54.14%)
+       past 54%: half a point is about 4% more               cells, which give about 1.7 times the       partition (54.08%)
        cell area.                                            delay per area of a buffer at FF, so the
                                                              LVT base fits the outline
 G8     Both grades' cells are named ``nhu_top``    moderate  A hand-off set of its own whose manifest    the grade's hand-off check of the

@@ -72,7 +72,7 @@ placement. The check ``lane-inputs`` finds no cell but the port buffer on
 any of the 208 lane inputs, and fails on the release 1.0 top (870 cells).
 
 Update trunk, stamps and tracker count loop. No change was needed. LVT
-closes the count loop at +18.0 ps flat, so the loop keeps its stamp and
+closes the count loop at +22.2 ps flat, so the loop keeps its stamp and
 retire totals apart as built (finding G4), and no RTL patch was written.
 
 Retire ports. The trial's -6.0 ps came from hold cells that the top's repair
@@ -112,7 +112,7 @@ LVT partition came to 4,575 hold cells and 54.96% of its outline, over the
 floorplan check's bar (run ``speed_1200_lvt``). The kit's delay cells
 ``HB1xp67`` to ``HB4xp67`` give about 1.7 times the delay per area of
 ``BUFx2`` at FF; with them the partition came to 53.91% (run
-``speed_1200_delay_cells``), and the finished grade to 54.14%.
+``speed_1200_delay_cells``), and the finished grade to 54.08%.
 
 SRAM paths (finding G5). No SRAM path comes within 10 ps. Flat timing lists
 them again with the kit's TT-to-SS factor of 1.42 on the SRAM arcs in place

@@ -315,10 +315,15 @@ the partition carry no hold cell ahead of the split into the spare entries'
 clock-gate enables and the registers. The top's registers are balanced with
 the partitions at SS, 30 ps after the latest register path of the
 partition's view, because in flat timing the view runs early at SS and the
-top's registers run early at FF. A last repair on the routed database times
-the layout with the open extractor's parasitics as sign-off does, makes
-delay cells one size smaller on paths that miss setup where hold at FF keeps
-8 ps, and repairs slew.
+top's registers run early at FF. The partition places every signal pin at
+its position in release 1.0's routed partition, so both abstracts keep
+release 1.0's pins. A last repair on the routed database times the layout
+with the open extractor's parasitics as sign-off does. It makes delay cells
+one size smaller where hold at FF keeps 8 ps, on paths that miss setup and
+on output paths within 60 ps of it, because flat timing counts outputs from
+an earlier reference than the top's own. It mends hold with one delay cell
+at each endpoint that misses it, never ahead of a partition pin, and
+repairs slew.
 
 The partition's port budgets at 833 ps count from its own mean clock
 arrival.

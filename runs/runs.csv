@@ -38,3 +38,8 @@ speed_1200_pins,nhu_top_1200,routed,2.9,0,-12.2,,,121706,"partition pins frozen 
 speed_1200,nhu_replica_1200,routed,14.8,0,9.4,0,0,19510,"the grade's partition: pins at release 1.0's positions; 14446 cells, 2.28% SLVT, 3384 hold cells, 54.08% of the outline; whole sign-off PASS, 28 checks (replica_1200_full); power 84.0 mW, drop 0.31% at peak"
 speed_1200,nhu_top_1200,routed,2.9,0,5.2,0,0,121706,"the grade's top: the last repair mended one hold endpoint and made 344 delay cells smaller on output paths; whole sign-off PASS, 29 checks (top_1200_full); flat +1.5/+11.1 ps; insertion 465/60 ps SS, 319/61 ps FF; drop 2.12% VDD and 2.31% VSS at 1.25 times peak"
 handoff_1200,nhu_top_1200,hand-off,,,,,,121706,"both hand-off sets in 2 min 56 s; the grade's abstracts equal release 1.0's pins and outline; the partition cell of the merged GDS equals the set's, and the check fails on release 1.0's partition (20 of 39 layers)"
+replica_release_1.2,nhu_replica,routed,83.6,0,2.8,7,0,19510,"release 1.2 at 729d130 from a fresh clone, release mode: SIGNOFF PASS, 29 checks; as in release 1.1"
+top_release_1.2,nhu_top,routed,91.8,0,8.2,1,0,121706,"release 1.2 at 729d130 from a fresh clone, release mode: SIGNOFF PASS, 30 checks; as in release 1.1"
+eco_release_1.2,nhu_top-underflow_block,routed ECO,91.7,0,8.5,0,0,121706,"release 1.2 at 729d130 from a fresh clone, release mode: SIGNOFF PASS, 31 checks; DEF equal to release 1.1's"
+replica_1200_release_1.2,nhu_replica_1200,routed,14.8,0,9.4,0,0,19510,"release 1.2 at 729d130 from a fresh clone, release mode: SIGNOFF PASS, 29 checks with record; DEF equal to run speed_1200's"
+top_1200_release_1.2,nhu_top_1200,routed,2.9,0,5.2,0,0,121706,"release 1.2 at 729d130 from a fresh clone, release mode: SIGNOFF PASS, 30 checks with record; grade checks pass; make signoff 81 min 26 s, make handoff 2 min 21 s"

@@ -13,15 +13,20 @@ pins.
 
 ![Routed top: the west column with the staging buffers, four partitions along the north edge, the update trunk in the south band](runs/nhu_top.png)
 
-This is release 1.2. It adds the 1.2 GHz grade of release 1.1: the same
+This is release 1.2, built from commit 729d130. It adds the 1.2 GHz grade
+of release 1.1: the same
 sources, outline, pins and grid, implemented again with `core_clk` at 833 ps
 as the levels `nhu_replica_1200` and `nhu_top_1200`, whose cells keep the
 names `nhu_replica` and `nhu_top` (specification, section 1.2 GHz grade).
 The grade is LVT-based, repairs hold with the kit's delay cells, keeps every
 hold cell off the lane ports and ends with a repair on the routed database
-timed as sign-off times it. Both levels of the grade gave SIGNOFF PASS in
-the working tree (run `speed_1200`, record *1.2 GHz grade*), and the
-project's checks passed on its top. Release 1.1 (commit 8f89560) is release
+timed as sign-off times it, and both its abstracts have release 1.0's pins
+and outline. In run `release_1.2`, from a fresh clone with an empty build
+folder and an empty home folder, `make signoff` in the sign-off command's
+release mode gave SIGNOFF PASS for all five configurations (`nhu_replica`,
+`nhu_top`, `nhu_top-underflow_block`, `nhu_replica_1200`, `nhu_top_1200`),
+the project's checks passed on every top, and `make handoff` built both
+hand-off sets (records *Release 1.2* and *1.2 GHz grade*). Release 1.1 (commit 8f89560) is release
 1.0 (commit 3a869fe) with one functional change made as an ECO on its routed
 top: while `ERROR.RETIRE_UNDERFLOW` is set, commits are refused, queued
 batches are discarded, a batch in progress stops and `STATUS.TABLES_LOADED`
@@ -30,15 +35,17 @@ change lives in `eco/underflow_block/` as patches that `make` applies to a
 copy, and in the ECO stages of `flow/eco/`, and the 1.0 GHz levels are still
 built and signed off by `make signoff`. The outline is unchanged: partition
 122.472 by 159.3 um, die 604 by 201.5 um (121,706 um2). `signoff/pending` has
-no row, so no target is open. The records *1.2 GHz grade*, *Timer
-correlation*, *ECO underflow_block*, *Release 1.1* and *Release 1.0* in
-`runs/` give the details.
+no row, so no target is open. The records *Release 1.2*, *1.2 GHz grade*,
+*Timer correlation*, *ECO underflow_block*, *Release 1.1* and *Release 1.0*
+in `runs/` give the details.
 
 ## Targets and results
 
-Figures come from the run named beside them (records in `runs/`). Run
-`release_1.1` was built from commit 8f89560; run `speed_1200` is the grade's
-layouts with their whole sign-off runs. Figures through an SRAM rest on
+Figures come from the runs named in the column heads (records in `runs/`).
+Run `release_1.1` was built from commit 8f89560. Run `speed_1200` is the
+grade's layouts with their whole sign-off runs, and run `release_1.2` (commit
+729d130) rebuilt every level to the same databases and met every figure of
+both columns again. Figures through an SRAM rest on
 typical-only SRAM views, and power and drop take the SRAMs at the
 specification's fixed power, so these are estimates. Slack is setup at SS
 and hold at FF.

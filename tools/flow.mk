@@ -42,7 +42,8 @@ FORCE:
 
 # scripts of the last repair on the routed database, which only the grade runs
 ROUTE_ECO_SCRIPTS = $(addprefix $(NHU_ROOT)/flow/common/,route_eco.tcl timing_setup.tcl write_layout_def.tcl) \
-  $(NHU_ROOT)/scripts/extract_spef.tcl $(NHU_ROOT)/tools/timing_setup_tool.tcl
+  $(NHU_ROOT)/scripts/extract_spef.tcl $(NHU_ROOT)/tools/timing_setup_tool.tcl $(NHU_ROOT)/tools/repair_tool.tcl \
+  $(NHU_ROOT)/flow/nhu_replica/pre_global_route.tcl
 
 REPLICA_SYNTH_INPUTS = $(REPLICA_RTL) $(REPLICA_SDC) $(NHU_ROOT)/tools/synth.tcl $(NHU_ROOT)/flow/common/asap7.mk $(REPLICA_CONFIG)
 REPLICA_FLOORPLAN_INPUTS = $(REPLICA_NETLIST) $(REPLICA_SDC) $(REPLICA_CONFIG) \

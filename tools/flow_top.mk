@@ -91,7 +91,8 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
 	cp $(TOP_RESULTS)/3_place.def $(TOP_BUILD)/placed.def
 
 # clock tree: own trunk to the partitions, tree builder on the top's registers, repair at both corners
-TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(addprefix $(NHU_ROOT)/flow/nhu_top/,pre_cts.tcl post_cts.tcl pre_global_route.tcl) $(if $(TOP_ROUTE_ECO),$(ROUTE_ECO_SCRIPTS))
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(addprefix $(NHU_ROOT)/flow/nhu_top/,pre_cts.tcl post_cts.tcl pre_global_route.tcl) \
+  $(if $(TOP_ROUTE_ECO),$(ROUTE_ECO_SCRIPTS) $(TOP_REPLICA_VIEWS)/nhu_replica_slow.insertion $(TOP_REPLICA_VIEWS)/nhu_replica_fast.insertion)
 $(eval $(call content-stamp,$(TOP_STAMPS)/cts,$(TOP_CTS_INPUTS)))
 
 .PHONY: cts-top

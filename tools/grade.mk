@@ -7,14 +7,20 @@ GRADE_TOP_BUILD = $(NHU_ROOT)/build/top_$(GRADE)
 
 # Synthesis takes the grade's threshold voltages from its partition configuration.
 GRADE_VT := $(shell sed -n 's/^NHU_VT = //p' $(NHU_ROOT)/flow/nhu_replica/config_$(GRADE).mk)
-GRADE_REPLICA_VARS = NHU_VT="$(GRADE_VT)" REPLICA_ROUTE_ECO=1 REPLICA_BUILD=$(GRADE_REPLICA_BUILD) \
+# The last repair keeps the one hold margin that the grade's flow states.
+GRADE_REPLICA_HOLD := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(NHU_ROOT)/flow/nhu_replica/config_$(GRADE).mk)
+GRADE_TOP_HOLD := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(NHU_ROOT)/flow/nhu_top/config_$(GRADE).mk)
+
+GRADE_REPLICA_VARS = NHU_VT="$(GRADE_VT)" REPLICA_ROUTE_ECO=1 \
+  $(if $(GRADE_REPLICA_HOLD),ROUTE_ECO_HOLD_KEEP=$(GRADE_REPLICA_HOLD) ROUTE_ECO_HOLD_MARGIN=$(GRADE_REPLICA_HOLD)) REPLICA_BUILD=$(GRADE_REPLICA_BUILD) \
   REPLICA_CONFIG=$(NHU_ROOT)/flow/nhu_replica/config_$(GRADE).mk \
   REPLICA_SDC=$(NHU_ROOT)/constraints/nhu_replica_$(GRADE)_func.sdc \
   REPLICA_DESIGN=$(NHU_ROOT)/designs/nhu_replica_$(GRADE).json \
   REPLICA_IMAGE=$(NHU_ROOT)/runs/nhu_replica_$(GRADE)_placed.png \
   REPLICA_ROUTED_IMAGE=$(NHU_ROOT)/runs/nhu_replica_$(GRADE)_routed.png
 
-GRADE_TOP_VARS = NHU_VT="$(GRADE_VT)" TOP_ROUTE_ECO=1 TOP_BUILD=$(GRADE_TOP_BUILD) \
+GRADE_TOP_VARS = NHU_VT="$(GRADE_VT)" TOP_ROUTE_ECO=1 \
+  $(if $(GRADE_TOP_HOLD),ROUTE_ECO_HOLD_KEEP=$(GRADE_TOP_HOLD) ROUTE_ECO_HOLD_MARGIN=$(GRADE_TOP_HOLD)) TOP_BUILD=$(GRADE_TOP_BUILD) \
   TOP_CONFIG=$(NHU_ROOT)/flow/nhu_top/config_$(GRADE).mk \
   TOP_SDC=$(NHU_ROOT)/constraints/nhu_top_$(GRADE)_func.sdc \
   TOP_DESIGN=$(NHU_ROOT)/designs/nhu_top_$(GRADE).json \

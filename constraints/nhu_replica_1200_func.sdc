@@ -31,20 +31,28 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# The layout flow reads port delays from the ideal edge and gives each side
+# the reference register of its own corner, as sign-off does one corner at a
+# time.
+if {[info exists ::env(NHU_PLAIN_PORT_DELAYS)] && $::env(NHU_PLAIN_PORT_DELAYS)} {
+  set outside [list -clock core_clk]
+}
+
 # lookup lanes, north edge
 # 400 ps beyond the block, the top's port buffer and its 5 um to the
 # partition pin leave 470 ps outside. The top adds no hold cells on these
 # nets, so the input registers take their hold delay inside the partition.
 # The top's own timing counts lane inputs from the mean clock arrival of its
-# registers, which the tree balances with the partitions at SS. At FF they
-# run about 22 ps before the partitions' registers, and the shortest path
-# from a lane port to the partition pin takes 14 ps, so a lane input can
-# reach the pin 8 ps before the partition's mean. -30 ps leaves 22 ps for
-# the spread between the partitions and for routing.
+# registers, which take their clock from taps on the trunk runs into the
+# partitions and stay within 10 ps of the partitions' mean at SS and FF. The
+# shortest path from a lane port to the partition pin takes 14 ps, so a lane
+# input reaches the pin no earlier than 4 ps after the partition's mean.
+# -18 ps keeps the 22 ps of release 1.2 for the spread between the
+# partitions and for routing.
 set lane_inputs [get_ports {lane_req_valid* lane_req_index* lane_req_tag*}]
 set lane_outputs [get_ports {lane_req_ready* lane_rsp_valid* lane_rsp_epoch* lane_rsp_desc* lane_rsp_tag*}]
 set_input_delay {*}$outside -max 470 $lane_inputs
-set_input_delay {*}$outside -min -30 $lane_inputs
+set_input_delay {*}$outside -min -18 $lane_inputs
 set_output_delay {*}$outside -max 470 $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
 

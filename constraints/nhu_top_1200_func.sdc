@@ -48,6 +48,14 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
+# The layout flow reads port delays from the ideal edge and gives each side
+# the reference register of its own corner, as sign-off does one corner at a
+# time.
+if {[info exists ::env(NHU_PLAIN_PORT_DELAYS)] && $::env(NHU_PLAIN_PORT_DELAYS)} {
+  set core_outside [list -clock core_clk]
+  set ring_outside [list -clock ring_clk]
+}
+
 # lookup lanes, north edge
 set lane_inputs [get_ports {lane_req_valid* lane_req_index* lane_req_tag*}]
 set lane_outputs [get_ports {lane_req_ready* lane_rsp_valid* lane_rsp_epoch* lane_rsp_desc* lane_rsp_tag*}]

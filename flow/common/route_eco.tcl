@@ -79,6 +79,7 @@ global_route -start_incremental
 # endpoints left. The router's own hold repair was tried here and added
 # hundreds of cells for margin, some on lane inputs and outputs. Partition
 # pins and ports are left alone: no hold cell may stand ahead of a lane pin.
+# SRAM pins are mended like register pins.
 set delay_cells {HB1xp67 11 HB2xp67 17 HB3xp67 23 HB4xp67 30}
 set mended 0
 set left {}
@@ -95,7 +96,7 @@ for {set round 0} {$round < 4} {incr round} {
       continue
     }
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
       lappend left $name
       continue
     }

@@ -81,8 +81,10 @@ timing_setup_parasitics $timing_corners
 # number, from the slow corner's register for -max and the fast corner's
 # for -min. Setup at the fast corner and hold at the slow corner then read
 # outputs wrongly and must not be judged here. Input delays keep their
-# register, because sign-off's SDC helper refuses to unset a referenced
-# input delay, on which OpenSTA can crash.
+# register unless the SDC is read with plain port delays, because sign-off's
+# SDC helper refuses to unset a referenced input delay, on which OpenSTA can
+# crash.
+
 # register clock pins of a clock with their latency at one corner, midway
 # between early and late, from sign-off's SDC helper in either of its forms
 proc timing_setup_sinks {clock corner} {
@@ -116,26 +118,50 @@ proc timing_setup_reference {clock corner} {
   lindex $best 1
 }
 
+# With NHU_PLAIN_PORT_DELAYS the mode's SDC sets every port delay from the
+# ideal clock edge, and each one gets its own corner's reference here,
+# inputs as well as outputs.
+set plain [expr {[info exists ::env(NHU_PLAIN_PORT_DELAYS)] && $::env(NHU_PLAIN_PORT_DELAYS)}]
 set references [dict create]
 set ports [dict create]
 foreach delay [timing_setup_port_delays] {
   lassign $delay kind port clock side value reference
-  if {$kind ne "output" || $reference eq ""} continue
+  if {$plain} {
+    if {$reference ne ""} {
+      error "timing_setup: $kind delay of $port has a reference pin although the SDC was read with plain port delays"
+    }
+  } elseif {$kind ne "output" || $reference eq ""} {
+    continue
+  }
   set corner [expr {$side eq "max" ? "slow" : "fast"}]
   if {![dict exists $references $clock,$corner]} {
     dict set references $clock,$corner [timing_setup_reference $clock $corner]
   }
+  if {$kind eq "input"} {
+    dict lappend ports [list $kind $port] [list $clock $side $value [dict get $references $clock,$corner]]
+    continue
+  }
   set arrival [timing_setup_arrival [dict get $references $clock,$corner] $corner $side]
-  dict lappend ports [list $kind $port] [list $clock $side [expr {$value - $arrival}]]
+  dict lappend ports [list $kind $port] [list $clock $side [expr {$value - $arrival}] {}]
 }
+
+# An input keeps a reference register, a separate one for each side, so that
+# the hold check at SS still reads it against a register of the same tree.
 dict for {key delays} $ports {
   lassign $key kind port
   foreach clock [lsort -unique [lmap entry $delays {lindex $entry 0}]] {
     unset_${kind}_delay -clock [get_clocks $clock] [get_ports $port]
   }
   foreach entry $delays {
-    lassign $entry clock side value
-    set_${kind}_delay $value -clock [get_clocks $clock] -$side -add_delay [get_ports $port]
+    lassign $entry clock side value reference
+    if {$reference ne ""} {
+      set_${kind}_delay $value -clock [get_clocks $clock] -$side -add_delay -reference_pin $reference [get_ports $port]
+    } else {
+      set_${kind}_delay $value -clock [get_clocks $clock] -$side -add_delay [get_ports $port]
+    }
   }
 }
-utl::info FLW 170 "timing setup: $removed port delays read again, [dict size $ports] outputs timed against plain clock edges"
+utl::info FLW 170 "timing setup: $removed port delays read again, [dict size $ports] ports timed against plain clock edges"
+dict for {key pin} $references {
+  utl::info FLW 171 "timing setup: reference of [string map {, { at }} $key] is [get_full_name $pin]"
+}

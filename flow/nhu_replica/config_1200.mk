@@ -27,3 +27,11 @@ export GRT_SLEW_MARGIN = 20
 # routed partition by make frozen-pins.
 export PRE_IO_PLACEMENT_TCL = $(NHU_ROOT)/flow/nhu_replica/pins_frozen.tcl
 export FROZEN_PINS = $(NHU_ROOT)/flow/nhu_replica/frozen_pins.tsv
+
+# Repair reads port delays from each corner's own reference, as sign-off
+# does, and keeps one hold margin over sign-off's requirement at every stage.
+export NHU_PLAIN_PORT_DELAYS = 1
+export NHU_TIMING_SDC = $(SDC_FILE)
+export NHU_TIMING_TOOL_TCL = $(NHU_ROOT)/tools/timing_setup_tool.tcl
+export HOLD_SLACK_MARGIN = 5
+export NHU_REPAIR_TOOL_TCL = $(NHU_ROOT)/tools/repair_tool.tcl

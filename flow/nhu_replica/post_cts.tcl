@@ -112,6 +112,9 @@ if {[info exists ::env(NHU_TIMING_SDC)]} {
 }
 estimate_parasitics -placement
 
+if {[info exists ::env(NHU_REPAIR_TOOL_TCL)]} {
+  source $::env(NHU_REPAIR_TOOL_TCL)
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -4,3 +4,8 @@
 if {[info exists ::env(GRT_SLEW_MARGIN)]} {
   set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
 }
+
+# the repair after global routing keeps the flow's one hold margin
+if {[info exists ::env(NHU_REPAIR_TOOL_TCL)]} {
+  source $::env(NHU_REPAIR_TOOL_TCL)
+}

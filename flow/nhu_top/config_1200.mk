@@ -23,7 +23,20 @@ export PORT_BUFFER_VT = L
 # the delay per um2 of BUFx2 at FF.
 override export DONT_USE_CELLS = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-# In flat timing of the first closure runs the top's registers ran 20 ps
-# before the partitions' at SS and 38 ps at FF. Aiming 30 ps after the
-# partitions' view at SS splits that between the corners.
-export TOP_BALANCE_LATE_PS = 30
+# The core registers hang on taps of the trunk beside the partition pins, so
+# that they track the partitions' registers at both corners, and the
+# partition's mean register latency comes from its views.
+export TOP_TRUNK_TAPS = 1
+
+# Repair reads port delays from each corner's own reference, as sign-off
+# does, and keeps one hold margin over sign-off's requirement at every stage.
+# The margin covers the flow's timer against sign-off's (3.9 ps in the timer
+# correlation).
+export NHU_PLAIN_PORT_DELAYS = 1
+export NHU_TIMING_SDC = $(SDC_FILE)
+export NHU_TIMING_TOOL_TCL = $(NHU_ROOT)/tools/timing_setup_tool.tcl
+export HOLD_SLACK_MARGIN = 5
+export NHU_REPAIR_TOOL_TCL = $(NHU_ROOT)/tools/repair_tool.tcl
+
+# scan outputs take their hold cells from repair like any other port
+export SCAN_OUT_HOLD_BUFFERS = 0

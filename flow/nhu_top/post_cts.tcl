@@ -43,7 +43,7 @@ proc tree_nets {tap} {
 # Each clock gate moves up its tree, or above its tap, to the net at which
 # its registers meet the free registers at both corners. Twelve nets are
 # tried, the nearest first by their slow arrival at the driver.
-proc raise_gate {gate tap free_pins gated_pins} {
+proc raise_gate {gate tap free_pins gated_pins {above_too 1}} {
   set block [ord::get_db_block]
   set clock_pin [[$block findInst $gate] findITerm CLK]
   set targets {}
@@ -54,7 +54,11 @@ proc raise_gate {gate tap free_pins gated_pins} {
 
   set ranked {}
   set above [[[[ord::get_db_block] findInst $tap] findITerm A] getNet]
-  foreach name [concat [list [$above getName]] [tree_nets $tap]] {
+  set names [tree_nets $tap]
+  if {$above_too} {
+    set names [concat [list [$above getName]] $names]
+  }
+  foreach name $names {
     set driver [[[$block findNet $name] getFirstOutput] getInst]
     set error [expr {abs([arrival [$driver getName]/Y slow] - [dict get $targets slow])}]
     lappend ranked [list $error $name]
@@ -149,9 +153,35 @@ proc view_insertion {lib slew} {
   dict get $values max
 }
 
+# mean register latency of the partition at one corner, from its view's
+# table at the slew that the trunk delivers
+proc view_mean_insertion {lib slew} {
+  set table [file rootname $lib].insertion
+  if {![file exists $table]} {
+    utl::error FLW 167 "$table is missing"
+  }
+  set channel [open $table]
+  set rows [lmap line [split [string trim [read $channel]] \n] {lrange $line 0 1}]
+  close $channel
+  set best ""
+  foreach row $rows {
+    set off [expr {abs([lindex $row 0] - $slew)}]
+    if {$best eq "" || $off < [lindex $best 0]} {
+      set best [list $off [lindex $row 1]]
+    }
+  }
+  lindex $best 1
+}
+
+set trunk_taps [expr {[info exists ::env(TOP_TRUNK_TAPS)] && $::env(TOP_TRUNK_TAPS)}]
+
 # clock gates level with the free registers of their clock, and free
 # registers that are still early wait for the gated ones
-foreach {clock tap} {core_clk clk_core_tap ring_clk clk_ring_tap} {
+set balanced {core_clk clk_core_tap ring_clk clk_ring_tap}
+if {$trunk_taps} {
+  set balanced {ring_clk clk_ring_tap}
+}
+foreach {clock tap} $balanced {
   set free [dict get $::register_pins $clock]
   dict for {gate pins} [dict get $::gated_pins $clock] {
     raise_gate $gate $tap $free $pins
@@ -160,12 +190,114 @@ foreach {clock tap} {core_clk clk_core_tap ring_clk clk_ring_tap} {
   delay_group $tap $tap/A $free [mean_arrival $gated slow]
 }
 
-# registers of the top against the partitions at the slow corner
 set replica_pins [lmap inst [get_cells -filter "ref_name == nhu_replica" *] {format %s/core_clk [get_full_name $inst]}]
 set pin_slew [get_property [get_pins [lindex $replica_pins 0]] slew_max]
+proc replica_mean {corner} {
+  set pins [lmap inst [get_cells -filter "ref_name == nhu_replica" *] {format %s/core_clk [get_full_name $inst]}]
+  set slew [get_property [get_pins [lindex $pins 0]] slew_max]
+  set lib [expr {$corner eq "slow" ? $::env(NHU_REPLICA_SLOW_LIB) : $::env(NHU_REPLICA_FAST_LIB)}]
+  expr {[mean_arrival $pins $corner] + [view_mean_insertion $lib $slew]}
+}
+
+# With trunk taps, the gates of each tap first meet that tap's free
+# registers. Each tap stays on the trunk run into its own partition: a tap
+# hung on a far run was timed 30 to 40 ps late before routing, because the
+# estimate prices the trunk's long M6 and M7 runs high.
+if {$trunk_taps} {
+  set gated_core [dict get $::gated_pins core_clk]
+  dict for {tap free} $::tap_registers {
+    set pins $free
+    dict for {gate gate_tap} $::gate_taps {
+      if {$gate_tap ne $tap} continue
+      raise_gate $gate $tap $free [dict get $gated_core $gate] 0
+      lappend pins {*}[dict get $gated_core $gate]
+    }
+    dict set tap_pins $tap $pins
+  }
+
+  # trunk nets are do-not-touch for repair, so a tap connects around that
+  proc tap_disconnect {input} {
+    set old [$input getNet]
+    if {$old ne "NULL"} {
+      set kept [$old isDoNotTouch]
+      $old setDoNotTouch 0
+      $input disconnect
+      $old setDoNotTouch $kept
+    }
+  }
+
+  proc tap_connect {input name} {
+    tap_disconnect $input
+    set net [[ord::get_db_block] findNet $name]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $input connect $net
+    $net setDoNotTouch $kept
+  }
+
+  dict for {tap pins} $tap_pins {
+    set input [[$block findInst $tap] findITerm A]
+
+    # A tap's tree is shallower than the partitions'. Up to eight LVT
+    # buffers ahead of the tap, of one size, and a smaller tap make up the
+    # rest, and the choice nearest at both corners is kept.
+    set tap_inst [$block findInst $tap]
+    set tap_sizes {BUFx12f BUFx8 BUFx6f BUFx4}
+    set delay_sizes {BUFx2 BUFx3 BUFx4}
+    set trials {}
+    for {set count 0} {$count <= 8} {incr count} {
+      if {$count} {
+        set net [$input getNet]
+        lassign [$tap_inst getLocation] x y
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${tap}_delay_$count]
+        set output [odb::dbNet_create $block ${tap}_delay_${count}_out]
+        $output setSigType CLOCK
+        tap_connect [$buffer findITerm A] [$net getName]
+        tap_connect $input ${tap}_delay_${count}_out
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+      }
+      foreach delay $delay_sizes {
+        for {set index 1} {$index <= $count} {incr index} {
+          [$block findInst ${tap}_delay_$index] swapMaster [[ord::get_db] findMaster ${delay}_ASAP7_75t_L]
+        }
+        foreach size $tap_sizes {
+          $tap_inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+          estimate_parasitics -placement
+          set error 0.0
+          foreach corner {slow fast} {
+            set error [expr {max($error, abs([mean_arrival $pins $corner] - [replica_mean $corner]))}]
+          }
+          lappend trials [list $error $count $size $delay]
+        }
+        if {!$count} break
+      }
+    }
+    lassign [lindex [lsort -real -index 0 $trials] 0] error keep size delay
+    for {} {$count > $keep + 1} {incr count -1} {
+      set buffer [$block findInst ${tap}_delay_[expr {$count - 1}]]
+      set before [[[$buffer findITerm A] getNet] getName]
+      set output [$block findNet ${tap}_delay_[expr {$count - 1}]_out]
+      tap_connect $input $before
+      tap_disconnect [$buffer findITerm A]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    $tap_inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+    for {set index 1} {$index <= $keep} {incr index} {
+      [$block findInst ${tap}_delay_$index] swapMaster [[ord::get_db] findMaster ${delay}_ASAP7_75t_L]
+    }
+    estimate_parasitics -placement
+    utl::info FLW 169 [format "%s: %s with %d delay buffers %s, %.1f ps from the partitions' mean" $tap $size $keep $delay $error]
+  }
+}
+
+# registers of the top against the partitions at the slow corner
 set insertion [dict create slow [view_insertion $::env(NHU_REPLICA_SLOW_LIB) $pin_slew] \
   fast [view_insertion $::env(NHU_REPLICA_FAST_LIB) $pin_slew]]
 set registers [concat [dict get $::register_pins core_clk] {*}[dict values [dict get $::gated_pins core_clk]]]
+if {!$trunk_taps} {
 # TOP_BALANCE_LATE_PS aims the top's registers that much after the
 # partitions' view at SS, where flat timing finds the view early.
 set late [expr {[info exists ::env(TOP_BALANCE_LATE_PS)] ? $::env(TOP_BALANCE_LATE_PS) : 0.0}]
@@ -178,6 +310,7 @@ if {$replica_arrival > $register_arrival} {
 } else {
   delay_group clk_trunk clk_trunk_1/A $replica_pins [expr {$register_arrival - [dict get $insertion slow]}]
 }
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -187,6 +320,12 @@ foreach corner {slow fast} {
   puts $report [format "%s: partitions %.1f ps, core registers %.1f ps, ring registers %.1f ps" $corner \
     [expr {[mean_arrival $replica_pins $corner] + [dict get $insertion $corner]}] [mean_arrival $registers $corner] \
     [mean_arrival [dict get $::register_pins ring_clk] $corner]]
+  if {$trunk_taps} {
+    puts $report [format "  partitions' mean %.1f ps at a pin slew of %.1f ps" [replica_mean $corner] $pin_slew]
+    dict for {tap pins} $tap_pins {
+      puts $report [format "  %s %.1f ps, %d registers" $tap [mean_arrival $pins $corner] [llength $pins]]
+    }
+  }
   dict for {clock gates} $::gated_pins {
     dict for {gate pins} $gates {
       puts $report [format "  %s %.1f ps" $gate [mean_arrival $pins $corner]]
@@ -204,6 +343,9 @@ if {[info exists ::env(NHU_TIMING_SDC)]} {
 }
 estimate_parasitics -placement
 
+if {[info exists ::env(NHU_REPAIR_TOOL_TCL)]} {
+  source $::env(NHU_REPAIR_TOOL_TCL)
+}
 repair_timing_helper
 
 # The core scan outputs are timed from the mean register arrival. Across both
@@ -211,8 +353,9 @@ repair_timing_helper
 # clocks about 40 ps after the top's own, and the ends of the chains lie in
 # the top. Two buffers at each of these ports hold that difference.
 set hold_buffer BUFx2_ASAP7_75t_[expr {[info exists ::env(PORT_BUFFER_VT)] ? $::env(PORT_BUFFER_VT) : "R"}]
+set scan_out_steps [expr {[info exists ::env(SCAN_OUT_HOLD_BUFFERS)] ? $::env(SCAN_OUT_HOLD_BUFFERS) : 2}]
 foreach chain {0 1 2 3 4 5 6 7} {
-  foreach step {1 2} {
+  for {set step 1} {$step <= $scan_out_steps} {incr step} {
     insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects [get_ports "scan_out\[$chain\]"]] \
       -buffer_name scan_out_hold_${chain}_$step -net_name scan_out_hold_${chain}_$step
   }

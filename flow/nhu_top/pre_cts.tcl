@@ -28,6 +28,11 @@ proc pin_x {iterm} {
   expr {$x / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+proc pin_x_placed {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  expr {$x / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
 proc group_centre {pins} {
   expr {([pin_x [lindex $pins 0]] + [pin_x [lindex $pins end]]) / 2.0}
 }
@@ -132,7 +137,10 @@ set ring_root [clock_buffer clk_ring_root $::tap_master [$block findNet ring_clk
 
 # The registers, staging buffers and clock gates of each clock hang on one
 # tap beside the root. The clock gates are moved up the finished tree.
-clock_tap clk_core_tap $root [concat [dict get $registers core_clk] [dict get $gates core_clk]]
+set trunk_taps [expr {[info exists ::env(TOP_TRUNK_TAPS)] && $::env(TOP_TRUNK_TAPS)}]
+if {!$trunk_taps} {
+  clock_tap clk_core_tap $root [concat [dict get $registers core_clk] [dict get $gates core_clk]]
+}
 clock_tap clk_ring_tap $ring_root [concat [dict get $registers ring_clk] [dict get $gates ring_clk]]
 
 # trunk along the south band to the centre of each partition's south edge
@@ -142,6 +150,68 @@ set ::trunk_y [expr {$replica_bottom - 4.0}]
 set centre [group_centre $replica_pins]
 set net [trunk_run $root $root_x $centre clk_trunk]
 trunk_split $net $centre $replica_pins clk_trunk
+
+# With TOP_TRUNK_TAPS the core registers, staging buffers and clock gates
+# hang on four taps, one beside each partition pin and fed from the trunk
+# run into that pin, each sink on the tap nearest in x. The top's registers
+# then take the trunk's wire and cells up to the partitions, and below the
+# tap a tree of the partitions' own buffer sizes, so both levels scale alike
+# from SS to FF. The taps are LVT.
+set ::core_taps {}
+if {$trunk_taps} {
+  set tap_master [$db findMaster BUFx12f_ASAP7_75t_L]
+  set tap_sinks [dict create]
+  foreach iterm [concat [dict get $registers core_clk] [dict get $gates core_clk]] {
+    set x [pin_x_placed $iterm]
+    set best ""
+    foreach pin $replica_pins {
+      set distance [expr {abs([pin_x $pin] - $x)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $pin]
+      }
+    }
+    dict lappend tap_sinks [lindex $best 1] $iterm
+  }
+
+  # A tap with few sinks gets a shallow tree that runs far ahead of the
+  # partitions, so its sinks join the nearest tap with more.
+  set tap_least 100
+  foreach pin $replica_pins {
+    if {![dict exists $tap_sinks $pin] || [llength [dict get $tap_sinks $pin]] >= $tap_least} continue
+    set best ""
+    foreach other $replica_pins {
+      if {$other eq $pin || ![dict exists $tap_sinks $other] || [llength [dict get $tap_sinks $other]] < $tap_least} continue
+      set distance [expr {abs([pin_x $other] - [pin_x $pin])}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $other]
+      }
+    }
+    if {$best ne ""} {
+      dict lappend tap_sinks [lindex $best 1] {*}[dict get $tap_sinks $pin]
+      dict unset tap_sinks $pin
+    }
+  }
+  set ::gate_taps [dict create]
+  set ::tap_registers [dict create]
+  foreach pin $replica_pins {
+    set index [string range [[$pin getInst] getName] end end]
+    set name clk_core_tap_$index
+    set net [clock_buffer $name $tap_master [$pin getNet] [pin_x $pin] $::trunk_y]
+    set sinks [expr {[dict exists $tap_sinks $pin] ? [dict get $tap_sinks $pin] : {}}]
+    if {![llength $sinks]} continue
+    dict set ::tap_registers $name {}
+    foreach iterm $sinks {
+      $iterm connect $net
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        dict set ::gate_taps [[$iterm getInst] getName] $name
+      } else {
+        dict lappend ::tap_registers $name [pin_names [list $iterm]]
+      }
+    }
+    lappend ::core_taps $name
+    utl::info FLW 155 "$name on [[$pin getNet] getName] feeds [llength $sinks] core clock sinks"
+  }
+}
 global_connect
 
 # Repairs leave the trunk alone; the root's net stays free for the delay
@@ -171,6 +241,9 @@ utl::info FLW 152 "clock trunk: [llength $::trunk_cells] buffers, row at [format
 # Tree builder on the register taps and every gated net. The flow's tree
 # step reads CTS_ARGS after this hook, so the nets found here go in there.
 set tree_nets {clk_core_tap_out clk_ring_tap_out}
+if {$trunk_taps} {
+  set tree_nets [concat [lmap name $::core_taps {format %s_out $name}] clk_ring_tap_out]
+}
 foreach clock {core_clk ring_clk} {
   foreach iterm [dict get $gates $clock] {
     lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]

@@ -119,6 +119,10 @@ endif
 FLAT_SDC_func ?= $(CHECKS_ROOT)/constraints/nhu_top_func.sdc
 FLAT_SDC_shift ?= $(CHECKS_ROOT)/constraints/nhu_top_shift.sdc
 
+# The partitions' SRAM derate, which the top's constraints leave out, is
+# read after the mode's constraints in both grades.
+FLAT_DERATE_SDC ?= $(CHECKS_ROOT)/constraints/nhu_flat_derate.sdc
+
 # clocks stay ideal until both levels have their trees
 FLAT_CLOCKS ?= $(if $(filter %placed.def %3_place.def,$(CHECKS_REPLICA_DEF) $(CHECKS_TOP_DEF)),ideal,propagated)
 
@@ -126,7 +130,7 @@ define flat-session
 	CHECK_STAGE=flat CHECK_CLOCKS=$(FLAT_CLOCKS) CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_LEFS="$(CHECKS_LEFS)" CHECK_LIBS="$(CHECKS_LIBS_$(1))" \
 	  CHECK_REPLICA_NETLIST=$(FLAT_REPLICA_NETLIST) CHECK_REPLICA_SPEF=$(FLAT_REPLICA_SPEF_$(1)) \
 	  CHECK_TOP_NETLIST=$(FLAT_TOP_NETLIST) CHECK_TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) \
-	  CHECK_SDC=$(FLAT_SDC_$(2)) \
+	  CHECK_SDC=$(FLAT_SDC_$(2)) CHECK_FLAT_SDC="$(FLAT_DERATE_SDC)" \
 	  $(CHECKS_LAYOUT) $(CHECKS_ROOT)/scripts/flat_timing.tcl > $(FLAT_BUILD)/$(2)_$(1).log 2>&1 || true
 
 endef

@@ -14,6 +14,9 @@ def main():
     parser.add_argument("--max-insertion", type=float, default=600.0)
     parser.add_argument("--max-skew", type=float, default=100.0)
     parser.add_argument("--data", default="")
+    # SRAM views are typical only, so each SRAM arc takes this derate either way
+    parser.add_argument("--sram-derate", type=float, default=0.10)
+    parser.add_argument("--sram-cells", nargs="+", default=["fakeram_256x64", "fakeram_256x128"])
     arguments = parser.parse_args()
 
     failures = []
@@ -23,6 +26,8 @@ def main():
     srams = []
     kit = []
     classes = []
+    derates = []
+    means = []
     for name in arguments.logs:
         log = Path(name)
         if not log.is_file():
@@ -39,6 +44,15 @@ def main():
             continue
         corner, mode, clocks_kind, setup, tns, hold = found[0]
         results.append((mode, corner, float(setup), float(tns), float(hold)))
+        found_derates = {cell: (early, late) for cell, early, late in
+                         re.findall(r"^sram_derate cell (\w+) instances \d+ early (\S+) late (\S+)$", text, re.M)}
+        for cell in arguments.sram_cells:
+            early, late = found_derates.get(cell, ("none", "none"))
+            derates.append((mode, corner, cell, early, late))
+            if "none" in (early, late) or float(early) > 1.0 - arguments.sram_derate + 1e-6 \
+                    or float(late) < 1.0 + arguments.sram_derate - 1e-6:
+                failures.append(f"{log.name}: {cell} arcs take early {early} and late {late} of their own, "
+                                f"not {arguments.sram_derate:.0%} either way")
         worst = dict(re.findall(r"^sram worst (max|min) (\S+) macros \d+$", text, re.M))
         if set(worst) != {"max", "min"}:
             failures.append(f"{log.name}: no SRAM path lines")
@@ -70,6 +84,14 @@ def main():
             groups.append((clock, corner, group, float(low), float(high)))
         if mode == "func" and not re.search(r"^clock corner", text, re.M):
             failures.append(f"{log.name}: no clock lines")
+        if mode == "func":
+            found_means = re.findall(r"^clock_mean corner (\w+) clock core_clk partitions (\d+) (\S+) top (\d+) (\S+)$",
+                                     text, re.M)
+            if len(found_means) != 1:
+                failures.append(f"{log.name}: no mean clock arrival line")
+            else:
+                corner, partition_count, partition_mean, top_count, top_mean = found_means[0]
+                means.append((corner, int(partition_count), float(partition_mean), int(top_count), float(top_mean)))
 
     print(f"flat timing across both levels{', ' + arguments.data if arguments.data else ''} (ps)")
     print(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10}")
@@ -90,6 +112,16 @@ def main():
         print(f"{'clock':9} {'corner':6} {'level':10} {'earliest':>9} {'latest':>9}")
     for clock, corner, group, low, high in sorted(groups):
         print(f"{clock:9} {corner:6} {group:10} {low:9.1f} {high:9.1f}")
+    if means:
+        print("mean clock arrival of the core registers, each midway between early and late (ps)")
+        print(f"{'corner':6} {'partitions':>10} {'registers':>9} {'top':>8} {'registers':>9} {'top - partitions':>17}")
+    for corner, partition_count, partition_mean, top_count, top_mean in sorted(means):
+        print(f"{corner:6} {partition_mean:10.1f} {partition_count:9d} {top_mean:8.1f} {top_count:9d} "
+              f"{top_mean - partition_mean:17.1f}")
+    if derates:
+        print(f"{'mode':6} {'corner':6} {'SRAM cell':16} {'early':>6} {'late':>6}")
+    for mode, corner, cell, early, late in sorted(derates):
+        print(f"{mode:6} {corner:6} {cell:16} {early:>6} {late:>6}")
     if srams:
         print(f"{'SRAM':6} {'corner':6} {'setup WNS':>10} {'hold WNS':>10}  within 10 ps")
     for mode, corner, setup, hold, near in sorted(srams):

@@ -55,12 +55,46 @@ proc read_parasitics {} {
 read_parasitics
 set clock_tree_built $propagated
 read_sdc $::env(CHECK_SDC)
+if {[info exists ::env(CHECK_FLAT_SDC)]} {
+  foreach file $::env(CHECK_FLAT_SDC) {
+    read_sdc $file
+  }
+}
 read_parasitics
 
 # Placed levels have no clock tree yet, so their clocks stay ideal and no
 # latency is measured.
 if {$propagated} {
   set_propagated_clock [all_clocks]
+}
+
+# SRAM derates as the timer holds them, read back from the constraints
+set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set channel [file tempfile written .sdc]
+close $channel
+write_sdc -no_timestamp $written
+set channel [open $written]
+set derates [dict create]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_timing_derate -cell_delay .*-(early|late) (\S+) \[get_lib_cells \{[^/\}]*/([^\}]+)\}\]$} $line -> side factor cell]} {
+    dict lappend derates $cell,$side $factor
+  }
+}
+close $channel
+file delete $written
+set sram_cells [lmap inst $srams {get_property $inst ref_name}]
+foreach cell [lsort -unique $sram_cells] {
+  set figures {}
+  foreach side {early late} {
+    if {![dict exists $derates $cell,$side]} {
+      lappend figures none
+      continue
+    }
+    set factors [lsort -real [dict get $derates $cell,$side]]
+    lappend figures [format %.3f [lindex $factors [expr {$side eq "early" ? "end" : 0}]]]
+  }
+  puts [format "sram_derate cell %s instances %d early %s late %s" $cell \
+    [llength [lsearch -all -exact $sram_cells $cell]] {*}$figures]
 }
 
 # worst setup and hold
@@ -71,7 +105,6 @@ report_checks -path_delay max -format full_clock_expanded -digits 1 -group_path_
 report_checks -path_delay min -format full_clock_expanded -digits 1 -group_path_count 5 -endpoint_path_count 1
 # Paths into and out of the SRAMs within 10 ps of their limit, because the
 # SRAM views are typical only and those figures are estimates.
-set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
 proc sram_paths {prefix} {
   global srams
   foreach kind {max min} {
@@ -149,6 +182,30 @@ if {$mode eq "func" && $propagated} {
   }
 }
 
+# Mean clock arrival of each level's core registers, each register midway
+# between its early and late arrival. Macros and clock gates are left out.
+if {$mode eq "func" && $propagated} {
+  set totals [dict create partitions {0 0.0} top {0 0.0}]
+  foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[string match fakeram* [get_property $cell ref_name]]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} continue
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    set group [expr {[string match u_replica* [get_full_name $pin]] ? "partitions" : "top"}]
+    lassign [dict get $totals $group] count sum
+    dict set totals $group [list [incr count] [expr {$sum + $arrival}]]
+  }
+  set figures {}
+  dict for {group entry} $totals {
+    lassign $entry count sum
+    if {!$count} {
+      error "flat_timing: no core registers in the $group"
+    }
+    lappend figures $group $count [format %.1f [expr {$sum / $count}]]
+  }
+  puts "clock_mean corner $corner clock core_clk $figures"
+}
+
 # worst setup and hold of each class of path, for the closure record
 proc class_worst {kind args} {
   foreach {option objects} $args {
@@ -176,6 +233,7 @@ set classes [list \
   tracker_count [list -to [get_pins -hierarchical u_drain_tracker.count*/D]] \
   retire_ports [list -from [get_ports retire_*]] \
   sram_reads [list -from $srams] \
+  adj_sram_reads [list -from [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]] \
   sram_writes [list -to $srams] \
   scan_hops [list -to [get_pins -hierarchical */SI]] \
   ring_to_core [list -from [get_clocks ring_clk] -to [get_clocks core_clk]] \

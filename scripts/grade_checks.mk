@@ -11,6 +11,7 @@ GRADE_CHECKS_REPLICA = $(GRADE_CHECKS_ROOT)/build/replica_1200
 GRADE_CHECKS_TOP_FINAL = $(GRADE_CHECKS_ROOT)/build/top_1200/final
 GRADE_CHECKS_DESIGN = designs/nhu_top_1200.json
 GRADE_CHECKS_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_top_1200_func.sdc
+GRADE_CHECKS_REPLICA_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_replica_1200_func.sdc
 GRADE_CHECKS_SIGNOFF_REPLICA = build/signoff/replica_1200_full
 GRADE_CHECKS_SIGNOFF_TOP = build/signoff/top_1200_full
 GRADE_CHECKS_FLOW_REPLICA = $(GRADE_REPLICA_VARS)
@@ -22,6 +23,7 @@ GRADE_CHECKS_REPLICA = $(GRADE_CHECKS_ROOT)/build/replica
 GRADE_CHECKS_TOP_FINAL = $(GRADE_CHECKS_ROOT)/build/eco/underflow_block/final
 GRADE_CHECKS_DESIGN = designs/nhu_top-underflow_block.json
 GRADE_CHECKS_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_top_func.sdc
+GRADE_CHECKS_REPLICA_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_replica_func.sdc
 GRADE_CHECKS_SIGNOFF_REPLICA = build/signoff/replica_full
 GRADE_CHECKS_SIGNOFF_TOP = build/signoff/eco_full
 else ifeq ($(GRADE_CHECKS_DATA),release_1.0)
@@ -29,6 +31,7 @@ GRADE_CHECKS_REPLICA = $(GRADE_CHECKS_ROOT)/build/replica
 GRADE_CHECKS_TOP_FINAL = $(GRADE_CHECKS_ROOT)/build/top/final
 GRADE_CHECKS_DESIGN = designs/nhu_top.json
 GRADE_CHECKS_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_top_func.sdc
+GRADE_CHECKS_REPLICA_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_replica_func.sdc
 GRADE_CHECKS_SIGNOFF_REPLICA = build/signoff/replica_full
 GRADE_CHECKS_SIGNOFF_TOP = build/signoff/top_full
 else
@@ -110,3 +113,33 @@ lane-inputs:
 	  echo "FAIL $(LANE_INPUTS_SPEF) does not match $(LANE_INPUTS_DEF)"; status=1; fi; \
 	echo "every port and cell in $(LANE_INPUTS_BUILD)/report.txt"; \
 	exit $$status
+
+# Hold cells of both levels by the class of the worst hold path through each
+# at FF. GRADE_CHECKS_DATA selects the releases' databases, and each path can
+# be given on its own for a new layout. HOLD_CELLS_EDIT names a script that
+# edits the partition's database first, for a bad input.
+HOLD_CELLS_BUILD ?= $(GRADE_CHECKS_BUILD)/hold_cells
+HOLD_CELLS_REPLICA_FINAL ?= $(GRADE_CHECKS_REPLICA_FINAL)
+HOLD_CELLS_REPLICA_VIEWS ?= $(GRADE_CHECKS_REPLICA_VIEWS)
+HOLD_CELLS_REPLICA_SDC ?= $(GRADE_CHECKS_REPLICA_SDC)
+HOLD_CELLS_TOP_FINAL ?= $(GRADE_CHECKS_TOP_FINAL)
+HOLD_CELLS_TOP_SDC ?= $(GRADE_CHECKS_SDC)
+HOLD_CELLS_EDIT ?=
+
+.PHONY: hold-cells
+hold-cells:
+	rm -rf $(HOLD_CELLS_BUILD)
+	mkdir -p $(HOLD_CELLS_BUILD)
+	CHECK_LEFS="$(CHECKS_LEFS)" CHECK_LIBS="$(CHECKS_LIBS_fast)" CHECK_EDIT=$(HOLD_CELLS_EDIT) \
+	  CHECK_DEF=$(HOLD_CELLS_REPLICA_FINAL)/nhu_replica.def CHECK_SPEF=$(HOLD_CELLS_REPLICA_FINAL)/nhu_replica.spef \
+	  CHECK_SDC=$(HOLD_CELLS_REPLICA_SDC) \
+	  $(CHECKS_LAYOUT) $(GRADE_CHECKS_ROOT)/scripts/hold_cells.tcl > $(HOLD_CELLS_BUILD)/nhu_replica.log 2>&1 || true
+	CHECK_LEFS="$(CHECKS_LEFS) $(HOLD_CELLS_REPLICA_VIEWS)/nhu_replica.lef" \
+	  CHECK_LIBS="$(CHECKS_LIBS_fast) $(HOLD_CELLS_REPLICA_VIEWS)/nhu_replica_fast.lib" \
+	  CHECK_DEF=$(HOLD_CELLS_TOP_FINAL)/nhu_top.def CHECK_SPEF=$(HOLD_CELLS_TOP_FINAL)/nhu_top.spef \
+	  CHECK_SDC=$(HOLD_CELLS_TOP_SDC) \
+	  $(CHECKS_LAYOUT) $(GRADE_CHECKS_ROOT)/scripts/hold_cells.tcl > $(HOLD_CELLS_BUILD)/nhu_top.log 2>&1 || true
+	python3 $(GRADE_CHECKS_ROOT)/scripts/hold_cells.py --cells-dir $(HOLD_CELLS_BUILD) \
+	  --logs $(HOLD_CELLS_BUILD)/nhu_replica.log $(HOLD_CELLS_BUILD)/nhu_top.log \
+	  --data $(HOLD_CELLS_REPLICA_FINAL)/nhu_replica.def $(HOLD_CELLS_TOP_FINAL)/nhu_top.def \
+	  > $(HOLD_CELLS_BUILD)/summary.txt; status=$$?; cat $(HOLD_CELLS_BUILD)/summary.txt; exit $$status

@@ -59,10 +59,79 @@ It also fails with a message on a missing file, a GDS without an
 partition GDS given as the merged one, a time-out and one M3 box moved by
 one database unit (tried on the earlier layouts).
 
+Bad inputs of the read-backs
+----------------------------
+
+Run ``handoff_bad_inputs``, in the working tree at commit 0d14a9a, applied
+the bad inputs of the SDC, Liberty and GDS label read-backs to the set of
+each grade after the hand-off was parameterized. Each set was built in a
+scratch folder by the parts of ``make handoff``, once on good inputs and
+then once for each bad input, with two threads a session. The 1.2 GHz set
+took release 1.2's databases and views, copied from ``build/replica_1200``
+and ``build/top_1200`` before the run. Their DEF files have the checksums
+that the whole sign-off runs ``replica_1200_full`` and ``top_1200_full``
+record, and every file of the set equals its file in run ``handoff_1200``
+except the partition GDS, which differs in its library and structure dates
+only. Release 1.1's set took ``build/replica/final`` and
+``build/eco/underflow_block/final``, as ``make handoff-1000`` does, and
+equals the set of run ``handoff_1200`` file for file. The grade's functional
+SDC files in the working tree held an added block behind an environment
+switch that the hand-off leaves unset, so the written SDC files differ from
+those of run ``handoff_1200`` by two comment lines and have the same
+numbers.
+
+::
+
+    GRADE="HANDOFF_SET=1200 HANDOFF_THREADS=2 HANDOFF_OUT=<scratch>/set HANDOFF_WORK=<scratch>/work \
+      HANDOFF_REPLICA_FINAL=<copy>/replica_final HANDOFF_REPLICA_VIEWS=<copy>/replica_views \
+      HANDOFF_TOP_FINAL=<copy>/top_final HANDOFF_TOP_LAYOUT_LEF=<copy>/top_views/nhu_replica.lef"
+    make handoff-files $GRADE
+    make handoff-sdc $GRADE
+    make handoff-readback $GRADE
+    make handoff-check-lib $GRADE
+    make handoff-readback $GRADE HANDOFF_EXTRA_SDC=tests/cases/handoff_unmatched_port.sdc
+    make handoff-readback $GRADE HANDOFF_GDS_EDIT=tests/cases/handoff_gds_lost_label.py
+    make handoff-check-lib $GRADE HANDOFF_LIB_EDIT=tests/cases/handoff_lib_shifted_arc.py
+    make handoff-sdc $GRADE HANDOFF_SDC_EDIT=tests/cases/handoff_sdc_moved_delay.py
+
+The 1.0 GHz set ran the same commands with ``HANDOFF_SET=1000``, its own
+scratch folders and no input folders. The good inputs passed in both sets
+with exit code 0, and every bad input failed with exit code 2 from make
+(1 from the check itself):
+
+=====================================  ============================================  ============================  ============================
+Check                                  Bad input                                     1.0 GHz set                   1.2 GHz set
+=====================================  ============================================  ============================  ============================
+SDC numbers against the SDC helper     late lane input delay 5 ps later              52 lane inputs 5.000 ps off   52 lane inputs 5.000 ps off
+SDC in the read-back                   a delay on ``lane_req_priority*``             12 of 12 sessions warn        12 of 12 sessions warn
+Top's SS Liberty against flat timing   setup arc of ``retire_valid[3]`` 20 ps later  gap 20.2 ps                   gap 20.0 ps
+Labels of the partition GDS            label of ``lane_req_valid[0]`` removed        597 of 598 pins labelled      597 of 598 pins labelled
+=====================================  ============================================  ============================  ============================
+
+Lines of the 1.2 GHz set::
+
+    sdc nhu_replica func slow: inputs within 5.000 ps of the helper, outputs 8.7 to 18.7 ps below it ...
+    FAIL lane_req_index[0] setup: 50.872 with the helper, 45.872 with the numbers
+    FAIL nhu_top_func_slow.log: [WARNING STA-0366] port 'lane_req_priority*' not found.
+    read-back of 12 sessions: FAIL
+    input setup       256      -20.0        0
+    FAIL retire_valid[3] setup: 42.2 ps flat, 22.2 ps from the model
+    port-timing: FAIL
+    gds nhu_replica: 597 of 598 LEF pins labelled
+    FAIL no label for 1 pins, first ['lane_req_valid[0]']
+
+The 1.0 GHz set failed on the same lines with its own figures, such as
+``retire_valid[3]`` at 172.8 ps flat and 152.6 ps from the model, and
+``lane_req_index[0]`` at 194.970 and 189.970 ps. No check passed on its bad
+input, so none was changed.
+
+The moved delay stops the SDC step at its first session (partition,
+functional mode, SS), so the top's comparison was not run with a moved
+delay. The shift SDC files have no lane input delay for that edit to move.
+
 Not run
 -------
 
-The bad inputs of the SDC, Liberty and GDS label read-backs were not run
-again after the hand-off was parameterized. Release 1.1's set was rebuilt in
-this run, and its files were not compared with the set of run
-``release_1.1`` beyond the checks that the run makes.
+Release 1.1's set was rebuilt in run ``handoff_1200``, and its files were not
+compared with the set of run ``release_1.1`` beyond the checks that the run
+makes.

@@ -239,6 +239,112 @@ where sign-off read +2.9 and -12.2 ps on the same layout, and in the final
 grade run the partition at +14.7 and +9.4 ps against sign-off's +14.8 and
 +9.4 ps (record *1.2 GHz grade*).
 
+The 1.2 GHz grade, release 1.2
+------------------------------
+
+Run ``timer_correlation_1200`` compared release 1.2's grade databases with
+their whole sign-off runs ``replica_1200_full`` and ``top_1200_full`` by the
+method above, in the working tree at commit 0d14a9a with the changes to
+``scripts/correlation.mk`` that add the target. ``make
+timer-correlation-1200`` compares the levels ``replica_1200`` and
+``top_1200`` into ``build/timer_correlation/grade_1200``, from the grade's
+build folders, its whole sign-off runs in ``build/signoff`` and the
+working tree's constraints and timing setup, so a release runs it once its
+final databases and whole sign-off runs exist. These variables point it
+elsewhere:
+
+================================  ==========================================================
+Variable                          Default
+================================  ==========================================================
+``CORRELATION_1200_REPLICA``      ``build/replica_1200`` (``final/``, ``views/``)
+``CORRELATION_1200_TOP``          ``build/top_1200`` (``final/``, ``views/``, ``6_final.sdc``)
+``CORRELATION_1200_SIGNOFF``      ``build/signoff``, holding ``replica_1200_full`` and ``top_1200_full``
+``CORRELATION_1200_CONSTRAINTS``  ``constraints``
+``CORRELATION_1200_BUILD``        ``build/timer_correlation/grade_1200``
+``CORRELATION_TIMING_SETUP``      ``flow/common/timing_setup.tcl``
+``CORRELATION_TIMING_TOOL``       ``tools/timing_setup_tool.tcl``
+================================  ==========================================================
+
+In this run every input was a copy taken before the run: the databases,
+SPEF, written SDC and partition views of the grade's build folders, the
+timing folders and reports of both sign-off runs, and the grade's SDC files
+and timing setup as committed, which are the SDC files that the sign-off
+runs read by the checksums in their reports. The DEF files have the
+checksums that those reports give. The run took 74 s with two threads a
+session::
+
+    make timer-correlation-1200 CORRELATION_BUILD=<folder> \
+      CORRELATION_1200_REPLICA=<copy>/replica_1200 CORRELATION_1200_TOP=<copy>/top_1200 \
+      CORRELATION_1200_SIGNOFF=<copy>/signoff CORRELATION_1200_CONSTRAINTS=<copy>/constraints \
+      CORRELATION_TIMING_SETUP=<copy>/flow/common/timing_setup.tcl \
+      CORRELATION_TIMING_TOOL=<copy>/tools/timing_setup_tool.tcl
+    timer correlation: fixed within 5 ps of sign-off on every judged path and endpoint
+
+The judged ``fixed`` setup passed. All 160 requested paths were found, and
+the largest difference is +3.0 ps. Largest difference over the 40 paths of
+each mode, with the number of paths beyond 5 ps in brackets:
+
+============  =====  ===========  ============  ============  ===========  ============  ==========
+Level         Mode   final        eco           open_spef     joint        fixed_own     fixed
+============  =====  ===========  ============  ============  ===========  ============  ==========
+replica_1200  func   -5.1 (1)     -51.6 (40)    -4.1 (0)      -0.3 (0)     +4.2 (0)      -0.3 (0)
+replica_1200  shift  -40.7 (17)   +172.6 (40)   -31.2 (20)    -31.2 (21)   -9.5 (3)      -0.3 (0)
+top_1200      func   -6.7 (2)     +24.5 (20)    +3.0 (0)      +3.0 (0)     -7.2 (2)      +3.0 (0)
+top_1200      shift  +16.6 (18)   +59.5 (39)    +14.9 (16)    +14.9 (16)   -6.1 (2)      +1.4 (0)
+============  =====  ===========  ============  ============  ===========  ============  ==========
+
+Worst slack as each side reads it, func mode:
+
+============  =========  =========  =========  ========  ========  ========
+Level         Setup, SS  Setup, SS  Setup, SS  Hold, FF  Hold, FF  Hold, FF
+              sign-off   final      fixed      sign-off  final     fixed
+============  =========  =========  =========  ========  ========  ========
+replica_1200  14.8       12.7       14.7       9.4       11.1      9.4
+top_1200      2.9        0.7        5.9        5.2       8.9       6.6
+============  =========  =========  =========  ========  ========  ========
+
+Over every endpoint in ``fixed``, setup at SS and hold at FF agree within
+-1.0 to +0.2 ps in the partition. At the top, setup at SS lies within -0.4
+and +3.9 ps (``u_replica0/scan_in[0]``) and hold at FF within -0.1 and
++1.6 ps (``u_replica3/scan_en``, shift mode). No endpoint of sign-off was
+left untimed, and the XOR2 and XNOR2 warning of the FF library did not
+appear in the grade's sessions.
+
+The top's core inputs read too well by a fixed amount: +3.0 ps for setup
+at SS on all 20 lane input paths and +1.4 ps for hold at FF on the retire
+inputs. The timing setup keeps input delays with their reference register,
+and with both corners in one session the SDC helper picks one register for
+both, ``u_sequencer.bus_word[10]``. Sign-off picks
+``u_sequencer.word[92]`` at SS and
+``u_ring_interface.u_core_side.request_data[98]`` at FF. In a session with
+the open extractor's parasitics, ``bus_word[10]`` is clocked 3.1 ps before
+``word[92]`` at SS (late arrival 447.6 against 450.7 ps) and 1.4 ps after
+``request_data[98]`` at FF (early arrival 253.0 against 251.6 ps), which
+accounts for both offsets. This is the cause that left up to 2.2 ps at the
+1.0 GHz top. It stays within the tolerance, but it reads the grade's top
+better than sign-off does where its margins are thinnest: +5.9 against
++2.9 ps of setup and +6.6 against +5.2 ps of hold.
+
+The other setups are not judged and differ for the causes given above. The
+layout tool's extraction gives a median 12.4% more capacitance than the open
+extractor's on both levels, and ``final`` reads the lane inputs 5.1 to 6.7
+ps worse for setup. In shift mode the SDC is read before the parasitics, so
+the top's port reference is the register nearest the mean of the unannotated
+tree, ``u_update_trunk.u_bank0.chain_data_out[13]``, which is clocked 15.0
+ps after sign-off's at FF once the wires are read. The retire inputs then
+read 14.9 ps (``open_spef``) to 16.6 ps (``final``) too well for hold at FF,
+until ``fixed`` reads the SDC again. The partition's outputs in shift mode
+read up to 40.7 ps worse for setup while their delays keep a reference pin.
+The ``eco`` setup times without wires and is up to 172.6 ps off.
+
+Given ``CORRELATION_EDIT=tests/cases/timer_correlation_cut_path.tcl`` on
+the partition alone (``CORRELATION_LEVELS=replica_1200
+CORRELATION_MODES=func CORRELATION_SETUPS=fixed``), the target lost the
+path from ``lane_req_valid[0]`` to the enable of the spare entry's clock
+gate and its endpoint, and failed with exit code 2. With a sign-off folder
+that does not exist it failed on the missing ``sta.tsv``, also with exit
+code 2.
+
 What is not met or was not checked
 ----------------------------------
 
@@ -250,17 +356,18 @@ What is not met or was not checked
   but these two checks are not judged and must not be read from the flow.
 - Up to 8.2 ps too well for setup at FF and 3.9 ps for hold at FF through the
   RVT XOR2 and XNOR2 cells, while both corners share one session. The grade
-  uses LVT and SLVT, whose FF libraries raised no such warning, but this was
-  not timed on its databases.
+  uses LVT and SLVT, and its sessions in run ``timer_correlation_1200``
+  raised no such warning.
 - With the layout tool's own extraction (``fixed_own``) the difference is
   still 17 ps for hold and 43 ps for setup, so the open extractor's SPEF is
   part of the fix, and a session that rewires must extract again with it.
 - Only routed databases were compared. The placement and clock tree stages
   time estimated wires, which no sign-off run judges, and TT was not
   compared.
-- The path-by-path comparison was not run on the grade's databases.
-  ``make timer-correlation CORRELATION_LEVELS="replica_1200 top_1200"``
-  compares them with their whole sign-off runs.
+- The grade's databases were compared for release 1.2 only (section The
+  1.2 GHz grade, release 1.2). The layouts of a later release must be
+  compared again with ``make timer-correlation-1200`` after their whole
+  sign-off runs.
 - The setup was run in the layout tool only. For OpenROAD itself, sign-off's
   SDC helper warns that the timer can crash after an input delay with a
   reference pin is removed, and refuses the removal once it is loaded, so

@@ -8,8 +8,7 @@ endif
 
 # Each level names its routed database and DEF, the flow's own SPEF and
 # written SDC, the mode SDCs, the views of its macros at each corner and its
-# whole sign-off run. The grade's levels are compared with
-# CORRELATION_LEVELS="replica_1200 top_1200" once they exist.
+# whole sign-off run. make timer-correlation-1200 compares the grade's levels.
 CORRELATION_BUILD ?= $(CORRELATION_ROOT)/build/timer_correlation/run
 CORRELATION_LEVELS ?= replica top eco
 CORRELATION_MODES ?= func shift
@@ -66,28 +65,40 @@ CORRELATION_eco_LIBS_slow ?= $(CORRELATION_top_LIBS_slow)
 CORRELATION_eco_LIBS_fast ?= $(CORRELATION_top_LIBS_fast)
 CORRELATION_eco_SIGNOFF ?= $(CORRELATION_ROOT)/build/signoff/eco_full
 
-# the 1.2 GHz grade
-CORRELATION_replica_1200_DB ?= $(CORRELATION_ROOT)/build/replica_1200/final/nhu_replica.odb
-CORRELATION_replica_1200_DEF ?= $(CORRELATION_ROOT)/build/replica_1200/final/nhu_replica.def
-CORRELATION_replica_1200_SPEF ?= $(CORRELATION_ROOT)/build/replica_1200/final/nhu_replica.spef
-CORRELATION_replica_1200_FLOW_SDC ?= $(CORRELATION_ROOT)/build/replica_1200/final/nhu_replica.sdc
-CORRELATION_replica_1200_SDC_func ?= $(CORRELATION_ROOT)/constraints/nhu_replica_1200_func.sdc
-CORRELATION_replica_1200_SDC_shift ?= $(CORRELATION_replica_SDC_shift)
+# The 1.2 GHz grade, from its build folders, the folder of its whole
+# sign-off runs and the constraints that those runs read. Point them at
+# copies to compare a release while the grade is being rebuilt.
+CORRELATION_1200_REPLICA ?= $(CORRELATION_ROOT)/build/replica_1200
+CORRELATION_1200_TOP ?= $(CORRELATION_ROOT)/build/top_1200
+CORRELATION_1200_SIGNOFF ?= $(CORRELATION_ROOT)/build/signoff
+CORRELATION_1200_CONSTRAINTS ?= $(CORRELATION_ROOT)/constraints
+CORRELATION_1200_BUILD ?= $(CORRELATION_ROOT)/build/timer_correlation/grade_1200
+
+CORRELATION_replica_1200_DB ?= $(CORRELATION_1200_REPLICA)/final/nhu_replica.odb
+CORRELATION_replica_1200_DEF ?= $(CORRELATION_1200_REPLICA)/final/nhu_replica.def
+CORRELATION_replica_1200_SPEF ?= $(CORRELATION_1200_REPLICA)/final/nhu_replica.spef
+CORRELATION_replica_1200_FLOW_SDC ?= $(CORRELATION_1200_REPLICA)/final/nhu_replica.sdc
+CORRELATION_replica_1200_SDC_func ?= $(CORRELATION_1200_CONSTRAINTS)/nhu_replica_1200_func.sdc
+CORRELATION_replica_1200_SDC_shift ?= $(CORRELATION_1200_CONSTRAINTS)/nhu_replica_shift.sdc
 CORRELATION_replica_1200_LEFS ?= $(CORRELATION_LEFS)
 CORRELATION_replica_1200_LIBS_slow ?= $(NHU_MACRO_LIBS)
 CORRELATION_replica_1200_LIBS_fast ?= $(NHU_MACRO_LIBS)
-CORRELATION_replica_1200_SIGNOFF ?= $(CORRELATION_ROOT)/build/signoff/replica_1200_full
+CORRELATION_replica_1200_SIGNOFF ?= $(CORRELATION_1200_SIGNOFF)/replica_1200_full
 
-CORRELATION_top_1200_DB ?= $(CORRELATION_ROOT)/build/top_1200/final/nhu_top.odb
-CORRELATION_top_1200_DEF ?= $(CORRELATION_ROOT)/build/top_1200/final/nhu_top.def
-CORRELATION_top_1200_SPEF ?= $(CORRELATION_ROOT)/build/top_1200/final/nhu_top.spef
-CORRELATION_top_1200_FLOW_SDC ?= $(CORRELATION_ROOT)/build/top_1200/orfs/results/asap7/nhu_top/base/6_final.sdc
-CORRELATION_top_1200_SDC_func ?= $(CORRELATION_ROOT)/constraints/nhu_top_1200_func.sdc
-CORRELATION_top_1200_SDC_shift ?= $(CORRELATION_top_SDC_shift)
-CORRELATION_top_1200_LEFS ?= $(CORRELATION_LEFS) $(CORRELATION_ROOT)/build/top_1200/views/nhu_replica.lef
-CORRELATION_top_1200_LIBS_slow ?= $(CORRELATION_RAM_128) $(CORRELATION_ROOT)/build/replica_1200/views/nhu_replica_slow.lib
-CORRELATION_top_1200_LIBS_fast ?= $(CORRELATION_RAM_128) $(CORRELATION_ROOT)/build/replica_1200/views/nhu_replica_fast.lib
-CORRELATION_top_1200_SIGNOFF ?= $(CORRELATION_ROOT)/build/signoff/top_1200_full
+CORRELATION_top_1200_DB ?= $(CORRELATION_1200_TOP)/final/nhu_top.odb
+CORRELATION_top_1200_DEF ?= $(CORRELATION_1200_TOP)/final/nhu_top.def
+CORRELATION_top_1200_SPEF ?= $(CORRELATION_1200_TOP)/final/nhu_top.spef
+CORRELATION_top_1200_FLOW_SDC ?= $(CORRELATION_1200_TOP)/orfs/results/asap7/nhu_top/base/6_final.sdc
+CORRELATION_top_1200_SDC_func ?= $(CORRELATION_1200_CONSTRAINTS)/nhu_top_1200_func.sdc
+CORRELATION_top_1200_SDC_shift ?= $(CORRELATION_1200_CONSTRAINTS)/nhu_top_shift.sdc
+CORRELATION_top_1200_LEFS ?= $(CORRELATION_LEFS) $(CORRELATION_1200_TOP)/views/nhu_replica.lef
+CORRELATION_top_1200_LIBS_slow ?= $(CORRELATION_RAM_128) $(CORRELATION_1200_REPLICA)/views/nhu_replica_slow.lib
+CORRELATION_top_1200_LIBS_fast ?= $(CORRELATION_RAM_128) $(CORRELATION_1200_REPLICA)/views/nhu_replica_fast.lib
+CORRELATION_top_1200_SIGNOFF ?= $(CORRELATION_1200_SIGNOFF)/top_1200_full
+
+# the flow's timing setup, which the fixed setups judge
+CORRELATION_TIMING_SETUP ?= $(CORRELATION_ROOT)/flow/common/timing_setup.tcl
+CORRELATION_TIMING_TOOL ?= $(CORRELATION_ROOT)/tools/timing_setup_tool.tcl
 
 # Parasitics of each routed level from the open extractor, which sign-off
 # runs too, because the layout tool's own extraction gives the nets a
@@ -120,8 +131,8 @@ define correlation-session
 	  CORRELATION_MODE_SDC=$(CORRELATION_$(1)_SDC_$(2)) \
 	  CORRELATION_SPEF=$(if $(filter fixed open_spef joint,$(3)),$(CORRELATION_BUILD)/$(1)/open.spef,$(CORRELATION_$(1)_SPEF)) \
 	  CORRELATION_RULES=$(NHU_PLATFORM_DIR)/rcx_patterns.rules \
-	  CORRELATION_TIMING_SETUP=$(CORRELATION_ROOT)/flow/common/timing_setup.tcl \
-	  NHU_TIMING_TOOL_TCL=$(CORRELATION_ROOT)/tools/timing_setup_tool.tcl CORNERS="slow fast" SCAN_EN_FREE=0 \
+	  CORRELATION_TIMING_SETUP=$(CORRELATION_TIMING_SETUP) \
+	  NHU_TIMING_TOOL_TCL=$(CORRELATION_TIMING_TOOL) CORNERS="slow fast" SCAN_EN_FREE=0 \
 	  CORRELATION_REQUESTS=$(CORRELATION_BUILD)/$(1)/$(2).requests \
 	  CORRELATION_OUT=$(CORRELATION_BUILD)/$(1)/$(2)_$(3).tsv \
 	  timeout $(CORRELATION_TIMEOUT) $(CHECKS_LAYOUT) $(CORRELATION_ROOT)/scripts/timer_correlation.tcl \
@@ -143,11 +154,21 @@ define correlation-mode
 	$(foreach setup,$(CORRELATION_SETUPS),$(call correlation-session,$(1),$(2),$(setup)))
 endef
 
-.PHONY: timer-correlation
-timer-correlation:
+define correlation-run
 	rm -rf $(CORRELATION_BUILD)
 	mkdir -p $(CORRELATION_BUILD)
 	$(foreach level,$(CORRELATION_LEVELS),$(call correlation-extract,$(level)))
 	$(foreach level,$(CORRELATION_LEVELS),$(foreach mode,$(CORRELATION_MODES),$(call correlation-mode,$(level),$(mode))))
 	@if [ -s $(CORRELATION_BUILD)/failed ]; then echo "timer correlation failed:"; cat $(CORRELATION_BUILD)/failed; exit 1; fi
 	@echo "timer correlation: $(CORRELATION_JUDGED) within $(CORRELATION_TOLERANCE) ps of sign-off on every judged path and endpoint"
+endef
+
+.PHONY: timer-correlation timer-correlation-1200
+timer-correlation:
+	$(correlation-run)
+
+# the grade's final databases against their whole sign-off runs
+timer-correlation-1200: CORRELATION_LEVELS = replica_1200 top_1200
+timer-correlation-1200: CORRELATION_BUILD = $(CORRELATION_1200_BUILD)
+timer-correlation-1200:
+	$(correlation-run)

@@ -40,8 +40,8 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# scripts of the last repair on the routed database, which only the grade runs
-ROUTE_ECO_SCRIPTS = $(addprefix $(NHU_ROOT)/flow/common/,route_eco.tcl timing_setup.tcl write_layout_def.tcl) \
+# scripts that only the grade's flow runs
+ROUTE_ECO_SCRIPTS = $(addprefix $(NHU_ROOT)/flow/common/,route_eco.tcl timing_setup.tcl write_layout_def.tcl scan_order.tcl) \
   $(NHU_ROOT)/scripts/extract_spef.tcl $(NHU_ROOT)/tools/timing_setup_tool.tcl $(NHU_ROOT)/tools/repair_tool.tcl \
   $(NHU_ROOT)/flow/nhu_replica/pre_global_route.tcl
 

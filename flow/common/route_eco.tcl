@@ -81,10 +81,15 @@ global_route -start_incremental
 # pins and ports are left alone: no hold cell may stand ahead of a lane pin.
 # SRAM pins are mended like register pins.
 set delay_cells {HB1xp67 11 HB2xp67 17 HB3xp67 23 HB4xp67 30}
+
+# The mends aim half a picosecond past the hold margin, because this stage
+# times before the mended nets are routed again. A release 1.3 run ended
+# 0.02 ps under the margin in sign-off on a ring input.
+set mend_margin [expr {$::env(ROUTE_ECO_HOLD_MARGIN) + 0.5}]
 set mended 0
 set left {}
 for {set round 0} {$round < 4} {incr round} {
-  set paths [find_timing_paths -path_delay min -scene fast -slack_max $::env(ROUTE_ECO_HOLD_MARGIN) \
+  set paths [find_timing_paths -path_delay min -scene fast -slack_max $mend_margin \
     -group_path_count 1000 -endpoint_path_count 1]
   if {![llength $paths]} break
   set changed 0
@@ -100,7 +105,7 @@ for {set round 0} {$round < 4} {incr round} {
       lappend left $name
       continue
     }
-    set need [expr {$::env(ROUTE_ECO_HOLD_MARGIN) - [get_property $path slack]}]
+    set need [expr {$mend_margin - [get_property $path slack]}]
     set cell HB4xp67
     foreach {candidate delay} $delay_cells {
       if {$delay >= $need} {

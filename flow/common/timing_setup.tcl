@@ -118,6 +118,29 @@ proc timing_setup_reference {clock corner} {
   lindex $best 1
 }
 
+proc timing_setup_reference_both {clock} {
+  set gaps [dict create]
+  foreach corner {slow fast} {
+    set pins [timing_setup_sinks $clock $corner]
+    if {![dict size $pins]} {
+      error "timing_setup: no register of $clock at the $corner corner"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+    dict for {pin time} $pins {
+      dict lappend gaps $pin [expr {abs($time - $mean)}]
+    }
+  }
+  set best ""
+  dict for {pin off} $gaps {
+    if {[llength $off] != 2} continue
+    set worst [tcl::mathfunc::max {*}$off]
+    if {$best eq "" || $worst < [lindex $best 0]} {
+      set best [list $worst $pin]
+    }
+  }
+  lindex $best 1
+}
+
 # With NHU_PLAIN_PORT_DELAYS the mode's SDC sets every port delay from the
 # ideal clock edge, and each one gets its own corner's reference here,
 # inputs as well as outputs.
@@ -138,15 +161,24 @@ foreach delay [timing_setup_port_delays] {
     dict set references $clock,$corner [timing_setup_reference $clock $corner]
   }
   if {$kind eq "input"} {
-    dict lappend ports [list $kind $port] [list $clock $side $value [dict get $references $clock,$corner]]
+    if {$side eq "min"} {
+      if {![dict exists $references $clock,both]} {
+        dict set references $clock,both [timing_setup_reference_both $clock]
+      }
+      dict lappend ports [list $kind $port] [list $clock $side $value [dict get $references $clock,both]]
+    } else {
+      dict lappend ports [list $kind $port] [list $clock $side $value [dict get $references $clock,$corner]]
+    }
     continue
   }
   set arrival [timing_setup_arrival [dict get $references $clock,$corner] $corner $side]
   dict lappend ports [list $kind $port] [list $clock $side [expr {$value - $arrival}] {}]
 }
 
-# An input keeps a reference register, a separate one for each side, so that
-# the hold check at SS still reads it against a register of the same tree.
+# An input keeps a reference register for each side: for its late side the
+# register nearest the SS mean, and for its early side the register nearest
+# the mean at both corners, because sign-off also judges hold at SS and a
+# delay of one session serves both.
 dict for {key delays} $ports {
   lassign $key kind port
   foreach clock [lsort -unique [lmap entry $delays {lindex $entry 0}]] {

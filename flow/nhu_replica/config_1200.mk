@@ -35,3 +35,7 @@ export NHU_TIMING_SDC = $(SDC_FILE)
 export NHU_TIMING_TOOL_TCL = $(NHU_ROOT)/tools/timing_setup_tool.tcl
 export HOLD_SLACK_MARGIN = 5
 export NHU_REPAIR_TOOL_TCL = $(NHU_ROOT)/tools/repair_tool.tcl
+
+# Scan chains are ordered again after the clock tree, so that a hop stays on
+# one clock leaf or runs from a later leaf to an earlier one.
+export SCAN_ORDER_AFTER_TREE = 1

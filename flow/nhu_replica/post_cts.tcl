@@ -103,6 +103,11 @@ foreach pin $::macro_clock_pins {
   utl::info FLW 145 [format "%s at %.1f ps" $name [clock_arrival [get_pins $name]]]
 }
 
+# chains ordered again on the finished tree
+if {[info exists ::env(SCAN_ORDER_AFTER_TREE)] && $::env(SCAN_ORDER_AFTER_TREE)} {
+  source $::env(FLOW_COMMON)/scan_order.tcl
+}
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 if {[info exists ::env(NHU_TIMING_SDC)]} {

@@ -40,3 +40,7 @@ export NHU_REPAIR_TOOL_TCL = $(NHU_ROOT)/tools/repair_tool.tcl
 
 # scan outputs take their hold cells from repair like any other port
 export SCAN_OUT_HOLD_BUFFERS = 0
+
+# Scan chains are ordered again after the clock tree, so that a hop stays on
+# one clock leaf or runs from a later leaf to an earlier one.
+export SCAN_ORDER_AFTER_TREE = 1

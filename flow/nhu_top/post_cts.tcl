@@ -334,6 +334,11 @@ foreach corner {slow fast} {
 }
 close $report
 
+# chains ordered again on the finished tree
+if {[info exists ::env(SCAN_ORDER_AFTER_TREE)] && $::env(SCAN_ORDER_AFTER_TREE)} {
+  source $::env(FLOW_COMMON)/scan_order.tcl
+}
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 if {[info exists ::env(NHU_TIMING_SDC)]} {

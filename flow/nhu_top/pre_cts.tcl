@@ -232,9 +232,17 @@ foreach name $::trunk_cells {
       set into_partition 1
     }
   }
-  if {!$into_partition} {
+  if {!$into_partition && !$trunk_taps} {
     assign_ndr -ndr clock_trunk -net ${name}_out
   }
+}
+
+# With trunk taps the rule is assigned at global routing instead. The tree
+# step prices a net with the rule at its double width, which the router
+# tapers away, and timed the trunk 24 ps early at SS against the top's own
+# tree. The tree is priced on the clock layers that global routing gives it.
+if {$trunk_taps} {
+  set_routing_layers -signal M2-M7 -clock M6-M7
 }
 utl::info FLW 152 "clock trunk: [llength $::trunk_cells] buffers, row at [format %.2f $::trunk_y] um"
 

@@ -176,15 +176,20 @@ check-constraints:
 	    OPENROAD_ARGS="-exit -no_splash $(NHU_ROOT)/flow/common/check_constraints.tcl" || exit 1; \
 	done
 
-# equivalence of the netlist after global placement with the RTL, scan held off
+# equivalence of the netlist after global placement with the RTL, scan held
+# off; EQUIV_STAGE=6_final proves the routed netlist, after the repairs that
+# follow the clock tree
+EQUIV_STAGE ?= 3_3_place_gp
+EQUIV_NAME = $(if $(filter 3_3_place_gp,$(EQUIV_STAGE)),placed,$(EQUIV_STAGE))
+
 .PHONY: equiv-replica
-equiv-replica: $(REPLICA_RESULTS)/3_3_place_gp.odb
+equiv-replica: $(REPLICA_RESULTS)/$(EQUIV_STAGE).odb
 	@mkdir -p $(REPLICA_EQUIV)
-	CHECK_DB=$(REPLICA_RESULTS)/3_3_place_gp.odb NETLIST_OUT=$(REPLICA_EQUIV)/placed.v \
+	CHECK_DB=$(REPLICA_RESULTS)/$(EQUIV_STAGE).odb NETLIST_OUT=$(REPLICA_EQUIV)/$(EQUIV_NAME).v \
 	  $(LAYPNR) -exit -no_splash $(NHU_ROOT)/flow/common/write_netlist.tcl > $(REPLICA_EQUIV)/write.log 2>&1
-	python3 $(NHU_ROOT)/tools/equiv.py --top nhu_replica --netlist $(REPLICA_EQUIV)/placed.v \
+	python3 $(NHU_ROOT)/tools/equiv.py --top nhu_replica --netlist $(REPLICA_EQUIV)/$(EQUIV_NAME).v \
 	  --rtl $(REPLICA_RTL) --libs $(NHU_SLOW_LIBS) $(NHU_MACRO_LIBS) --stages $(REPLICA_SYNTH)/stages \
-	  --work $(REPLICA_EQUIV)/run --threads $(NUM_CORES) --wall 600
+	  --work $(REPLICA_EQUIV)/run_$(EQUIV_NAME) --threads $(NUM_CORES) --wall 600
 
 # CI: the partition through placement, its checks, then equivalence
 .PHONY: ci-flow

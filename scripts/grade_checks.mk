@@ -68,7 +68,9 @@ GRADE_CHECKS = scan-chains scan-shift four-state flat-timing vt-share ir-maps la
 
 # Each check runs in its own make, so a failure stops none of the others.
 # The scan chains are traced in the grade top's own database before the
-# shift runs through them.
+# shift runs through them. The grade's routed partition netlist is proved
+# equal to its RTL, because its chains and repairs change after the clock
+# tree.
 .PHONY: grade-checks
 grade-checks: eco-src
 	@failed=""; \
@@ -76,6 +78,8 @@ grade-checks: eco-src
 	  || failed="$$failed check-floorplan"; \
 	$(GRADE_CHECKS_MAKE) check-floorplan-top $(GRADE_CHECKS_FLOW_TOP) TOP_CHECK_DB=$(GRADE_CHECKS_TOP_FINAL)/nhu_top.odb \
 	  || failed="$$failed check-floorplan-top"; \
+	$(if $(GRADE_CHECKS_FLOW_REPLICA),$(GRADE_CHECKS_MAKE) equiv-replica $(GRADE_CHECKS_FLOW_REPLICA) EQUIV_STAGE=6_final \
+	  || failed="$$failed equiv-replica";) \
 	for check in $(GRADE_CHECKS); do \
 	  $(GRADE_CHECKS_MAKE) $$check $(GRADE_CHECKS_VARS) || failed="$$failed $$check"; \
 	done; \

@@ -51,9 +51,16 @@ proc scan_sinks {net} {
       set beyond [scan_sinks $output]
 
       # A buffer that serves only the way to the scan output moves with it,
-      # and one that serves only a hop goes with the hop.
-      lassign [lindex $beyond 0] kind object cells
+      # and one that serves only a hop goes with the hop. A buffer ahead of
+      # one that also drives logic serves that logic too, so a sink found
+      # through a shared buffer is marked and claims no buffer before it.
+      lassign [lindex $beyond 0] kind object cells shared
       if {!$alone || [llength $beyond] != 1} {
+        foreach entry $beyond {
+          lassign $entry kind object cells
+          lappend sinks [list $kind $object $cells shared]
+        }
+      } elseif {$shared ne ""} {
         lappend sinks {*}$beyond
       } elseif {$kind eq "flop"} {
         lappend sinks [list flop $object [concat [list $inst] $cells]]
@@ -450,6 +457,29 @@ foreach net [lsort -unique $touched] {
 # a bad input for the check below edits the database here
 if {[info exists ::env(SCAN_ORDER_EDIT)] && $::env(SCAN_ORDER_EDIT) ne ""} {
   source $::env(SCAN_ORDER_EDIT)
+}
+
+# No signal net may be left with loads and no driver, as a buffer of an old
+# hop that also fed logic would leave it.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set driven 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driven 1
+    }
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads && !$driven} {
+    utl::error FLW 198 "[$net getName] has [expr {$loads}] loads and no driver after the chains were ordered"
+  }
 }
 
 # No buffer may lose its load. Every chain must trace again to exactly the

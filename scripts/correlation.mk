@@ -74,6 +74,11 @@ CORRELATION_1200_SIGNOFF ?= $(CORRELATION_ROOT)/build/signoff
 CORRELATION_1200_CONSTRAINTS ?= $(CORRELATION_ROOT)/constraints
 CORRELATION_1200_BUILD ?= $(CORRELATION_ROOT)/build/timer_correlation/grade_1200
 
+# The grade's flow reads functional port delays from each corner's own
+# reference from release 1.3 on, and so does its timing setup here.
+CORRELATION_replica_1200_PLAIN ?= 1
+CORRELATION_top_1200_PLAIN ?= 1
+
 CORRELATION_replica_1200_DB ?= $(CORRELATION_1200_REPLICA)/final/nhu_replica.odb
 CORRELATION_replica_1200_DEF ?= $(CORRELATION_1200_REPLICA)/final/nhu_replica.def
 CORRELATION_replica_1200_SPEF ?= $(CORRELATION_1200_REPLICA)/final/nhu_replica.spef
@@ -133,6 +138,7 @@ define correlation-session
 	  CORRELATION_RULES=$(NHU_PLATFORM_DIR)/rcx_patterns.rules \
 	  CORRELATION_TIMING_SETUP=$(CORRELATION_TIMING_SETUP) \
 	  NHU_TIMING_TOOL_TCL=$(CORRELATION_TIMING_TOOL) CORNERS="slow fast" SCAN_EN_FREE=0 \
+	  NHU_PLAIN_PORT_DELAYS=$(if $(filter func,$(2)),$(CORRELATION_$(1)_PLAIN)) \
 	  CORRELATION_REQUESTS=$(CORRELATION_BUILD)/$(1)/$(2).requests \
 	  CORRELATION_OUT=$(CORRELATION_BUILD)/$(1)/$(2)_$(3).tsv \
 	  timeout $(CORRELATION_TIMEOUT) $(CHECKS_LAYOUT) $(CORRELATION_ROOT)/scripts/timer_correlation.tcl \

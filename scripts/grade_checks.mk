@@ -64,7 +64,7 @@ GRADE_CHECKS_VARS = CHECKS_BUILD=$(GRADE_CHECKS_BUILD) \
   IR_MAPS_SIGNOFF_REPLICA=$(GRADE_CHECKS_SIGNOFF_REPLICA) IR_MAPS_SIGNOFF_TOP=$(GRADE_CHECKS_SIGNOFF_TOP)
 
 GRADE_CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-GRADE_CHECKS = scan-chains scan-shift four-state flat-timing vt-share ir-maps lane-inputs
+GRADE_CHECKS = scan-chains scan-shift four-state flat-timing vt-share ir-maps lane-inputs hold-cells
 
 # Each check runs in its own make, so a failure stops none of the others.
 # The scan chains are traced in the grade top's own database before the

@@ -26,7 +26,7 @@ model = ["tb/macros/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after global placement"
+reason = "scan flops are swapped in after the floorplan, chained after global placement and ordered again after the clock tree"
 
 # port budgets of the partition at 833 ps, derived in the specification
 [[timing.port]]

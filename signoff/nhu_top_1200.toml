@@ -35,7 +35,7 @@ lib = { slow = "build/replica_1200/views/nhu_replica_slow.lib", fast = "build/re
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after global placement"
+reason = "scan flops are swapped in after the floorplan, chained after global placement and ordered again after the clock tree"
 
 # crossings between the ring and the core, and the two reset inputs
 

@@ -41,9 +41,9 @@ HANDOFF_MADE_DROP = make signoff
 else ifeq ($(HANDOFF_SET),1200)
 HANDOFF_OUT ?= $(NHU_ROOT)/build/handoff_1200
 HANDOFF_WORK ?= $(NHU_ROOT)/build/handoff_1200_work
-HANDOFF_GRADE = 1.2 GHz, release 1.2
+HANDOFF_GRADE = 1.2 GHz, release 1.3
 HANDOFF_CLOCK = core_clk 833
-HANDOFF_NOTE = Release 1.2 is the 1.2 GHz grade of release 1.1, with both levels implemented again on the outline, pins and grid of release 1.0. Its cells are named nhu_top and nhu_replica as in release 1.1, so a chip takes one grade, and the partition inside nhu_top.gds is checked against this set's nhu_replica.gds.
+HANDOFF_NOTE = Release 1.3 is the 1.2 GHz grade of release 1.1, with both levels implemented again on the outline, pins and grid of release 1.0 (as in release 1.2), the top's registers clocked from taps on the partitions' trunk and hold repaired to one margin. Its cells are named nhu_top and nhu_replica as in release 1.1, so a chip takes one grade, and the partition inside nhu_top.gds is checked against this set's nhu_replica.gds.
 HANDOFF_REPLICA_FINAL = $(NHU_ROOT)/build/replica_1200/final
 HANDOFF_REPLICA_VIEWS = $(NHU_ROOT)/build/replica_1200/views
 HANDOFF_TOP_FINAL ?= $(NHU_ROOT)/build/top_1200/final

@@ -43,3 +43,16 @@ top_release_1.2,nhu_top,routed,91.8,0,8.2,1,0,121706,"release 1.2 at 729d130 fro
 eco_release_1.2,nhu_top-underflow_block,routed ECO,91.7,0,8.5,0,0,121706,"release 1.2 at 729d130 from a fresh clone, release mode: SIGNOFF PASS, 31 checks; DEF equal to release 1.1's"
 replica_1200_release_1.2,nhu_replica_1200,routed,14.8,0,9.4,0,0,19510,"release 1.2 at 729d130 from a fresh clone, release mode: SIGNOFF PASS, 29 checks with record; DEF equal to run speed_1200's"
 top_1200_release_1.2,nhu_top_1200,routed,2.9,0,5.2,0,0,121706,"release 1.2 at 729d130 from a fresh clone, release mode: SIGNOFF PASS, 30 checks with record; grade checks pass; make signoff 81 min 26 s, make handoff 2 min 21 s"
+recovery_taps_far,nhu_top_1200,routed,20.1,0,5.8,,,121706,"flat timing: top registers on taps of the trunk, each tap on the trunk net that the tree step timed nearest the partitions' mean; two taps hung on far runs that routed 40 ps earlier than estimated: top registers -19.0 ps at SS and -16.8 ps at FF from the partitions' mean, skew 94.6 ps at SS; dropped"
+recovery_taps_own,nhu_top_1200,routed,22.2,0,5.4,,,121706,"flat timing: each tap on the trunk run into its own partition, up to four LVT delay buffers: -8.0 / -14.4 ps from the partitions' mean, skew 53.1 / 48.3 ps; the small taps still early"
+recovery_taps_eight,nhu_top_1200,routed,22.0,0,5.8,,,121706,"flat timing: up to eight LVT delay buffers a tap: +1.6 / -7.2 ps from the partitions' mean, skew 45.7 / 42.3 ps; top 10,417 cells, 570 hold cells, 1,233 SLVT; release 1.2 partition"
+recovery_margin5,nhu_replica_1200,routed,28.5,0,5.0,,,19510,"one hold margin of 5 ps, port delays per corner, lane input hold -18 ps, SRAM pins mended: sign-off +28.5 / +5.0 ps (every check but record), 1,017 hold cells, 608 on scan hops"
+recovery_margin5,nhu_top_1200,routed,30.0,0,4.9,,,121706,"flat timing with the margin-5 partition: -3.6 / -10.9 ps from the partitions' mean; worst hold a partition scan hop"
+recovery_sizes,nhu_top_1200,routed,37.2,0,5.0,,,121706,"delay buffers of three sizes and four tap sizes: -5.4 / -9.1 ps; sign-off +37.2 / +4.98 ps (ring_in_data[9] 0.02 ps under the margin after the mended nets were routed again), every other check passed"
+recovery_scan_order,nhu_replica_1200,routed,22.8,0,6.1,,,19510,"chains ordered again after the clock tree: 1,539 of 2,836 hops across leaves before, 122 after; sign-off slack only +22.8 / +6.1 ps"
+recovery_scan_order,nhu_top_1200,routed,14.9,0,6.2,,,121706,"flat timing with ordered chains at both levels: -11.0 / -12.1 ps from the partitions' mean, because the tree step timed the trunk 24 ps early at SS (its double-width rule, which the router tapers away)"
+recovery_trunk_rule,nhu_top_1200,routed,8.1,0,5.9,,,121706,"trunk rule assigned at global routing, the top's tree priced on M6 and M7: -2.3 / -6.4 ps; flat setup +8.1 ps on the retire inputs, which took 122 ps of hold cells for the SS reference register read at FF"
+recovery_first,nhu_top_1200,routed,43.1,0,5.8,,,121706,"input hold read against the register nearest the mean at both corners: flat +37.8 / +5.6 ps, -3.8 / -5.9 ps; sign-off slack +43.1 / +5.8 ps but failed structure, equivalence, RTL, gate simulation and power: the chain order had removed a buffer that also fed logic (load_slew3019)"
+scan_order_m20,nhu_replica_1200,global route,19.9,,20.1,,,19510,"release 1.2's flow with the chains ordered after the clock tree, hold margin 20 ps: 3,201 hold cells (2,161 on scan hops) against 3,384 (2,447); same-leaf hops still need cells at 20 ps; routed 53.94%"
+scan_order_m5_base,nhu_replica_1200,global route,42.4,,7.0,,,19510,"release 1.2's flow with a 5 ps hold margin, chains as before: 2,170 hold cells, 1,047 on scan hops; routed 53.59%"
+scan_order_m5,nhu_replica_1200,global route,23.4,,7.4,,,19510,"release 1.2's flow with a 5 ps hold margin and ordered chains: 1,426 hold cells, 102 on scan hops; routed 53.37%"

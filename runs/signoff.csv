@@ -19,18 +19,18 @@ nhu_replica_1200,bench_latency_cycles,8
 nhu_replica_1200,bench_lookups_per_cycle,8
 nhu_replica_1200,bench_window_end_ns,10409
 nhu_replica_1200,bench_window_start_ns,4185
-nhu_replica_1200,cell_area_um2,2054.7
+nhu_replica_1200,cell_area_um2,1850.04
 nhu_replica_1200,core_area_um2,19509.8
 nhu_replica_1200,die_area_um2,19509.8
 nhu_replica_1200,excepted_endpoints,0
 nhu_replica_1200,exceptions,2
-nhu_replica_1200,hold_slack_ns,0.009444
+nhu_replica_1200,hold_slack_ns,0.005681
 nhu_replica_1200,period_ns,0.833
-nhu_replica_1200,power_mw,84.0468
-nhu_replica_1200,setup_slack_ns,0.014753
+nhu_replica_1200,power_mw,83.9255
+nhu_replica_1200,setup_slack_ns,0.041524
 nhu_replica_1200,synth_cells,9344
 nhu_replica_1200,timed_endpoints,13920
-nhu_replica_1200,wire_length_um,197904
+nhu_replica_1200,wire_length_um,199397
 nhu_top,bench_latency_cycles,8
 nhu_top,bench_lookups_per_cycle,8
 nhu_top,bench_window_end_ns,10892
@@ -69,16 +69,16 @@ nhu_top_1200,bench_latency_cycles,8
 nhu_top_1200,bench_lookups_per_cycle,8
 nhu_top_1200,bench_window_end_ns,10409
 nhu_top_1200,bench_window_start_ns,4185
-nhu_top_1200,cell_area_um2,1834.85
+nhu_top_1200,cell_area_um2,1410.72
 nhu_top_1200,core_area_um2,121243
 nhu_top_1200,die_area_um2,121706
 nhu_top_1200,excepted_endpoints,5338
 nhu_top_1200,exceptions,21
-nhu_top_1200,hold_slack_ns,0.005183
+nhu_top_1200,hold_slack_ns,0.005511
 nhu_top_1200,max_delays_ns,15.833
 nhu_top_1200,period_ns,0.833
-nhu_top_1200,power_mw,363.025
-nhu_top_1200,setup_slack_ns,0.002865
-nhu_top_1200,synth_cells,6012
+nhu_top_1200,power_mw,362.206
+nhu_top_1200,setup_slack_ns,0.039447
+nhu_top_1200,synth_cells,6009
 nhu_top_1200,timed_endpoints,15637
-nhu_top_1200,wire_length_um,173804
+nhu_top_1200,wire_length_um,168507

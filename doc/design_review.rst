@@ -225,3 +225,51 @@ G9     The plan's table gave release 1.1 an LVT    minor     Table corrected    
 A renaming of the grade's cells after synthesis was proposed for G8 and not
 taken: the module names come from the locked RTL and a chip takes one grade,
 so the checks of G8 catch a swap instead.
+
+Release 1.3
+-----------
+
+Release 1.3 builds the grade's layouts again for margin and fewer hold
+cells, and was reviewed in the same way before its flow was changed. The
+review recomputed the offsets of release 1.2 (+19 and -23 ps), the share of
+hold cells at the top (38%), the error of the SRAM derate in flat timing
+(5% of about 218 ps, 11 ps), the area that fewer hold cells save and the
+room left for insertion and skew, and found them right. Runs are those of
+the release's record (``runs/recovery_1.3.rst``).
+
+=====  ==========================================  ========  ==========================================  ===========================================
+Row    Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ===========================================
+H1     A repair margin counted inside the 10 ps    serious   One hold margin of 5 ps over sign-off's     sign-off hold of both grade levels and
+       uncertainty ends at 0 ps of sign-off                  requirement (``HOLD_SLACK_MARGIN`` in the   flat hold at FF in both modes; the margin
+       slack, below release 1.2's +5.2 and                   grade's flow settings), taken by every      stated once in each level's settings
+       +9.4 ps, while a 10 ps margin on top of               stage that repairs, and no cell for margin
+       it cost the flat lane outputs 23 ps (run              beyond it (the layout tool's padding of
+       ``speed_1200_hold15``).                               ends that meet it is turned off)
+H2     The clock alignment gives the two worst     serious   Each class has its own means: lane outputs  path class table of flat timing, before
+       setup paths nothing: the flat lane                    lose the delay cells that one FF reference  and after, and the top's own sign-off
+       outputs run from a partition register to              put on them, retire inputs gain from the
+       a port, and the top's retire inputs are               per-corner reading of port delays, lane
+       launched and captured against the top's               inputs and the trunk from the alignment
+       own reference.
+H3     Aligning at FF moves the top's registers    serious   Paths that the top captures from a port     flat hold at FF in both modes by class,
+       later, so that paths it captures from a               or a partition are read in flat timing as   after the tree and at sign-off; hold cells
+       port or a partition lose hold in flat                 well; their classes may grow, with the      by class
+       timing (retire inputs to about -8 ps),                cause stated
+       which the top's own repair never sees.
+H4     The top's SLVT share rises as hold cells    moderate  Goal: below 10% of the block's cells and    the project's SLVT share check, with
+       leave (9.76% of 13,451 cells with the                 no more SLVT cells at the top than          counts per level
+       hold goal met), before any new clock                  release 1.2's 1,312. Added clock stages
+       stage.                                                are LVT
+H5     The top's hold cell goal of 3,600 did not   minor     Goal set at 4,000, with a table by class    hold cells by class (``make hold-cells``)
+       match the plan's figures (6,136 - 2,516 =
+       3,620).
+=====  ==========================================  ========  ==========================================  ===========================================
+
+The release met every goal in the working tree (run ``recovery_1.3``):
+sign-off slack of +41.5 / +5.7 ps in the partition and +39.4 / +5.5 ps at the
+top, flat timing at +37.8 / +6.2 ps, the top's registers 2.1 ps (SS) and
+3.9 ps (FF) before the partitions' mean, 412 hold cells at the top and 36 on
+the partition's scan hops. The retire inputs, which H3 expected to fall to
+about -8 ps of flat hold, keep +8.7 ps. The run of release mode in a fresh
+clone is still to be made.

@@ -237,6 +237,53 @@ depth, as the interface specification, section Clocks and resets, requires.
 Functional registers use it synchronously, and a clock gate is held open while
 reset is asserted.
 
+Clock tree of the 1.2 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the grade's top clocks its core registers from the
+partitions' trunk. Beside each partition pin a tap (an LVT ``BUFx12f``,
+``BUFx8``, ``BUFx6f`` or ``BUFx4``) hangs on the trunk's last run into that
+pin, and the tree builder makes a tree below each tap from the same buffer
+sizes as the partition's own tree. Every core register, staging buffer and
+clock gate of the top hangs on the tap nearest to it in x. A tap with fewer
+than 100 sinks gives them to the nearest tap with more, so the core
+registers use three taps (``u_replica0`` to ``u_replica2``). The top's
+registers then take the trunk's wire and buffers as far as the partitions do,
+and a cell tree below it, as the partitions do, so both levels scale alike
+from SS to FF. Release 1.2 hung the top's registers on one tap beside the
+root with eleven delay buffers ahead of it. Cell delay fell more than the
+trunk's wire delay from SS to FF, so the top's registers ran 20 ps after the
+partitions at SS and 17 ps before them at FF in flat timing.
+
+A tap's tree is shallower than a partition's, so the tree step trims each tap
+after the tree is built. It tries up to eight LVT buffers of one size
+(``BUFx2``, ``BUFx3`` or ``BUFx4``) ahead of the tap and the four tap sizes,
+and keeps the choice whose registers come nearest the partitions' mean at
+both corners. The partitions' mean is the arrival at their pins plus the
+mean register latency behind the pin, which the partition's views give for
+pin slews of 0 to 150 ps (``nhu_replica_slow.insertion`` and
+``nhu_replica_fast.insertion``, one session a corner). The trunk's rule of
+double width and spacing is assigned at global routing, and the tree step
+prices the top's tree on M6 and M7, where global routing puts it. With the
+rule in place the tree step priced the trunk at its double width, which the
+router tapers away, and timed the partitions 16 to 24 ps early against the
+top's registers.
+
+=================  =========  =========  ===========  ======================
+Tap                Size       Registers  Buffers      Mean at SS / FF (ps)
+=================  =========  =========  ===========  ======================
+clk_core_tap_0     BUFx8      1,358      none         382.1 / 272.2
+clk_core_tap_1     BUFx8      165        7 BUFx3      398.4 / 268.4
+clk_core_tap_2     BUFx8      267        4 BUFx4      391.5 / 266.1
+Partitions                    11,376                  387.2 / 274.9
+=================  =========  =========  ===========  ======================
+
+The table gives flat timing of run ``recovery_1.3``. The top's registers are
+2.1 ps before the partitions' mean at SS and 3.9 ps before it at FF, within
+the 10 ps that the grade allows. Flat insertion is 436 ps at SS and 311 ps at
+FF, with 54 and 40 ps of skew. The ring clock keeps its own tap in the west
+column.
+
 Timing exceptions
 -----------------
 
@@ -312,18 +359,28 @@ cell stands between a lane port and its partition pin. The top keeps each
 lane input's port buffer and its net to the partition pin as placed, and
 the partition delays its input registers instead. The lane valid nets inside
 the partition carry no hold cell ahead of the split into the spare entries'
-clock-gate enables and the registers. The top's registers are balanced with
-the partitions at SS, 30 ps after the latest register path of the
-partition's view, because in flat timing the view runs early at SS and the
-top's registers run early at FF. The partition places every signal pin at
+clock-gate enables and the registers. The top's registers take their clock
+from taps on the trunk beside the partition pins (section Clock tree of the
+1.2 GHz grade). The partition places every signal pin at
 its position in release 1.0's routed partition, so both abstracts keep
 release 1.0's pins. A last repair on the routed database times the layout
 with the open extractor's parasitics as sign-off does. It makes delay cells
-one size smaller where hold at FF keeps 8 ps, on paths that miss setup and
-on output paths within 60 ps of it, because flat timing counts outputs from
-an earlier reference than the top's own. It mends hold with one delay cell
-at each endpoint that misses it, never ahead of a partition pin, and
-repairs slew.
+one size smaller where hold at FF keeps the hold margin, on paths that miss
+setup and on output paths within 60 ps of it. It mends hold with one delay
+cell at each endpoint that comes within 0.5 ps of the margin, never ahead of
+a partition pin, and repairs slew.
+
+Every stage that repairs hold keeps one margin of 5 ps over sign-off's
+requirement, which already holds the 10 ps hold uncertainty, and adds no
+cell beyond it. The margin covers the 3.9 ps by which the layout's timer
+differed from sign-off's (run ``timer_correlation``). Each stage reads port
+delays as sign-off does, one corner at a time: an output's late delay from
+the register nearest the SS mean and its early delay from the one nearest
+the FF mean, and an input's early delay from the register nearest the mean
+at both corners, because sign-off judges hold at SS too. The scan chains of
+each level are ordered again once the tree is built, so that a hop stays on
+one clock leaf or runs from a later leaf to an earlier one. The order
+between the levels stays.
 
 The partition's port budgets at 833 ps count from its own mean clock
 arrival.
@@ -333,11 +390,14 @@ Ports                        1.0 GHz      1.2 GHz      Derivation at 833 ps
 ===========================  ===========  ===========  =====================================================
 Lane inputs, late            550 ps       470 ps       400 ps outside the block, the top's port buffer and
                                                        its 5 um to the pin (32 to 36 ps at SS), and the top's
-                                                       registers running up to 35 ps after the partitions'
-Lane inputs, early           0 ps         -30 ps       The top counts from its registers' mean, which runs
-                                                       about 22 ps before the partitions' at FF, and its
+                                                       registers within 10 ps of the partitions' (up to 35 ps
+                                                       in release 1.2), which leaves 24 ps
+Lane inputs, early           0 ps         -18 ps       The top counts from its registers' mean, which stays
+                                                       within 10 ps of the partitions' at FF, and its
                                                        shortest path to the pin takes 14 ps: a lane input
-                                                       can reach the pin 8 ps early, and 22 ps are left
+                                                       reaches the pin no earlier than 4 ps after the
+                                                       partition's mean, and 22 ps are kept for spread
+                                                       (release 1.2: -30 ps from a 22 ps lead)
 Lane outputs, late / early   550 / 0 ps   470 / 0 ps   As the lane inputs
 Update bus, stamps,          300 / 0 ps   300 / 0 ps   The trunk bank below the partition takes about
 readback, errors, reset                                110 ps, unchanged by the grade

@@ -56,3 +56,6 @@ recovery_first,nhu_top_1200,routed,43.1,0,5.8,,,121706,"input hold read against 
 scan_order_m20,nhu_replica_1200,global route,19.9,,20.1,,,19510,"release 1.2's flow with the chains ordered after the clock tree, hold margin 20 ps: 3,201 hold cells (2,161 on scan hops) against 3,384 (2,447); same-leaf hops still need cells at 20 ps; routed 53.94%"
 scan_order_m5_base,nhu_replica_1200,global route,42.4,,7.0,,,19510,"release 1.2's flow with a 5 ps hold margin, chains as before: 2,170 hold cells, 1,047 on scan hops; routed 53.59%"
 scan_order_m5,nhu_replica_1200,global route,23.4,,7.4,,,19510,"release 1.2's flow with a 5 ps hold margin and ordered chains: 1,426 hold cells, 102 on scan hops; routed 53.37%"
+recovery_before,nhu_top_1200,routed,2.9,0,5.2,,,121706,"release 1.2's grade measured again from copies of its databases: sign-off slack reproduced; top's own power 26.8 mW, leakage 0.462 mW; partition 84.0 mW, leakage 1.231 mW"
+recovery_1.3,nhu_replica_1200,routed,41.5,0,5.7,0,0,19510,"release 1.3 layouts in the working tree: SIGNOFF PASS, 28 checks, figures recorded; 354 hold cells (36 on scan hops), 53.03% of the outline, 83.9 mW"
+recovery_1.3,nhu_top_1200,routed,39.4,0,5.5,0,0,121706,"release 1.3 layouts: SIGNOFF PASS, 29 checks; flat +37.8 / +6.2 ps, top registers -2.1 / -3.9 ps from the partitions' mean, insertion 436 / 311 ps, skew 54 / 40 ps; 412 hold cells, 1,237 SLVT; 362.2 mW"

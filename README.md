@@ -39,6 +39,30 @@ no row, so no target is open. The records *Release 1.2*, *1.2 GHz grade*,
 *Timer correlation*, *ECO underflow_block*, *Release 1.1* and *Release 1.0*
 in `runs/` give the details.
 
+## Release 1.3, in progress
+
+The grade's layouts are built again in this commit for margin and fewer hold
+cells (record *Release 1.3: clock balance and hold recovery*, run
+`recovery_1.3`): the top's core registers take their clock from taps on the
+partitions' trunk, every repair keeps one hold margin of 5 ps and reads port
+delays per corner, and the scan chains are ordered again after the clock
+tree. Both grade levels give SIGNOFF PASS in the working tree:
+
+| Figure | Release 1.2 (`speed_1200`) | Release 1.3 layouts (`recovery_1.3`) |
+|---|---|---|
+| Partition / top / flat slack | +14.8 / +9.4, +2.9 / +5.2, +1.5 / +11.1 ps | +41.5 / +5.7, +39.4 / +5.5, +37.8 / +6.2 ps |
+| Top registers against the partitions' mean (flat, SS / FF) | +20.3 / -17.4 ps | -2.1 / -3.9 ps |
+| Insertion / skew, SS and FF (flat) | 465 / 60, 319 / 61 ps | 436 / 54, 311 / 40 ps |
+| Hold cells, partition / top | 3,384 / 6,152 | 354 / 412 |
+| SLVT, block and top cells | 3.57%, 1,312 | 4.20%, 1,237 |
+| Partition utilization | 54.08% | 53.03% |
+| Power at 833 ps (block) | 363.0 mW | 362.2 mW |
+
+Release 1.3 is not released yet: its run of `make signoff` in release mode
+from a fresh clone, the hand-off sets, the whole grade checks and the timer
+correlation on its databases are still to be run, so release 1.2 below stays
+the grade's release.
+
 ## Targets and results
 
 Figures come from the runs named in the column heads (records in `runs/`).
@@ -80,7 +104,8 @@ and drop, which take the SRAMs at a fixed power, and DRC, which sign-off runs
 on sampled windows. The cell counts stay well below the plan's estimates,
 and no logic was added to reach them.
 
-What stays open: no target and no sign-off item. These limits stay and are
+What stays open: the release run of release 1.3 (section above), and no
+target or sign-off item of release 1.2. These limits stay and are
 written down in the records: the grade's margins are thin (+1.5 ps of setup
 in flat timing, +2.9 ps of setup and +5.2 ps of hold at the top, +9.4 ps of
 hold in the partition), the

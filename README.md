@@ -34,8 +34,9 @@ is cleared (interface specification, section Retire underflow block). Its
 change lives in `eco/underflow_block/` as patches that `make` applies to a
 copy, and in the ECO stages of `flow/eco/`, and the 1.0 GHz levels are still
 built and signed off by `make signoff`. The outline is unchanged: partition
-122.472 by 159.3 um, die 604 by 201.5 um (121,706 um2). `signoff/pending` has
-no row, so no target is open. The records *Release 1.2*, *1.2 GHz grade*,
+122.472 by 159.3 um, die 604 by 201.5 um (121,706 um2). `signoff/pending`
+lists only the open release run and checks of release 1.3 (section Release
+1.3, in progress); no target of release 1.2 is open. The records *Release 1.2*, *1.2 GHz grade*,
 *Timer correlation*, *ECO underflow_block*, *Release 1.1* and *Release 1.0*
 in `runs/` give the details.
 
@@ -43,12 +44,13 @@ in `runs/` give the details.
 
 The grade's layouts are built again in this commit for margin and fewer hold
 cells (record *Release 1.3: clock balance and hold recovery*, run
-`recovery_1.3`): the top's core registers take their clock from taps on the
+`recovery_1.3`, layouts and sign-off runs from commit fe9455c, figures
+recorded in commit 33794c2): the top's core registers take their clock from taps on the
 partitions' trunk, every repair keeps one hold margin of 5 ps and reads port
 delays per corner, and the scan chains are ordered again after the clock
 tree. Both grade levels give SIGNOFF PASS in the working tree:
 
-| Figure | Release 1.2 (`speed_1200`) | Release 1.3 layouts (`recovery_1.3`) |
+| Figure | Release 1.2 (`speed_1200`, commit 729d130) | Release 1.3 layouts (`recovery_1.3`, commit fe9455c) |
 |---|---|---|
 | Partition / top / flat slack | +14.8 / +9.4, +2.9 / +5.2, +1.5 / +11.1 ps | +41.5 / +5.7, +39.4 / +5.5, +37.8 / +6.2 ps |
 | Top registers against the partitions' mean (flat, SS / FF) | +20.3 / -17.4 ps | -2.1 / -3.9 ps |
@@ -61,7 +63,7 @@ tree. Both grade levels give SIGNOFF PASS in the working tree:
 Release 1.3 is not released yet: its run of `make signoff` in release mode
 from a fresh clone, the hand-off sets, the whole grade checks and the timer
 correlation on its databases are still to be run, so release 1.2 below stays
-the grade's release.
+the grade's release. These open items are rows of `signoff/pending`.
 
 ## Targets and results
 

@@ -138,7 +138,7 @@ define correlation-session
 	  CORRELATION_RULES=$(NHU_PLATFORM_DIR)/rcx_patterns.rules \
 	  CORRELATION_TIMING_SETUP=$(CORRELATION_TIMING_SETUP) \
 	  NHU_TIMING_TOOL_TCL=$(CORRELATION_TIMING_TOOL) CORNERS="slow fast" SCAN_EN_FREE=0 \
-	  NHU_PLAIN_PORT_DELAYS=$(if $(filter func,$(2)),$(CORRELATION_$(1)_PLAIN)) \
+	  NHU_PLAIN_PORT_DELAYS=$(or $(if $(filter func,$(2)),$(CORRELATION_$(1)_PLAIN)),0) \
 	  CORRELATION_REQUESTS=$(CORRELATION_BUILD)/$(1)/$(2).requests \
 	  CORRELATION_OUT=$(CORRELATION_BUILD)/$(1)/$(2)_$(3).tsv \
 	  timeout $(CORRELATION_TIMEOUT) $(CHECKS_LAYOUT) $(CORRELATION_ROOT)/scripts/timer_correlation.tcl \

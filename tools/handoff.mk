@@ -124,14 +124,60 @@ define handoff-files
 	$(call handoff-take,nhu_top/nhu_top.gds,$(HANDOFF_TOP_FINAL)/nhu_top.gds,$(HANDOFF_MADE_TOP) with the partition merged)
 	$(call handoff-take,nhu_replica/nhu_replica.lef,$(HANDOFF_TOP_LAYOUT_LEF),$(HANDOFF_MADE_REPLICA_VIEWS) with obstructions cut at the outline as the top reads it)
 	$(call handoff-take,nhu_top/nhu_top.lef,$(HANDOFF_TOP_FINAL)/nhu_top.lef,$(HANDOFF_MADE_TOP_VIEWS))
-	$(foreach corner,$(HANDOFF_CORNERS),
-	$(call handoff-take,nhu_replica/nhu_replica_$(corner).lib,$(HANDOFF_REPLICA_VIEWS)/nhu_replica_$(corner).lib,$(HANDOFF_MADE_REPLICA_VIEWS))
-	$(call handoff-take,nhu_top/nhu_top_$(corner).lib,$(HANDOFF_TOP_FINAL)/nhu_top_$(corner).lib,$(HANDOFF_MADE_TOP_VIEWS)))
 	$(call handoff-take,nhu_replica/nhu_replica.v,$(HANDOFF_REPLICA_FINAL)/nhu_replica.v,$(HANDOFF_MADE_REPLICA))
 	cat $(HANDOFF_REPLICA_FINAL)/nhu_replica.v $(HANDOFF_TOP_FINAL)/nhu_top.v > $(HANDOFF_OUT)/nhu_top/nhu_top.v
 	$(call handoff-note,nhu_top/nhu_top.v,$(HANDOFF_TOP_FINAL)/nhu_top.v,$(HANDOFF_MADE_TOP) with module nhu_replica of $(HANDOFF_MADE_REPLICA) ahead)
-	$(call handoff-take,nhu_replica/nhu_replica.spef,$(HANDOFF_REPLICA_FINAL)/nhu_replica.spef,$(HANDOFF_MADE_REPLICA))
-	$(call handoff-take,nhu_top/nhu_top.spef,$(HANDOFF_TOP_FINAL)/nhu_top.spef,$(HANDOFF_MADE_TOP))
+	$(handoff-parasitics)
+	$(handoff-views)
+endef
+
+# Parasitics: each level's SPEF is the one that its whole sign-off run
+# extracted and timed, taken only if that run passed and read the very DEF
+# of the set (by the checksum in its report), and compared with the layout
+# flow's own SPEF, which gives the nets more capacitance. HANDOFF_DEF_EDIT
+# names a script that writes a bad copy of the top's DEF, as if the layout
+# had changed after its sign-off run, and the check then reads the copy.
+HANDOFF_DEF_EDIT ?=
+HANDOFF_FINAL_nhu_replica = $(HANDOFF_REPLICA_FINAL)
+HANDOFF_FINAL_nhu_top = $(HANDOFF_TOP_FINAL)
+HANDOFF_RUN_nhu_replica = $(HANDOFF_SIGNOFF_REPLICA)
+HANDOFF_RUN_nhu_top = $(HANDOFF_SIGNOFF_TOP)
+HANDOFF_TIED_DEF_nhu_replica = $(HANDOFF_SOURCE)/nhu_replica.def
+HANDOFF_TIED_DEF_nhu_top = $(if $(HANDOFF_DEF_EDIT),$(HANDOFF_WORK)/nhu_top_edited.def,$(HANDOFF_SOURCE)/nhu_top.def)
+
+define handoff-parasitics
+	$(if $(HANDOFF_DEF_EDIT),python3 $(HANDOFF_DEF_EDIT) $(HANDOFF_SOURCE)/nhu_top.def $(HANDOFF_TIED_DEF_nhu_top))
+	$(foreach level,nhu_replica nhu_top,
+	python3 $(NHU_ROOT)/scripts/handoff_parasitics.py --level $(level) --signoff $(HANDOFF_RUN_$(level)) \
+	  --def $(HANDOFF_TIED_DEF_$(level)) --analysed $(HANDOFF_FINAL_$(level))/$(level).def --root $(NHU_ROOT) \
+	  --flow-spef $(HANDOFF_FINAL_$(level))/$(level).spef --out $(HANDOFF_OUT)/$(level)/$(level).spef \
+	  > $(HANDOFF_WORK)/parasitics_$(level).txt; status=$$?; cat $(HANDOFF_WORK)/parasitics_$(level).txt; exit $$status
+	$(call handoff-note,$(level)/$(level).spef,$(HANDOFF_RUN_$(level))/parasitics/SS.spef,the sign-off run of $(HANDOFF_FINAL_$(level))/$(level).def))
+endef
+
+# Liberty views of both levels from the set's own SPEF, with the flows'
+# session (flow/common/views.tcl), one corner a session: the partition's
+# first, then the top's, which reads the set's partition views. The views that
+# the top's flow and sign-off read stay as their flows wrote them.
+HANDOFF_VIEWS = $(HANDOFF_WORK)/views
+HANDOFF_VIEW_LIBS_nhu_replica = $(NHU_MACRO_LIBS)
+HANDOFF_VIEW_LIBS_nhu_top = $(NHU_LIB_DIR)/fakeram_256x128.lib $(HANDOFF_OUT)/nhu_replica/nhu_replica_$(1).lib
+
+# $(call handoff-view,LEVEL,CORNER)
+define handoff-view
+	VIEW_CELL=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(NHU_VIEW_LIBS_$(2)) $(call HANDOFF_VIEW_LIBS_$(1),$(2))" \
+	  VIEW_DB=$(HANDOFF_SOURCE)/$(1).odb VIEW_SPEF=$(HANDOFF_OUT)/$(1)/$(1).spef VIEW_SDC=$(HANDOFF_SDC_$(1)_func) \
+	  VIEW_OUT=$(HANDOFF_VIEWS)/$(1) PLATFORM_DIR=$(NHU_PLATFORM_DIR) \
+	  $(HANDOFF_LAYOUT) $(NHU_ROOT)/flow/common/views.tcl > $(HANDOFF_VIEWS)/$(1)/$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF_VIEWS)/$(1)/$(2).log; exit 1; }
+	$(call handoff-take,$(1)/$(1)_$(2).lib,$(HANDOFF_VIEWS)/$(1)/$(1)_$(2).lib,make handoff from $(1).spef of this set at the $(2) corner)
+
+endef
+
+define handoff-views
+	mkdir -p $(HANDOFF_VIEWS)/nhu_replica $(HANDOFF_VIEWS)/nhu_top
+	$(foreach level,nhu_replica nhu_top,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff-view,$(level),$(corner))))
+	grep -H "^worst slack" $(HANDOFF_VIEWS)/*/*.log
 endef
 
 # Port delays as numbers. A session on the routed level resolves the helper's
@@ -346,7 +392,7 @@ define handoff-ir
 endef
 
 define handoff-manifest
-	cat $(HANDOFF_WORK)/readback/views.txt $(HANDOFF_WORK)/readback/levels.txt $(HANDOFF_WORK)/readback/gds_*.txt \
+	cat $(HANDOFF_WORK)/parasitics_*.txt $(HANDOFF_WORK)/readback/views.txt $(HANDOFF_WORK)/readback/levels.txt $(HANDOFF_WORK)/readback/gds_*.txt \
 	  $(HANDOFF_WORK)/check_lef/result.txt $(HANDOFF_WORK)/check_lib/result.txt \
 	  $(HANDOFF_WORK)/check_partition/result.txt $(HANDOFF_WORK)/ir_*.txt \
 	  > $(HANDOFF_OUT)/checks.txt
@@ -356,6 +402,7 @@ define handoff-manifest
 	  --grade "$(HANDOFF_GRADE)" --clock $(HANDOFF_CLOCK) \
 	  --note "$(HANDOFF_NOTE)" \
 	  --note "The platform has one set of RC rules, so each level has one SPEF, which serves the slow, typical and fast corners." \
+	  --note "Each SPEF is the one that the level's sign-off run extracted and timed, from the DEF of this set by its checksum (checks.txt, parasitics), and the Liberty views are written from it." \
 	  --note "The top's SPEF leaves the partitions out: read nhu_replica.spef once for each of u_replica0 to u_replica3 (read_spef -path)." \
 	  --note "SDC files are by mode and corner, because their port delays hold the clock arrival of that corner." \
 	  --note "The SRAM cells fakeram_256x64 and fakeram_256x128 have no layout in either GDS, as the kit gives them as abstracts only."

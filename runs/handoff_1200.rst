@@ -129,6 +129,67 @@ The moved delay stops the SDC step at its first session (partition,
 functional mode, SS), so the top's comparison was not run with a moved
 delay. The shift SDC files have no lane input delay for that edit to move.
 
+Release 1.3: sign-off's parasitics
+----------------------------------
+
+Up to release 1.2 each set shipped the layout flow's own SPEF of each level,
+and the Liberty views that the flows wrote from it. From release 1.3 on,
+``make handoff`` takes each level's SPEF from the level's whole sign-off run
+(``parasitics/SS.spef`` of ``replica_1200_full`` and ``top_1200_full`` for
+the grade, ``replica_full`` and ``eco_full`` for release 1.1), and writes the
+set's Liberty views from it with the flows' view session, one corner a
+session, the partition's first and then the top's on the set's partition
+views. ``scripts/handoff_parasitics.py`` takes a SPEF only if the run's
+verdict is PASS, its report gives the same sha256 for the routed DEF as the
+set's copy, the SS, TT and FF files are equal apart from their date, and the
+SPEF names the level; it also compares the flow's SPEF with it net by net.
+The views that the top's flow and sign-off read are not touched, so no
+layout moved.
+
+In the release run ``release_1.3`` (record *Release 1.3*):
+
+===========  =================  ============  =======  ================  ===============
+Set          Level              DEF sha256    Nets     Flow's over       Flow's over
+                                                       sign-off's,       sign-off's,
+                                                       median a net      total
+===========  =================  ============  =======  ================  ===============
+1.2 GHz      ``nhu_replica``    9ab030c7916a  12,374   1.110             1.059
+1.2 GHz      ``nhu_top``        94a3ed2cdb81  12,423   1.106             1.080
+1.0 GHz      ``nhu_replica``    2b9ef89e7498  13,980   1.120             1.061
+1.0 GHz      ``nhu_top``        c990ca30689e  17,255   1.132             1.079
+===========  =================  ============  =======  ================  ===============
+
+The top's SS Liberty view, written from sign-off's SPEF, timed every port
+within 10 ps of flat timing on the same SPEF files: worst gaps -8.2 ps
+(input setup, ``scan_in[1]``), +7.2 ps (input hold), -1.3 and -0.7 ps
+(outputs) for the grade, and -5.8, +5.4, -2.1 and -0.8 ps for release 1.1.
+
+Bad inputs, each run with ``make handoff-files HANDOFF_SET=1200`` into a
+scratch folder on the working tree's layouts of release 1.3, which are the
+same files:
+
+==========================================================  ====================================================================
+Input                                                       Result
+==========================================================  ====================================================================
+``HANDOFF_DEF_EDIT=tests/cases/handoff_def_moved_cell.py``  exit 2: the report read the top's DEF with sha256 94a3ed2cdb81, the
+(the top's DEF with one cell moved by one site)             edited copy has 5990ab67a1f3, "the run timed another layout"
+``HANDOFF_SIGNOFF_REPLICA=build/signoff/replica_full``      exit 2: that report "lists no input" of the grade's partition DEF
+(the 1.0 GHz partition's sign-off run)
+``HANDOFF_SIGNOFF_TOP=build/signoff/r13_top1``              exit 2: "the run's verdict is PARTIAL, not PASS"
+(a sign-off run with ``--only``)
+==========================================================  ====================================================================
+
+Not tried: sign-off runs whose corner SPEF files differ, or a SPEF that
+names another design; the script has a message for each.
+
+The hand-off's SDC at FF, whose port delays are numbers without common
+clock path credit, reads ``scan_out[0]`` at -0.5 ps of hold in both modes
+(launched by ``u_ring_interface.u_ring_request_sync.second_stage``, a top
+register on a trunk tap, 318.1 ps against 318.6 ps required). Sign-off, with
+the reference pin and its credit, gives the top +5.5 ps. The read-back
+reports the figure and does not judge it; an integrator who times the top's
+outputs with the numeric SDC sees this path short by 0.5 ps.
+
 Not run
 -------
 

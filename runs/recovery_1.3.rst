@@ -148,5 +148,6 @@ equivalent), and the floorplan check of the partition (53.03%). Not run on
 these layouts in this session: the whole ``make grade-checks`` (scan shift,
 four-state, drop maps, lane inputs, the top's floorplan check), the timer
 correlation on the grade's final databases, the hand-off sets, and the
-fresh-clone run of ``make signoff`` in release mode. Release 1.2 therefore
-stays the released grade until that run passes.
+fresh-clone run of ``make signoff`` in release mode. These were run later,
+on the same layouts, in run ``release_1.3`` (record *Release 1.3*), which
+made release 1.3 the grade's release.

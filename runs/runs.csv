@@ -59,3 +59,11 @@ scan_order_m5,nhu_replica_1200,global route,23.4,,7.4,,,19510,"release 1.2's flo
 recovery_before,nhu_top_1200,routed,2.9,0,5.2,,,121706,"release 1.2's grade measured again from copies of its databases: sign-off slack reproduced; top's own power 26.8 mW, leakage 0.462 mW; partition 84.0 mW, leakage 1.231 mW"
 recovery_1.3,nhu_replica_1200,routed,41.5,0,5.7,0,0,19510,"release 1.3 layouts in the working tree: SIGNOFF PASS, 28 checks, figures recorded; 354 hold cells (36 on scan hops), 53.03% of the outline, 83.9 mW"
 recovery_1.3,nhu_top_1200,routed,39.4,0,5.5,0,0,121706,"release 1.3 layouts: SIGNOFF PASS, 29 checks; flat +37.8 / +6.2 ps, top registers -2.1 / -3.9 ps from the partitions' mean, insertion 436 / 311 ps, skew 54 / 40 ps; 412 hold cells, 1,237 SLVT; 362.2 mW"
+release_1.3,nhu_replica,routed,83.6,0,2.8,7,0,19510,"release 1.3 run at 8f48773 from a fresh clone, release mode: SIGNOFF PASS, 29 checks with record; DEF equal to the working tree's"
+release_1.3,nhu_top,routed,91.8,0,8.2,1,0,121706,"release 1.3 run at 8f48773 from a fresh clone, release mode: SIGNOFF PASS, 30 checks with record; DEF equal to the working tree's"
+release_1.3,nhu_top-underflow_block,routed ECO,91.7,0,8.5,0,0,121706,"release 1.3 run at 8f48773 from a fresh clone, release mode: SIGNOFF PASS, 31 checks with record; DEF equal to release 1.1's"
+release_1.3,nhu_replica_1200,routed,41.5,0,5.7,0,0,19510,"release 1.3 at 8f48773 from a fresh clone, release mode: SIGNOFF PASS, 29 checks with record; DEF byte-equal to recovery_1.3's; every figure as recovery_1.3"
+release_1.3,nhu_top_1200,routed,39.4,0,5.5,0,0,121706,"release 1.3 at 8f48773, release mode: SIGNOFF PASS, 30 checks with record; grade checks pass (scan shift, four-state, flat +37.8 / +6.2 ps, drop 2.21% VDD and 2.31% VSS at 1.25 times peak, lane inputs 0 cells); make signoff 80 min 16 s; make handoff at eb7c6cc 2 min 44 s with sign-off's SPEF"
+timer_correlation_1.3_first,nhu_replica_1200,routed,,,,,,,"timer correlation on release 1.3's databases: stopped at the first shift session, whose NHU_PLAIN_PORT_DELAYS was empty; fixed in cf7e72e"
+timer_correlation_1.3,nhu_top_1200,routed,,,,,,,"timer correlation on release 1.3's databases (DEF byte-equal to release_1.3's): every judged path within 0.3 ps of sign-off; the layout tool's SPEF a median 11.0% and 10.6% more capacitance a net"
+handoff_parasitics_try,nhu_top_1200,hand-off,,,,,,121706,"both sets with sign-off's SPEF in the working tree before commit: all checks pass; the top's SS Liberty within 8.2 ps (grade) and 5.8 ps (1.0 GHz) of flat timing; bad inputs (a moved cell, another level's run, a PARTIAL run) each fail"

@@ -345,6 +345,47 @@ gate and its endpoint, and failed with exit code 2. With a sign-off folder
 that does not exist it failed on the missing ``sta.tsv``, also with exit
 code 2.
 
+The 1.2 GHz grade, release 1.3
+------------------------------
+
+Run ``timer_correlation_1.3`` compared release 1.3's grade databases with
+their whole sign-off runs ``replica_1200_full`` and ``top_1200_full`` of run
+``recovery_1.3`` by the same method, in the working tree at commit 8f48773
+with the change of commit cf7e72e. Its routed DEF files are byte for byte
+those of the release run ``release_1.3`` (sha256 9ab030c7916a for the
+partition and 94a3ed2cdb81 for the top, the checksums that the sign-off
+reports give). The first attempt stopped at the first shift-mode session:
+the target passed an empty ``NHU_PLAIN_PORT_DELAYS`` there, which the timing
+setup refuses, so shift-mode sessions now pass 0 (commit cf7e72e). The run
+then took about two and a half minutes with four threads a session::
+
+    make timer-correlation-1200 CHECKS_THREADS=4
+    timer correlation: fixed within 5 ps of sign-off on every judged path and endpoint
+
+The judged ``fixed`` setup passed. All 160 requested paths were found, and
+the largest difference is -0.3 ps (release 1.2: +3.0 ps). Largest
+difference over the 40 paths of each mode, with the number of paths beyond
+5 ps in brackets:
+
+============  =====  ===========  ============  ============  ===========  ============  ==========
+Level         Mode   final        eco           open_spef     joint        fixed_own     fixed
+============  =====  ===========  ============  ============  ===========  ============  ==========
+replica_1200  func   -9.4 (6)     +71.5 (29)    -3.8 (0)      +0.2 (0)     -9.4 (4)      +0.2 (0)
+replica_1200  shift  -24.1 (19)   +143.4 (26)   -15.7 (19)    -15.7 (19)   -8.3 (6)      -0.3 (0)
+top_1200      func   +7.3 (20)    +109.8 (35)   +0.1 (0)      +0.1 (0)     +6.5 (6)      +0.1 (0)
+top_1200      shift  +6.3 (17)    +63.4 (36)    +9.1 (14)     +9.1 (14)    -5.2 (3)      +0.1 (0)
+============  =====  ===========  ============  ============  ===========  ============  ==========
+
+Worst slack in func mode, sign-off against the flow's final report and the
+``fixed`` setup: partition setup at SS 41.5, 36.3 and 41.7 ps, hold at FF
+5.7, 6.2 and 5.7 ps; top setup at SS 39.4, 45.1 and 39.5 ps, hold at FF 5.5,
+4.7 and 5.5 ps. The layout tool's extraction gave the nets a median 11.0%
+(partition) and 10.6% (top) more capacitance than the open extractor's
+(5.9% and 8.0% in total). The top's func mode now agrees within 0.1 ps
+with joint inputs alone, because its functional port delays are read per
+corner as the flow reads them (record *Release 1.3: clock balance and hold
+recovery*).
+
 What is not met or was not checked
 ----------------------------------
 
@@ -364,10 +405,9 @@ What is not met or was not checked
 - Only routed databases were compared. The placement and clock tree stages
   time estimated wires, which no sign-off run judges, and TT was not
   compared.
-- The grade's databases were compared for release 1.2 only (section The
-  1.2 GHz grade, release 1.2). The layouts of a later release must be
-  compared again with ``make timer-correlation-1200`` after their whole
-  sign-off runs.
+- The grade's databases were compared for releases 1.2 and 1.3 (sections
+  above). The layouts of a later release must be compared again with
+  ``make timer-correlation-1200`` after their whole sign-off runs.
 - The setup was run in the layout tool only. For OpenROAD itself, sign-off's
   SDC helper warns that the timer can crash after an input delay with a
   reference pin is removed, and refuses the removal once it is loaded, so

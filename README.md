@@ -13,20 +13,30 @@ pins.
 
 ![Routed top: the west column with the staging buffers, four partitions along the north edge, the update trunk in the south band](runs/nhu_top.png)
 
-This is release 1.2, built from commit 729d130. It adds the 1.2 GHz grade
-of release 1.1: the same
-sources, outline, pins and grid, implemented again with `core_clk` at 833 ps
-as the levels `nhu_replica_1200` and `nhu_top_1200`, whose cells keep the
-names `nhu_replica` and `nhu_top` (specification, section 1.2 GHz grade).
-The grade is LVT-based, repairs hold with the kit's delay cells, keeps every
-hold cell off the lane ports and ends with a repair on the routed database
-timed as sign-off times it, and both its abstracts have release 1.0's pins
-and outline. In run `release_1.2`, from a fresh clone with an empty build
-folder and an empty home folder, `make signoff` in the sign-off command's
-release mode gave SIGNOFF PASS for all five configurations (`nhu_replica`,
-`nhu_top`, `nhu_top-underflow_block`, `nhu_replica_1200`, `nhu_top_1200`),
-the project's checks passed on every top, and `make handoff` built both
-hand-off sets (records *Release 1.2* and *1.2 GHz grade*). Release 1.1 (commit 8f89560) is release
+This is release 1.3. Its sign-off run was built from commit 8f48773 and its
+hand-off sets from commit eb7c6cc, which changes only hand-off scripts and
+documents (record *Release 1.3*). It builds the 1.2 GHz grade's layouts
+again for margin and fewer hold cells: the top's core registers take their
+clock from taps on the partitions' trunk, every repair keeps one hold margin
+of 5 ps and reads port delays per corner, and the scan chains are ordered
+again after the clock tree (record *Release 1.3: clock balance and hold
+recovery*). Each hand-off set now ships, for each level, the parasitics that
+its sign-off run extracted and timed, with Liberty views written from them.
+In run `release_1.3`, from a fresh clone with an empty build folder and an
+empty home folder, `make signoff` in the sign-off command's release mode gave
+SIGNOFF PASS for all five configurations (`nhu_replica`, `nhu_top`,
+`nhu_top-underflow_block`, `nhu_replica_1200`, `nhu_top_1200`), the
+project's checks passed on every top (the whole grade checks included), and
+`make handoff` built both hand-off sets. `signoff/pending` is empty.
+
+Release 1.2 (commit 729d130) added the 1.2 GHz grade of release 1.1: the
+same sources, outline, pins and grid, implemented again with `core_clk` at
+833 ps as the levels `nhu_replica_1200` and `nhu_top_1200`, whose cells keep
+the names `nhu_replica` and `nhu_top` (specification, section 1.2 GHz
+grade). The grade is LVT-based, repairs hold with the kit's delay cells,
+keeps every hold cell off the lane ports and ends with a repair on the
+routed database timed as sign-off times it, and both its abstracts have
+release 1.0's pins and outline. Release 1.1 (commit 8f89560) is release
 1.0 (commit 3a869fe) with one functional change made as an ECO on its routed
 top: while `ERROR.RETIRE_UNDERFLOW` is set, commits are refused, queued
 batches are discarded, a batch in progress stops and `STATUS.TABLES_LOADED`
@@ -34,23 +44,19 @@ is cleared (interface specification, section Retire underflow block). Its
 change lives in `eco/underflow_block/` as patches that `make` applies to a
 copy, and in the ECO stages of `flow/eco/`, and the 1.0 GHz levels are still
 built and signed off by `make signoff`. The outline is unchanged: partition
-122.472 by 159.3 um, die 604 by 201.5 um (121,706 um2). `signoff/pending`
-lists only the open release run and checks of release 1.3 (section Release
-1.3, in progress); no target of release 1.2 is open. The records *Release 1.2*, *1.2 GHz grade*,
-*Timer correlation*, *ECO underflow_block*, *Release 1.1* and *Release 1.0*
-in `runs/` give the details.
+122.472 by 159.3 um, die 604 by 201.5 um (121,706 um2). The records
+*Release 1.3*, *Release 1.3: clock balance and hold recovery*, *Release
+1.2*, *1.2 GHz grade*, *Timer correlation*, *Hand-off of the 1.2 GHz grade*,
+*ECO underflow_block*, *Release 1.1* and *Release 1.0* in `runs/` give the
+details.
 
-## Release 1.3, in progress
+## Release 1.3
 
-The grade's layouts are built again in this commit for margin and fewer hold
-cells (record *Release 1.3: clock balance and hold recovery*, run
-`recovery_1.3`, layouts and sign-off runs from commit fe9455c, figures
-recorded in commit 33794c2): the top's core registers take their clock from taps on the
-partitions' trunk, every repair keeps one hold margin of 5 ps and reads port
-delays per corner, and the scan chains are ordered again after the clock
-tree. Both grade levels give SIGNOFF PASS in the working tree:
+Release 1.3 against release 1.2 at the grade (run `release_1.3`, commit
+8f48773; the same layouts and figures as the working tree's run
+`recovery_1.3`, whose routed DEF files are byte for byte the release run's):
 
-| Figure | Release 1.2 (`speed_1200`, commit 729d130) | Release 1.3 layouts (`recovery_1.3`, commit fe9455c) |
+| Figure | Release 1.2 (`speed_1200`, commit 729d130) | Release 1.3 (`release_1.3`, commit 8f48773) |
 |---|---|---|
 | Partition / top / flat slack | +14.8 / +9.4, +2.9 / +5.2, +1.5 / +11.1 ps | +41.5 / +5.7, +39.4 / +5.5, +37.8 / +6.2 ps |
 | Top registers against the partitions' mean (flat, SS / FF) | +20.3 / -17.4 ps | -2.1 / -3.9 ps |
@@ -59,64 +65,67 @@ tree. Both grade levels give SIGNOFF PASS in the working tree:
 | SLVT, block and top cells | 3.57%, 1,312 | 4.20%, 1,237 |
 | Partition utilization | 54.08% | 53.03% |
 | Power at 833 ps (block) | 363.0 mW | 362.2 mW |
-
-Release 1.3 is not released yet: its run of `make signoff` in release mode
-from a fresh clone, the hand-off sets, the whole grade checks and the timer
-correlation on its databases are still to be run, so release 1.2 below stays
-the grade's release. These open items are rows of `signoff/pending`.
+| Drop at 1.25 times peak, whole block | 2.12% VDD, 2.31% VSS | 2.21% VDD, 2.31% VSS |
+| Timer correlation, judged paths | within 3.0 ps | within 0.3 ps (`timer_correlation_1.3`) |
+| Hand-off SPEF | the layout flow's own | sign-off's, tied by the DEF's checksum (the flow's had a median 11% more capacitance a net) |
 
 ## Targets and results
 
 Figures come from the runs named in the column heads (records in `runs/`).
-Run `release_1.1` was built from commit 8f89560. Run `speed_1200` is the
-grade's layouts with their whole sign-off runs, and run `release_1.2` (commit
-729d130) rebuilt every level to the same databases and met every figure of
-both columns again. Figures through an SRAM rest on
+Run `release_1.1` was built from commit 8f89560. Run `release_1.3` (commit
+8f48773) built every level from a fresh clone in release mode, gave the
+grade's column, and met every figure of the 1.0 GHz column again. Figures through an SRAM rest on
 typical-only SRAM views, and power and drop take the SRAMs at the
 specification's fixed power, so these are estimates. Slack is setup at SS
 and hold at FF.
 
-| Target | Limit | 1.0 GHz (release 1.1) | 1.2 GHz grade (`speed_1200`) |
+| Target | Limit | 1.0 GHz (release 1.1) | 1.2 GHz grade (`release_1.3`) |
 |---|---|---|---|
-| Core clock | 1.0 GHz, and 833 ps for the grade, at SS, 5% OCV, 30 ps setup and 10 ps hold uncertainty | partition +83.6 / +2.8 ps, ECO's top +91.7 / +8.5 ps, flat +74.5 / +12.9 ps | partition +14.8 / +9.4 ps, top +2.9 / +5.2 ps, flat +1.5 / +11.1 ps |
+| Core clock | 1.0 GHz, and 833 ps for the grade, at SS, 5% OCV, 30 ps setup and 10 ps hold uncertainty | partition +83.6 / +2.8 ps, ECO's top +91.7 / +8.5 ps, flat +74.5 / +12.9 ps | partition +41.5 / +5.7 ps, top +39.4 / +5.5 ps, flat +37.8 / +6.2 ps |
 | Ring clock | 250 MHz, asynchronous | crossings listed and passed; flat met | crossings listed and passed; flat met |
 | Throughput | 8 lookups per cycle for the block | 8.000 | 8.000 at 833 ps (9.6 G lookups a second) |
 | Latency | at most 12 cycles | 8 | 8 |
-| Clock insertion and skew | 600 ps and 100 ps, at SS and FF | 451 / 51 ps SS, 326 / 73 ps FF (flat) | 465 / 60 ps SS, 319 / 61 ps FF (flat) |
-| SLVT share | at most 25% of cells | 1.78% partition, 4.27% top, 2.34% block | 2.28% partition, 8.21% top, 3.57% block (LVT base) |
+| Clock insertion and skew | 600 ps and 100 ps, at SS and FF | 451 / 51 ps SS, 326 / 73 ps FF (flat) | 436 / 54 ps SS, 311 / 40 ps FF (flat) |
+| SLVT share | at most 25% of cells | 1.78% partition, 4.27% top, 2.34% block | 2.43% partition, 12.02% top, 4.20% block (LVT base) |
 | Outline | at most 19,510 um2 (partition) and 121,706 um2 (top), locked goals | 19,509.79 and 121,706 um2 | the same outline |
-| Partition utilization and shape | 54%, about 1.3 times taller than wide | 54.0% routed, 122.472 by 159.3 um (1.30) | 54.08% routed, same outline |
+| Partition utilization and shape | 54%, about 1.3 times taller than wide | 54.0% routed, 122.472 by 159.3 um (1.30) | 53.03% routed, same outline |
 | Channels | at most 12 um | 11.88 um | 11.88 um |
 | Pins | lanes north, retire south, ring west | held by both floorplan checks; abstract equals release 1.0's | release 1.0's pins exactly in both abstracts; no cell but the port buffer on the 208 lane inputs |
 | Layers | partition M6, top M7, M8 and M9 power | held by sign-off's routing check | held by sign-off's routing check |
-| Static IR drop | 3% per rail at 1.25 times peak (1.9% top, 0.5% partition at peak) | top 1.29%, partition 0.26% at peak; whole 1.77% VDD, 1.93% VSS at 1.25 times peak | top 1.54%, partition 0.31% at peak; whole 2.12% VDD, 2.31% VSS at 1.25 times peak |
-| Power (workload) | none | 303.5 mW block, 70.2 mW partition | 363.0 mW block, 84.0 mW partition |
+| Static IR drop | 3% per rail at 1.25 times peak (1.9% top, 0.5% partition at peak) | top 1.29%, partition 0.26% at peak; whole 1.77% VDD, 1.93% VSS at 1.25 times peak | top 1.54%, partition 0.31% at peak; whole 2.21% VDD, 2.31% VSS at 1.25 times peak |
+| Power (workload) | none | 303.5 mW block, 70.2 mW partition | 362.2 mW block, 83.9 mW partition |
 | DRC | no error | 0 at every level, on sign-off's sampled windows | 0 at both levels, on sampled windows |
 | Mutants and coverage | 26 of 30 and 14 of 20 | partition 30 and 19, ECO top 29 and 20; 99.5% lines, 99.3% branches | the same, at 833 ps |
 | Timing exceptions | each with its reason | 2 in the partition, 21 in the top over 5,338 endpoints | the same exceptions, bounds at 833 ps |
-| Cells | about 20,000 per partition, 15,000 at the top | 9,175 and 6,217 logic cells synthesized; 13,006 and 15,117 routed | 9,335 and 6,009 synthesized; 14,446 and 15,987 routed |
+| Cells | about 20,000 per partition, 15,000 at the top | 9,175 and 6,217 logic cells synthesized; 13,006 and 15,117 routed | 9,335 and 6,006 logic cells synthesized; 11,400 and 10,287 routed |
 | SRAMs | 34 | 34 (`BANKS` = 2) | 34 |
 | ECO | its own ceilings, nothing moved | 348 cells added, 182 removed, 0 moved or resized, 766 nets rerouted of at most 800 | not an ECO: a full implementation |
-| Sign-off | SIGNOFF PASS at every level | PASS for `nhu_replica`, `nhu_top` and `nhu_top-underflow_block`, release mode | PASS for `nhu_replica_1200` and `nhu_top_1200` |
+| Sign-off | SIGNOFF PASS at every level | PASS for `nhu_replica`, `nhu_top` and `nhu_top-underflow_block`, release mode | PASS for `nhu_replica_1200` and `nhu_top_1200`, release mode |
 
 Three kinds of figure meet their limits as estimates only: timing through
-the SRAMs, whose views are typical only (at the grade, SRAM paths keep their
-margin also with the kit's TT-to-SS factor of 1.42 on the SRAM arcs), power
+the SRAMs, whose views are typical only (at the grade's release 1.2 layouts, run `speed_1200`, SRAM paths kept
+their margin also with the kit's TT-to-SS factor of 1.42 on the SRAM arcs;
+that listing was not made again on release 1.3's layouts), power
 and drop, which take the SRAMs at a fixed power, and DRC, which sign-off runs
 on sampled windows. The cell counts stay well below the plan's estimates,
 and no logic was added to reach them.
 
-What stays open: the release run of release 1.3 (section above), and no
-target or sign-off item of release 1.2. These limits stay and are
-written down in the records: the grade's margins are thin (+1.5 ps of setup
-in flat timing, +2.9 ps of setup and +5.2 ps of hold at the top, +9.4 ps of
-hold in the partition), the
-release's hold margins are thin too (+2.8 ps in the partition, +8.5 ps at
-the top), the SRAM views are typical only, DRC runs on sampled windows, the
-kit has no antenna rules, and the 1.0 GHz levels are mostly RVT although the
-plan names LVT as the base. The release 1.1 function cannot undo the harm of
-a single false retire, which is done before the underflow is seen (interface
-specification, section Retire underflow block).
+What stays open, each written down in the records with its figure: at the
+grade's top, 268 hold cells on the staging SRAMs' write data keep 35 to 44 ps
+of hold at sign-off, well beyond the 5 ps margin, because they were placed at
+the clock tree stage while the ring interface's clock gate stood 16 ps from
+its target; the top's two small clock taps run 10 to 12 ps before the
+partitions at FF although the mean is within 4 ps; the hand-off's numeric
+SDC at FF reads `scan_out[0]` at -0.5 ps of hold, against +5.5 ps at
+sign-off, because numbers carry no common clock path credit; the 1.0 GHz
+levels keep thin hold margins (+2.8 ps in the partition, +8.5 ps at the
+ECO's top) with 2,326 and 4,918 hold cells, and are mostly RVT although the
+plan names LVT as the base; the SRAM views are typical only, DRC runs on
+sampled windows, the kit has no antenna rules, and the cell counts stay
+below the plan's estimates. No target or sign-off item is open. The release
+1.1 function cannot undo the harm of a single false retire, which is done
+before the underflow is seen (interface specification, section Retire
+underflow block).
 
 ## Hand-off
 
@@ -124,8 +133,9 @@ specification, section Retire underflow block).
 grade: release 1.1 in `build/handoff` and the 1.2 GHz grade in
 `build/handoff_1200`, each with folders `nhu_top` and `nhu_replica`. A set
 holds GDS (the top with its partition merged, and the partition alone), LEF
-abstracts, Liberty at SS, TT and FF, the routed netlists, SPEF,
-self-contained SDC by mode and corner, the drop maps of both rails at 1.25
+abstracts, Liberty at SS, TT and FF, the routed netlists, the SPEF that
+each level's sign-off run extracted and timed (the Liberty views are written
+from it), self-contained SDC by mode and corner, the drop maps of both rails at 1.25
 times peak with their tile figures, and a manifest that names the grade and
 gives the commit and a checksum of every file. Each view is read back before
 the manifest is written, each top's abstract is checked against its own and

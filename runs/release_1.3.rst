@@ -200,6 +200,15 @@ image-routed-replica-1200``), and ``runs/checks_1200_ir_*.png`` by its
 ``make grade-checks``. The 1.0 GHz drop maps came out equal to the committed
 ones.
 
+CI
+--
+
+``.ci/run`` ran in a fresh clone of commit 63e3e12 (this record's first
+commit) with an empty build folder and an empty home folder and passed in
+11 min 45 s. ``.ci/run`` and the Makefile did not change in release 1.3's
+last commits; the included ``tools/handoff.mk`` and
+``scripts/correlation.mk`` did, and this run parsed and ran them.
+
 What was not run
 ----------------
 

@@ -66,8 +66,8 @@ Release 1.3 against release 1.2 at the grade (run `release_1.3`, commit
 | Partition utilization | 54.08% | 53.03% |
 | Power at 833 ps (block) | 363.0 mW | 362.2 mW |
 | Drop at 1.25 times peak, whole block | 2.12% VDD, 2.31% VSS | 2.21% VDD, 2.31% VSS |
-| Timer correlation, judged paths | within 3.0 ps | within 0.3 ps (`timer_correlation_1.3`) |
-| Hand-off SPEF | the layout flow's own | sign-off's, tied by the DEF's checksum (the flow's had a median 11% more capacitance a net) |
+| Timer correlation, judged paths | within 3.0 ps (`timer_correlation_1200`, commit 0d14a9a) | within 0.3 ps (`timer_correlation_1.3`, commit cf7e72e, on databases byte-equal to the release run's) |
+| Hand-off SPEF | the layout flow's own | sign-off's, tied by the DEF's checksum (`release_1.3`, hand-off at commit eb7c6cc: the flow's had a median 11% more capacitance a net) |
 
 ## Targets and results
 

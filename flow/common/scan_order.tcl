@@ -192,6 +192,8 @@ set clock_of [dict create]
 set sums [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
+  # spare flops stand on no chain
+  if {[string match spare_* [$inst getName]]} continue
   set leaf [[[$inst findITerm CLK] getNet] getName]
   dict set leaf_of [$inst getName] $leaf
   foreach corner {slow fast} {

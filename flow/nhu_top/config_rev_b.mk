@@ -1,0 +1,50 @@
+# Revision B of the 1.0 GHz top: the whole flow again from the patched
+# sources, with the 1.2 GHz grade's clock, hold and scan settings at 1.0 ns,
+# revision B's partition, and spare groups placed after global placement.
+NHU_REPLICA_VIEWS ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)/build/replica_rev_b/views
+export NHU_REPLICA_GDS ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)/build/replica_rev_b/final/nhu_replica.gds
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export SDC_FILE = $(NHU_ROOT)/constraints/nhu_top_rev_b_func.sdc
+export NHU_TOP_SDC = $(SDC_FILE)
+export SYNTH_NETLIST_FILES = $(NHU_ROOT)/build/top_rev_b/synth/nhu_top.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# RVT base, with LVT and SLVT where RVT is short
+NHU_VT = RVT LVT SLVT
+
+# Lane hold is repaired inside the partition, so no hold cell stands between
+# a lane port and its partition pin.
+export LANE_HOLD_CHAINS = 0
+
+# port buffers and the scan output hold buffers in LVT, as the lane input
+# hold budget assumes
+export PORT_BUFFER_VT = L
+
+# The delay cells HB1xp67 to HB4xp67 serve hold repair.
+override export DONT_USE_CELLS = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# The core registers hang on taps of the trunk beside the partition pins.
+export TOP_TRUNK_TAPS = 1
+
+# Repair reads port delays from each corner's own reference, as sign-off
+# does, and keeps one hold margin over sign-off's requirement at every stage.
+export NHU_PLAIN_PORT_DELAYS = 1
+export NHU_TIMING_SDC = $(SDC_FILE)
+export NHU_TIMING_TOOL_TCL = $(NHU_ROOT)/tools/timing_setup_tool.tcl
+export HOLD_SLACK_MARGIN = 5
+export NHU_REPAIR_TOOL_TCL = $(NHU_ROOT)/tools/repair_tool.tcl
+
+# scan outputs take their hold cells from repair like any other port
+export SCAN_OUT_HOLD_BUFFERS = 0
+
+# scan chains ordered again after the clock tree
+export SCAN_ORDER_AFTER_TREE = 1
+
+# Spare groups from the committed table, placed and fixed after global
+# placement and scan stitching (specification, section Revision B, spare
+# groups). The table is written by make spare-table-top-rev-b.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP)/post_global_place_rev_b.tcl
+export POST_RESIZE_TCL = $(NHU_ROOT)/flow/rev_b/post_resize.tcl
+export NHU_SPARES_TCL = $(NHU_ROOT)/flow/spares/spares.tcl
+export NHU_SPARES_TABLE = $(FLOW_TOP)/spares_rev_b.tsv

@@ -10,6 +10,7 @@ include scripts/checks.mk
 -include tools/eco.mk
 -include tools/handoff.mk
 -include tools/grade.mk
+-include tools/rev_b.mk
 -include scripts/grade_checks.mk
 -include scripts/correlation.mk
 include scripts/docs.mk

@@ -49,7 +49,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth $(TOP_NETLIST) $(TOP_CONFIG) $(TOP_LA
   $(addprefix $(NHU_ROOT)/flow/nhu_top/,post_floorplan.tcl floorplan.tcl pins.tcl pdn.tcl bumps.tcl post_pdn.tcl)
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan $(TOP_REPLICA_FAST_LIB) $(NHU_ROOT)/flow/common/post_resize.tcl \
   $(NHU_ROOT)/flow/common/post_detail_place.tcl \
-  $(addprefix $(NHU_ROOT)/flow/nhu_top/,scan_stitch.tcl post_global_place.tcl post_detail_place.tcl)
+  $(addprefix $(NHU_ROOT)/flow/nhu_top/,scan_stitch.tcl post_global_place.tcl post_detail_place.tcl) $(TOP_PLACE_EXTRA)
 TOP_IR_INPUTS = $(NHU_ROOT)/scripts/ir_bare_grid.tcl $(TOP_CONFIG) $(NHU_ROOT)/flow/common/tapcell.tcl \
   $(TOP_IR_PDN) $(TOP_IR_REPLICA_LEF) $(addprefix $(NHU_ROOT)/flow/nhu_top/,floorplan.tcl bumps.tcl)
 

@@ -48,3 +48,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_TOP)/post_global_place_rev_b.tcl
 export POST_RESIZE_TCL = $(NHU_ROOT)/flow/rev_b/post_resize.tcl
 export NHU_SPARES_TCL = $(NHU_ROOT)/flow/spares/spares.tcl
 export NHU_SPARES_TABLE = $(FLOW_TOP)/spares_rev_b.tsv
+
+# The staging buffers' inputs are repaired for hold after global routing,
+# once the ring interface's clock gate stands where the tree put it.
+export STAGING_HOLD_AT_GLOBAL_ROUTE = 1

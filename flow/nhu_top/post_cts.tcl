@@ -351,7 +351,22 @@ estimate_parasitics -placement
 if {[info exists ::env(NHU_REPAIR_TOOL_TCL)]} {
   source $::env(NHU_REPAIR_TOOL_TCL)
 }
+
+# With STAGING_HOLD_AT_GLOBAL_ROUTE the staging buffers' inputs are left to
+# the repair after global routing. Their write data comes from registers
+# behind the ring interface's clock gate, and hold cells added here were
+# sized against the gate's estimated arrival and kept 35 to 44 ps too much.
+set staging_inputs {}
+if {[info exists ::env(STAGING_HOLD_AT_GLOBAL_ROUTE)] && $::env(STAGING_HOLD_AT_GLOBAL_ROUTE)} {
+  set staging_inputs [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] \
+    -filter "direction == input && name != clk"]
+  set_false_path -hold -to $staging_inputs
+}
 repair_timing_helper
+if {[llength $staging_inputs]} {
+  unset_path_exceptions -hold -to $staging_inputs
+  utl::info FLW 197 "[llength $staging_inputs] staging buffer inputs left to the repair after global routing"
+}
 
 # The core scan outputs are timed from the mean register arrival. Across both
 # levels that mean is set by the partitions' registers, which the FF corner

@@ -1,14 +1,15 @@
 # The spare groups' table of a level, from its floorplan database.
 #
-# Anchors stand on a square grid of SPARE_PITCH um over the core. Each group
+# Anchors stand on every other point of a square grid of SPARE_PITCH um over
+# the core, a checkerboard, so that each covers a diamond. Each group
 # is packed around its anchor into free row space: no cell on a macro, tap,
 # blockage or another spare, and none under a strap pair of
 # SPARE_STRAP_LAYER, whose vias reach down to the rails. Once the grid is
 # placed, every free row point that lies more than SPARE_REACH um
 # (Manhattan) from the centre of every group gets a group of its own, until
-# none is left. With SPARE_SKIP_ABOVE_BLOCKS, rows beside and above the
-# hardened blocks (the top's strip of lane port buffers) take no group and
-# need none.
+# none is left. With SPARE_SKIP_ABOVE_BLOCKS, the band of the hardened
+# blocks with the strip above them (the top's lane port buffers) takes no
+# group and needs none.
 #
 #   SPARE_DB=2_floorplan.odb SPARE_TABLE=out.tsv SPARE_PITCH=26 SPARE_REACH=30
 #   SPARE_STRAP_LAYER=M5 SPARE_LEVEL=name [SPARE_SKIP_ABOVE_BLOCKS=1]
@@ -41,6 +42,8 @@ foreach inst [$block getInsts] {
     if {$block_bottom eq "" || [$box yMin] < $block_bottom} {
       set block_bottom [$box yMin]
     }
+    if {![info exists block_west] || [$box xMin] < $block_west} { set block_west [$box xMin] }
+    if {![info exists block_east] || [$box xMax] > $block_east} { set block_east [$box xMax] }
   }
 }
 foreach blockage [$block getBlockages] {
@@ -82,12 +85,16 @@ proc subtract {intervals lo hi} {
   return $out
 }
 
+# the blocks' band, the strip above them and the channels between them
+if {$skip_above} {
+  lappend obstacles [list $block_west $block_bottom $block_east [[$block getDieArea] yMax]]
+}
+
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y1 [$box yMin]
   set y2 [$box yMax]
-  if {$skip_above && $y2 > $block_bottom} continue
   set free [list [$box xMin] [$box xMax]]
   foreach obstacle $obstacles {
     lassign $obstacle ox1 oy1 ox2 oy2
@@ -174,13 +181,14 @@ proc group_centre {cells} {
 
 set groups {}
 proc try_group {ax ay limit} {
-  global groups row_free
+  global groups row_free saved_free
   foreach {w k} {4000 4 8000 8 16000 16} {
     set packed [pack_group $ax $ay $w $k]
     if {$packed eq ""} continue
     lassign $packed cells free
     lassign [group_centre $cells] cx cy
     if {abs($cx - $ax) + abs($cy - $ay) > $limit} { return 0 }
+    set ::saved_free $row_free
     set row_free $free
     lappend groups [list $ax $ay $cells $cx $cy]
     return 1
@@ -188,46 +196,92 @@ proc try_group {ax ay limit} {
   return 0
 }
 
+# Diamonds of one pitch's Manhattan radius tile the plane when their centres
+# take every other point of a square grid of that pitch.
 set core [$block getCoreArea]
+set line 0
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+  set x [expr {[$core xMin] + $pitch / 2 + ($line % 2) * $pitch}]
+  for {} {$x < [$core xMax]} {incr x [expr {2 * $pitch}]} {
     try_group $x $y [expr {$pitch / 2}]
   }
+  incr line
 }
 set grid_groups [llength $groups]
 
-# Every free row point within reach of a group: sample each row's free space
-# (as the floorplan left it) every um, and add a group at the first point
-# that lies beyond reach, until none is left.
-set step $dbu
-for {set round 0} {$round < 200} {incr round} {
-  set uncovered {}
-  for {set i 0} {$i < [llength $rows] && $uncovered eq ""} {incr i} {
-    lassign [lindex $rows $i] y h
-    set py [expr {$y + $h / 2}]
-    foreach {a b} [lindex $start_free $i] {
-      for {set px [expr {$a + $step / 2}]} {$px < $b} {incr px $step} {
-        set near 0
-        foreach group $groups {
-          lassign $group ax ay cells cx cy
-          if {abs($px - $cx) + abs($py - $cy) <= $reach} { set near 1; break }
-        }
-        if {!$near} { set uncovered [list $px $py]; break }
+# Every free row point within reach of a group: each row's free space, as
+# the floorplan left it, is sampled every um. While a point is left beyond
+# reach, a group goes in at the anchor near it that brings the most points
+# within reach.
+set uncovered {}
+for {set i 0} {$i < [llength $rows]} {incr i} {
+  lassign [lindex $rows $i] y h
+  set py [expr {$y + $h / 2}]
+  foreach {a b} [lindex $start_free $i] {
+    for {set px [expr {$a + $dbu / 2}]} {$px < $b} {incr px $dbu} {
+      set near 0
+      foreach group $groups {
+        lassign $group ax ay cells cx cy
+        if {abs($px - $cx) + abs($py - $cy) <= $reach} { set near 1; break }
       }
-      if {$uncovered ne ""} break
+      if {!$near} { lappend uncovered [list $px $py] }
     }
   }
-  if {$uncovered eq ""} break
-  lassign $uncovered px py
-  if {![try_group $px $py [expr {$reach / 2}]]} {
+}
+set sampled [llength $uncovered]
+
+set offsets {}
+for {set dx -24} {$dx <= 24} {incr dx 3} {
+  for {set dy -24} {$dy <= 24} {incr dy 3} {
+    if {abs($dx) + abs($dy) <= 24} { lappend offsets [list [expr {$dx * $dbu}] [expr {$dy * $dbu}]] }
+  }
+}
+set count_reach [expr {$reach - 2 * $dbu}]
+for {set round 0} {[llength $uncovered] && $round < 200} {incr round} {
+  lassign [lindex $uncovered 0] px py
+  set ranked {}
+  foreach offset $offsets {
+    lassign $offset dx dy
+    set ax [expr {$px + $dx}]
+    set ay [expr {$py + $dy}]
+    set gain 0
+    foreach point $uncovered {
+      lassign $point qx qy
+      if {abs($qx - $ax) + abs($qy - $ay) <= $count_reach} { incr gain }
+    }
+    lappend ranked [list $gain $ax $ay]
+  }
+  set placed 0
+  foreach entry [lsort -integer -decreasing -index 0 $ranked] {
+    lassign $entry gain ax ay
+    if {[try_group $ax $ay [expr {$reach / 2}]]} {
+      lassign [lindex $groups end] ax ay cells cx cy
+      if {abs($px - $cx) + abs($py - $cy) > $reach} {
+        set groups [lrange $groups 0 end-1]
+        set row_free $saved_free
+        continue
+      }
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
     puts "FAIL: no room for a group near ([expr {$px / double($dbu)}], [expr {$py / double($dbu)}])"
     exit 1
   }
+  lassign [lindex $groups end] ax ay cells cx cy
+  set left {}
+  foreach point $uncovered {
+    lassign $point qx qy
+    if {abs($qx - $cx) + abs($qy - $cy) > $reach} { lappend left $point }
+  }
+  set uncovered $left
 }
-if {$uncovered ne ""} {
-  puts "FAIL: free row space still beyond reach after 200 added groups"
+if {[llength $uncovered]} {
+  puts "FAIL: [llength $uncovered] free row points still beyond reach after 200 added groups"
   exit 1
 }
+puts "reach: $sampled of the sampled row points beyond the grid's groups, all within reach now"
 
 set out [open $::env(SPARE_TABLE) w]
 puts $out "# Spare groups of $::env(SPARE_LEVEL): generated by flow/spares/spare_grid.tcl from the"

@@ -103,13 +103,19 @@ cts-replica: $(REPLICA_RESULTS)/4_cts.odb
 $(REPLICA_RESULTS)/4_cts.odb: $(REPLICA_RESULTS)/3_place.odb $(REPLICA_STAMPS)/cts
 	$(REPLICA_ORFS) do-4_1_cts do-4_cts
 
+# Equivalence gates: a stage named in REPLICA_EQUIV_GATES (4_cts after the
+# scan order, 5_route after the last repair) is proven before the next
+# stage starts.
+REPLICA_EQUIV_GATES ?=
+replica-gate = $(if $(filter $(1),$(REPLICA_EQUIV_GATES)),$(REPLICA_EQUIV)/$(1).txt)
+
 # global route with repair at both corners, detailed route, fill cells
 .PHONY: grt-replica route-replica final-replica
 grt-replica: $(REPLICA_RESULTS)/5_1_grt.odb
 route-replica: $(REPLICA_RESULTS)/5_route.odb
 final-replica: $(REPLICA_FINAL)/nhu_replica.gds
 
-$(REPLICA_RESULTS)/5_1_grt.odb: $(REPLICA_RESULTS)/4_cts.odb
+$(REPLICA_RESULTS)/5_1_grt.odb: $(REPLICA_RESULTS)/4_cts.odb $(call replica-gate,4_cts)
 	$(REPLICA_ORFS) do-5_1_grt
 
 $(REPLICA_RESULTS)/5_route.odb: $(REPLICA_RESULTS)/5_1_grt.odb $(if $(REPLICA_ROUTE_ECO),$(ROUTE_ECO_SCRIPTS))
@@ -151,7 +157,7 @@ define route-eco
 endef
 
 # final database, extraction and the merged GDS, copied where sign-off reads them
-$(REPLICA_FINAL)/nhu_replica.gds: $(REPLICA_RESULTS)/5_route.odb
+$(REPLICA_FINAL)/nhu_replica.gds: $(REPLICA_RESULTS)/5_route.odb $(call replica-gate,5_route)
 	$(REPLICA_ORFS) do-finish do-gds
 	@mkdir -p $(REPLICA_FINAL)
 	cp $(REPLICA_RESULTS)/6_final.def $(REPLICA_FINAL)/nhu_replica.def
@@ -177,20 +183,40 @@ check-constraints:
 	    OPENROAD_ARGS="-exit -no_splash $(NHU_ROOT)/flow/common/check_constraints.tcl" || exit 1; \
 	done
 
-# equivalence of the netlist after global placement with the RTL, scan held
-# off; EQUIV_STAGE=6_final proves the routed netlist, after the repairs that
+# Equivalence of a stage's netlist with the RTL, scan held off: $(1) the
+# database, $(2) the folder, $(3) the stage, $(4) the report, $(5) the
+# design's options. A failed proof leaves its report as STAGE.failed.txt.
+# EQUIV_EDIT names a script that edits a copy of the database first, for a
+# bad input.
+EQUIV_EDIT ?=
+EQUIV_THREADS ?= 4
+
+define equiv-proof
+	@mkdir -p $(2)
+	rm -f $(4) $(4:.txt=.failed.txt)
+	$(if $(EQUIV_EDIT),EDIT_DB=$(1) EDIT_SCRIPT=$(abspath $(EQUIV_EDIT)) EDIT_OUT=$(2)/$(3)_edited.odb $(LAYPNR) -exit -no_splash $(NHU_ROOT)/scripts/edit_db_copy.tcl > $(2)/$(3)_edit.log 2>&1 || { tail -5 $(2)/$(3)_edit.log; exit 1; })
+	CHECK_DB=$(if $(EQUIV_EDIT),$(2)/$(3)_edited.odb,$(1)) NETLIST_OUT=$(2)/$(3).v \
+	  $(LAYPNR) -exit -no_splash $(NHU_ROOT)/flow/common/write_netlist.tcl > $(2)/$(3)_write.log 2>&1
+	python3 $(NHU_ROOT)/tools/equiv.py $(5) --netlist $(2)/$(3).v --name $(3) \
+	  --work $(2)/run_$(3) --report $(4:.txt=.failed.txt) && mv $(4:.txt=.failed.txt) $(4)
+endef
+
+REPLICA_EQUIV_OPTIONS = --top nhu_replica --rtl $(REPLICA_RTL) --libs $(NHU_SLOW_LIBS) $(NHU_MACRO_LIBS) \
+  --stages $(REPLICA_SYNTH)/stages --threads $(EQUIV_THREADS) --wall 600
+
+# equivalence of the netlist after global placement with the RTL;
+# EQUIV_STAGE=6_final proves the routed netlist, after the repairs that
 # follow the clock tree
 EQUIV_STAGE ?= 3_3_place_gp
 EQUIV_NAME = $(if $(filter 3_3_place_gp,$(EQUIV_STAGE)),placed,$(EQUIV_STAGE))
 
 .PHONY: equiv-replica
 equiv-replica: $(REPLICA_RESULTS)/$(EQUIV_STAGE).odb
-	@mkdir -p $(REPLICA_EQUIV)
-	CHECK_DB=$(REPLICA_RESULTS)/$(EQUIV_STAGE).odb NETLIST_OUT=$(REPLICA_EQUIV)/$(EQUIV_NAME).v \
-	  $(LAYPNR) -exit -no_splash $(NHU_ROOT)/flow/common/write_netlist.tcl > $(REPLICA_EQUIV)/write.log 2>&1
-	python3 $(NHU_ROOT)/tools/equiv.py --top nhu_replica --netlist $(REPLICA_EQUIV)/$(EQUIV_NAME).v \
-	  --rtl $(REPLICA_RTL) --libs $(NHU_SLOW_LIBS) $(NHU_MACRO_LIBS) --stages $(REPLICA_SYNTH)/stages \
-	  --work $(REPLICA_EQUIV)/run_$(EQUIV_NAME) --threads $(NUM_CORES) --wall 600
+	$(call equiv-proof,$<,$(REPLICA_EQUIV),$(EQUIV_NAME),$(REPLICA_EQUIV)/$(EQUIV_NAME).txt,$(REPLICA_EQUIV_OPTIONS))
+
+# equivalence gates of the stages in REPLICA_EQUIV_GATES
+$(REPLICA_EQUIV)/%.txt: $(REPLICA_RESULTS)/%.odb
+	$(call equiv-proof,$<,$(REPLICA_EQUIV),$*,$@,$(REPLICA_EQUIV_OPTIONS))
 
 # CI: the partition through placement, its checks, then equivalence
 .PHONY: ci-flow

@@ -101,12 +101,19 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 
+# Equivalence gates: a stage named in TOP_EQUIV_GATES (4_cts after the scan
+# order, 5_route after the last repair) is proven before the next stage
+# starts, with the partitions as boxes on both sides.
+TOP_EQUIV ?= $(TOP_BUILD)/equiv
+TOP_EQUIV_GATES ?=
+top-gate = $(if $(filter $(1),$(TOP_EQUIV_GATES)),$(TOP_EQUIV)/$(1).txt)
+
 # global route, judged before anything further: overflow and slack
 .PHONY: grt-top route-top
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 route-top: $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call top-gate,4_cts)
 	$(TOP_ORFS) do-5_1_grt
 	@grep -h "GRT-0096\|overflow" $(TOP_BUILD)/orfs/logs/asap7/nhu_top/base/5_1_grt.log | tail -3
 
@@ -123,8 +130,23 @@ endif
 .PHONY: final-top
 final-top: $(TOP_RESULTS)/6_final.def
 
-$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb $(call top-gate,5_route)
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# Equivalence of the top's netlist with the RTL, scan held off. The netlist
+# holds the partitions as macros and the reference keeps them as boxes, so
+# the two are compared at the partitions' pins.
+TOP_EQUIV_OPTIONS = --top nhu_top --rtl $(TOP_RTL) --libs $(NHU_SLOW_LIBS) $(NHU_LIB_DIR)/fakeram_256x128.lib \
+  --stages $(TOP_SYNTH)/stages --clocks core_clk ring_clk --blackboxes nhu_replica --threads $(EQUIV_THREADS) --wall 900
+TOP_EQUIV_STAGE ?= 6_final
+
+.PHONY: equiv-top
+equiv-top: $(TOP_RESULTS)/$(TOP_EQUIV_STAGE).odb
+	$(call equiv-proof,$<,$(TOP_EQUIV),$(TOP_EQUIV_STAGE),$(TOP_EQUIV)/$(TOP_EQUIV_STAGE).txt,$(TOP_EQUIV_OPTIONS))
+
+# equivalence gates of the stages in TOP_EQUIV_GATES
+$(TOP_EQUIV)/%.txt: $(TOP_RESULTS)/%.odb
+	$(call equiv-proof,$<,$(TOP_EQUIV),$*,$@,$(TOP_EQUIV_OPTIONS))
 
 # GDS with the partitions' own layout merged in, and the files that sign-off reads
 TOP_FINAL = $(TOP_BUILD)/final

@@ -16,7 +16,11 @@ REV_B_SPARES_TCL = $(NHU_ROOT)/flow/spares/spares.tcl
 REV_B_REPLICA_SPARES = $(NHU_ROOT)/flow/nhu_replica/spares_rev_b.tsv
 REV_B_TOP_SPARES = $(NHU_ROOT)/flow/nhu_top/spares_rev_b.tsv
 
-REV_B_REPLICA_VARS = NHU_VT="$(REV_B_VT)" REPLICA_ROUTE_ECO=1 \
+# Both levels are proven equal to their sources after the scan order (in the
+# clock tree stage) and after the last repair, before the flow goes on.
+REV_B_EQUIV_GATES = 4_cts 5_route
+
+REV_B_REPLICA_VARS = NHU_VT="$(REV_B_VT)" REPLICA_ROUTE_ECO=1 REPLICA_EQUIV_GATES="$(REV_B_EQUIV_GATES)" \
   ROUTE_ECO_HOLD_KEEP=$(REV_B_REPLICA_HOLD) ROUTE_ECO_HOLD_MARGIN=$(REV_B_REPLICA_HOLD) REPLICA_BUILD=$(REV_B_REPLICA_BUILD) \
   REPLICA_CONFIG=$(REV_B_REPLICA_CONFIG) \
   REPLICA_SDC=$(NHU_ROOT)/constraints/nhu_replica_rev_b_func.sdc \
@@ -25,7 +29,7 @@ REV_B_REPLICA_VARS = NHU_VT="$(REV_B_VT)" REPLICA_ROUTE_ECO=1 \
   REPLICA_IMAGE=$(NHU_ROOT)/runs/nhu_replica_rev_b_placed.png \
   REPLICA_ROUTED_IMAGE=$(NHU_ROOT)/runs/nhu_replica_rev_b_routed.png
 
-REV_B_TOP_VARS = NHU_VT="$(REV_B_VT)" TOP_ROUTE_ECO=1 \
+REV_B_TOP_VARS = NHU_VT="$(REV_B_VT)" TOP_ROUTE_ECO=1 TOP_EQUIV_GATES="$(REV_B_EQUIV_GATES)" \
   ROUTE_ECO_HOLD_KEEP=$(REV_B_TOP_HOLD) ROUTE_ECO_HOLD_MARGIN=$(REV_B_TOP_HOLD) TOP_BUILD=$(REV_B_TOP_BUILD) \
   TOP_CONFIG=$(REV_B_TOP_CONFIG) \
   TOP_SDC=$(NHU_ROOT)/constraints/nhu_top_rev_b_func.sdc \

@@ -12,6 +12,7 @@ include scripts/checks.mk
 -include tools/grade.mk
 -include tools/rev_b.mk
 -include scripts/grade_checks.mk
+-include scripts/rev_b_checks.mk
 -include scripts/correlation.mk
 include scripts/docs.mk
 

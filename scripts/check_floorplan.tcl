@@ -279,10 +279,12 @@ proc loads_through_buffers {net} {
   return $found
 }
 
+# spare flops stay out of every chain
 set flops {}
 set plain {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDF* $master]} {
     dict set flops [$inst getName] 0
   } elseif {[regexp {^DFF} $master]} {
@@ -309,6 +311,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     if {$next eq "done" || $next eq ""} break
     set name [$next getName]
+    if {[string match spare_* $name]} {
+      lappend broken "chain $chain passes spare $name"
+      break
+    }
     if {![dict exists $flops $name] || [dict get $flops $name]} {
       lappend broken "chain $chain meets $name again"
       break

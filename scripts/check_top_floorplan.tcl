@@ -231,9 +231,10 @@ proc clock_port {inst} {
   return ""
 }
 
+# spare flops stay out of every chain
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set flops [$inst getName] [clock_port $inst]
   }
 }
@@ -267,6 +268,10 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
       continue
     }
     set last [$inst getName]
+    if {[string match spare_* $last]} {
+      lappend broken "chain $chain passes spare $last"
+      break
+    }
     if {[dict exists $seen $last] || [dict get $flops $last] ne $domain} {
       lappend broken "chain $chain meets $last"
       break
@@ -296,7 +301,7 @@ check scan_chains [expr {[llength $broken] == 0 && $outside == 0 && $spread <= 1
 # scan_en reaches every scan flop and the test enable of every clock gate
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set gates [$inst getName] 1
   }
 }

@@ -103,6 +103,9 @@ foreach head $heads {
       fail "chain $chain branches after [$net getName]"
     }
     set flop [lindex $next 0]
+    if {[string match spare_* [$flop getName]]} {
+      fail "spare flop [$flop getName] is on chain $chain"
+    }
     dict set visited [$flop getName] 1
     puts $report "$chain [$flop getName]"
     incr length
@@ -119,9 +122,10 @@ foreach head $heads {
 }
 close $report
 
+# spare flops stay out of every chain
 set flops 0
 foreach inst [$block getInsts] {
-  if {[string match "SDF*" [[$inst getMaster] getName]]} {
+  if {[string match "SDF*" [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr flops
   }
 }

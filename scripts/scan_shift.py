@@ -252,6 +252,8 @@ def prepare(arguments):
                 continue
             if len(fields) != 2 or not fields[0].isdigit() or int(fields[0]) >= arguments.chains:
                 fail(f"{report}: cannot read '{line}'")
+            if fields[1].startswith("spare_"):
+                fail(f"{report}: spare flop {fields[1]} is on chain {fields[0]}")
             seen[int(fields[0])] += 1
         for chain in range(arguments.chains):
             lengths[chain] += copies * seen[chain]

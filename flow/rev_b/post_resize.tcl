@@ -31,8 +31,10 @@ foreach inst [$block getInsts] {
 foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
   set driver [net_driver [$bterm getNet]]
-  if {$driver ne "NULL"} {
+  if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
     lappend loads [[$driver getInst] findITerm A]
+  } else {
+    lappend loads $bterm
   }
 }
 
@@ -53,16 +55,21 @@ foreach load $loads {
     utl::error FLW 322 "scan load [[$load getInst] getName] sits behind an odd number of inverters"
   }
   set left [$load getNet]
-  set inst [$load getInst]
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $load disconnect
-  $load connect $net
-  $inst setDoNotTouch $kept
+  if {[$load getObjectType] eq "dbBTerm"} {
+    $load disconnect
+    $load connect $net
+  } else {
+    set inst [$load getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $load disconnect
+    $load connect $net
+    $inst setDoNotTouch $kept
+  }
   incr moved
 
   # repeaters left without a load
-  while {[llength [$left getITerms]] == 1 && ![llength [$left getBTerms]]} {
+  while {[llength [$left getITerms]] == 1 && ![llength [$left getBTerms]] && [net_driver $left] ne "NULL"} {
     set inst [[net_driver $left] getInst]
     set ahead [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst

@@ -27,7 +27,8 @@ define spare-check
 	exit $$status
 endef
 
-# the top leaves its lane port buffers out of the reach rule
+# the top leaves its lane port buffers and the repeaters on the scan hops
+# between partitions out of the reach rule
 .PHONY: spare-check-replica-rev-b spare-check-top-rev-b
 spare-check-replica-rev-b:
 	$(call spare-check,nhu_replica_rev_b,$(or $(SPARE_CHECK_DB),$(SPARE_CHECK_REPLICA_DB)),$(REV_B_CHECKS_ROOT)/flow/nhu_replica/spares_rev_b.tsv,0)

@@ -284,6 +284,33 @@ if {$skip_lane_buffers} {
   }
 }
 
+# at the top, the repeaters on the scan hops out of each partition, which
+# serve the chains alone and which no functional change touches
+set scan_repeaters [dict create]
+if {$skip_lane_buffers} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[string match scan_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [dict exists $scan_repeaters [$inst getName]]} continue
+      dict set scan_repeaters [$inst getName] 1
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend nets $output }
+    }
+  }
+}
+
 set centres [dict create]
 set spare_cells 0
 set spare_area 0.0
@@ -316,7 +343,7 @@ foreach inst [$block getInsts] {
   incr cells
   set name [$inst getName]
   if {[dict exists $spares $name]} continue
-  if {[dict exists $lane_buffers $name]} {
+  if {[dict exists $lane_buffers $name] || [dict exists $scan_repeaters $name]} {
     incr left_out
     continue
   }
@@ -367,7 +394,7 @@ set summary [list \
   "spare_check groups $groups, spare cells $spare_cells of $cells standard cells ([format %.2f $share]%, physical-only cells not counted), spare area [format %.2f $spare_area] um2" \
   [format "spare_check reach %d cells, worst %.2f um (%s at (%.2f, %.2f) to group %s), limit %.1f um%s" \
     $reached $worst_distance $worst_cell $worst_x $worst_y $worst_group $reach_limit \
-    [expr {$skip_lane_buffers ? ", $left_out lane port buffers left out" : ""}]]]
+    [expr {$skip_lane_buffers ? ", $left_out lane port buffers and scan hop repeaters left out ([dict size $scan_repeaters] repeaters)" : ""}]]]
 foreach line $summary {
   puts $line
 }

@@ -194,9 +194,9 @@ G2     Useful skew has about 27 ps left at FF.     serious   No useful skew. The
        turn the trunk's +8.2 ps hold margin into             after the partitions' view, which splits
        u_replica0 negative at FF.                            the two corners' difference
 G3     The cells kept from Vt swaps were taken     moderate  The grade is built on LVT from synthesis    flat hold at FF in both modes after every
-       from each level's hold margins alone, while           on, and the repair of each flow run         layout run, SRAM pins included
-       the flat worst hold is +12.9 ps into an               chooses SLVT. No Vt swap ran on a routed
-       SRAM data input, whose typical-only arc               database, so no list of cells kept from
+       from each level's hold margins alone,                 on, and the repair of each flow run         layout run, SRAM pins included
+       while the flat worst hold is +12.9 ps into            chooses SLVT. No Vt swap ran on a routed
+       an SRAM data input, whose typical-only arc            database, so no list of cells kept from
        does not speed up at FF.                              swaps was needed
 G4     A tracker count loop patched as one net     moderate  No RTL change. The count loop closes by     R4's case in the review run of the locked
        delta would hide an underflow when a                  layout (flat setup +22 ps at SS)            bench at 833 ps
@@ -206,9 +206,9 @@ G5     The SRAM figures at 833 ps rest on          moderate  Every slack through
        typical views with a 10% derate, while the            an estimate, and SRAM paths are listed      view's derate and with 1.42 on the SRAM
        kit's cells slow 1.42 times from TT to SS.            again with the kit's factor                 arcs
 G6     Activity, power, drop and throughput of a   serious   The locked bench runs at 833 ps with the    the grade's bench runs in sign-off, its
-       bench run at 1000 ps are 1.0 GHz's, and the           ring at 4 ns and the seed's offset, on a    power and drop, and the drop maps at 1.25
-       ring-to-core phases of 833 ps are never               100 fs time step, so that the half period   times peak
-       simulated.                                            of 416.5 ps is kept exactly
+       bench run at 1000 ps are 1.0 GHz's, and               ring at 4 ns and the seed's offset, on a    power and drop, and the drop maps at 1.25
+       the ring-to-core phases of 833 ps are                 100 fs time step, so that the half period   times peak
+       never simulated.                                      of 416.5 ps is kept exactly
 G7     Sizing and hold cells push the partition    serious   Hold is repaired with the kit's delay       floorplan check on the grade's routed
        past 54%: half a point is about 4% more               cells, which give about 1.7 times the       partition (54.08%)
        cell area.                                            delay per area of a buffer at FF, so the
@@ -273,3 +273,65 @@ top, flat timing at +37.8 / +6.2 ps, the top's registers 2.1 ps (SS) and
 the partition's scan hops. The retire inputs, which H3 expected to fall to
 about -8 ps of flat hold, keep +8.7 ps. The run of release mode in a fresh
 clone is still to be made.
+
+Revision B
+----------
+
+Revision B of the 1.0 GHz block was reviewed in the same way, against the
+requirements, the plan for the revision and the released records. To settle
+B1, a netlist of one spare flop and its tie cells was put through the timer's
+setup check with the kit's SS views. The review found the spare flop on
+``core_clk`` clean in that check, utilization under 54% with fewer hold cells
+and the spare groups, and revision B's limits equal to release 1.1's 1.0 GHz
+limits. Its findings and how the revision answers them follow.
+
+=====  ==========================================  ========  ==========================================  ===========================================
+Row    Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ===========================================
+B1     A spare flop whose clock pin is on a tie    serious   The spare flop's clock pin is on the        Bad input ``spare_flop_clock_tied`` of the
+       cell is an unclocked register pin in the              level's core clock net before the tree,     spare check (one spare flop's clock on its
+       timer's setup check, while one clocked                which then builds for it. D, SE and SI      tie net), and the constraint item of both
+       from ``core_clk`` is clean and a tied                 stay tied, and the flop is free of          revision B sign-off runs
+       clock gate is not flagged. Sign-off's                 dont_touch and on no chain. The clock gate  (``replica_rev_b_full`` and
+       constraint check must be clean in every               keeps its clock tied. The spare check       ``top_rev_b_full``)
+       mode and corner, so 15 to 25 such flops in            accepts only a clock tree driver on a
+       the partition and 30 to 50 at the top                 spare flop's clock
+       would fail both levels, and the early run
+       in CI from the first placed database with
+       spares.
+B2     G1 is new at 1.0 GHz. The released 1.0 GHz  serious   Revision B has its own functional SDC at    Check ``lane-inputs`` on ``nhu_top_rev_b``
+       top has 870 hold cells on its lane inputs,            both levels, at 1000 ps with the            (only the port buffer on the 208 lane
+       and the partition's lane inputs at -min 0             per-corner port delays that the grade's     inputs), flat hold by class at FF in both
+       sufficed only while those cells carried               repair reads and a lane input hold budget   modes with lane inputs at +5 ps or more,
+       the hold. At 0 ps the partition puts about            of -18 ps, derived from revision B's top    and the partition's lane input hold cells
+       18 ps less delay on its register branches             offset at FF and its shortest lane path.    as a class of ``make hold-cells``
+       than at the grade's -18 ps, so flat lane              The released 1.0 GHz SDCs stay as they are
+       input hold lands near -2 ps against +5 ps,
+       and only a cell between port and pin could
+       mend it.
+B3     The 30 um reach would put about 12 groups   minor     The reach covers only cells that a change   The spare check's reach on the routed top,
+       in the 5.5 um strip above the partitions              may touch. The band of the partitions and   and the top's groups in the listing Spare
+       for the lane port buffers, which G1 allows            the strip above them take no group, and     groups of revision B
+       no change to use. The top's rows outside              the lane port buffers are left out of the
+       the staging buffers come to nearer 29,000             rule. The top has 51 groups
+       um2 than the 40,000 um2 first counted, so
+       nearer 50 groups are needed than 25 to 40.
+B4     Budget figures were wrong when recomputed.  minor     Figures restated. The specification         The floorplan check's utilization of the
+       150 um2 is 0.77 points of the 19,510 um2              derives them again from the groups as       routed revision B partition
+       core, not 1.4, which was its share of the             built: 1.691 um2 a group, 18 groups (0.16
+       area in use. A group with its tie cells is            points) in the partition and utilization
+       14 cells and about 1.4 um2, so 20 groups              near 53.5%, and 51 groups at the top,
+       take about 28 um2 (0.14 points), 2% to 3%             about 6.5% to 7.1% of its cells
+       of the partition's cells and 3% to 5% of
+       the top's. Utilization still lands near
+       53.4%.
+B5     The run time was low. The grade's two       minor     Budget of about two hours for the release   Wall time of the release run from a fresh
+       configurations took ``make signoff`` from             run                                         clone, which has not been made yet
+       44.5 to 80.3 minutes, and revision B adds
+       the same work and two equivalence gates,
+       so the release run takes about two hours,
+       not 110 minutes.
+=====  ==========================================  ========  ==========================================  ===========================================
+
+The release run of revision B from a fresh clone has not been made yet, so
+B5 has no measured wall time.

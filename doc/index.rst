@@ -5,6 +5,7 @@ Tamarisk-NHU
    :maxdepth: 2
 
    specification
+   spare_groups
    interface
    integration
    design_review

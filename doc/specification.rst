@@ -407,6 +407,216 @@ Scan ports (shift)           300 / 0 ps   300 / 0 ps   Shift runs at 10 ns
 Flat timing across both levels judges these budgets in both modes at SS and
 FF, and the top's own sign-off times the partitions by their views.
 
+Revision B
+----------
+
+Revision B is the 1.0 GHz block built again from the sources to GDS on a new
+base, and is the 1.0 GHz part from release 1.4 on. It holds release 1.1's
+function (the released RTL with the locked release 1.1 patches, applied to a
+copy) and adds spare groups to both levels, so that a later functional change
+can be made in the metal and via layers alone. Release 1.1 is release 1.0's
+layouts with an ECO, and it has no spare cells. Outline, partition shape,
+pins, channels, power grid, bumps, layers, the top's port budgets and the
+chain order between the levels are those of release 1.0. The levels are
+``nhu_replica_rev_b`` and ``nhu_top_rev_b``, and their cells keep the names
+``nhu_replica`` and ``nhu_top``. Releases 1.0 and 1.1 and the 1.2 GHz grade
+are still built from their own constraints and settings, which revision B
+leaves as they are.
+
+=================  ======================================  ==========================================
+Item               Release 1.1                             Revision B
+=================  ======================================  ==========================================
+How built          Release 1.0's layouts with an ECO       The whole flow from the patched sources,
+                                                           both levels
+Cells              Mostly RVT, buffers for hold            RVT base with LVT and SLVT where RVT is
+                                                           short, the kit's delay cells for hold
+Top's clock        Balanced at a fixed offset from the     Taps on the partitions' trunk
+                   partition's view
+Hold repair        One port reference for both corners     One margin of 5 ps, port delays read one
+                                                           corner at a time
+Lane input hold    870 hold cells at the top between the   Only the port buffer between port and
+                   lane ports and the partition pins       pin, hold taken inside the partition
+Scan order         By placement, before the tree           Again after the tree
+Spare cells        None                                    18 groups in the partition, 51 at the top
+=================  ======================================  ==========================================
+
+Revision B takes the grade's layout settings at 1000 ps. The flops and clock
+gates are RVT, and repair chooses LVT and SLVT where RVT is short. Hold is
+repaired with the kit's delay cells ``HB1xp67`` to ``HB4xp67``, as at the
+grade. The top's core registers take their clock from taps on the trunk beside
+the partition pins, as section Clock tree of the 1.2 GHz grade describes. The
+mean arrival of the top's registers and that of each tap must stay within 10
+ps of the partitions' mean at SS and at FF in flat timing. Every stage that
+repairs hold keeps one margin of 5 ps over sign-off's requirement and
+reads port delays one corner at a time, as section 1.2 GHz grade describes.
+The partition places every signal pin at its position in release 1.0's routed
+partition.
+
+The scan chains of both levels are ordered again after the clock tree. The new
+order follows buffers only, but setup repair can hang a scan hop behind a pair
+of inverters on a data path. After repair each such hop is therefore moved
+back to the net ahead of the inverters, which carries the same value, and the
+repeaters left without a load are removed. Each level is proven equal to its
+sources by the equivalence checker after the scan order, in the clock tree
+stage, and after the last repair, and the next stage starts only once the
+proof has passed.
+
+Constraints. Each level has a functional SDC of its own for revision B, with
+``core_clk`` at 1000 ps and the port delays of release 1.0 except the
+partition's lane input hold budget. Sign-off reads every port delay from the
+mean clock arrival of the level's registers, and the layout flow reads the
+same delays from the ideal edge with each corner's reference register added.
+The shift constraints are those of release 1.0. The top keeps the budgets of
+its ports, 400 ps on the lookup lanes, 550 ps on the retire reports, 2 ns on
+the ring and 400 ps on the scan ports, each with an early delay of 0 ps. The
+partition's budgets count from its own mean clock arrival.
+
+===========================  ===========  ===========  =====================================================
+Ports                        Release 1.0  Revision B   Derivation at 1000 ps
+===========================  ===========  ===========  =====================================================
+Lane inputs, late            550 ps       550 ps       400 ps outside the block, the top's port buffer and
+                                                       its 5 um to the pin (32 to 36 ps at SS), and the
+                                                       top's registers within 10 ps of the partitions',
+                                                       which leaves 104 ps
+Lane inputs, early           0 ps         -18 ps       A lane input reaches the pin no earlier than 4 ps
+                                                       after the partition's mean, and 22 ps are kept for
+                                                       spread (lane input hold budget, below)
+Lane outputs, late / early   550 / 0 ps   550 / 0 ps   As the lane inputs
+Update bus, stamps,          300 / 0 ps   300 / 0 ps   The trunk bank below the partition takes about
+readback, errors, reset                                110 ps
+Scan ports (shift)           300 / 0 ps   300 / 0 ps   Shift runs at 10 ns
+===========================  ===========  ===========  =====================================================
+
+Lane input hold budget. The top counts its lane inputs from the mean arrival
+of its own registers, which stays within 10 ps of the partitions' mean at FF.
+The top's lane port buffers are LVT, as at the grade, and on the same pins the
+shortest path from a lane port to the partition pin takes 14 ps at FF. A lane
+input therefore reaches the pin no earlier than 14 - 10 = 4 ps after the
+partition's mean, and an early delay of -18 ps keeps 22 ps of that for the
+spread between the partitions and for routing. Release 1.0's 0 ps held only
+while the top's 870 hold cells stood on these nets. With 0 ps, revision B's
+partition would put about 18 ps less delay on its input registers' branches,
+and flat lane input hold would land near -2 ps against the +5 ps that flat
+timing must keep at FF, which only a cell between port and pin could mend
+(finding B2 of the design review).
+
+Staging buffers. At the top the staging buffers' inputs are repaired for hold
+after global routing and not at the clock tree stage. Their write data comes
+from the ring interface's request registers behind that interface's clock
+gate, whose arrival is only estimated at the clock tree stage. At the grade
+the gate stood 16 ps from its target there, and the 268 hold cells placed on
+that data kept 35 to 44 ps of hold at sign-off (run ``recovery_1.3``). After
+global routing the gate stands where the tree put it.
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group holds two inverters, two NAND2, two NOR2, one AOI22, one OAI22,
+one XOR2, one buffer, one scan flop and one clock gate, all RVT at the
+smallest drive that the project's cell list allows, and a tie-high and a
+tie-low cell of its own. Every data, enable and scan input is tied to the
+group's tie cells, and every output is left open. The flop's clock pin is
+connected to the core clock net before the clock tree is built, so that the
+tree takes it as an ordinary sink, and its data stays constant. A flop with a
+tied clock would be an unclocked register, which fails sign-off's constraint
+check in every mode (finding B1). The clock gate keeps its clock pin tied low,
+which that check does not flag. The cells, their ties and the positions of
+every group are listed in Spare groups of revision B.
+
+Groups are placed after global placement, once the scan chains are stitched,
+from a table that is made on each level's floorplan and committed with the
+flow. Their anchors take every other point of a square grid of 26 um over the
+core, so that diamonds of 26 um (Manhattan) around them tile the core inside
+the 30 um reach. Each group is packed around its anchor into free row space,
+clear of macros, taps, blockages and the M5 strap pairs, whose vias reach down
+to the rails. In the partition the M5 pairs stand every 2.16 um, so a group's
+cells sit in the 1.85 um gaps between them. The partition's corridor and the
+top's channels lie under placement blockages and take no group. Once the grid
+is placed, every free row point that lies more than 30 um from the centre of
+the nearest group gets a group of its own, until every point is within reach.
+At the top the band of the partitions and the strip above them take no group,
+because finding G1 allows no cell but the port buffer between a lane port and
+its partition pin, so the reach covers every standard cell that a change may
+touch (finding B3).
+
+==============  ======  ========  =========  ===========
+Level           Groups  On the    Added for  Spare cells
+                        grid      reach
+==============  ======  ========  =========  ===========
+Partition       18      9         9          252
+Top             51      25        26         714
+==============  ======  ========  =========  ===========
+
+Spare flops stand on no scan chain. They are inserted after the chains are
+stitched, the scan order after the tree leaves them out by name, and the
+project's scan checks leave them out of their counts by name and fail if a
+chain passes one. Every spare but the flop is dont_touch, and so are the tie
+nets, so that no later stage removes or resizes them. The flop is left free of
+dont_touch because the tree builder must move its clock pin onto a leaf. Every
+spare is placed FIRM, so that detailed placement does not move it.
+
+The spare check (``make spare-check-replica-rev-b`` and
+``spare-check-top-rev-b``) reads the routed database and the level's table,
+and fails on any of the cases below. On a placed database, before the tree, it
+accepts the clock port's net on the flops' clock pins.
+
+================  ==============================================================
+Item              Failure
+================  ==============================================================
+Group             None of a group's cells is in the database, or one is missing
+Cell              A spare's cell differs from the table's (resized)
+Position          A spare stands off its table position or orientation, or is
+                  not FIRM (moved off its group)
+Protection        A spare other than the flop is not dont_touch
+Outputs           An output has a net, loaded or not
+Inputs            An input is not on its group's tie net, or a tie net reaches
+                  anything outside its group's tied inputs
+Flop clock        The clock pin is tied, or is not on a clock net of
+                  ``core_clk`` that only buffers and an even number of inverters
+                  lead back to the port
+Unlisted spares   The database holds a spare that the table does not list
+Reach             A standard cell stands more than 30 um (Manhattan) from the
+                  centre of its nearest group. Taps, fill, decap, spares and
+                  the top's lane port buffers are not counted
+================  ==============================================================
+
+Area. The cells of a group are 6.264 um wide in all on the 0.27 um row:
+
+==============  ========  ==========
+Cell            In group  Width (um)
+==============  ========  ==========
+``INVx1``       2         0.162
+``NAND2x1``     2         0.324
+``NOR2x1``      2         0.324
+``AOI22x1``     1         0.540
+``OAI22x1``     1         0.540
+``XOR2x1``      1         0.648
+``BUFx2``       1         0.270
+``SDFHx1``      1         1.350
+``ICGx1``       1         0.972
+``TIEHIx1``     1         0.162
+``TIELOx1``     1         0.162
+Group           14        6.264
+==============  ========  ==========
+
+A group therefore takes 6.264 x 0.27 = 1.691 um2, more than the 1.4 um2 of the
+design review's estimate (finding B4). The 18 groups of the partition take
+30.4 um2, 0.16 points of utilization on the 19,510 um2 core. Release 1.0's
+partition, which release 1.1 keeps, uses 54.0% (run ``freeze``) and holds
+2,326 hold cells of 184.6 um2 in all (record ``flat_derate``). Revision B's
+goal is at most 600 hold cells in the partition. Going from 2,326 to 600 cells
+of the same average size frees about 137 um2 (0.70 points), so with the spares
+the partition should land near 53.5%, below the 54% target. The 51 groups of
+the top take 86.3 um2, about 0.3% of the roughly 29,000 um2 of rows that the
+top holds outside the staging buffers (finding B3), where no utilization
+target applies.
+
+The share of spare cells is estimated before layout from release 1.3's 11,400
+cells in the partition and 10,287 at the top (run ``recovery_1.3``). With
+11,000 to 12,000 cells in the partition and 10,000 to 11,000 at the top,
+spares included, the 252 spare cells are about 2.1% to 2.3% of the partition's
+cells and the 714 about 6.5% to 7.1% of the top's.
+
 Floorplan
 ---------
 

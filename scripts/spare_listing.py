@@ -1,0 +1,201 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+SPARES_TCL = "flow/spares/spares.tcl"
+TABLES = ["flow/nhu_replica/spares_rev_b.tsv", "flow/nhu_top/spares_rev_b.tsv"]
+HEADER = ["group", "anchor_x", "anchor_y", "inst", "master", "x", "y", "orient"]
+TIES = {"lo": "low", "hi": "high", "clock": "core clock"}
+
+
+class ListingError(Exception):
+    pass
+
+
+def read_roles(path):
+    text = path.read_text()
+    block = re.search(r"set ::spare_cells \{\n(.*?)\n\}", text, re.S)
+    if not block:
+        raise ListingError(f"{SPARES_TCL}: no spare_cells list")
+    roles = {}
+    for line in block.group(1).splitlines():
+        match = re.fullmatch(r"\s*(\w+)\s+(\S+)\s+\{([^}]*)\}\s*", line)
+        if not match:
+            raise ListingError(f"{SPARES_TCL}: cannot read '{line.strip()}'")
+        words = match.group(3).split()
+        roles[match.group(1)] = {"master": match.group(2), "ties": list(zip(words[::2], words[1::2]))}
+    return roles
+
+
+def read_cells(path, masters):
+    cells = {}
+    name = None
+    pin = None
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            name = words[1] if words[1] in masters else None
+            if name:
+                cells[name] = {"size": None, "outputs": []}
+        elif name is None:
+            continue
+        elif words[0] == "SIZE":
+            cells[name]["size"] = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = words[1]
+        elif words[0] == "DIRECTION" and words[1] == "OUTPUT":
+            cells[name]["outputs"].append(pin)
+        elif words[0] == "END" and len(words) > 1 and words[1] == name:
+            name = None
+    missing = sorted(set(masters) - set(cells))
+    if missing:
+        raise ListingError(f"{path}: no cell {', '.join(missing)}")
+    return cells
+
+
+def read_table(path, roles):
+    level = None
+    counts = None
+    groups = {}
+    header = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("#"):
+            match = re.match(r"# Spare groups of (\w+):", line)
+            if match:
+                level = match.group(1)
+            match = re.match(r"# (\d+) groups: (\d+) on the grid, (\d+) added for reach", line)
+            if match:
+                counts = tuple(int(value) for value in match.groups())
+            continue
+        if not line:
+            continue
+        fields = line.split("\t")
+        if header is None:
+            header = fields
+            if header != HEADER:
+                raise ListingError(f"{path}:{number}: unexpected header")
+            continue
+        if len(fields) != len(HEADER):
+            raise ListingError(f"{path}:{number}: cannot read '{line}'")
+        group, _, _, inst, master, x, y, _ = fields
+        role = inst.removeprefix(f"spare_{group}_")
+        if role not in roles or roles[role]["master"] != master:
+            raise ListingError(f"{path}:{number}: {inst} ({master}) is not a role of the group's cell list")
+        cells = groups.setdefault(group, {})
+        if role in cells:
+            raise ListingError(f"{path}:{number}: {inst} is listed twice")
+        cells[role] = (master, float(x), float(y))
+    if level is None or counts is None:
+        raise ListingError(f"{path}: no level name or group count in its comment lines")
+    for group, cells in groups.items():
+        if set(cells) != set(roles):
+            raise ListingError(f"{path}: group {group} lacks {', '.join(sorted(set(roles) - set(cells)))}")
+    if len(groups) != counts[0]:
+        raise ListingError(f"{path}: {len(groups)} groups, its comment says {counts[0]}")
+    return level, counts, groups
+
+
+def table(header, rows):
+    columns = list(zip(header, *rows))
+    widths = [max(len(cell) for cell in column) for column in columns]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def section(title, underline):
+    return ["", title, underline * len(title), ""]
+
+
+def tie_text(ties):
+    if not ties:
+        return "none"
+    by_tie = {}
+    for pin, tie in ties:
+        by_tie.setdefault(tie, []).append(pin)
+    return "; ".join(f"{', '.join(pins)} {TIES[tie]}" for tie, pins in by_tie.items())
+
+
+def output_text(role, outputs):
+    if role == "tiehi":
+        return f"{', '.join(outputs)} (the group's high net)"
+    if role == "tielo":
+        return f"{', '.join(outputs)} (the group's low net)"
+    return f"{', '.join(outputs)} (open)"
+
+
+def describe(roles, cells, levels):
+    lines = [".. generated by scripts/spare_listing.py from the flow's spare tables "
+             f"({', '.join(TABLES)}), do not edit", ""]
+    title = "Spare groups of revision B"
+    lines += [title, "=" * len(title), ""]
+    lines += ["Every group holds the cells below, named ``spare_<group>_<role>`` and placed",
+              "FIRM. Positions are in um from the level's origin. A group's centre is the",
+              "centre of its cells' bounding box, and the spare check measures reach from it."]
+
+    lines += section("Cells of a group", "-")
+    rows = []
+    for role, entry in roles.items():
+        master = entry["master"]
+        rows.append([role, f"``{master}``", tie_text(entry["ties"]), output_text(role, cells[master]["outputs"])])
+    lines += table(["Role", "Cell", "Input ties", "Output"], rows)
+
+    for level, counts, groups in levels:
+        total, grid, added = counts
+        lines += section(level, "-")
+        lines.append(f"{total} groups of {len(roles)} cells, {total * len(roles)} cells in all: "
+                     f"{grid} on the grid and {added} added for reach.")
+        lines.append("")
+        rows = []
+        for group in sorted(groups):
+            x1 = y1 = x2 = y2 = None
+            for master, x, y in groups[group].values():
+                width, height = cells[master]["size"]
+                x1 = x if x1 is None else min(x1, x)
+                y1 = y if y1 is None else min(y1, y)
+                x2 = x + width if x2 is None else max(x2, x + width)
+                y2 = y + height if y2 is None else max(y2, y + height)
+            rows.append([group, f"{(x1 + x2) / 2:.3f}", f"{(y1 + y2) / 2:.3f}",
+                         f"{x1:.3f} to {x2:.3f}", f"{y1:.3f} to {y2:.3f}"])
+        lines += table(["Group", "Centre x", "Centre y", "Box x", "Box y"], rows)
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        roles = read_roles(ROOT / SPARES_TCL)
+        cells = read_cells(Path(arguments.lef), {entry["master"] for entry in roles.values()})
+        levels = [read_table(ROOT / path, roles) for path in TABLES]
+        text = describe(roles, cells, levels)
+    except (OSError, ValueError, IndexError) as error:
+        print(f"spare_listing: FAIL {error}", file=sys.stderr)
+        return 1
+    except ListingError as error:
+        print(f"spare_listing: FAIL {error}", file=sys.stderr)
+        return 1
+
+    out = Path(arguments.out)
+    temporary = out.with_name(out.name + ".tmp")
+    temporary.write_text(text)
+    os.replace(temporary, out)
+    print(f"spare_listing: {out} written, {', '.join(f'{level} {counts[0]} groups' for level, counts, _ in levels)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

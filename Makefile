@@ -21,7 +21,7 @@ help:
 	@echo "make ci        checks that CI runs on every landing"
 	@echo "make bench     every run of the testbench"
 	@echo "make model     the protocol models"
-	@echo "make signoff   every level of both grades to GDS and the sign-off command"
+	@echo "make signoff   every level of both grades and of revision B to GDS and the sign-off command"
 
 # testbench runs on the RTL
 .PHONY: bench
@@ -50,8 +50,17 @@ ci-grade: eco-src
 	$(GRADE_MAKE) ci-flow $(GRADE_REPLICA_VARS)
 	$(SIGNOFF) run signoff/nhu_replica_1200.toml --early build/replica_1200/placed.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early_replica_1200
 
+# Revision B in CI: its partition through placement with its checks,
+# equivalence, the spare check on the placed database and the early sign-off
+# run. Its top is left to make signoff.
+.PHONY: ci-rev-b
+ci-rev-b:
+	$(REV_B_MAKE) ci-flow $(REV_B_REPLICA_VARS)
+	$(MAKE) spare-check-replica-rev-b SPARE_CHECK_DB=build/replica_rev_b/orfs/results/asap7/nhu_replica/base/3_place.odb SPARE_CHECK_PLACED=1
+	$(SIGNOFF) run signoff/nhu_replica_rev_b.toml --early build/replica_rev_b/placed.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early_replica_rev_b
+
 .PHONY: ci
-ci: signoff-function ci-flow early unit eco-unit eco-bench-released ci-grade
+ci: signoff-function ci-flow early unit eco-unit eco-bench-released ci-grade ci-rev-b
 
 # Each release 1.1 case of the patched testbench, run alone on the released
 # RTL, must fail. ECO_BENCH_RTL names another RTL, for a bad input.
@@ -83,7 +92,7 @@ eco-frozen: $(ECO_RESULTS)/eco_1_netlist.odb
 eco-unit: eco-src
 	$(MAKE) -f $(ECO_SRC)/tb/unit.mk unit UNIT_OUT=$(ECO_BUILD)/unit
 
-# Every level of both speed grades from its sources to GDS and views, the
+# Every level of both speed grades and of revision B from its sources to GDS and views, the
 # whole sign-off run of each level, the floorplan checks on the routed
 # databases and the project's own checks on every top. A failure of one step does not stop the others. With
 # SIGNOFF_RECORD=--record the runs write their figures to runs/signoff.csv.
@@ -96,6 +105,8 @@ layouts:
 	$(MAKE) gds-top views-top
 	$(MAKE) final-replica-1200 views-replica-1200
 	$(MAKE) gds-top-1200 views-top-1200
+	$(MAKE) final-replica-rev-b views-replica-rev-b
+	$(MAKE) gds-top-rev-b views-top-rev-b
 
 signoff: layouts
 	$(MAKE) eco-gds
@@ -105,12 +116,15 @@ signoff: layouts
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/eco_full || status=1; \
 	$(SIGNOFF) run signoff/nhu_replica_1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/replica_1200_full || status=1; \
 	$(SIGNOFF) run signoff/nhu_top_1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top_1200_full || status=1; \
+	$(SIGNOFF) run signoff/nhu_replica_rev_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/replica_rev_b_full || status=1; \
+	$(SIGNOFF) run signoff/nhu_top_rev_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top_rev_b_full || status=1; \
 	$(MAKE) check-floorplan REPLICA_CHECK_DB=$(REPLICA_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) check-floorplan-top TOP_CHECK_DB=$(TOP_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) project-checks IR_MAPS_SIGNOFF_REPLICA=$(SIGNOFF_OUT)/replica_full IR_MAPS_SIGNOFF_TOP=$(SIGNOFF_OUT)/top_full || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-bench-released || status=1; \
 	$(MAKE) grade-checks || status=1; \
+	$(MAKE) rev-b-checks || status=1; \
 	exit $$status
 
 # The project's checks on the ECO's top: its floorplan, scan shift through

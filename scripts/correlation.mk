@@ -8,7 +8,8 @@ endif
 
 # Each level names its routed database and DEF, the flow's own SPEF and
 # written SDC, the mode SDCs, the views of its macros at each corner and its
-# whole sign-off run. make timer-correlation-1200 compares the grade's levels.
+# whole sign-off run. make timer-correlation-1200 compares the grade's levels
+# and make timer-correlation-rev-b revision B's.
 CORRELATION_BUILD ?= $(CORRELATION_ROOT)/build/timer_correlation/run
 CORRELATION_LEVELS ?= replica top eco
 CORRELATION_MODES ?= func shift
@@ -101,6 +102,39 @@ CORRELATION_top_1200_LIBS_slow ?= $(CORRELATION_RAM_128) $(CORRELATION_1200_REPL
 CORRELATION_top_1200_LIBS_fast ?= $(CORRELATION_RAM_128) $(CORRELATION_1200_REPLICA)/views/nhu_replica_fast.lib
 CORRELATION_top_1200_SIGNOFF ?= $(CORRELATION_1200_SIGNOFF)/top_1200_full
 
+# Revision B, from its build folders and its whole sign-off runs, with the
+# grade's per-corner port delays in its functional constraints.
+CORRELATION_REV_B_REPLICA ?= $(CORRELATION_ROOT)/build/replica_rev_b
+CORRELATION_REV_B_TOP ?= $(CORRELATION_ROOT)/build/top_rev_b
+CORRELATION_REV_B_SIGNOFF ?= $(CORRELATION_ROOT)/build/signoff
+CORRELATION_REV_B_CONSTRAINTS ?= $(CORRELATION_ROOT)/constraints
+CORRELATION_REV_B_BUILD ?= $(CORRELATION_ROOT)/build/timer_correlation/rev_b
+
+CORRELATION_replica_rev_b_PLAIN ?= 1
+CORRELATION_top_rev_b_PLAIN ?= 1
+
+CORRELATION_replica_rev_b_DB ?= $(CORRELATION_REV_B_REPLICA)/final/nhu_replica.odb
+CORRELATION_replica_rev_b_DEF ?= $(CORRELATION_REV_B_REPLICA)/final/nhu_replica.def
+CORRELATION_replica_rev_b_SPEF ?= $(CORRELATION_REV_B_REPLICA)/final/nhu_replica.spef
+CORRELATION_replica_rev_b_FLOW_SDC ?= $(CORRELATION_REV_B_REPLICA)/final/nhu_replica.sdc
+CORRELATION_replica_rev_b_SDC_func ?= $(CORRELATION_REV_B_CONSTRAINTS)/nhu_replica_rev_b_func.sdc
+CORRELATION_replica_rev_b_SDC_shift ?= $(CORRELATION_REV_B_CONSTRAINTS)/nhu_replica_shift.sdc
+CORRELATION_replica_rev_b_LEFS ?= $(CORRELATION_LEFS)
+CORRELATION_replica_rev_b_LIBS_slow ?= $(NHU_MACRO_LIBS)
+CORRELATION_replica_rev_b_LIBS_fast ?= $(NHU_MACRO_LIBS)
+CORRELATION_replica_rev_b_SIGNOFF ?= $(CORRELATION_REV_B_SIGNOFF)/replica_rev_b_full
+
+CORRELATION_top_rev_b_DB ?= $(CORRELATION_REV_B_TOP)/final/nhu_top.odb
+CORRELATION_top_rev_b_DEF ?= $(CORRELATION_REV_B_TOP)/final/nhu_top.def
+CORRELATION_top_rev_b_SPEF ?= $(CORRELATION_REV_B_TOP)/final/nhu_top.spef
+CORRELATION_top_rev_b_FLOW_SDC ?= $(CORRELATION_REV_B_TOP)/orfs/results/asap7/nhu_top/base/6_final.sdc
+CORRELATION_top_rev_b_SDC_func ?= $(CORRELATION_REV_B_CONSTRAINTS)/nhu_top_rev_b_func.sdc
+CORRELATION_top_rev_b_SDC_shift ?= $(CORRELATION_REV_B_CONSTRAINTS)/nhu_top_shift.sdc
+CORRELATION_top_rev_b_LEFS ?= $(CORRELATION_LEFS) $(CORRELATION_REV_B_TOP)/views/nhu_replica.lef
+CORRELATION_top_rev_b_LIBS_slow ?= $(CORRELATION_RAM_128) $(CORRELATION_REV_B_REPLICA)/views/nhu_replica_slow.lib
+CORRELATION_top_rev_b_LIBS_fast ?= $(CORRELATION_RAM_128) $(CORRELATION_REV_B_REPLICA)/views/nhu_replica_fast.lib
+CORRELATION_top_rev_b_SIGNOFF ?= $(CORRELATION_REV_B_SIGNOFF)/top_rev_b_full
+
 # the flow's timing setup, which the fixed setups judge
 CORRELATION_TIMING_SETUP ?= $(CORRELATION_ROOT)/flow/common/timing_setup.tcl
 CORRELATION_TIMING_TOOL ?= $(CORRELATION_ROOT)/tools/timing_setup_tool.tcl
@@ -169,7 +203,7 @@ define correlation-run
 	@echo "timer correlation: $(CORRELATION_JUDGED) within $(CORRELATION_TOLERANCE) ps of sign-off on every judged path and endpoint"
 endef
 
-.PHONY: timer-correlation timer-correlation-1200
+.PHONY: timer-correlation timer-correlation-1200 timer-correlation-rev-b
 timer-correlation:
 	$(correlation-run)
 
@@ -177,4 +211,10 @@ timer-correlation:
 timer-correlation-1200: CORRELATION_LEVELS = replica_1200 top_1200
 timer-correlation-1200: CORRELATION_BUILD = $(CORRELATION_1200_BUILD)
 timer-correlation-1200:
+	$(correlation-run)
+
+# revision B's final databases against their whole sign-off runs
+timer-correlation-rev-b: CORRELATION_LEVELS = replica_rev_b top_rev_b
+timer-correlation-rev-b: CORRELATION_BUILD = $(CORRELATION_REV_B_BUILD)
+timer-correlation-rev-b:
 	$(correlation-run)

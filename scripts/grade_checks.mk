@@ -3,7 +3,8 @@ GRADE_CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 # The project's checks on the 1.2 GHz grade. Release databases can stand in
 # for the grade's: release_1.1 (the released partition and the ECO's top)
 # for a dry run, and release_1.0, whose top has four to eight hold buffers
-# on every lane input, as the bad input of the lane input check.
+# on every lane input, as the bad input of the lane input check. rev_b runs
+# the same checks on revision B's databases, with its spare checks.
 GRADE_CHECKS_DATA ?= grade
 
 ifeq ($(GRADE_CHECKS_DATA),grade)
@@ -34,8 +35,22 @@ GRADE_CHECKS_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_top_func.sdc
 GRADE_CHECKS_REPLICA_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_replica_func.sdc
 GRADE_CHECKS_SIGNOFF_REPLICA = build/signoff/replica_full
 GRADE_CHECKS_SIGNOFF_TOP = build/signoff/top_full
+else ifeq ($(GRADE_CHECKS_DATA),rev_b)
+GRADE_CHECKS_REPLICA = $(GRADE_CHECKS_ROOT)/build/replica_rev_b
+GRADE_CHECKS_TOP_FINAL = $(GRADE_CHECKS_ROOT)/build/top_rev_b/final
+GRADE_CHECKS_DESIGN = designs/nhu_top_rev_b.json
+GRADE_CHECKS_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_top_rev_b_func.sdc
+GRADE_CHECKS_REPLICA_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_replica_rev_b_func.sdc
+GRADE_CHECKS_SIGNOFF_REPLICA = build/signoff/replica_rev_b_full
+GRADE_CHECKS_SIGNOFF_TOP = build/signoff/top_rev_b_full
+GRADE_CHECKS_FLOW_REPLICA = $(REV_B_REPLICA_VARS)
+GRADE_CHECKS_FLOW_TOP = $(REV_B_TOP_VARS)
+GRADE_CHECKS_SPARES = spare-check-replica-rev-b spare-check-top-rev-b
+GRADE_CHECKS_BUILD ?= $(GRADE_CHECKS_ROOT)/build/checks_rev_b
+GRADE_CHECKS_PICTURES ?= $(GRADE_CHECKS_ROOT)/runs
+GRADE_CHECKS_PICTURE_PREFIX ?= checks_rev_b
 else
-$(error GRADE_CHECKS_DATA is grade, release_1.1 or release_1.0, not $(GRADE_CHECKS_DATA))
+$(error GRADE_CHECKS_DATA is grade, release_1.1, release_1.0 or rev_b, not $(GRADE_CHECKS_DATA))
 endif
 
 # a stand-in writes nothing where the grade's results go
@@ -66,6 +81,12 @@ GRADE_CHECKS_VARS = CHECKS_BUILD=$(GRADE_CHECKS_BUILD) \
 GRADE_CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 GRADE_CHECKS = scan-chains scan-shift four-state flat-timing vt-share ir-maps lane-inputs hold-cells
 
+# revision B's spare checks run in the same loop
+ifdef GRADE_CHECKS_SPARES
+GRADE_CHECKS += $(GRADE_CHECKS_SPARES)
+GRADE_CHECKS_VARS += SPARE_CHECK_BUILD=$(GRADE_CHECKS_BUILD)
+endif
+
 # Each check runs in its own make, so a failure stops none of the others.
 # The scan chains are traced in the grade top's own database before the
 # shift runs through them. The grade's routed partition netlist is proved
@@ -85,6 +106,11 @@ grade-checks: eco-src
 	done; \
 	if [ -n "$$failed" ]; then echo "grade-checks on $(GRADE_CHECKS_DATA): FAIL$$failed"; exit 1; fi; \
 	echo "grade-checks on $(GRADE_CHECKS_DATA): PASS"
+
+# the grade's checks and the spare checks on revision B's databases
+.PHONY: rev-b-checks
+rev-b-checks:
+	$(GRADE_CHECKS_MAKE) grade-checks GRADE_CHECKS_DATA=rev_b
 
 # No cell but the port buffer between a lane input port and its partition
 # pin, with each path's delay at SS and FF from the top's parasitics.

@@ -141,7 +141,7 @@ flat-timing:
 	$(if $(FLAT_REPLICA_STEP),$(FLAT_REPLICA_STEP) || { tail -5 $(FLAT_BUILD)/nhu_replica_level.log; exit 1; })
 	$(if $(FLAT_TOP_STEP),$(FLAT_TOP_STEP) || { tail -5 $(FLAT_BUILD)/nhu_top_level.log; exit 1; })
 	$(foreach corner,slow fast,$(foreach mode,func shift,$(call flat-session,$(corner),$(mode))))
-	python3 $(CHECKS_ROOT)/scripts/flat_timing.py --data "$(notdir $(CHECKS_REPLICA_DEF)) and $(notdir $(CHECKS_TOP_DEF))" \
+	python3 $(CHECKS_ROOT)/scripts/flat_timing.py $(FLAT_TARGETS) --data "$(notdir $(CHECKS_REPLICA_DEF)) and $(notdir $(CHECKS_TOP_DEF))" \
 	  --logs $(foreach corner,slow fast,$(foreach mode,func shift,$(FLAT_BUILD)/$(mode)_$(corner).log)) \
 	  > $(FLAT_BUILD)/summary.txt; status=$$?; cat $(FLAT_BUILD)/summary.txt; exit $$status
 

@@ -17,6 +17,10 @@ def main():
     # SRAM views are typical only, so each SRAM arc takes this derate either way
     parser.add_argument("--sram-derate", type=float, default=0.10)
     parser.add_argument("--sram-cells", nargs="+", default=["fakeram_256x64", "fakeram_256x128"])
+    # targets that a level judges here beside the limits above
+    parser.add_argument("--setup-target", type=float)
+    parser.add_argument("--hold-target", type=float)
+    parser.add_argument("--offset-limit", type=float)
     arguments = parser.parse_args()
 
     failures = []
@@ -28,6 +32,7 @@ def main():
     classes = []
     derates = []
     means = []
+    taps = []
     for name in arguments.logs:
         log = Path(name)
         if not log.is_file():
@@ -92,6 +97,8 @@ def main():
             else:
                 corner, partition_count, partition_mean, top_count, top_mean = found_means[0]
                 means.append((corner, int(partition_count), float(partition_mean), int(top_count), float(top_mean)))
+            for tap, count, mean in re.findall(r"^clock_tap corner \w+ tap (\w+) registers (\d+) mean (\S+)$", text, re.M):
+                taps.append((corner, tap, int(count), float(mean)))
 
     print(f"flat timing across both levels{', ' + arguments.data if arguments.data else ''} (ps)")
     print(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10}")
@@ -101,6 +108,10 @@ def main():
             failures.append(f"setup {setup:.1f} ps in {mode} at {corner}")
         if hold < 0:
             failures.append(f"hold {hold:.1f} ps in {mode} at {corner}")
+        if arguments.setup_target is not None and corner == "slow" and setup < arguments.setup_target:
+            failures.append(f"setup {setup:.1f} ps in {mode} at {corner}, target {arguments.setup_target:.0f}")
+        if arguments.hold_target is not None and corner == "fast" and hold < arguments.hold_target:
+            failures.append(f"hold {hold:.1f} ps in {mode} at {corner}, target {arguments.hold_target:.0f}")
     print(f"{'clock':9} {'corner':6} {'sinks':>6} {'macros':>6} {'insertion':>10} {'skew':>8}")
     for clock, corner, sinks, macros, insertion, skew in sorted(clocks):
         print(f"{clock:9} {corner:6} {sinks:6d} {macros:6d} {insertion:10.1f} {skew:8.1f}")
@@ -118,6 +129,22 @@ def main():
     for corner, partition_count, partition_mean, top_count, top_mean in sorted(means):
         print(f"{corner:6} {partition_mean:10.1f} {partition_count:9d} {top_mean:8.1f} {top_count:9d} "
               f"{top_mean - partition_mean:17.1f}")
+    partition_means = {corner: partition_mean for corner, _, partition_mean, _, _ in means}
+    if taps:
+        print(f"{'corner':6} {'tap':16} {'registers':>9} {'mean':>8} {'tap - partitions':>17}")
+    for corner, tap, count, mean in sorted(taps):
+        offset = mean - partition_means[corner]
+        print(f"{corner:6} {tap:16} {count:9d} {mean:8.1f} {offset:17.1f}")
+        if arguments.offset_limit is not None and abs(offset) > arguments.offset_limit:
+            failures.append(f"{tap} {offset:+.1f} ps from the partitions' mean at {corner}, "
+                            f"limit {arguments.offset_limit:.0f}")
+    if arguments.offset_limit is not None:
+        for corner, _, partition_mean, _, top_mean in means:
+            if abs(top_mean - partition_mean) > arguments.offset_limit:
+                failures.append(f"top registers {top_mean - partition_mean:+.1f} ps from the partitions' mean at "
+                                f"{corner}, limit {arguments.offset_limit:.0f}")
+        if not taps or {corner for corner, *_ in taps} != {"slow", "fast"}:
+            failures.append("no trunk tap lines at both corners, so the taps are not judged")
     if derates:
         print(f"{'mode':6} {'corner':6} {'SRAM cell':16} {'early':>6} {'late':>6}")
     for mode, corner, cell, early, late in sorted(derates):

@@ -182,6 +182,29 @@ if {$mode eq "func" && $propagated} {
   }
 }
 
+# the trunk tap (clk_core_tap_N) above a clock pin, through buffers,
+# inverters and clock gates; none for a register on another branch
+proc clock_tap {pin} {
+  for {set step 0} {$step < 200} {incr step} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} { return "" }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} { return "" }
+    set cell [get_cells -of_objects [lindex $driver 0]]
+    set name [get_full_name $cell]
+    if {[regexp {^clk_core_tap_\d+$} $name]} { return $name }
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      set pin [get_pins $name/CLK]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set pin [get_pins $name/A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 # Mean clock arrival of each level's core registers, each register midway
 # between its early and late arrival. Macros and clock gates are left out.
 if {$mode eq "func" && $propagated} {
@@ -204,6 +227,25 @@ if {$mode eq "func" && $propagated} {
     lappend figures $group $count [format %.1f [expr {$sum / $count}]]
   }
   puts "clock_mean corner $corner clock core_clk $figures"
+
+  # the top's registers by the trunk tap that clocks them
+  set taps [dict create]
+  foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    if {[string match u_replica* [get_full_name $pin]]} continue
+    set cell [$pin instance]
+    if {[string match fakeram* [get_property $cell ref_name]]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} continue
+    set tap [clock_tap $pin]
+    if {$tap eq ""} continue
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    if {![dict exists $taps $tap]} { dict set taps $tap {0 0.0} }
+    lassign [dict get $taps $tap] count sum
+    dict set taps $tap [list [incr count] [expr {$sum + $arrival}]]
+  }
+  dict for {tap entry} $taps {
+    lassign $entry count sum
+    puts [format "clock_tap corner %s tap %s registers %d mean %.1f" $corner $tap $count [expr {$sum / $count}]]
+  }
 }
 
 # worst setup and hold of each class of path, for the closure record

@@ -49,6 +49,8 @@ GRADE_CHECKS_SPARES = spare-check-replica-rev-b spare-check-top-rev-b
 GRADE_CHECKS_BUILD ?= $(GRADE_CHECKS_ROOT)/build/checks_rev_b
 GRADE_CHECKS_PICTURES ?= $(GRADE_CHECKS_ROOT)/runs
 GRADE_CHECKS_PICTURE_PREFIX ?= checks_rev_b
+# revision B's flat timing judges its targets too
+GRADE_CHECKS_FLAT_TARGETS = --setup-target 30 --hold-target 5 --offset-limit 10
 else
 $(error GRADE_CHECKS_DATA is grade, release_1.1, release_1.0 or rev_b, not $(GRADE_CHECKS_DATA))
 endif
@@ -61,7 +63,7 @@ GRADE_CHECKS_PICTURE_PREFIX ?= checks_1200
 GRADE_CHECKS_REPLICA_FINAL = $(GRADE_CHECKS_REPLICA)/final
 GRADE_CHECKS_REPLICA_VIEWS = $(GRADE_CHECKS_REPLICA)/views
 
-GRADE_CHECKS_VARS = CHECKS_BUILD=$(GRADE_CHECKS_BUILD) \
+GRADE_CHECKS_VARS = CHECKS_BUILD=$(GRADE_CHECKS_BUILD) FLAT_TARGETS="$(GRADE_CHECKS_FLAT_TARGETS)" \
   CHECKS_REPLICA_DEF=$(GRADE_CHECKS_REPLICA_FINAL)/nhu_replica.def \
   CHECKS_REPLICA_LEF=$(GRADE_CHECKS_REPLICA_VIEWS)/nhu_replica.lef \
   CHECKS_REPLICA_CHAINS=$(GRADE_CHECKS_REPLICA)/orfs/reports/asap7/nhu_replica/base/scan_chains.txt \

@@ -52,3 +52,13 @@ export NHU_SPARES_TABLE = $(FLOW_TOP)/spares_rev_b.tsv
 # The staging buffers' inputs are repaired for hold after global routing,
 # once the ring interface's clock gate stands where the tree put it.
 export STAGING_HOLD_AT_GLOBAL_ROUTE = 1
+
+# Each tap is trimmed with LVT or SLVT delay buffers. At 1.0 GHz the smallest
+# tap ran 20 ps after the partitions at SS and 4 ps before them at FF with
+# LVT buffers alone, whose delay falls more from SS to FF than the trunk's.
+export TOP_TAP_DELAY_VTS = L SL
+
+# The repair on the routed database aims its hold mends at 6.5 ps. Sign-off
+# read the retire and ring inputs 0.8 to 1.1 ps below the layout's timer,
+# which left them under the 5 ps margin.
+ROUTE_ECO_HOLD_MARGIN = 6.5

@@ -226,6 +226,13 @@ if {$trunk_taps} {
     }
   }
 
+  proc delay_master {delay} {
+    if {[regexp {^(\w+)_(SL|R)$} $delay -> size vt]} {
+      return ${size}_ASAP7_75t_$vt
+    }
+    return ${delay}_ASAP7_75t_L
+  }
+
   proc tap_connect {input name} {
     tap_disconnect $input
     set net [[ord::get_db_block] findNet $name]
@@ -244,6 +251,15 @@ if {$trunk_taps} {
     set tap_inst [$block findInst $tap]
     set tap_sizes {BUFx12f BUFx8 BUFx6f BUFx4}
     set delay_sizes {BUFx2 BUFx3 BUFx4}
+    # TOP_TAP_DELAY_VTS adds delay buffers of other thresholds to the trials
+    if {[info exists ::env(TOP_TAP_DELAY_VTS)]} {
+      set delay_sizes {}
+      foreach vt $::env(TOP_TAP_DELAY_VTS) {
+        foreach delay {BUFx2 BUFx3 BUFx4} {
+          lappend delay_sizes [expr {$vt eq "L" ? $delay : "${delay}_$vt"}]
+        }
+      }
+    }
     set trials {}
     for {set count 0} {$count <= 8} {incr count} {
       if {$count} {
@@ -260,7 +276,7 @@ if {$trunk_taps} {
       }
       foreach delay $delay_sizes {
         for {set index 1} {$index <= $count} {incr index} {
-          [$block findInst ${tap}_delay_$index] swapMaster [[ord::get_db] findMaster ${delay}_ASAP7_75t_L]
+          [$block findInst ${tap}_delay_$index] swapMaster [[ord::get_db] findMaster [delay_master $delay]]
         }
         foreach size $tap_sizes {
           $tap_inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
@@ -286,7 +302,7 @@ if {$trunk_taps} {
     }
     $tap_inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
     for {set index 1} {$index <= $keep} {incr index} {
-      [$block findInst ${tap}_delay_$index] swapMaster [[ord::get_db] findMaster ${delay}_ASAP7_75t_L]
+      [$block findInst ${tap}_delay_$index] swapMaster [[ord::get_db] findMaster [delay_master $delay]]
     }
     estimate_parasitics -placement
     utl::info FLW 169 [format "%s: %s with %d delay buffers %s, %.1f ps from the partitions' mean" $tap $size $keep $delay $error]

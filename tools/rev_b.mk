@@ -10,6 +10,7 @@ REV_B_TOP_CONFIG = $(NHU_ROOT)/flow/nhu_top/config_rev_b.mk
 REV_B_VT := $(shell sed -n 's/^NHU_VT = //p' $(REV_B_REPLICA_CONFIG))
 REV_B_REPLICA_HOLD := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(REV_B_REPLICA_CONFIG))
 REV_B_TOP_HOLD := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(REV_B_TOP_CONFIG))
+REV_B_TOP_MEND := $(or $(shell sed -n 's/^ROUTE_ECO_HOLD_MARGIN = //p' $(REV_B_TOP_CONFIG)),$(REV_B_TOP_HOLD))
 
 # the spare groups' script and tables join the placement stage's inputs
 REV_B_SPARES_TCL = $(NHU_ROOT)/flow/spares/spares.tcl
@@ -30,7 +31,7 @@ REV_B_REPLICA_VARS = NHU_VT="$(REV_B_VT)" REPLICA_ROUTE_ECO=1 REPLICA_EQUIV_GATE
   REPLICA_ROUTED_IMAGE=$(NHU_ROOT)/runs/nhu_replica_rev_b_routed.png
 
 REV_B_TOP_VARS = NHU_VT="$(REV_B_VT)" TOP_ROUTE_ECO=1 TOP_EQUIV_GATES="$(REV_B_EQUIV_GATES)" \
-  ROUTE_ECO_HOLD_KEEP=$(REV_B_TOP_HOLD) ROUTE_ECO_HOLD_MARGIN=$(REV_B_TOP_HOLD) TOP_BUILD=$(REV_B_TOP_BUILD) \
+  ROUTE_ECO_HOLD_KEEP=$(REV_B_TOP_HOLD) ROUTE_ECO_HOLD_MARGIN=$(REV_B_TOP_MEND) TOP_BUILD=$(REV_B_TOP_BUILD) \
   TOP_CONFIG=$(REV_B_TOP_CONFIG) \
   TOP_SDC=$(NHU_ROOT)/constraints/nhu_top_rev_b_func.sdc \
   TOP_DESIGN=$(NHU_ROOT)/designs/nhu_top_rev_b.json \

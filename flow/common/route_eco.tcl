@@ -66,6 +66,49 @@ for {set round 0} {$round < 12} {incr round} {
 puts "route eco: $traded delay cells made smaller for setup"
 eco_figures traded
 
+# With ROUTE_ECO_RECOVER_VT, an SLVT logic cell whose every path keeps that
+# much setup at SS becomes the LVT cell of the same size. The two share
+# their layout, so no wire moves, and hold only gains.
+if {[info exists ::env(ROUTE_ECO_RECOVER_VT)] && $::env(ROUTE_ECO_RECOVER_VT) ne ""} {
+  proc setup_through {inst} {
+    set worst ""
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set paths [find_timing_paths -path_delay max -scene slow \
+        -through [get_pins [$inst getName]/[[$iterm getMTerm] getName]] -group_path_count 1]
+      if {![llength $paths]} continue
+      set slack [get_property [lindex $paths 0] slack]
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+  }
+  set recovered 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(\w+)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base]} continue
+    if {[$inst isDoNotTouch] || [regexp {^(FILLER|DECAP|TAP)} $base]} continue
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clocked 1 }
+    }
+    if {$clocked} continue
+    set lvt [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    if {$lvt eq "NULL"} continue
+    set slack [setup_through $inst]
+    if {$slack eq "" || $slack < $::env(ROUTE_ECO_RECOVER_VT)} continue
+    set old [$inst getMaster]
+    $inst swapMaster $lvt
+    set slack [setup_through $inst]
+    if {$slack ne "" && $slack < $::env(ROUTE_ECO_RECOVER_VT)} {
+      $inst swapMaster $old
+      continue
+    }
+    dict set before [$inst getName] [list [$lvt getName] [$inst getLocation]]
+    incr recovered
+  }
+  puts "route eco: $recovered SLVT cells made LVT where setup keeps $::env(ROUTE_ECO_RECOVER_VT) ps"
+  eco_figures recovered
+}
+
 remove_fillers
 source $::env(FASTROUTE_TCL)
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {

@@ -62,3 +62,11 @@ export TOP_TAP_DELAY_VTS = L SL
 # read the retire and ring inputs 0.8 to 1.1 ps below the layout's timer,
 # which left them under the 5 ps margin.
 ROUTE_ECO_HOLD_MARGIN = 6.5
+
+# The top's leakage at SS came out 2.5% over release 1.1's, with 9.3% of its
+# cells SLVT, most of them repair buffers on paths with far more slack than
+# they need. The repair on the routed database makes an SLVT cell LVT where
+# every path through it keeps 90 ps of setup in the top's own timing, which
+# leaves room for the 40 ps by which flat timing reads the top's worst
+# paths below the top's own.
+export ROUTE_ECO_RECOVER_VT = 90

@@ -66,3 +66,15 @@ spare-table-top-rev-b:
 	$(REV_B_MAKE) floorplan-top-rev-b
 	SPARE_DB=$(REV_B_TOP_BUILD)/orfs/results/asap7/nhu_top/base/2_floorplan.odb SPARE_TABLE=$(REV_B_TOP_SPARES) \
 	  SPARE_PITCH=26 SPARE_REACH=30 SPARE_STRAP_LAYER=M5 SPARE_LEVEL=nhu_top_rev_b SPARE_SKIP_ABOVE_BLOCKS=1 $(REV_B_SPARE_GRID)
+
+# pictures of revision B's routed levels with the spare groups highlighted
+.PHONY: image-spares-replica-rev-b image-spares-top-rev-b
+image-spares-replica-rev-b:
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(NHU_IMAGE_LEFS)" IMAGE_DEF=$(REV_B_REPLICA_BUILD)/final/nhu_replica.def \
+	  IMAGE_PNG=$(NHU_ROOT)/runs/nhu_replica_rev_b_spares.png IMAGE_RESOLUTION=0.1 \
+	  $(OPENROAD) -gui -no_splash $(NHU_ROOT)/flow/rev_b/spare_image.tcl
+
+image-spares-top-rev-b:
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(NHU_IMAGE_LEFS) $(REV_B_TOP_BUILD)/views/nhu_replica.lef" \
+	  IMAGE_DEF=$(REV_B_TOP_BUILD)/final/nhu_top.def IMAGE_PNG=$(NHU_ROOT)/runs/nhu_top_rev_b_spares.png IMAGE_RESOLUTION=0.3 \
+	  $(OPENROAD) -gui -no_splash $(NHU_ROOT)/flow/rev_b/spare_image.tcl

@@ -31,6 +31,22 @@ nhu_replica_1200,setup_slack_ns,0.041524
 nhu_replica_1200,synth_cells,9344
 nhu_replica_1200,timed_endpoints,13920
 nhu_replica_1200,wire_length_um,199397
+nhu_replica_rev_b,bench_latency_cycles,8
+nhu_replica_rev_b,bench_lookups_per_cycle,8
+nhu_replica_rev_b,bench_window_end_ns,10893
+nhu_replica_rev_b,bench_window_start_ns,4394
+nhu_replica_rev_b,cell_area_um2,1900.44
+nhu_replica_rev_b,core_area_um2,19509.8
+nhu_replica_rev_b,die_area_um2,19509.8
+nhu_replica_rev_b,excepted_endpoints,0
+nhu_replica_rev_b,exceptions,2
+nhu_replica_rev_b,hold_slack_ns,0.005711
+nhu_replica_rev_b,period_ns,1
+nhu_replica_rev_b,power_mw,70.1309
+nhu_replica_rev_b,setup_slack_ns,0.046444
+nhu_replica_rev_b,synth_cells,9184
+nhu_replica_rev_b,timed_endpoints,13920
+nhu_replica_rev_b,wire_length_um,197831
 nhu_top,bench_latency_cycles,8
 nhu_top,bench_lookups_per_cycle,8
 nhu_top,bench_window_end_ns,10892
@@ -82,3 +98,20 @@ nhu_top_1200,setup_slack_ns,0.039447
 nhu_top_1200,synth_cells,6009
 nhu_top_1200,timed_endpoints,15637
 nhu_top_1200,wire_length_um,168507
+nhu_top_rev_b,bench_latency_cycles,8
+nhu_top_rev_b,bench_lookups_per_cycle,8
+nhu_top_rev_b,bench_window_end_ns,10893
+nhu_top_rev_b,bench_window_start_ns,4394
+nhu_top_rev_b,cell_area_um2,1504.16
+nhu_top_rev_b,core_area_um2,121243
+nhu_top_rev_b,die_area_um2,121706
+nhu_top_rev_b,excepted_endpoints,5338
+nhu_top_rev_b,exceptions,21
+nhu_top_rev_b,hold_slack_ns,0.008043
+nhu_top_rev_b,max_delays_ns,15
+nhu_top_rev_b,period_ns,1
+nhu_top_rev_b,power_mw,302.743
+nhu_top_rev_b,setup_slack_ns,0.090073
+nhu_top_rev_b,synth_cells,6215
+nhu_top_rev_b,timed_endpoints,15637
+nhu_top_rev_b,wire_length_um,173900

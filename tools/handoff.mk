@@ -7,10 +7,11 @@ HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(NHU_ROOT)/Makefile
 
-# Each speed grade has a set of its own. HANDOFF_SET 1000 is release 1.1:
-# the top comes from the ECO's database and its own sign-off run, the
-# partition from its released run. HANDOFF_SET 1200 is the 1.2 GHz grade,
-# with both levels from the grade's own build folders.
+# Each part has a set of its own. HANDOFF_SET 1000 is release 1.1: the top
+# comes from the ECO's database and its own sign-off run, the partition from
+# its released run. HANDOFF_SET 1200 is the 1.2 GHz grade and rev_b is
+# revision B of the 1.0 GHz part, each with both levels from its own build
+# folders.
 HANDOFF_SET ?= 1000
 
 ifeq ($(HANDOFF_SET),1000)
@@ -62,9 +63,39 @@ HANDOFF_MADE_TOP = make gds-top-1200
 HANDOFF_MADE_TOP_VIEWS = make views-top-1200
 HANDOFF_MADE_MAPS = make grade-checks
 HANDOFF_MADE_DROP = the sign-off runs of the grade
+HANDOFF_IR_MAPS_VARS = $(GRADE_CHECKS_VARS)
+
+else ifeq ($(HANDOFF_SET),rev_b)
+HANDOFF_OUT ?= $(NHU_ROOT)/build/handoff_rev_b
+HANDOFF_WORK ?= $(NHU_ROOT)/build/handoff_rev_b_work
+HANDOFF_GRADE = 1.0 GHz, revision B (release 1.4)
+HANDOFF_CLOCK = core_clk 1000
+HANDOFF_NOTE = Revision B is the 1.0 GHz part from release 1.4 on: release 1.1's function implemented again from the sources on the outline, pins and grid of release 1.0, with the grade's clock structure and hold repair at 1.0 GHz, and spare groups in both levels for changes in the metal and via layers alone. Its cells are named nhu_top and nhu_replica as in release 1.1, so the partition inside nhu_top.gds is checked against this set's nhu_replica.gds.
+HANDOFF_REPLICA_FINAL = $(NHU_ROOT)/build/replica_rev_b/final
+HANDOFF_REPLICA_VIEWS = $(NHU_ROOT)/build/replica_rev_b/views
+HANDOFF_TOP_FINAL ?= $(NHU_ROOT)/build/top_rev_b/final
+HANDOFF_TOP_LAYOUT_LEF = $(NHU_ROOT)/build/top_rev_b/views/nhu_replica.lef
+HANDOFF_SDC_nhu_replica_func = $(NHU_ROOT)/constraints/nhu_replica_rev_b_func.sdc
+HANDOFF_SDC_nhu_top_func = $(NHU_ROOT)/constraints/nhu_top_rev_b_func.sdc
+HANDOFF_SIGNOFF_REPLICA ?= $(NHU_ROOT)/build/signoff/replica_rev_b_full
+HANDOFF_SIGNOFF_TOP ?= $(NHU_ROOT)/build/signoff/top_rev_b_full
+HANDOFF_IR_SUMMARY = $(NHU_ROOT)/build/checks_rev_b/ir_maps/summary.txt
+HANDOFF_PICTURES ?= $(NHU_ROOT)/runs
+HANDOFF_PICTURE_PREFIX = checks_rev_b
+HANDOFF_LEF_LEVELS = nhu_replica nhu_top nhu_top_release_1_0 nhu_replica_release_1_0
+HANDOFF_MADE_REPLICA = make final-replica-rev-b
+HANDOFF_MADE_REPLICA_VIEWS = make views-replica-rev-b
+HANDOFF_MADE_TOP = make gds-top-rev-b
+HANDOFF_MADE_TOP_VIEWS = make views-top-rev-b
+HANDOFF_MADE_MAPS = make rev-b-checks
+HANDOFF_MADE_DROP = the sign-off runs of revision B
+HANDOFF_IR_MAPS_VARS = CHECKS_BUILD=$(NHU_ROOT)/build/checks_rev_b \
+  CHECKS_REPLICA_DEF=$(HANDOFF_REPLICA_FINAL)/nhu_replica.def CHECKS_TOP_DEF=$(HANDOFF_TOP_FINAL)/nhu_top.def \
+  CHECKS_PICTURES=$(HANDOFF_PICTURES) IR_MAPS_PREFIX=$(HANDOFF_PICTURE_PREFIX) \
+  IR_MAPS_SIGNOFF_REPLICA=$(HANDOFF_SIGNOFF_REPLICA) IR_MAPS_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP)
 
 else
-$(error HANDOFF_SET is 1000 or 1200, not $(HANDOFF_SET))
+$(error HANDOFF_SET is 1000, 1200 or rev_b, not $(HANDOFF_SET))
 endif
 
 HANDOFF_SDC_nhu_replica_shift = $(NHU_ROOT)/constraints/nhu_replica_shift.sdc
@@ -90,17 +121,17 @@ $(HANDOFF_IR_SUMMARY): $(HANDOFF_IR_NODES)
 	  CHECKS_PICTURES=$(HANDOFF_PICTURES)
 
 else
-# The hand-off never rebuilds a level of the grade, so views that are missing
-# or older than their layout stop it.
+# The hand-off never rebuilds a level of the grade or of revision B, so views
+# that are missing or older than their layout stop it.
 $(HANDOFF_REPLICA_VIEWS)/nhu_replica.lef $(HANDOFF_REPLICA_LIBS) &: $(HANDOFF_REPLICA_FINAL)/nhu_replica.gds
-	@echo "the partition's views are missing or older than its GDS: make views-replica-1200"; exit 1
+	@echo "the partition's views are missing or older than its GDS: $(HANDOFF_MADE_REPLICA_VIEWS)"; exit 1
 
 $(HANDOFF_TOP_VIEWS) &: $(HANDOFF_TOP_FINAL)/nhu_top.gds $(HANDOFF_REPLICA_LIBS)
-	@echo "the top's views are missing or older than its GDS or the partition's views: make views-top-1200"; exit 1
+	@echo "the top's views are missing or older than its GDS or the partition's views: $(HANDOFF_MADE_TOP_VIEWS)"; exit 1
 
-# the grade's drop maps, as make grade-checks draws them
+# the drop maps, as $(HANDOFF_MADE_MAPS) draws them
 $(HANDOFF_IR_SUMMARY): $(HANDOFF_IR_NODES)
-	$(HANDOFF_MAKE) ir-maps $(GRADE_CHECKS_VARS)
+	$(HANDOFF_MAKE) ir-maps $(HANDOFF_IR_MAPS_VARS)
 endif
 
 HANDOFF_INPUTS = $(HANDOFF_REPLICA_FINAL)/nhu_replica.gds $(HANDOFF_TOP_FINAL)/nhu_top.gds $(HANDOFF_TOP_LAYOUT_LEF) \
@@ -346,9 +377,9 @@ define handoff-check-lib
 endef
 
 # The partition inside the merged GDS against the partition's own GDS, layer
-# by layer and label by label. Both grades name their cells nhu_top and
-# nhu_replica with the same pins and outline, so a merge that took the other
-# grade's partition would pass DRC and LVS. The header dates differ between
+# by layer and label by label. Every set names its cells nhu_top and
+# nhu_replica with the same pins and outline, so a merge that took another
+# set's partition would pass DRC and LVS. The header dates differ between
 # runs, so geometry is compared and not bytes. HANDOFF_PARTITION_GDS names
 # the reference, for a bad input.
 HANDOFF_PARTITION_GDS ?= $(HANDOFF_OUT)/nhu_replica/nhu_replica.gds
@@ -408,12 +439,12 @@ define handoff-manifest
 	  --note "The SRAM cells fakeram_256x64 and fakeram_256x128 have no layout in either GDS, as the kit gives them as abstracts only."
 endef
 
-# make handoff builds the set of each grade, each in a make of its own
-.PHONY: handoff handoff-1000 handoff-1200 handoff-set
-handoff: handoff-1000 handoff-1200
+# make handoff builds every set, each in a make of its own
+.PHONY: handoff handoff-1000 handoff-1200 handoff-rev-b handoff-set
+handoff: handoff-1000 handoff-1200 handoff-rev-b
 
-handoff-1000 handoff-1200:
-	$(HANDOFF_MAKE) handoff-set HANDOFF_SET=$(subst handoff-,,$@)
+handoff-1000 handoff-1200 handoff-rev-b:
+	$(HANDOFF_MAKE) handoff-set HANDOFF_SET=$(subst -,_,$(subst handoff-,,$@))
 
 handoff-set: $(HANDOFF_INPUTS)
 	$(handoff-files)
@@ -426,7 +457,7 @@ handoff-set: $(HANDOFF_INPUTS)
 	$(handoff-manifest)
 
 # Parts of a set, on the files that it already holds. HANDOFF_SET=1200
-# picks the grade's set.
+# picks the grade's set and HANDOFF_SET=rev_b revision B's.
 .PHONY: handoff-files handoff-sdc handoff-readback handoff-check-lef handoff-check-lib handoff-check-partition handoff-ir \
   handoff-manifest
 handoff-files:

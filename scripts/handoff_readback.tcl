@@ -68,8 +68,10 @@ if {$::env(HANDOFF_EXTRA_SDC) ne ""} {
 }
 read_parasitics
 
-# Outputs that drive nothing (the unused carry of a full adder) have no wire
-# to extract. Every other driver must be annotated.
+# Outputs that drive nothing (the unused carry of a full adder, the open
+# output of a spare cell) have no wire to extract. Every other driver must be
+# annotated. A spare output has no net at all, for which the query gives
+# NULL, and that is tested first, because a query of the pins of NULL warns.
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 set unannotated 0
 set dangling 0
@@ -77,8 +79,8 @@ foreach line [split $text "\n"] {
   if {![regexp {^ (\S+)$} $line -> name]} continue
   incr unannotated
   set net [get_nets -of_objects [get_pins $name]]
-  if {[llength [get_pins -of_objects $net -filter "direction == input"]] == 0
-      && [llength [get_ports -quiet -of_objects $net]] == 0} {
+  if {$net in {"" NULL} || ([llength [get_pins -of_objects $net -filter "direction == input"]] == 0
+      && [llength [get_ports -quiet -of_objects $net]] == 0)} {
     incr dangling
   } else {
     puts "unannotated driver $name"

@@ -333,5 +333,20 @@ B5     The run time was low. The grade's two       minor     Budget of about two
        not 110 minutes.
 =====  ==========================================  ========  ==========================================  ===========================================
 
-The release run of revision B from a fresh clone has not been made yet, so
-B5 has no measured wall time.
+Results of run ``rev_b_1.4`` (record *Release 1.4: revision B of the 1.0
+GHz block*):
+
+- B1: the constraint items passed in both revision B sign-off runs and in the
+  early run of the placed partition with spares, and the spare check fails on
+  the bad input with one spare flop's clock tied
+  (``tests/cases/spare_flop_clock_tied.tcl``).
+- B2: the lane input check passes on ``nhu_top_rev_b`` (208 lane inputs, no
+  cell beside the port buffers, 13.6 ps at FF on the shortest path). Flat
+  hold is +6.8 ps at FF in both modes. The partition holds 119 lane input
+  hold cells.
+- B3: the spare check's worst reach on the routed top is 28.81 um, with the
+  lane port buffers and the 76 repeaters on the scan hops between partitions
+  left out. The top has 51 groups.
+- B4: the floorplan check gives 53.29% for the routed partition.
+- B5: the release run from a fresh clone has not been made yet, so B5 has no
+  measured wall time.

@@ -576,8 +576,9 @@ Flop clock        The clock pin is tied, or is not on a clock net of
                   lead back to the port
 Unlisted spares   The database holds a spare that the table does not list
 Reach             A standard cell stands more than 30 um (Manhattan) from the
-                  centre of its nearest group. Taps, fill, decap, spares and
-                  the top's lane port buffers are not counted
+                  centre of its nearest group. Taps, fill, decap, spares, the
+                  top's lane port buffers and the repeaters on the scan hops
+                  between partitions are not counted
 ================  ==============================================================
 
 Area. The cells of a group are 6.264 um wide in all on the 0.27 um row:
@@ -606,16 +607,20 @@ partition, which release 1.1 keeps, uses 54.0% (run ``freeze``) and holds
 2,326 hold cells of 184.6 um2 in all (record ``flat_derate``). Revision B's
 goal is at most 600 hold cells in the partition. Going from 2,326 to 600 cells
 of the same average size frees about 137 um2 (0.70 points), so with the spares
-the partition should land near 53.5%, below the 54% target. The 51 groups of
+the partition should land near 53.5%, below the 54% target (53.29% routed). The 51 groups of
 the top take 86.3 um2, about 0.3% of the roughly 29,000 um2 of rows that the
 top holds outside the staging buffers (finding B3), where no utilization
 target applies.
 
-The share of spare cells is estimated before layout from release 1.3's 11,400
-cells in the partition and 10,287 at the top (run ``recovery_1.3``). With
-11,000 to 12,000 cells in the partition and 10,000 to 11,000 at the top,
-spares included, the 252 spare cells are about 2.1% to 2.3% of the partition's
-cells and the 714 about 6.5% to 7.1% of the top's.
+In the routed levels of run ``rev_b_1.4`` the partition uses 53.29% of its
+core. The 252 spare cells are 2.15% of the partition's 11,697 standard cells
+and the 714 are 6.33% of the top's 11,280, taps, fill and decap not counted.
+The top's share is above the 3% to 5% first expected, because it needs 51
+groups for the reach and holds only 163 hold cells. The worst reach is 28.13
+um in the partition and 28.81 um at the top. The top leaves the 76
+repeaters on the scan hops between partitions out of the reach with the lane
+port buffers, because they stand in the strip above the partitions and serve
+the chains alone.
 
 Floorplan
 ---------

@@ -67,3 +67,10 @@ release_1.3,nhu_top_1200,routed,39.4,0,5.5,0,0,121706,"release 1.3 at 8f48773, r
 timer_correlation_1.3_first,nhu_replica_1200,routed,,,,,,,"timer correlation on release 1.3's databases: stopped at the first shift session, whose NHU_PLAIN_PORT_DELAYS was empty; fixed in cf7e72e"
 timer_correlation_1.3,nhu_top_1200,routed,,,,,,,"timer correlation on release 1.3's databases (DEF byte-equal to release_1.3's): every judged path within 0.3 ps of sign-off; the layout tool's SPEF a median 11.0% and 10.6% more capacitance a net"
 handoff_parasitics_try,nhu_top_1200,hand-off,,,,,,121706,"both sets with sign-off's SPEF in the working tree before commit: all checks pass; the top's SS Liberty within 8.2 ps (grade) and 5.8 ps (1.0 GHz) of flat timing; bad inputs (a moved cell, another level's run, a PARTIAL run) each fail"
+rev_b_grid_23,nhu_replica_rev_b,routed,72.3,0,5.5,0,0,19510,"revision B partition with a square 26 um spare grid (23 groups): sign-off passed but for the record row; replaced by the checkerboard of 18 groups"
+rev_b_scan_hops,nhu_replica_rev_b,clock tree,,,,,,19510,"first clock tree stage stopped (FLW-0184): setup repair after placement put 4 scan hops behind inverter pairs; hops moved ahead of the pairs after repair, then the scan order stopped on 18 spare flops outside the chains (FLW-0194) until it left spares out by name"
+rev_b_1.4,nhu_replica_rev_b,routed,46.4,0,5.7,0,0,19510,"18 spare groups (252 cells, 2.15%, reach 28.1 um); SIGNOFF PASS 28 checks with --record; 412 hold cells; utilization 53.29%; 70.13 mW, leakage 1.097 mW; equivalence gates at 4_cts and 5_route pass"
+rev_b_try1,nhu_top_rev_b,routed,128.3,0,4.4,0,0,121706,"LVT tap trimming, hold mends aimed at 5.5 ps: sign-off hold +4.4 ps (retire_valid[7]) under the 5 ps target, levels failed because the partition's run was being rewritten; flat +107.1 / +4.6 ps; clk_core_tap_1 +20.1 ps at SS, clk_core_tap_2 -12.0 ps at FF"
+rev_b_try2,nhu_top_rev_b,routed,103.1,0,8.0,0,0,121706,"SLVT delay buffers in the tap trimming, hold mends aimed at 6.5 ps: SIGNOFF PASS; flat +61.4 / +6.8 ps, taps within 9.5 ps; leakage of the top's own cells 0.362 mW over release 1.1's 0.353"
+rev_b_1.4,nhu_top_rev_b,routed,90.1,0,8.0,0,0,121706,"873 SLVT cells made LVT where setup keeps 90 ps: SIGNOFF PASS 29 checks with --record; flat +46.6 / +6.8 ps, top -4.4 / +0.5 ps and taps within 9.5 ps of the partitions; 163 hold cells; SLVT 1.58%; leakage 0.323 mW; 302.74 mW block; 51 spare groups (714 cells, 6.33%); rev-b-checks PASS; timer correlation within 1.9 ps"
+rev_b_released_levels,nhu_top,routed,,,,,,,"fresh clone of the commits that change scan_order.tcl, post_cts.tcl and route_eco.tcl: make layouts and make eco-gds give all five released DEF files byte-equal to release 1.3's"

@@ -29,6 +29,18 @@ SIGNOFF PASS for all five configurations (`nhu_replica`, `nhu_top`,
 project's checks passed on every top (the whole grade checks included), and
 `make handoff` built both hand-off sets. `signoff/pending` is empty.
 
+Release 1.4, revision B of the 1.0 GHz block, is in progress. Revision B
+is the 1.0 GHz part from release 1.4 on: release 1.1's function implemented
+again from the sources on release 1.0's outline, pins and grid, with the
+grade's clock structure and hold repair at 1.0 ns and spare groups in both
+levels for changes in the metal and via layers alone (specification,
+section Revision B). Its levels are `nhu_replica_rev_b` and `nhu_top_rev_b`,
+and both give SIGNOFF PASS in the working tree (run `rev_b_1.4`, layouts of
+commit 673a3bf), but the release run from a fresh clone has not been made,
+so release 1.3 is still the current release. Release 1.1 stays built and
+signed off, and `make signoff` now builds and signs off seven
+configurations.
+
 Release 1.2 (commit 729d130) added the 1.2 GHz grade of release 1.1: the
 same sources, outline, pins and grid, implemented again with `core_clk` at
 833 ps as the levels `nhu_replica_1200` and `nhu_top_1200`, whose cells keep
@@ -68,6 +80,34 @@ Release 1.3 against release 1.2 at the grade (run `release_1.3`, commit
 | Drop at 1.25 times peak, whole block | 2.12% VDD, 2.31% VSS | 2.21% VDD, 2.31% VSS |
 | Timer correlation, judged paths | within 3.0 ps (`timer_correlation_1200`, commit 0d14a9a) | within 0.3 ps (`timer_correlation_1.3`, commit cf7e72e, on databases byte-equal to the release run's) |
 | Hand-off SPEF | the layout flow's own | sign-off's, tied by the DEF's checksum (`release_1.3`, hand-off at commit eb7c6cc: the flow's had a median 11% more capacitance a net) |
+
+## Release 1.4 in progress: revision B
+
+Revision B against release 1.1 at 1.0 GHz, from run `rev_b_1.4` in the
+working tree (layouts of commit 673a3bf, whole sign-off runs with
+`--record`, `make rev-b-checks` and `make timer-correlation-rev-b`; record
+*Release 1.4: revision B of the 1.0 GHz block*). Slack is setup at SS and
+hold at FF.
+
+| Figure | Release 1.1 (`release_1.1`, commit 8f89560) | Revision B (`rev_b_1.4`, commit 673a3bf) |
+|---|---|---|
+| Partition / top / flat slack | +83.6 / +2.8, +91.7 / +8.5, +74.5 / +12.9 ps | +46.4 / +5.7, +90.1 / +8.0, +46.6 / +6.8 ps |
+| Top registers and worst tap against the partitions' mean (flat) | not measured | +0.5 / -4.4 ps at SS / FF; worst tap -9.5 ps at FF |
+| Insertion / skew, SS and FF (flat) | 451 / 51, 326 / 73 ps | 473 / 55, 337 / 41 ps |
+| Hold cells, partition / top | 2,326 / 4,918 | 412 / 163 |
+| Spare groups, partition / top | none | 18 groups, 252 cells (2.15%) / 51 groups, 714 cells (6.33%), worst reach 28.1 / 28.8 um |
+| SLVT, partition / top / block | 1.78% / 4.27% / 2.34% | 1.73% / 1.58% / 1.70% |
+| Partition utilization | 54.0% | 53.29% |
+| Power (block), leakage at SS (partition / top) | 303.5 mW, 1.106 / 0.353 mW | 302.7 mW, 1.097 / 0.323 mW |
+| Drop at 1.25 times peak, whole block | 1.77% VDD, 1.93% VSS | 1.77% VDD, 1.93% VSS |
+| Lane inputs | 870 hold cells at the top | no cell but the port buffer on all 208 |
+| Equivalence in the flow | partition after placement | both levels after the scan order and after the last repair |
+| Sign-off | PASS in release mode | PASS in the working tree; release mode not yet run |
+
+The released levels did not move: a fresh clone rebuilt the tops of
+releases 1.0, 1.1 and 1.3 with the scripts that revision B shares, and all
+five routed DEF files were byte for byte release 1.3's (run
+`rev_b_released_levels`).
 
 ## Targets and results
 
@@ -122,7 +162,20 @@ levels keep thin hold margins (+2.8 ps in the partition, +8.5 ps at the
 ECO's top) with 2,326 and 4,918 hold cells, and are mostly RVT although the
 plan names LVT as the base; the SRAM views are typical only, DRC runs on
 sampled windows, the kit has no antenna rules, and the cell counts stay
-below the plan's estimates. No target or sign-off item is open. The release
+below the plan's estimates.
+
+Revision B leaves open, each a row of `signoff/pending` or written in record
+*Release 1.4: revision B of the 1.0 GHz block*: the release run of all seven
+configurations from a fresh clone, and with it the README's revision B
+column from that run; its hand-off set, whose check of the top's SS Liberty
+view stops on `scan_in[0]` and `scan_in[1]` at 10.7 to 12.2 ps from flat
+timing against 10 ps; three hold cell classes that keep more than 15 ps
+beyond the margin (the partition's update trunk, 260 cells at a median 20.9
+ps beyond it, and the SRAM pins of the partition, 16 cells at 36.2 ps, and
+of the top, 108 cells at 16.8 ps), placed by the repairs before routing on
+estimated parasitics; the top's spare share of 6.33% against the 3% to 5%
+first expected; and the SRAM paths at the kit's TT-to-SS factor, not listed
+for revision B. The release
 1.1 function cannot undo the harm of a single false retire, which is done
 before the underflow is seen (interface specification, section Retire
 underflow block).
@@ -130,8 +183,9 @@ underflow block).
 ## Hand-off
 
 `make signoff` followed by `make handoff` builds one hand-off set for each
-grade: release 1.1 in `build/handoff` and the 1.2 GHz grade in
-`build/handoff_1200`, each with folders `nhu_top` and `nhu_replica`. A set
+grade: release 1.1 in `build/handoff`, the 1.2 GHz grade in
+`build/handoff_1200` and revision B in `build/handoff_rev_b` (not yet
+complete, see above), each with folders `nhu_top` and `nhu_replica`. A set
 holds GDS (the top with its partition merged, and the partition alone), LEF
 abstracts, Liberty at SS, TT and FF, the routed netlists, the SPEF that
 each level's sign-off run extracted and timed (the Liberty views are written
@@ -148,14 +202,16 @@ and what differs between the grades (nothing at the pins).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks of every landing: sign-off's function checks of both levels and of the ECO's top, the partition flow through placement with its floorplan and constraint checks and equivalence, the early sign-off run of both levels, the unit benches of both releases, the release 1.1 cases on the released RTL, and for the 1.2 GHz grade its testbench at 833 ps and its partition through placement with its checks, equivalence and early sign-off run (its top is left to `make signoff`) |
+| `make ci` | The checks of every landing: sign-off's function checks of both levels and of the ECO's top, the partition flow through placement with its floorplan and constraint checks and equivalence, the early sign-off run of both levels, the unit benches of both releases, the release 1.1 cases on the released RTL, and for the 1.2 GHz grade its testbench at 833 ps and its partition through placement with its checks, equivalence and early sign-off run, and for revision B its partition through placement with its checks, equivalence, spare check and early sign-off run (the tops of both are left to `make signoff`) |
 | `make bench` | Every run of the testbench on the RTL |
 | `make model` | The Murphi models of the epoch protocol at both releases (outside CI, about eleven minutes) |
-| `make layouts` | Both levels of both grades from the RTL to GDS, with the partitions' views (LEF, Liberty at three corners); the grade's targets end in `-1200` (`make final-replica-1200`, `make gds-top-1200`) |
-| `make signoff` | `make layouts`, the ECO (`make eco-gds`), the sign-off command on all five configurations (`nhu_replica`, `nhu_top`, `nhu_top-underflow_block`, `nhu_replica_1200`, `nhu_top_1200`), the floorplan checks on the routed databases, the project checks on every top (scan shift, four-state, flat timing, SLVT share, drop maps, and for the grade the lane input check), and the release 1.1 cases on the released RTL |
+| `make layouts` | Both levels of both grades and of revision B from the RTL to GDS, with the partitions' views (LEF, Liberty at three corners); the grade's targets end in `-1200` (`make final-replica-1200`, `make gds-top-1200`) and revision B's in `-rev-b` (`make final-replica-rev-b`, `make gds-top-rev-b`) |
+| `make signoff` | `make layouts`, the ECO (`make eco-gds`), the sign-off command on all seven configurations (`nhu_replica`, `nhu_top`, `nhu_top-underflow_block`, `nhu_replica_1200`, `nhu_top_1200`, `nhu_replica_rev_b`, `nhu_top_rev_b`), the floorplan checks on the routed databases, the project checks on every top (scan shift, four-state, flat timing, SLVT share, drop maps, and for the grade the lane input check), and the release 1.1 cases on the released RTL |
 | `make eco-gds` | The ECO of release 1.1 on the released top, stage by stage: patched copy, synthesis, differing registers, cones, netlist, placement, route, timing, fill, GDS |
 | `make place-replica`, `make place-top` | Synthesis, floorplan and placement of each level (`-1200` for the grade) |
 | `make grade-checks`, `make timer-correlation` | The project's checks on the grade's top, and the comparison of the layout's timer with sign-off's path by path |
+| `make rev-b-checks`, `make timer-correlation-rev-b` | The same on revision B, with both spare checks (`make spare-check-replica-rev-b`, `make spare-check-top-rev-b`) and flat timing judged against revision B's targets |
+| `make spare-table-replica-rev-b`, `make spare-table-top-rev-b`, `make spare-listing` | The spare groups' tables from each level's floorplan (committed, read by the flow) and their listing in the documents |
 | `make handoff` | After `make signoff`: the hand-off set of each grade (`build/handoff`, `build/handoff_1200`): GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode and corner, drop maps, manifest; each view read back and checked, and the merged partition compared with the set's own |
 | `make unit`, `make eco-unit` | Unit benches and the proofs of the staging order and the partition's queues, on the released RTL and on the patched copy |
 | `make pin-table` | The pin table of the integration notes, from the routed top's abstract |

@@ -174,8 +174,9 @@ beyond the margin (the partition's update trunk, 260 cells at a median 20.9
 ps beyond it, and the SRAM pins of the partition, 16 cells at 36.2 ps, and
 of the top, 108 cells at 16.8 ps), placed by the repairs before routing on
 estimated parasitics; the top's spare share of 6.33% against the 3% to 5%
-first expected; and the SRAM paths at the kit's TT-to-SS factor, not listed
-for revision B. The release
+first expected. At the kit's TT-to-SS factor of 1.42 on the SRAM arcs,
+revision B's SRAM paths keep +260.2 ps of setup from the SRAMs and +173.2
+ps into them (run `rev_b_1.4`). The release
 1.1 function cannot undo the harm of a single false retire, which is done
 before the underflow is seen (interface specification, section Retire
 underflow block).

@@ -137,8 +137,13 @@ median 11.6% more net capacitance than the open extractor's. Only the last
 repair on the routed database times as sign-off does, and it adds cells but
 never takes one away. The top's SRAM pins improved from the grade's 35 to 44
 ps because their repair now waits for the global route, once the ring
-interface's clock gate stands where the tree put it. Removing or shrinking
-such cells on the routed database was not tried in this run.
+interface's clock gate stands where the tree put it.
+
+Removing or shrinking such cells on the routed database was tried once, in
+run ``rev_b_trim`` (below), and not kept: with the SRAM pins included, the
+partition's sign-off read the SRAM write data at +3.4 ps of hold, under the
+5 ps target. The attempt without the SRAM pins was cut off before its
+sign-off run and is not part of this release.
 
 Closure runs
 ------------
@@ -165,6 +170,13 @@ Run                 What it decided
 ``rev_b_1.4``       SLVT logic cells with 90 ps of setup made LVT on the routed database
                     (873 cells): leakage 0.323 mW, flat setup +46.6 ps, sign-off +90.1 /
                     +8.0 ps
+``rev_b_trim``      Hold cells of the routed database that keep more than 15 ps beyond the
+                    margin at both corners made smaller or removed, the repair's aim kept:
+                    partition classes trunk 216 cells at 14.8 ps, SRAM pins 7 at 35.7 ps,
+                    top SRAM pins 201 at 18.7 ps, flat +67.0 / +5.6 ps; the partition's
+                    sign-off read the SRAM write data at +3.4 ps of hold (the layout
+                    tool's timer had it at 5 ps). Not kept; a second try that leaves SRAM
+                    pins alone was cut off before sign-off
 ==================  ==========================================================================
 
 The released levels did not move. In a fresh clone of the commits that

@@ -74,3 +74,4 @@ rev_b_try1,nhu_top_rev_b,routed,128.3,0,4.4,0,0,121706,"LVT tap trimming, hold m
 rev_b_try2,nhu_top_rev_b,routed,103.1,0,8.0,0,0,121706,"SLVT delay buffers in the tap trimming, hold mends aimed at 6.5 ps: SIGNOFF PASS; flat +61.4 / +6.8 ps, taps within 9.5 ps; leakage of the top's own cells 0.362 mW over release 1.1's 0.353"
 rev_b_1.4,nhu_top_rev_b,routed,90.1,0,8.0,0,0,121706,"873 SLVT cells made LVT where setup keeps 90 ps: SIGNOFF PASS 29 checks with --record; flat +46.6 / +6.8 ps, top -4.4 / +0.5 ps and taps within 9.5 ps of the partitions; 163 hold cells; SLVT 1.58%; leakage 0.323 mW; 302.74 mW block; 51 spare groups (714 cells, 6.33%); rev-b-checks PASS; timer correlation within 1.9 ps"
 rev_b_released_levels,nhu_top,routed,,,,,,,"fresh clone of the commits that change scan_order.tcl, post_cts.tcl and route_eco.tcl: make layouts and make eco-gds give all five released DEF files byte-equal to release 1.3's"
+rev_b_trim,nhu_replica_rev_b,routed,,,3.4,0,0,19510,"hold cells trimmed on the routed database where they keep more than 15 ps beyond the margin at both corners: partition trunk 216 cells at 14.8 ps, SRAM pins 7 at 35.7 ps, top SRAM pins 201 at 18.7 ps, flat +67.0 / +5.6 ps; partition sign-off hold +3.4 ps on SRAM write data, failed; not kept, the second try without SRAM pins cut off before sign-off"

@@ -102,16 +102,16 @@ nhu_top_rev_b,bench_latency_cycles,8
 nhu_top_rev_b,bench_lookups_per_cycle,8
 nhu_top_rev_b,bench_window_end_ns,10893
 nhu_top_rev_b,bench_window_start_ns,4394
-nhu_top_rev_b,cell_area_um2,1504.16
+nhu_top_rev_b,cell_area_um2,1504.29
 nhu_top_rev_b,core_area_um2,121243
 nhu_top_rev_b,die_area_um2,121706
 nhu_top_rev_b,excepted_endpoints,5338
 nhu_top_rev_b,exceptions,21
-nhu_top_rev_b,hold_slack_ns,0.008043
+nhu_top_rev_b,hold_slack_ns,0.008046
 nhu_top_rev_b,max_delays_ns,15
 nhu_top_rev_b,period_ns,1
 nhu_top_rev_b,power_mw,302.743
-nhu_top_rev_b,setup_slack_ns,0.090073
+nhu_top_rev_b,setup_slack_ns,0.090074
 nhu_top_rev_b,synth_cells,6215
 nhu_top_rev_b,timed_endpoints,15637
 nhu_top_rev_b,wire_length_um,173900

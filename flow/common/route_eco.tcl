@@ -109,6 +109,72 @@ if {[info exists ::env(ROUTE_ECO_RECOVER_VT)] && $::env(ROUTE_ECO_RECOVER_VT) ne
   eco_figures recovered
 }
 
+# With ROUTE_ECO_PARTITION_DRIVE "LIMIT CELL", a buffer that drives a
+# partition input reached from one of the top's input ports becomes CELL of
+# its own threshold voltage where the partition's view puts more than LIMIT
+# fF on that pin and the buffer is a smaller one. The view lumps the
+# partition's wire behind the pin at the pin, so a weak driver's delay into
+# it, read without the wire's resistance, is overstated, and the top's own
+# view carries that error on the port's setup and hold. A strong driver
+# shrinks it. The cell grows in place and the legalization below moves it
+# if it must.
+if {[info exists ::env(ROUTE_ECO_PARTITION_DRIVE)] && $::env(ROUTE_ECO_PARTITION_DRIVE) ne ""} {
+  lassign $::env(ROUTE_ECO_PARTITION_DRIVE) drive_limit drive_cell
+  set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set drive_rank [lsearch -exact $buffer_sizes $drive_cell]
+  if {$drive_rank < 0} {
+    error "route eco: ROUTE_ECO_PARTITION_DRIVE names $drive_cell, not a buffer of [join $buffer_sizes {, }]"
+  }
+  set driven 0
+  set data_inputs [all_inputs -no_clocks]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fakeram* [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin_name [$iterm getMTerm]
+      set lib_pins [get_lib_pins -quiet [$master getName]/[$pin_name getName]]
+      if {![llength $lib_pins]} {
+        error "route eco: no view of [$master getName]/[$pin_name getName]"
+      }
+      set lumped 0.0
+      foreach lib_pin $lib_pins {
+        set lumped [expr {max($lumped, [get_property $lib_pin capacitance])}]
+      }
+      if {$lumped <= $drive_limit} continue
+      set full [$inst getName]/[$pin_name getName]
+      set from_port [find_timing_paths -from $data_inputs -to [get_pins $full] -path_delay max \
+        -unconstrained -group_path_count 1]
+      if {![llength $from_port]} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        puts "route eco: $full ([format %.1f $lumped] fF) has no cell driver, left as it is"
+        continue
+      }
+      set driver_inst [$driver getInst]
+      set driver_master [[$driver_inst getMaster] getName]
+      if {![regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} $driver_master -> size vt]} {
+        puts "route eco: $full ([format %.1f $lumped] fF) is driven by $driver_master, left as it is"
+        continue
+      }
+      set rank [lsearch -exact $buffer_sizes $size]
+      if {$rank < 0} {
+        error "route eco: $driver_master drives $full and is not a buffer of [join $buffer_sizes {, }]"
+      }
+      if {$rank >= $drive_rank} continue
+      set stronger [[ord::get_db] findMaster ${drive_cell}_ASAP7_75t_$vt]
+      if {$stronger eq "NULL"} {
+        error "route eco: no master ${drive_cell}_ASAP7_75t_$vt"
+      }
+      $driver_inst swapMaster $stronger
+      puts "route eco: [$driver_inst getName] $driver_master made [$stronger getName], driving $full ([format %.1f $lumped] fF in the view)"
+      incr driven
+    }
+  }
+  puts "route eco: $driven drivers of partition inputs over $drive_limit fF made $drive_cell"
+  eco_figures driven
+}
+
 remove_fillers
 source $::env(FASTROUTE_TCL)
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {

@@ -70,3 +70,11 @@ ROUTE_ECO_HOLD_MARGIN = 6.5
 # leaves room for the 40 ps by which flat timing reads the top's worst
 # paths below the top's own.
 export ROUTE_ECO_RECOVER_VT = 90
+
+# The top's Liberty view of revision B read scan_in[0] and scan_in[1] 11.7
+# to 12.2 ps away from flat timing at SS. The partition's view lumps 15 and 18
+# fF of wire behind those pins, and the BUFx2 and BUFx3 that drive them were
+# read as driving it all at the pin. The repair on the routed database makes
+# such drivers BUFx6f wherever a top input port reaches a partition pin with
+# more than 10 fF in the view.
+export ROUTE_ECO_PARTITION_DRIVE = 10 BUFx6f

@@ -150,34 +150,46 @@ Closure runs
 
 Every run that decided something is in ``runs.csv``.
 
-==================  ==========================================================================
-Run                 What it decided
-==================  ==========================================================================
-``rev_b_grid_23``   The partition with a square 26 um grid (23 groups): sign-off passed apart
-                    from the missing record row (+72.3 / +5.5 ps). A checkerboard of the same
-                    pitch with groups added where the most row space is beyond reach needs
-                    18 groups in the partition and 51 at the top (65 on the square grid)
-``rev_b_scan_hops`` The first clock tree stage stopped: setup repair after placement had put
-                    four scan hops behind pairs of inverters, which the scan order cannot
-                    follow. The hops are moved back ahead of the inverters after repair
-``rev_b_try1``      The top with LVT tap trimming and hold mends aimed at 5.5 ps: sign-off
-                    hold +4.4 ps on ``retire_valid[7]`` (the timer correlation puts the
-                    layout's timer 1.9 ps above sign-off on those ports), flat hold +4.6 ps,
-                    ``clk_core_tap_1`` +20.1 ps at SS
-``rev_b_try2``      SLVT delay buffers allowed in the tap trimming and mends aimed at 6.5 ps:
-                    sign-off +103.1 / +8.0 ps, flat +61.4 / +6.8 ps, every tap within 9.5 ps;
-                    leakage of the top's own cells 0.362 mW against release 1.1's 0.353
-``rev_b_1.4``       SLVT logic cells with 90 ps of setup made LVT on the routed database
-                    (873 cells): leakage 0.323 mW, flat setup +46.6 ps, sign-off +90.1 /
-                    +8.0 ps
-``rev_b_trim``      Hold cells of the routed database that keep more than 15 ps beyond the
-                    margin at both corners made smaller or removed, the repair's aim kept:
-                    partition classes trunk 216 cells at 14.8 ps, SRAM pins 7 at 35.7 ps,
-                    top SRAM pins 201 at 18.7 ps, flat +67.0 / +5.6 ps; the partition's
-                    sign-off read the SRAM write data at +3.4 ps of hold (the layout
-                    tool's timer had it at 5 ps). Not kept; a second try that leaves SRAM
-                    pins alone was cut off before sign-off
-==================  ==========================================================================
+====================  ==========================================================================
+Run                   What it decided
+====================  ==========================================================================
+``rev_b_grid_23``     The partition with a square 26 um grid (23 groups): sign-off passed apart
+                      from the missing record row (+72.3 / +5.5 ps). A checkerboard of the same
+                      pitch with groups added where the most row space is beyond reach needs
+                      18 groups in the partition and 51 at the top (65 on the square grid)
+``rev_b_scan_hops``   The first clock tree stage stopped: setup repair after placement had put
+                      four scan hops behind pairs of inverters, which the scan order cannot
+                      follow. The hops are moved back ahead of the inverters after repair
+``rev_b_try1``        The top with LVT tap trimming and hold mends aimed at 5.5 ps: sign-off
+                      hold +4.4 ps on ``retire_valid[7]`` (the timer correlation puts the
+                      layout's timer 1.9 ps above sign-off on those ports), flat hold +4.6 ps,
+                      ``clk_core_tap_1`` +20.1 ps at SS
+``rev_b_try2``        SLVT delay buffers allowed in the tap trimming and mends aimed at 6.5 ps:
+                      sign-off +103.1 / +8.0 ps, flat +61.4 / +6.8 ps, every tap within 9.5 ps;
+                      leakage of the top's own cells 0.362 mW against release 1.1's 0.353
+``rev_b_1.4``         SLVT logic cells with 90 ps of setup made LVT on the routed database
+                      (873 cells): leakage 0.323 mW, flat setup +46.6 ps, sign-off +90.1 /
+                      +8.0 ps
+``rev_b_trim``        Hold cells of the routed database that keep more than 15 ps beyond the
+                      margin at both corners made smaller or removed, the repair's aim kept:
+                      partition classes trunk 216 cells at 14.8 ps, SRAM pins 7 at 35.7 ps,
+                      top SRAM pins 201 at 18.7 ps, flat +67.0 / +5.6 ps; the partition's
+                      sign-off read the SRAM write data at +3.4 ps of hold (the layout
+                      tool's timer had it at 5 ps). Not kept; a second try that leaves SRAM
+                      pins alone was cut off before sign-off
+``rev_b_drive``       The top's two buffers that drive ``u_replica0`` ``scan_in[0]`` and
+                      ``scan_in[1]`` (BUFx2, BUFx3) made BUFx6f on the routed database, where
+                      the partition's view lumps 16.3 and 18.0 fF at the pins: the top's SS
+                      Liberty view reads every port within 8.2 ps of flat timing (12.2 ps
+                      before, against 10 ps); sign-off +90.1 / +8.0 ps, flat timing, hold
+                      cells, spares and the partition unchanged
+``release_try1``   T  he first release run, started in the session's first minute from
+                      commit 209700d: four configurations passed, then a command of this
+                      project that stopped a working-tree sign-off run matched the release
+                      run's recipe by its text and stopped it too, during ``nhu_top_1200``
+                      (which passed on its own). The layouts it built equalled the working
+                      tree's byte for byte
+====================  ==========================================================================
 
 The released levels did not move. In a fresh clone of the commits that
 change shared scripts (``scan_order.tcl``, the top's ``post_cts.tcl`` and

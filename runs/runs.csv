@@ -75,3 +75,5 @@ rev_b_try2,nhu_top_rev_b,routed,103.1,0,8.0,0,0,121706,"SLVT delay buffers in th
 rev_b_1.4,nhu_top_rev_b,routed,90.1,0,8.0,0,0,121706,"873 SLVT cells made LVT where setup keeps 90 ps: SIGNOFF PASS 29 checks with --record; flat +46.6 / +6.8 ps, top -4.4 / +0.5 ps and taps within 9.5 ps of the partitions; 163 hold cells; SLVT 1.58%; leakage 0.323 mW; 302.74 mW block; 51 spare groups (714 cells, 6.33%); rev-b-checks PASS; timer correlation within 1.9 ps"
 rev_b_released_levels,nhu_top,routed,,,,,,,"fresh clone of the commits that change scan_order.tcl, post_cts.tcl and route_eco.tcl: make layouts and make eco-gds give all five released DEF files byte-equal to release 1.3's"
 rev_b_trim,nhu_replica_rev_b,routed,,,3.4,0,0,19510,"hold cells trimmed on the routed database where they keep more than 15 ps beyond the margin at both corners: partition trunk 216 cells at 14.8 ps, SRAM pins 7 at 35.7 ps, top SRAM pins 201 at 18.7 ps, flat +67.0 / +5.6 ps; partition sign-off hold +3.4 ps on SRAM write data, failed; not kept, the second try without SRAM pins cut off before sign-off"
+rev_b_drive,nhu_top_rev_b,routed,90.1,0,8.0,0,0,121706,"the repair on the routed database makes the top's BUFx2 and BUFx3 into u_replica0 scan_in[0] and scan_in[1] BUFx6f, where the partition's view lumps 16.3 and 18.0 fF at the pin: SIGNOFF PASS 29 checks with --record; the top's SS Liberty view within 8.2 ps of flat timing on every port (was 12.2 against 10); rev-b-checks PASS with unchanged figures; timer correlation within 1.9 ps"
+release_try1,nhu_top_1200,sign-off,,,,,,,"first release run of release 1.4 from a fresh clone of 209700d, started in the session's first minute: nhu_replica, nhu_top, nhu_top-underflow_block and nhu_replica_1200 SIGNOFF PASS, then stopped with the make recipe by a kill whose pattern matched its command text; nhu_top_1200 passed on its own; all seven routed DEF files equal to the working tree's"

@@ -508,6 +508,21 @@ the gate stood 16 ps from its target there, and the 268 hold cells placed on
 that data kept 35 to 44 ps of hold at sign-off (run ``recovery_1.3``). After
 global routing the gate stands where the tree put it.
 
+Partition input drivers. The partition's Liberty view puts the whole
+capacitance of an input net on its pin, wire included, and leaves the wire's
+resistance out. A weak driver at the top is then read as driving all of it at
+the pin, and the top's own view carries that error into the port's setup and
+hold. The partition's ``scan_in[0]`` and ``scan_in[1]`` carry 15 to 18 fF of
+wire to their first delay cell, and with the BUFx2 and BUFx3 that drove them
+from the top's scan ports the top's SS view read those ports 11.7 to 12.2 ps
+from flat timing (run ``rev_b_1.4``). The last repair on the routed top
+therefore makes every buffer that drives a partition input reached from a top
+input port BUFx6f, or leaves a stronger one, where the partition's view puts
+more than 10 fF on the pin. In revision B that is the two drivers of
+``u_replica0``'s ``scan_in[0]`` and ``scan_in[1]``, and the top's SS view then
+reads every port within 8.2 ps of flat timing (run ``rev_b_drive``). Paths
+between partitions are not in the top's view, and sign-off times them flat.
+
 Spare groups
 ~~~~~~~~~~~~
 

@@ -326,7 +326,7 @@ B4     Budget figures were wrong when recomputed.  minor     Figures restated. T
        the top's. Utilization still lands near
        53.4%.
 B5     The run time was low. The grade's two       minor     Budget of about two hours for the release   Wall time of the release run from a fresh
-       configurations took ``make signoff`` from             run                                         clone, which has not been made yet
+       configurations took ``make signoff`` from             run                                         clone: 108 minutes in run ``release_1.4``
        44.5 to 80.3 minutes, and revision B adds
        the same work and two equivalence gates,
        so the release run takes about two hours,
@@ -348,5 +348,10 @@ GHz block*):
   lane port buffers and the 76 repeaters on the scan hops between partitions
   left out. The top has 51 groups.
 - B4: the floorplan check gives 53.29% for the routed partition.
-- B5: the release run from a fresh clone has not been made yet, so B5 has no
-  measured wall time.
+- B5: the release run ``release_1.4`` from a fresh clone built and signed
+  off all seven configurations and ran the project checks on every top in
+  108 minutes on 15 cores. It started 99 minutes into its session, because
+  the first release run, started in the session's first minute, was stopped
+  by a command of this project and revision B's top changed before the run
+  was made again (record *Release 1.4: revision B of the 1.0 GHz block*).
+  Every other figure above is the same in the release run.

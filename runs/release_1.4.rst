@@ -9,15 +9,16 @@ applied to a copy), the grade's clock structure and hold repair of release
 and ``nhu_top_rev_b``; the cells keep the names ``nhu_replica`` and
 ``nhu_top``. Slack is in ps, setup at SS and hold at FF.
 
-The figures of this record come from run ``rev_b_1.4``: the working tree's
-layouts of commit 673a3bf (partition DEF sha256 62cff984704c, top DEF
-fbc0deda55fc), with their whole sign-off runs
-(``build/signoff/replica_rev_b_full`` and ``top_rev_b_full``, SIGNOFF PASS
-with 28 and 29 checks and ``--record``), ``make rev-b-checks`` and ``make
-timer-correlation-rev-b``. The release run, ``make signoff
-SIGNOFF_RECORD=--release`` from a fresh clone, has not been made: it takes
-about two hours and has to start in the first half hour of a session
-(finding B5 of the design review). It stays open in ``signoff/pending``.
+The figures of this record come from the release run ``release_1.4``:
+``make signoff SIGNOFF_RECORD=--release`` from a fresh clone of commit
+b7da297 with an empty build folder and an empty home folder, which built all
+seven configurations from their sources, gave SIGNOFF PASS for each and ran
+the project's checks on every top, ``make rev-b-checks`` among them, and
+``make handoff`` after it in the same clone. Revision B's routed DEF files
+have sha256 62cff984704c (partition, byte for byte that of the working
+tree's run ``rev_b_1.4``) and 212d3be0586d (top, run ``rev_b_drive``, which
+changed two buffers of ``rev_b_1.4``'s top). The timer correlation (``make
+timer-correlation-rev-b``) ran in the working tree on the same DEF files.
 
 Results
 -------
@@ -30,7 +31,7 @@ those of run ``release_1.3``. The grade's figures are those of run
 
 =========================================  =====================  =======================  =======================
 Figure                                     Release 1.1            Grade, release 1.3       Revision B
-                                           (1.0 GHz)              (833 ps)                 (``rev_b_1.4``)
+                                           (1.0 GHz)              (833 ps)                 (``release_1.4``)
 =========================================  =====================  =======================  =======================
 Partition sign-off                         +83.6 / +2.8           +41.5 / +5.7             +46.4 / +5.7
 Top sign-off                               +91.7 / +8.5           +39.4 / +5.5             +90.1 / +8.0
@@ -60,6 +61,7 @@ Lane inputs: cells beside the port buffer  870 hold cells         0             
                                                                                            (shortest), 35.9 ps at
                                                                                            SS (longest)
 Timer correlation, judged paths            not run                within 0.3 ps            within 1.9 ps
+Top's SS Liberty against flat timing       within 5.8 ps          within 8.2 ps            within 8.2 ps
 Throughput, latency                        8.000, 8 cycles        8.000, 8 cycles          8.000, 8 cycles
 Pins and outline                           release 1.0's          release 1.0's            release 1.0's
 =========================================  =====================  =======================  =======================
@@ -198,14 +200,86 @@ change shared scripts (``scan_order.tcl``, the top's ``post_cts.tcl`` and
 stage and gave all five routed DEF files byte for byte equal to release
 1.3's (run ``rev_b_released_levels``).
 
+Release run
+-----------
+
+Run ``release_1.4`` started 99 minutes into its session, at 02:04 UTC, and
+``make signoff`` took 108 minutes on 15 cores; ``make handoff`` took
+6 minutes after it. Finding B5's budget of about two hours held. The
+first release run (``release_try1``), started in the session's first
+minute, was stopped during its fifth configuration by a command of this
+project, and the top of revision B changed before the run was made again
+(run ``rev_b_drive``), so the run of record did not start in the first half
+hour. Its verdicts and the project checks' summary lines, each as it first
+appears in the log::
+
+    SIGNOFF PASS nhu_replica: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nhu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS nhu_top-underflow_block: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS nhu_replica_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nhu_top_1200: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS nhu_replica_rev_b: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nhu_top_rev_b: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    check_floorplan: all checks passed
+    check_top_floorplan: all checks passed
+    scan shift nhu_replica: PASS
+    scan shift nhu_top: PASS
+    four-state: PASS
+    flat-timing: PASS
+    lane_inputs: PASS 208 lane inputs, 208 reach a partition pin, 0 cells beside the port buffers, 0 ports failed
+    hold-cells: PASS
+    grade-checks on grade: PASS
+    spare_check: PASS
+    grade-checks on rev_b: PASS
+
+The routed DEF files of the released levels are byte for byte those of
+release 1.3: the grade's have the recorded sha256 9ab030c7916a (partition)
+and 94a3ed2cdb81 (top), and release 1.0's partition (2b9ef89e7498) and top
+(c3ee721c468c) and release 1.1's ECO top (c990ca30689e) equal those of
+``release_try1``, whose flow scripts were those of run
+``rev_b_released_levels``. The change of run ``rev_b_drive`` stands behind a
+setting that only revision B's top makes.
+
+Hand-off of revision B
+----------------------
+
+``make handoff`` built all three sets in the release clone, revision B's in
+``build/handoff_rev_b`` with a manifest that names revision B. Its check of
+the top's SS Liberty view against flat timing::
+
+    port paths of nhu_top at SS, flat against the model, tolerance 10 ps
+    check           ports  worst gap  untimed
+    input setup       256       -8.2        0
+    input hold        256        7.3        0
+    output setup     1459       -1.5        0
+    output hold      1459       -1.0        0
+    gap scan_in[1] setup: 180.8 ps flat, 172.6 ps from the model
+    gap scan_in[1] hold: 193.0 ps flat, 200.3 ps from the model
+    gap scan_in[0] setup: 213.9 ps flat, 207.1 ps from the model
+    gap scan_in[0] hold: 165.2 ps flat, 171.2 ps from the model
+    gap scan_in[6] setup: 143.1 ps flat, 139.3 ps from the model
+    not compared: core_clk core_rst_n ring_clk ring_rst_n
+    port-timing: PASS
+
+Before run ``rev_b_drive`` the same check read ``scan_in[0]`` and
+``scan_in[1]`` 11.7 to 12.2 ps from flat timing, with the view pessimistic
+on setup and optimistic on hold by the same amount. The view was not
+double-derated, as first supposed: the top's timer, with the partition as a
+view, read the BUFx2 into ``u_replica0`` ``scan_in[0]`` at 80.8 ps, and flat
+timing read it at 60.3 ps, because the partition's view puts the 14.6 fF of
+wire behind the pin on the pin itself and the wire's resistance, which
+shields the driver from most of it, is lost. The same wire's own delay is
+then counted again inside the partition's arc. Trials on the routed top with
+the driver made BUFx4, BUFx6f and BUFx12f gave gaps of 8.8, 6.2 and 4.1 ps;
+the repair takes BUFx6f (specification, section Revision B). The numeric SDC
+of revision B's set reads every port with positive slack at every corner
+(least input hold 5.9 ps at FF in functional mode).
+
 Not run or not met
 ------------------
 
-- The release run of all seven configurations from a fresh clone, and with it
-  B5's wall time. ``signoff/pending`` lists it.
-- The hand-off set ``build/handoff_rev_b`` is recorded in *Hand-off of
-  revision B*, if it was built in this session, and in ``signoff/pending``
-  otherwise.
+- The release run of record did not start in the first half hour of its
+  session (above); its wall time is within B5's budget.
 - The three hold cell classes above keep more than 15 ps beyond the margin,
   with their cause stated.
 - SRAM paths are timed with typical views only. Flat timing's lines with

@@ -77,3 +77,4 @@ rev_b_released_levels,nhu_top,routed,,,,,,,"fresh clone of the commits that chan
 rev_b_trim,nhu_replica_rev_b,routed,,,3.4,0,0,19510,"hold cells trimmed on the routed database where they keep more than 15 ps beyond the margin at both corners: partition trunk 216 cells at 14.8 ps, SRAM pins 7 at 35.7 ps, top SRAM pins 201 at 18.7 ps, flat +67.0 / +5.6 ps; partition sign-off hold +3.4 ps on SRAM write data, failed; not kept, the second try without SRAM pins cut off before sign-off"
 rev_b_drive,nhu_top_rev_b,routed,90.1,0,8.0,0,0,121706,"the repair on the routed database makes the top's BUFx2 and BUFx3 into u_replica0 scan_in[0] and scan_in[1] BUFx6f, where the partition's view lumps 16.3 and 18.0 fF at the pin: SIGNOFF PASS 29 checks with --record; the top's SS Liberty view within 8.2 ps of flat timing on every port (was 12.2 against 10); rev-b-checks PASS with unchanged figures; timer correlation within 1.9 ps"
 release_try1,nhu_top_1200,sign-off,,,,,,,"first release run of release 1.4 from a fresh clone of 209700d, started in the session's first minute: nhu_replica, nhu_top, nhu_top-underflow_block and nhu_replica_1200 SIGNOFF PASS, then stopped with the make recipe by a kill whose pattern matched its command text; nhu_top_1200 passed on its own; all seven routed DEF files equal to the working tree's"
+release_1.4,nhu_top_rev_b,sign-off,90.1,0,8.0,0,0,121706,"release run of release 1.4: make signoff SIGNOFF_RECORD=--release from a fresh clone of b7da297 with empty build and home folders, 108 minutes: SIGNOFF PASS for all seven configurations, project checks pass on every top (grade-checks on grade and on rev_b PASS); make handoff built all three sets in 6 minutes, revision B top Liberty within 8.2 ps of flat timing; released DEF files byte-equal to release 1.3"

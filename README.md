@@ -13,33 +13,30 @@ pins.
 
 ![Routed top: the west column with the staging buffers, four partitions along the north edge, the update trunk in the south band](runs/nhu_top.png)
 
-This is release 1.3. Its sign-off run was built from commit 8f48773 and its
-hand-off sets from commit eb7c6cc, which changes only hand-off scripts and
-documents (record *Release 1.3*). It builds the 1.2 GHz grade's layouts
-again for margin and fewer hold cells: the top's core registers take their
-clock from taps on the partitions' trunk, every repair keeps one hold margin
-of 5 ps and reads port delays per corner, and the scan chains are ordered
-again after the clock tree (record *Release 1.3: clock balance and hold
-recovery*). Each hand-off set now ships, for each level, the parasitics that
-its sign-off run extracted and timed, with Liberty views written from them.
-In run `release_1.3`, from a fresh clone with an empty build folder and an
-empty home folder, `make signoff` in the sign-off command's release mode gave
-SIGNOFF PASS for all five configurations (`nhu_replica`, `nhu_top`,
-`nhu_top-underflow_block`, `nhu_replica_1200`, `nhu_top_1200`), the
-project's checks passed on every top (the whole grade checks included), and
-`make handoff` built both hand-off sets. `signoff/pending` is empty.
+This is release 1.4: revision B of the 1.0 GHz block. Revision B is the
+1.0 GHz part from release 1.4 on: release 1.1's function implemented again
+from the sources on release 1.0's outline, pins and grid, with the grade's
+clock structure and hold repair at 1.0 ns and spare groups in both levels
+for changes in the metal and via layers alone (specification, section
+Revision B). Its levels are `nhu_replica_rev_b` and `nhu_top_rev_b`, whose
+cells keep the names `nhu_replica` and `nhu_top`. Release 1.1 stays built
+and signed off. In run `release_1.4`, from a fresh clone of commit b7da297 with
+an empty build folder and an empty home folder, `make signoff` in the
+sign-off command's release mode gave SIGNOFF PASS for all seven
+configurations (`nhu_replica`, `nhu_top`, `nhu_top-underflow_block`,
+`nhu_replica_1200`, `nhu_top_1200`, `nhu_replica_rev_b`, `nhu_top_rev_b`),
+the project's checks passed on every top, and `make handoff` then built all
+three hand-off sets (record *Release 1.4: revision B of the 1.0 GHz
+block*). `signoff/pending` is empty.
 
-Release 1.4, revision B of the 1.0 GHz block, is in progress. Revision B
-is the 1.0 GHz part from release 1.4 on: release 1.1's function implemented
-again from the sources on release 1.0's outline, pins and grid, with the
-grade's clock structure and hold repair at 1.0 ns and spare groups in both
-levels for changes in the metal and via layers alone (specification,
-section Revision B). Its levels are `nhu_replica_rev_b` and `nhu_top_rev_b`,
-and both give SIGNOFF PASS in the working tree (run `rev_b_1.4`, layouts of
-commit 673a3bf), but the release run from a fresh clone has not been made,
-so release 1.3 is still the current release. Release 1.1 stays built and
-signed off, and `make signoff` now builds and signs off seven
-configurations.
+Release 1.3 (sign-off run from commit 8f48773, hand-off sets from commit
+eb7c6cc) built the 1.2 GHz grade's layouts again for margin and fewer hold
+cells: the top's core registers take their clock from taps on the
+partitions' trunk, every repair keeps one hold margin of 5 ps and reads port
+delays per corner, and the scan chains are ordered again after the clock
+tree (record *Release 1.3: clock balance and hold recovery*). Each hand-off
+set ships, for each level, the parasitics that its sign-off run extracted
+and timed, with Liberty views written from them.
 
 Release 1.2 (commit 729d130) added the 1.2 GHz grade of release 1.1: the
 same sources, outline, pins and grid, implemented again with `core_clk` at
@@ -57,7 +54,7 @@ change lives in `eco/underflow_block/` as patches that `make` applies to a
 copy, and in the ECO stages of `flow/eco/`, and the 1.0 GHz levels are still
 built and signed off by `make signoff`. The outline is unchanged: partition
 122.472 by 159.3 um, die 604 by 201.5 um (121,706 um2). The records
-*Release 1.3*, *Release 1.3: clock balance and hold recovery*, *Release
+*Release 1.4: revision B of the 1.0 GHz block*, *Release 1.3*, *Release 1.3: clock balance and hold recovery*, *Release
 1.2*, *1.2 GHz grade*, *Timer correlation*, *Hand-off of the 1.2 GHz grade*,
 *ECO underflow_block*, *Release 1.1* and *Release 1.0* in `runs/` give the
 details.
@@ -81,15 +78,15 @@ Release 1.3 against release 1.2 at the grade (run `release_1.3`, commit
 | Timer correlation, judged paths | within 3.0 ps (`timer_correlation_1200`, commit 0d14a9a) | within 0.3 ps (`timer_correlation_1.3`, commit cf7e72e, on databases byte-equal to the release run's) |
 | Hand-off SPEF | the layout flow's own | sign-off's, tied by the DEF's checksum (`release_1.3`, hand-off at commit eb7c6cc: the flow's had a median 11% more capacitance a net) |
 
-## Release 1.4 in progress: revision B
+## Release 1.4: revision B
 
-Revision B against release 1.1 at 1.0 GHz, from run `rev_b_1.4` in the
-working tree (layouts of commit 673a3bf, whole sign-off runs with
-`--record`, `make rev-b-checks` and `make timer-correlation-rev-b`; record
-*Release 1.4: revision B of the 1.0 GHz block*). Slack is setup at SS and
-hold at FF.
+Revision B against release 1.1 at 1.0 GHz, from the release run
+`release_1.4` (commit b7da297: `make signoff` in release mode from a fresh
+clone, whose project checks include `make rev-b-checks`), with the timer
+correlation and the hand-off check from the same layouts (record *Release
+1.4: revision B of the 1.0 GHz block*). Slack is setup at SS and hold at FF.
 
-| Figure | Release 1.1 (`release_1.1`, commit 8f89560) | Revision B (`rev_b_1.4`, commit 673a3bf) |
+| Figure | Release 1.1 (`release_1.1`, commit 8f89560) | Revision B (`release_1.4`, commit b7da297) |
 |---|---|---|
 | Partition / top / flat slack | +83.6 / +2.8, +91.7 / +8.5, +74.5 / +12.9 ps | +46.4 / +5.7, +90.1 / +8.0, +46.6 / +6.8 ps |
 | Top registers and worst tap against the partitions' mean (flat) | not measured | +0.5 / -4.4 ps at SS / FF; worst tap -9.5 ps at FF |
@@ -102,45 +99,49 @@ hold at FF.
 | Drop at 1.25 times peak, whole block | 1.77% VDD, 1.93% VSS | 1.77% VDD, 1.93% VSS |
 | Lane inputs | 870 hold cells at the top | no cell but the port buffer on all 208 |
 | Equivalence in the flow | partition after placement | both levels after the scan order and after the last repair |
-| Sign-off | PASS in release mode | PASS in the working tree; release mode not yet run |
+| Top's SS Liberty view against flat timing, port paths | within 5.8 ps (hand-off of release 1.3) | within 8.2 ps |
+| Sign-off | PASS in release mode | PASS in release mode |
 
-The released levels did not move: a fresh clone rebuilt the tops of
-releases 1.0, 1.1 and 1.3 with the scripts that revision B shares, and all
-five routed DEF files were byte for byte release 1.3's (run
-`rev_b_released_levels`).
+The released levels did not move: in the release run, which rebuilt every
+level with the scripts that revision B shares, the routed DEF files of
+releases 1.0, 1.1 and 1.3 (five in all) were byte for byte those of release
+1.3, and revision B's partition was byte for byte that of the working tree's
+run `rev_b_1.4`.
 
 ## Targets and results
 
 Figures come from the runs named in the column heads (records in `runs/`).
-Run `release_1.1` was built from commit 8f89560. Run `release_1.3` (commit
+Run `release_1.1` was built from commit 8f89560, and run `release_1.4`
+(commit b7da297) gave revision B's column and met every figure of the other
+two again. Run `release_1.3` (commit
 8f48773) built every level from a fresh clone in release mode, gave the
 grade's column, and met every figure of the 1.0 GHz column again. Figures through an SRAM rest on
 typical-only SRAM views, and power and drop take the SRAMs at the
 specification's fixed power, so these are estimates. Slack is setup at SS
 and hold at FF.
 
-| Target | Limit | 1.0 GHz (release 1.1) | 1.2 GHz grade (`release_1.3`) |
-|---|---|---|---|
-| Core clock | 1.0 GHz, and 833 ps for the grade, at SS, 5% OCV, 30 ps setup and 10 ps hold uncertainty | partition +83.6 / +2.8 ps, ECO's top +91.7 / +8.5 ps, flat +74.5 / +12.9 ps | partition +41.5 / +5.7 ps, top +39.4 / +5.5 ps, flat +37.8 / +6.2 ps |
-| Ring clock | 250 MHz, asynchronous | crossings listed and passed; flat met | crossings listed and passed; flat met |
-| Throughput | 8 lookups per cycle for the block | 8.000 | 8.000 at 833 ps (9.6 G lookups a second) |
-| Latency | at most 12 cycles | 8 | 8 |
-| Clock insertion and skew | 600 ps and 100 ps, at SS and FF | 451 / 51 ps SS, 326 / 73 ps FF (flat) | 436 / 54 ps SS, 311 / 40 ps FF (flat) |
-| SLVT share | at most 25% of cells | 1.78% partition, 4.27% top, 2.34% block | 2.43% partition, 12.02% top, 4.20% block (LVT base) |
-| Outline | at most 19,510 um2 (partition) and 121,706 um2 (top), locked goals | 19,509.79 and 121,706 um2 | the same outline |
-| Partition utilization and shape | 54%, about 1.3 times taller than wide | 54.0% routed, 122.472 by 159.3 um (1.30) | 53.03% routed, same outline |
-| Channels | at most 12 um | 11.88 um | 11.88 um |
-| Pins | lanes north, retire south, ring west | held by both floorplan checks; abstract equals release 1.0's | release 1.0's pins exactly in both abstracts; no cell but the port buffer on the 208 lane inputs |
-| Layers | partition M6, top M7, M8 and M9 power | held by sign-off's routing check | held by sign-off's routing check |
-| Static IR drop | 3% per rail at 1.25 times peak (1.9% top, 0.5% partition at peak) | top 1.29%, partition 0.26% at peak; whole 1.77% VDD, 1.93% VSS at 1.25 times peak | top 1.54%, partition 0.31% at peak; whole 2.21% VDD, 2.31% VSS at 1.25 times peak |
-| Power (workload) | none | 303.5 mW block, 70.2 mW partition | 362.2 mW block, 83.9 mW partition |
-| DRC | no error | 0 at every level, on sign-off's sampled windows | 0 at both levels, on sampled windows |
-| Mutants and coverage | 26 of 30 and 14 of 20 | partition 30 and 19, ECO top 29 and 20; 99.5% lines, 99.3% branches | the same, at 833 ps |
-| Timing exceptions | each with its reason | 2 in the partition, 21 in the top over 5,338 endpoints | the same exceptions, bounds at 833 ps |
-| Cells | about 20,000 per partition, 15,000 at the top | 9,175 and 6,217 logic cells synthesized; 13,006 and 15,117 routed | 9,335 and 6,006 logic cells synthesized; 11,400 and 10,287 routed |
-| SRAMs | 34 | 34 (`BANKS` = 2) | 34 |
-| ECO | its own ceilings, nothing moved | 348 cells added, 182 removed, 0 moved or resized, 766 nets rerouted of at most 800 | not an ECO: a full implementation |
-| Sign-off | SIGNOFF PASS at every level | PASS for `nhu_replica`, `nhu_top` and `nhu_top-underflow_block`, release mode | PASS for `nhu_replica_1200` and `nhu_top_1200`, release mode |
+| Target | Limit | 1.0 GHz (release 1.1) | 1.2 GHz grade (`release_1.3`) | Revision B (`release_1.4`) |
+|---|---|---|---|---|
+| Core clock | 1.0 GHz, and 833 ps for the grade, at SS, 5% OCV, 30 ps setup and 10 ps hold uncertainty | partition +83.6 / +2.8 ps, ECO's top +91.7 / +8.5 ps, flat +74.5 / +12.9 ps | partition +41.5 / +5.7 ps, top +39.4 / +5.5 ps, flat +37.8 / +6.2 ps | partition +46.4 / +5.7 ps, top +90.1 / +8.0 ps, flat +46.6 / +6.8 ps |
+| Ring clock | 250 MHz, asynchronous | crossings listed and passed; flat met | crossings listed and passed; flat met | crossings listed and passed; flat met |
+| Throughput | 8 lookups per cycle for the block | 8.000 | 8.000 at 833 ps (9.6 G lookups a second) | 8.000 |
+| Latency | at most 12 cycles | 8 | 8 | 8 |
+| Clock insertion and skew | 600 ps and 100 ps, at SS and FF | 451 / 51 ps SS, 326 / 73 ps FF (flat) | 436 / 54 ps SS, 311 / 40 ps FF (flat) | 473 / 55 ps SS, 337 / 41 ps FF (flat); the top's registers within 4.4 ps and each tap within 9.5 ps of the partitions |
+| SLVT share | at most 25% of cells | 1.78% partition, 4.27% top, 2.34% block | 2.43% partition, 12.02% top, 4.20% block (LVT base) | 1.73% partition, 1.58% top, 1.70% block |
+| Outline | at most 19,510 um2 (partition) and 121,706 um2 (top), locked goals | 19,509.79 and 121,706 um2 | the same outline | the same outline |
+| Partition utilization and shape | 54%, about 1.3 times taller than wide | 54.0% routed, 122.472 by 159.3 um (1.30) | 53.03% routed, same outline | 53.29% routed, spares included, same outline |
+| Channels | at most 12 um | 11.88 um | 11.88 um | 11.88 um |
+| Pins | lanes north, retire south, ring west | held by both floorplan checks; abstract equals release 1.0's | release 1.0's pins exactly in both abstracts; no cell but the port buffer on the 208 lane inputs | release 1.0's pins exactly in both abstracts; no cell but the port buffer on the 208 lane inputs |
+| Layers | partition M6, top M7, M8 and M9 power | held by sign-off's routing check | held by sign-off's routing check | held by sign-off's routing check |
+| Static IR drop | 3% per rail at 1.25 times peak (1.9% top, 0.5% partition at peak) | top 1.29%, partition 0.26% at peak; whole 1.77% VDD, 1.93% VSS at 1.25 times peak | top 1.54%, partition 0.31% at peak; whole 2.21% VDD, 2.31% VSS at 1.25 times peak | top 1.45%, partition 0.32% VDD at 1.25 times peak; whole 1.77% VDD, 1.93% VSS at 1.25 times peak |
+| Power (workload) | none | 303.5 mW block, 70.2 mW partition | 362.2 mW block, 83.9 mW partition | 302.7 mW block, 70.1 mW partition |
+| DRC | no error | 0 at every level, on sign-off's sampled windows | 0 at both levels, on sampled windows | 0 at both levels, on sampled windows |
+| Mutants and coverage | 26 of 30 and 14 of 20 | partition 30 and 19, ECO top 29 and 20; 99.5% lines, 99.3% branches | the same, at 833 ps | partition 30 and 19, top 29 and 20; 99.5% lines, 99.3% branches |
+| Timing exceptions | each with its reason | 2 in the partition, 21 in the top over 5,338 endpoints | the same exceptions, bounds at 833 ps | the same exceptions as the 1.0 GHz levels |
+| Cells | about 20,000 per partition, 15,000 at the top | 9,175 and 6,217 logic cells synthesized; 13,006 and 15,117 routed | 9,335 and 6,006 logic cells synthesized; 11,400 and 10,287 routed | 9,184 and 6,215 logic cells synthesized; 11,697 and 11,280 routed, spares included |
+| SRAMs | 34 | 34 (`BANKS` = 2) | 34 | 34 |
+| ECO | its own ceilings, nothing moved | 348 cells added, 182 removed, 0 moved or resized, 766 nets rerouted of at most 800 | not an ECO: a full implementation | not an ECO: a full implementation, with 18 and 51 spare groups for the next change |
+| Sign-off | SIGNOFF PASS at every level | PASS for `nhu_replica`, `nhu_top` and `nhu_top-underflow_block`, release mode | PASS for `nhu_replica_1200` and `nhu_top_1200`, release mode | PASS for `nhu_replica_rev_b` and `nhu_top_rev_b`, release mode |
 
 Three kinds of figure meet their limits as estimates only: timing through
 the SRAMs, whose views are typical only (at the grade's release 1.2 layouts, run `speed_1200`, SRAM paths kept
@@ -164,19 +165,20 @@ plan names LVT as the base; the SRAM views are typical only, DRC runs on
 sampled windows, the kit has no antenna rules, and the cell counts stay
 below the plan's estimates.
 
-Revision B leaves open, each a row of `signoff/pending` or written in record
-*Release 1.4: revision B of the 1.0 GHz block*: the release run of all seven
-configurations from a fresh clone, and with it the README's revision B
-column from that run; its hand-off set, whose check of the top's SS Liberty
-view stops on `scan_in[0]` and `scan_in[1]` at 10.7 to 12.2 ps from flat
-timing against 10 ps; three hold cell classes that keep more than 15 ps
-beyond the margin (the partition's update trunk, 260 cells at a median 20.9
-ps beyond it, and the SRAM pins of the partition, 16 cells at 36.2 ps, and
-of the top, 108 cells at 16.8 ps), placed by the repairs before routing on
-estimated parasitics; the top's spare share of 6.33% against the 3% to 5%
-first expected. At the kit's TT-to-SS factor of 1.42 on the SRAM arcs,
-revision B's SRAM paths keep +260.2 ps of setup from the SRAMs and +173.2
-ps into them (run `rev_b_1.4`). The release
+Revision B leaves open, each written in record *Release 1.4: revision B of
+the 1.0 GHz block* with its cause: three hold cell classes that keep more
+than 15 ps beyond the 5 ps margin at sign-off (the partition's update trunk,
+260 cells at a median 20.9 ps beyond it, and the SRAM pins of the partition,
+16 cells at 36.2 ps, and of the top, 108 cells at 16.8 ps), placed by the
+repairs before routing on estimated parasitics, which one attempt to trim on
+the routed database did not close (run `rev_b_trim`); the top's spare share
+of 6.33% against the 3% to 5% first expected, which the 30 um reach needs;
+the release run started 99 minutes into its session, not in the first half
+hour, because the first one, started in time, was stopped by a mistake of
+this project and the top's drivers of two partition scan inputs changed
+after it. At the kit's TT-to-SS factor of 1.42 on the SRAM arcs, revision
+B's SRAM paths keep +260.2 ps of setup from the SRAMs and +173.2 ps into
+them (`make rev-b-checks` of run `release_1.4`). The release
 1.1 function cannot undo the harm of a single false retire, which is done
 before the underflow is seen (interface specification, section Retire
 underflow block).
@@ -185,8 +187,7 @@ underflow block).
 
 `make signoff` followed by `make handoff` builds one hand-off set for each
 grade: release 1.1 in `build/handoff`, the 1.2 GHz grade in
-`build/handoff_1200` and revision B in `build/handoff_rev_b` (not yet
-complete, see above), each with folders `nhu_top` and `nhu_replica`. A set
+`build/handoff_1200` and revision B in `build/handoff_rev_b`, each with folders `nhu_top` and `nhu_replica`. A set
 holds GDS (the top with its partition merged, and the partition alone), LEF
 abstracts, Liberty at SS, TT and FF, the routed netlists, the SPEF that
 each level's sign-off run extracted and timed (the Liberty views are written
@@ -207,13 +208,13 @@ and what differs between the grades (nothing at the pins).
 | `make bench` | Every run of the testbench on the RTL |
 | `make model` | The Murphi models of the epoch protocol at both releases (outside CI, about eleven minutes) |
 | `make layouts` | Both levels of both grades and of revision B from the RTL to GDS, with the partitions' views (LEF, Liberty at three corners); the grade's targets end in `-1200` (`make final-replica-1200`, `make gds-top-1200`) and revision B's in `-rev-b` (`make final-replica-rev-b`, `make gds-top-rev-b`) |
-| `make signoff` | `make layouts`, the ECO (`make eco-gds`), the sign-off command on all seven configurations (`nhu_replica`, `nhu_top`, `nhu_top-underflow_block`, `nhu_replica_1200`, `nhu_top_1200`, `nhu_replica_rev_b`, `nhu_top_rev_b`), the floorplan checks on the routed databases, the project checks on every top (scan shift, four-state, flat timing, SLVT share, drop maps, and for the grade the lane input check), and the release 1.1 cases on the released RTL |
+| `make signoff` | `make layouts`, the ECO (`make eco-gds`), the sign-off command on all seven configurations (`nhu_replica`, `nhu_top`, `nhu_top-underflow_block`, `nhu_replica_1200`, `nhu_top_1200`, `nhu_replica_rev_b`, `nhu_top_rev_b`), the floorplan checks on the routed databases, the project checks on every top (scan shift, four-state, flat timing, SLVT share, drop maps, and for the grade and revision B the lane input check, hold cells by class and, for revision B, the spare checks), and the release 1.1 cases on the released RTL |
 | `make eco-gds` | The ECO of release 1.1 on the released top, stage by stage: patched copy, synthesis, differing registers, cones, netlist, placement, route, timing, fill, GDS |
 | `make place-replica`, `make place-top` | Synthesis, floorplan and placement of each level (`-1200` for the grade) |
 | `make grade-checks`, `make timer-correlation` | The project's checks on the grade's top, and the comparison of the layout's timer with sign-off's path by path |
 | `make rev-b-checks`, `make timer-correlation-rev-b` | The same on revision B, with both spare checks (`make spare-check-replica-rev-b`, `make spare-check-top-rev-b`) and flat timing judged against revision B's targets |
 | `make spare-table-replica-rev-b`, `make spare-table-top-rev-b`, `make spare-listing` | The spare groups' tables from each level's floorplan (committed, read by the flow) and their listing in the documents |
-| `make handoff` | After `make signoff`: the hand-off set of each grade (`build/handoff`, `build/handoff_1200`): GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode and corner, drop maps, manifest; each view read back and checked, and the merged partition compared with the set's own |
+| `make handoff` | After `make signoff`: the hand-off set of each grade and of revision B (`build/handoff`, `build/handoff_1200`, `build/handoff_rev_b`): GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode and corner, drop maps, manifest; each view read back and checked, and the merged partition compared with the set's own |
 | `make unit`, `make eco-unit` | Unit benches and the proofs of the staging order and the partition's queues, on the released RTL and on the patched copy |
 | `make pin-table` | The pin table of the integration notes, from the routed top's abstract |
 

@@ -99,7 +99,7 @@ correlation and the hand-off check from the same layouts (record *Release
 | Drop at 1.25 times peak, whole block | 1.77% VDD, 1.93% VSS | 1.77% VDD, 1.93% VSS |
 | Lane inputs | 870 hold cells at the top | no cell but the port buffer on all 208 |
 | Equivalence in the flow | partition after placement | both levels after the scan order and after the last repair |
-| Top's SS Liberty view against flat timing, port paths | within 5.8 ps (hand-off of release 1.3) | within 8.2 ps |
+| Top's SS Liberty view against flat timing, port paths | within 5.8 ps (hand-off of release 1.3, commit eb7c6cc, and again in run `release_1.4`) | within 8.2 ps (run `release_1.4`, commit b7da297) |
 | Sign-off | PASS in release mode | PASS in release mode |
 
 The released levels did not move: in the release run, which rebuilt every

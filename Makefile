@@ -11,6 +11,7 @@ include scripts/checks.mk
 -include tools/handoff.mk
 -include tools/grade.mk
 -include tools/rev_b.mk
+-include tools/count_clear.mk
 -include scripts/grade_checks.mk
 -include scripts/rev_b_checks.mk
 -include scripts/correlation.mk
@@ -60,7 +61,7 @@ ci-rev-b:
 	$(SIGNOFF) run signoff/nhu_replica_rev_b.toml --early build/replica_rev_b/placed.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early_replica_rev_b
 
 .PHONY: ci
-ci: signoff-function ci-flow early unit eco-unit eco-bench-released ci-grade ci-rev-b
+ci: signoff-function ci-flow early unit eco-unit eco-bench-released ci-grade ci-rev-b spare-check-b1-cases
 
 # Each release 1.1 case of the patched testbench, run alone on the released
 # RTL, must fail. ECO_BENCH_RTL names another RTL, for a bad input.

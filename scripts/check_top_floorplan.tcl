@@ -231,11 +231,14 @@ proc clock_port {inst} {
   return ""
 }
 
-# spare flops stay out of every chain
+# Spare flops stay out of every chain, but those that a metal change took
+# into its logic (CHAIN_SPARES), which must be on one.
+set chain_spares [expr {[info exists ::env(CHAIN_SPARES)] ? $::env(CHAIN_SPARES) : {}}]
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
-    dict set flops [$inst getName] [clock_port $inst]
+  set name [$inst getName]
+  if {[string match SDF* [[$inst getMaster] getName]] && (![string match spare_* $name] || $name in $chain_spares)} {
+    dict set flops $name [clock_port $inst]
   }
 }
 set seen {}
@@ -268,7 +271,7 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
       continue
     }
     set last [$inst getName]
-    if {[string match spare_* $last]} {
+    if {[string match spare_* $last] && $last ni $chain_spares} {
       lappend broken "chain $chain passes spare $last"
       break
     }

@@ -1,4 +1,8 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# spare flops that a metal change put on a scan chain
+CHAIN_SPARES ?=
+export CHAIN_SPARES
 include $(CHECKS_ROOT)/tools/sim.mk
 FLOW_HOME ?= /opt/orfs/flow
 ifndef NHU_SLOW_LIBS

@@ -51,8 +51,25 @@ GRADE_CHECKS_PICTURES ?= $(GRADE_CHECKS_ROOT)/runs
 GRADE_CHECKS_PICTURE_PREFIX ?= checks_rev_b
 # revision B's flat timing judges its targets too
 GRADE_CHECKS_FLAT_TARGETS = --setup-target 30 --hold-target 5 --offset-limit 10
+else ifeq ($(GRADE_CHECKS_DATA),rev_b1)
+GRADE_CHECKS_REPLICA = $(GRADE_CHECKS_ROOT)/build/replica_rev_b
+GRADE_CHECKS_TOP_FINAL = $(GRADE_CHECKS_ROOT)/build/eco/count_clear/final
+GRADE_CHECKS_DESIGN = designs/nhu_top_rev_b-count_clear.json
+GRADE_CHECKS_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_top_rev_b_func.sdc
+GRADE_CHECKS_REPLICA_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_replica_rev_b_func.sdc
+GRADE_CHECKS_SIGNOFF_REPLICA = build/signoff/replica_rev_b_full
+GRADE_CHECKS_SIGNOFF_TOP = build/signoff/top_rev_b1_full
+GRADE_CHECKS_FLOW_REPLICA = $(REV_B_REPLICA_VARS)
+GRADE_CHECKS_FLOW_TOP = $(REV_B_TOP_VARS)
+GRADE_CHECKS_SPARES = spare-check-replica-rev-b spare-check-top-rev-b1
+GRADE_CHECKS_BUILD ?= $(GRADE_CHECKS_ROOT)/build/checks_rev_b1
+GRADE_CHECKS_PICTURES ?= $(GRADE_CHECKS_ROOT)/runs
+GRADE_CHECKS_PICTURE_PREFIX ?= checks_rev_b1
+GRADE_CHECKS_FLAT_TARGETS = --setup-target 30 --hold-target 5 --offset-limit 10
+# the two clear strobes of revision B1 are on scan chains
+export CHAIN_SPARES = $(shell awk -F'\t' '$$1 ~ /_flop$$/ {print $$1}' $(GRADE_CHECKS_ROOT)/eco/count_clear/mapping.tsv)
 else
-$(error GRADE_CHECKS_DATA is grade, release_1.1, release_1.0 or rev_b, not $(GRADE_CHECKS_DATA))
+$(error GRADE_CHECKS_DATA is grade, release_1.1, release_1.0, rev_b or rev_b1, not $(GRADE_CHECKS_DATA))
 endif
 
 # a stand-in writes nothing where the grade's results go
@@ -113,6 +130,11 @@ grade-checks: eco-src
 .PHONY: rev-b-checks
 rev-b-checks:
 	$(GRADE_CHECKS_MAKE) grade-checks GRADE_CHECKS_DATA=rev_b
+
+# the same on revision B1's top
+.PHONY: rev-b1-checks
+rev-b1-checks:
+	$(GRADE_CHECKS_MAKE) grade-checks GRADE_CHECKS_DATA=rev_b1
 
 # No cell but the port buffer between a lane input port and its partition
 # pin, with each path's delay at SS and FF from the top's parasitics.

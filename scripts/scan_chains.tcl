@@ -87,6 +87,7 @@ foreach port $::env(CHECK_PORT_HEADS) {
 
 set report [open $::env(CHECK_REPORT) w]
 set visited [dict create]
+set chain_spares [expr {[info exists ::env(CHAIN_SPARES)] ? $::env(CHAIN_SPARES) : {}}]
 set chain 0
 foreach head $heads {
   if {$head eq "NULL"} {
@@ -103,7 +104,7 @@ foreach head $heads {
       fail "chain $chain branches after [$net getName]"
     }
     set flop [lindex $next 0]
-    if {[string match spare_* [$flop getName]]} {
+    if {[string match spare_* [$flop getName]] && [$flop getName] ni $chain_spares} {
       fail "spare flop [$flop getName] is on chain $chain"
     }
     dict set visited [$flop getName] 1
@@ -122,11 +123,17 @@ foreach head $heads {
 }
 close $report
 
-# spare flops stay out of every chain
+# spare flops stay out of every chain but those named in CHAIN_SPARES
 set flops 0
 foreach inst [$block getInsts] {
-  if {[string match "SDF*" [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match "SDF*" [[$inst getMaster] getName]] && (![string match spare_* $name] || $name in $chain_spares)} {
     incr flops
+  }
+}
+foreach name $chain_spares {
+  if {![dict exists $visited $name]} {
+    fail "spare flop $name is on no chain"
   }
 }
 if {$flops != [dict size $visited]} {

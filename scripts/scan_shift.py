@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import gzip
+import os
 import re
 import sys
 from pathlib import Path
@@ -252,7 +253,7 @@ def prepare(arguments):
                 continue
             if len(fields) != 2 or not fields[0].isdigit() or int(fields[0]) >= arguments.chains:
                 fail(f"{report}: cannot read '{line}'")
-            if fields[1].startswith("spare_"):
+            if fields[1].startswith("spare_") and fields[1] not in os.environ.get("CHAIN_SPARES", "").split():
                 fail(f"{report}: spare flop {fields[1]} is on chain {fields[0]}")
             seen[int(fields[0])] += 1
         for chain in range(arguments.chains):

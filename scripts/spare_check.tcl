@@ -26,9 +26,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {$value / double($::dbu)} }
 
-# a bad input for the check edits the database here
-if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
-  source $::env(CHECK_EDIT)
+# a bad input for the check edits the database here, one script after another
+if {[info exists ::env(CHECK_EDIT)]} {
+  foreach script $::env(CHECK_EDIT) {
+    source $script
+  }
 }
 
 set placed [expr {[info exists ::env(CHECK_PLACED)] && $::env(CHECK_PLACED) eq "1"}]
@@ -58,12 +60,122 @@ foreach row $rows {
     stop "table gives $name master $master, the group's cell list [lindex [dict get $roles $role] 0]"
   }
   dict set table $group $role [list $name $master $x $y $orient]
-  dict set listed $name 1
+  dict set listed $name $role
 }
 dict for {group cells} $table {
   foreach role [dict keys $roles] {
     if {![dict exists $cells $role]} {
       stop "table group $group has no $role"
+    }
+  }
+}
+
+# mapping of a metal revision's used spares
+set mapping [dict create]
+set mapped_nets [dict create]
+set using_mapping [expr {[info exists ::env(CHECK_MAPPING)] && $::env(CHECK_MAPPING) ne ""}]
+if {$using_mapping} {
+  set mapping_path $::env(CHECK_MAPPING)
+  if {![file isfile $mapping_path]} {
+    stop "no mapping $mapping_path"
+  }
+  set in [open $mapping_path]
+  set header {}
+  set number 0
+  while {[gets $in line] >= 0} {
+    incr number
+    set line [string trimright $line "\r"]
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+    set fields [split $line "\t"]
+    if {$header eq ""} {
+      set header $fields
+      if {$header ne {spare role inputs output}} {
+        stop "mapping $mapping_path: header $header, not spare role inputs output"
+      }
+      continue
+    }
+    if {[llength $fields] != 4} {
+      stop "mapping $mapping_path line $number: unparsed line, [llength $fields] fields: $line"
+    }
+    lassign $fields name role inputs output
+    set pins [dict create]
+    foreach item [regexp -all -inline {\S+} $inputs] {
+      if {![regexp {^([A-Za-z]\w*)=(\S+)$} $item -> pin source]} {
+        stop "mapping $mapping_path line $number: unparsed input $item"
+      }
+      if {[dict exists $pins $pin]} {
+        stop "mapping $mapping_path line $number: input $pin given twice"
+      }
+      dict set pins $pin $source
+    }
+    if {[dict exists $mapping $name]} {
+      fail "mapping row $name: the spare has a row already"
+      continue
+    }
+    if {![regexp {^b1_\S+$} $output]} {
+      fail "mapping row $name: output '$output' is not a b1_ net"
+    } elseif {[dict exists $mapped_nets $output]} {
+      fail "mapping row $name: output $output is the output of [dict get $mapped_nets $output] too"
+    } else {
+      dict set mapped_nets $output $name
+    }
+    dict set mapping $name [dict create role $role inputs $pins output $output]
+  }
+  close $in
+  if {$header eq ""} {
+    stop "mapping $mapping_path has no header"
+  }
+}
+
+# Each listed input's source as the net that the pin must be on. An @INST/PIN
+# source names an existing cell exactly, brackets and all, so it is looked up
+# with findInst and never matched as a pattern.
+set wanted_inputs [dict create]
+dict for {name row} $mapping {
+  if {![dict exists $listed $name]} {
+    fail "mapping row $name: not a spare of the table"
+    continue
+  }
+  if {[dict get $listed $name] in {tiehi tielo}} {
+    fail "mapping row $name: a tie cell, which no change may use"
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  dict for {pin source} [dict get $row inputs] {
+    set mterm [[$inst getMaster] findMTerm $pin]
+    if {$mterm eq "NULL" || [$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+      fail "mapping row $name: $pin is not an input of [[$inst getMaster] getName]"
+      continue
+    }
+    if {[string match b1_* $source]} {
+      if {![dict exists $mapped_nets $source]} {
+        fail "mapping row $name: unknown source $source on $pin, the output of no row"
+        continue
+      }
+      dict set wanted_inputs $name $pin $source
+    } elseif {[regexp {^@(.+)/([^/]+)$} $source -> cell cell_pin]} {
+      set source_inst [$block findInst $cell]
+      if {$source_inst eq "NULL"} {
+        fail "mapping row $name: unknown source $source on $pin, no cell $cell"
+        continue
+      }
+      if {[string match spare_* [$source_inst getName]]} {
+        fail "mapping row $name: unknown source $source on $pin, $cell is a spare"
+        continue
+      }
+      set source_iterm [$source_inst findITerm $cell_pin]
+      if {$source_iterm eq "NULL"} {
+        fail "mapping row $name: unknown source $source on $pin, $cell has no pin $cell_pin"
+        continue
+      }
+      if {[$source_iterm getNet] eq "NULL"} {
+        fail "mapping row $name: unknown source $source on $pin, the pin has no net"
+        continue
+      }
+      dict set wanted_inputs $name $pin [[$source_iterm getNet] getName]
+    } else {
+      fail "mapping row $name: unknown source $source on $pin, neither a b1_ net nor @INST/PIN"
     }
   }
 }
@@ -171,10 +283,15 @@ dict for {group cells} $table {
     if {[$inst getPlacementStatus] ni {FIRM FIXED}} {
       fail "$name: placement status [$inst getPlacementStatus], not FIRM"
     }
-    if {$role ne "flop" && ![$inst isDoNotTouch]} {
+    set used [dict exists $mapping $name]
+    if {$role ne "flop" && !$used && ![$inst isDoNotTouch]} {
       fail "$name: not dont_touch"
     }
 
+    # with a mapping, a spare outside it that is connected or loaded is
+    # reported once, with what it is connected to
+    set inputs_off {}
+    set loaded ""
     set ties [lindex [dict get $roles $role] 1]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
@@ -187,19 +304,68 @@ dict for {group cells} $table {
         }
         continue
       }
+
+      # used spare output: on its b1_ net, the only driver, with loads
+      if {[$mterm getIoType] eq "OUTPUT" && $used} {
+        set wanted [dict get $mapping $name output]
+        set net [$iterm getNet]
+        if {[pin_net $iterm] ne $wanted} {
+          fail "$name: output $pin on [pin_net $iterm], not $wanted as its mapping row says"
+          continue
+        }
+        set loads 0
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            if {$other ne $iterm} {
+              fail "$name: output net $wanted is driven by [[$other getInst] getName] too"
+            }
+          } else {
+            incr loads
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "INPUT"} {
+            fail "$name: output net $wanted is driven by port [$bterm getName] too"
+          } else {
+            incr loads
+          }
+        }
+        if {$loads == 0} {
+          fail "$name: output $pin on $wanted without loads, a used spare must drive one"
+        }
+        continue
+      }
+
       if {[$mterm getIoType] eq "OUTPUT"} {
         # outputs stay unconnected: a net on one, even without loads, fails
         set net [$iterm getNet]
         if {$net ne "NULL"} {
           set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-          if {$loads > 0} {
-            fail "$name: output $pin loaded, on [$net getName] with [expr {$loads == 1 ? "1 load" : "$loads loads"}]"
+          set count [expr {$loads == 1 ? "1 load" : "$loads loads"}]
+          if {$using_mapping && $loads > 0} {
+            set loaded "output $pin on [$net getName] with $count"
+          } elseif {$loads > 0} {
+            fail "$name: output $pin loaded, on [$net getName] with $count"
           } else {
             fail "$name: output $pin on [$net getName] without loads, not left open"
           }
         }
         continue
       }
+
+      # used spare input that its row lists: on the source's net
+      if {$used && [dict exists $mapping $name inputs $pin]} {
+        if {[dict exists $wanted_inputs $name $pin]} {
+          set wanted [dict get $wanted_inputs $name $pin]
+          if {[pin_net $iterm] ne $wanted} {
+            set source [dict get $mapping $name inputs $pin]
+            set shown [expr {$source eq $wanted ? $wanted : "$wanted ($source)"}]
+            fail "$name: input $pin on [pin_net $iterm], not $shown as its mapping row says"
+          }
+        }
+        continue
+      }
+
       if {![dict exists $ties $pin]} {
         fail "$name: input $pin has no tie in the group's cell list"
         continue
@@ -214,8 +380,22 @@ dict for {group cells} $table {
       }
       set wanted spare_${group}_$tie
       if {[pin_net $iterm] ne $wanted} {
-        fail "$name: input $pin on [pin_net $iterm], not its tie net $wanted"
+        if {$using_mapping && !$used} {
+          lappend inputs_off "input $pin on [pin_net $iterm]"
+        } else {
+          fail "$name: input $pin on [pin_net $iterm], not its tie net $wanted"
+        }
       }
+    }
+
+    # an input off its tie makes the spare used, a load alone leaves it unused
+    if {[llength $inputs_off]} {
+      if {$loaded ne ""} {
+        lappend inputs_off $loaded
+      }
+      fail "$name: used but in no mapping row ([join $inputs_off {, }])"
+    } elseif {$loaded ne ""} {
+      fail "$name: unused, its inputs tied, but loaded ($loaded)"
     }
   }
 }
@@ -256,6 +436,15 @@ dict for {group cells} $table {
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && ![dict exists $listed [$inst getName]]} {
     fail "[$inst getName]: a spare that the table does not list"
+  }
+}
+
+# every b1_ net is the output of a mapping row
+if {$using_mapping} {
+  foreach net [$block getNets] {
+    if {[string match b1_* [$net getName]] && ![dict exists $mapped_nets [$net getName]]} {
+      fail "net [$net getName]: the output of no mapping row"
+    }
   }
 }
 
@@ -395,6 +584,9 @@ set summary [list \
   [format "spare_check reach %d cells, worst %.2f um (%s at (%.2f, %.2f) to group %s), limit %.1f um%s" \
     $reached $worst_distance $worst_cell $worst_x $worst_y $worst_group $reach_limit \
     [expr {$skip_lane_buffers ? ", $left_out lane port buffers and scan hop repeaters left out ([dict size $scan_repeaters] repeaters)" : ""}]]]
+if {$using_mapping} {
+  lappend summary "spare_check mapping [file normalize $mapping_path]: [dict size $mapping] used spares, [dict size $mapped_nets] b1_ nets"
+}
 foreach line $summary {
   puts $line
 }
@@ -414,6 +606,23 @@ foreach point [lsort -index 0 $group_points] {
   puts $report [format "%-6s %10.3f %10.3f %6d" $group [um $gx] [um $gy] $count]
 }
 puts $report ""
+
+# used spares, in the mapping's order
+if {$using_mapping} {
+  puts $report [join {cell master role inputs output x_um y_um orient} "\t"]
+  dict for {name row} $mapping {
+    set inst [$block findInst $name]
+    if {![dict exists $listed $name] || $inst eq "NULL"} continue
+    set inputs {}
+    dict for {pin source} [dict get $row inputs] {
+      lappend inputs $pin=$source
+    }
+    lassign [$inst getLocation] x y
+    puts $report [join [list $name [[$inst getMaster] getName] [dict get $row role] [join $inputs " "] \
+      [dict get $row output] [format %.3f [um $x]] [format %.3f [um $y]] [$inst getOrient]] "\t"]
+  }
+  puts $report ""
+}
 foreach message $failures {
   puts $report "FAIL $message"
 }

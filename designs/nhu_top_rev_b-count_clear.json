@@ -1,0 +1,101 @@
+{
+  "top": "nhu_top",
+  "files": [
+    "build/eco/count_clear/src/rtl/nhu_pkg.sv",
+    "build/eco/count_clear/src/rtl/nhu_clock_gate.sv",
+    "build/eco/count_clear/src/rtl/nhu_sram_256x64.sv",
+    "build/eco/count_clear/src/rtl/nhu_sram_256x128.sv",
+    "build/eco/count_clear/src/rtl/nhu_ecc_decoder.sv",
+    "build/eco/count_clear/src/rtl/nhu_replica_arbiter.sv",
+    "build/eco/count_clear/src/rtl/nhu_replica_queue.sv",
+    "build/eco/count_clear/src/rtl/nhu_replica_stage.sv",
+    "build/eco/count_clear/src/rtl/nhu_replica_lane.sv",
+    "build/eco/count_clear/src/rtl/nhu_replica.sv",
+    "build/eco/count_clear/src/rtl/nhu_sync.sv",
+    "build/eco/count_clear/src/rtl/nhu_core_reset.sv",
+    "build/eco/count_clear/src/rtl/nhu_ring_node.sv",
+    "build/eco/count_clear/src/rtl/nhu_ring_core_side.sv",
+    "build/eco/count_clear/src/rtl/nhu_ring_interface.sv",
+    "build/eco/count_clear/src/rtl/nhu_request_dispatch.sv",
+    "build/eco/count_clear/src/rtl/nhu_status.sv",
+    "build/eco/count_clear/src/rtl/nhu_staging.sv",
+    "build/eco/count_clear/src/rtl/nhu_ecc_encoder.sv",
+    "build/eco/count_clear/src/rtl/nhu_sequencer.sv",
+    "build/eco/count_clear/src/rtl/nhu_update_bank.sv",
+    "build/eco/count_clear/src/rtl/nhu_update_trunk.sv",
+    "build/eco/count_clear/src/rtl/nhu_event_count.sv",
+    "build/eco/count_clear/src/rtl/nhu_drain_tracker.sv",
+    "build/eco/count_clear/src/rtl/nhu_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "nhu_tb",
+    "files": [
+      "build/eco/count_clear/src/model/nhu_model.sv",
+      "build/eco/count_clear/src/tb/nhu_tb_pkg.sv",
+      "build/eco/count_clear/src/tb/nhu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=conflicts +seed=2",
+      "+test=batches +seed=3",
+      "+test=readback +seed=4",
+      "+test=registers +seed=5",
+      "+test=ecc +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=review +seed=8",
+      "+test=ring +seed=9",
+      "+test=underflow +seed=10",
+      "+test=underflow_meet +seed=11"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/count_clear/src/model/nhu_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "nhu_replica"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/nhu_top/config_rev_b.mk",
+    "sdc": [
+      "constraints/nhu_top_rev_b_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

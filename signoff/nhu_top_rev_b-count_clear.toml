@@ -1,0 +1,100 @@
+include = "signoff/nhu_top_rev_b.limits.toml"
+design = "designs/nhu_top_rev_b-count_clear.json"
+
+[files]
+synth = "build/eco/count_clear/top/synth/nhu_top.v"
+def = "build/eco/count_clear/final/nhu_top.def"
+gds = "build/eco/count_clear/final/nhu_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nhu_top_rev_b_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nhu_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+# The partition's abstract as the top's layout reads it: obstructions end at
+# the outline on each edge that holds signal pins of their layer. The view as
+# written reaches 23 nm past the outline and covers the wires into every pin.
+[[macro]]
+name = "nhu_replica"
+lef = "build/top_rev_b/views/nhu_replica.lef"
+gds = "build/replica_rev_b/final/nhu_replica.gds"
+lib = { slow = "build/replica_rev_b/views/nhu_replica_slow.lib", fast = "build/replica_rev_b/views/nhu_replica_fast.lib", typical = "build/replica_rev_b/views/nhu_replica_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan, chained after global placement and ordered again after the clock tree"
+
+# crossings between the ring and the core, and the two reset inputs
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.first_stage", "u_core_reset.u_sync.second_stage"]
+reason = "core reset, asserted asynchronously and released through two core_clk stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_interface.u_ring_reset_sync.first_stage", "u_ring_interface.u_ring_reset_sync.second_stage"]
+reason = "ring reset, asserted asynchronously and released through two ring_clk stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_interface.u_node.ring_request", "u_ring_interface.u_node.ring_closed", "u_ring_interface.u_node.core_reset_ack",
+  "u_ring_interface.u_core_side.response_done", "u_ring_interface.u_core_side.core_closed", "u_ring_interface.u_core_side.ring_reset_ack"]
+reason = "handshake levels between the ring node and the core side, each a register, each taken through two stages of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_interface.u_node.held_command", "u_ring_interface.u_node.held_address", "u_ring_interface.u_node.held_data"]
+to = ["u_ring_interface.u_core_side.request_command", "u_ring_interface.u_core_side.request_address", "u_ring_interface.u_core_side.request_data"]
+reason = "a request is held in the ring node while ring_request is high and taken by the core behind a clock gate enabled from the synchronised ring_request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_interface.u_core_side.held_response_error", "u_ring_interface.u_core_side.held_response_data"]
+to = ["u_ring_interface.u_node.buffer_error", "u_ring_interface.u_node.buffer_data"]
+reason = "an answer is held in the core side while response_done is high and taken by the ring node behind a clock gate enabled from the synchronised response_done"
+
+# Revision B1 is made in the metal and via layers of revision B's routed top:
+# its spare cells are reconnected, nothing is added, removed, moved or
+# resized, fill included.
+[frozen]
+start = "build/top_rev_b/final/nhu_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+reason = "a metal-only change on revision B's routed top"
+
+# The trial route rerouted 75 nets, 74 of them changed by the mapping and one
+# neighbour; the ceiling leaves ten for the router's choices near them.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 85

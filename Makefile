@@ -22,7 +22,7 @@ help:
 	@echo "make ci        checks that CI runs on every landing"
 	@echo "make bench     every run of the testbench"
 	@echo "make model     the protocol models"
-	@echo "make signoff   every level of both grades and of revision B to GDS and the sign-off command"
+	@echo "make signoff   every level of both grades and of revisions B and B1 to GDS and the sign-off command"
 
 # testbench runs on the RTL
 .PHONY: bench
@@ -60,8 +60,15 @@ ci-rev-b:
 	$(MAKE) spare-check-replica-rev-b SPARE_CHECK_DB=build/replica_rev_b/orfs/results/asap7/nhu_replica/base/3_place.odb SPARE_CHECK_PLACED=1
 	$(SIGNOFF) run signoff/nhu_replica_rev_b.toml --early build/replica_rev_b/placed.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early_replica_rev_b
 
+# Revision B1 in CI: sign-off's function checks of the patched sources and
+# the B1 cases of the patched testbench on the release 1.1 RTL. Its top is
+# left to make signoff.
+.PHONY: ci-rev-b1
+ci-rev-b1: b1-src
+	$(SIGNOFF) run $(B1_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function_rev_b1
+
 .PHONY: ci
-ci: signoff-function ci-flow early unit eco-unit eco-bench-released ci-grade ci-rev-b spare-check-b1-cases
+ci: signoff-function ci-flow early unit eco-unit eco-bench-released ci-grade ci-rev-b spare-check-b1-cases ci-rev-b1 b1-bench-released
 
 # Each release 1.1 case of the patched testbench, run alone on the released
 # RTL, must fail. ECO_BENCH_RTL names another RTL, for a bad input.
@@ -74,6 +81,17 @@ eco-bench-released: eco-src
 	rm -rf $(ECO_BUILD)/bench_released
 	mkdir -p $(ECO_BUILD)/bench_released
 	scripts/eco_bench_released.sh $(ECO_SRC) $(ECO_BENCH_RTL) $(ECO_BUILD)/bench_released $(ECO_CASES)
+
+# Each revision B1 case of the patched testbench, run alone on the release
+# 1.1 RTL, must fail.
+B1_BENCH_RTL ?= $(ECO_SRC)/rtl
+B1_CASES = run=count_clear revision lost_wait lost_check live_write update_meet early_clear ring_cut reset_clear
+
+.PHONY: b1-bench-released
+b1-bench-released: b1-src eco-src
+	rm -rf $(B1_BUILD)/bench_released
+	mkdir -p $(B1_BUILD)/bench_released
+	scripts/eco_bench_released.sh $(B1_SRC) $(B1_BENCH_RTL) $(B1_BUILD)/bench_released $(B1_CASES)
 
 # The grade's partition pins, from release 1.0's routed partition; the
 # table is committed.
@@ -93,7 +111,7 @@ eco-frozen: $(ECO_RESULTS)/eco_1_netlist.odb
 eco-unit: eco-src
 	$(MAKE) -f $(ECO_SRC)/tb/unit.mk unit UNIT_OUT=$(ECO_BUILD)/unit
 
-# Every level of both speed grades and of revision B from its sources to GDS and views, the
+# Every level of both speed grades and of revisions B and B1 from its sources to GDS and views, the
 # whole sign-off run of each level, the floorplan checks on the routed
 # databases and the project's own checks on every top. A failure of one step does not stop the others. With
 # SIGNOFF_RECORD=--record the runs write their figures to runs/signoff.csv.
@@ -111,6 +129,7 @@ layouts:
 
 signoff: layouts
 	$(MAKE) eco-gds
+	$(MAKE) b1-gds b1-views
 	status=0; \
 	$(SIGNOFF) run signoff/nhu_replica.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/replica_full || status=1; \
 	$(SIGNOFF) run signoff/nhu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top_full || status=1; \
@@ -119,6 +138,7 @@ signoff: layouts
 	$(SIGNOFF) run signoff/nhu_top_1200.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top_1200_full || status=1; \
 	$(SIGNOFF) run signoff/nhu_replica_rev_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/replica_rev_b_full || status=1; \
 	$(SIGNOFF) run signoff/nhu_top_rev_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top_rev_b_full || status=1; \
+	$(SIGNOFF) run $(B1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top_rev_b1_full || status=1; \
 	$(MAKE) check-floorplan REPLICA_CHECK_DB=$(REPLICA_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) check-floorplan-top TOP_CHECK_DB=$(TOP_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) project-checks IR_MAPS_SIGNOFF_REPLICA=$(SIGNOFF_OUT)/replica_full IR_MAPS_SIGNOFF_TOP=$(SIGNOFF_OUT)/top_full || status=1; \
@@ -126,6 +146,8 @@ signoff: layouts
 	$(MAKE) eco-bench-released || status=1; \
 	$(MAKE) grade-checks || status=1; \
 	$(MAKE) rev-b-checks || status=1; \
+	$(MAKE) rev-b1-checks || status=1; \
+	$(MAKE) b1-bench-released || status=1; \
 	exit $$status
 
 # The project's checks on the ECO's top: its floorplan, scan shift through

@@ -73,7 +73,8 @@
       "+test=review +seed=8",
       "+test=ring +seed=9",
       "+test=underflow +seed=10",
-      "+test=underflow_meet +seed=11"
+      "+test=underflow_meet +seed=11",
+      "+test=count_clear +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -185,7 +185,7 @@ Run                   What it decided
                       Liberty view reads every port within 8.2 ps of flat timing (12.2 ps
                       before, against 10 ps); sign-off +90.1 / +8.0 ps, flat timing, hold
                       cells, spares and the partition unchanged
-``release_try1``   T  he first release run, started in the session's first minute from
+``release_try1``      The first release run, started in the session's first minute from
                       commit 209700d: four configurations passed, then a command of this
                       project that stopped a working-tree sign-off run matched the release
                       run's recipe by its text and stopped it too, during ``nhu_top_1200``

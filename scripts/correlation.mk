@@ -135,6 +135,22 @@ CORRELATION_top_rev_b_LIBS_slow ?= $(CORRELATION_RAM_128) $(CORRELATION_REV_B_RE
 CORRELATION_top_rev_b_LIBS_fast ?= $(CORRELATION_RAM_128) $(CORRELATION_REV_B_REPLICA)/views/nhu_replica_fast.lib
 CORRELATION_top_rev_b_SIGNOFF ?= $(CORRELATION_REV_B_SIGNOFF)/top_rev_b_full
 
+# Revision B1's top from the change's final database and its whole sign-off
+# run, with revision B's partition and constraints.
+CORRELATION_REV_B1_TOP ?= $(CORRELATION_ROOT)/build/eco/count_clear
+CORRELATION_REV_B1_BUILD ?= $(CORRELATION_ROOT)/build/timer_correlation/rev_b1
+CORRELATION_top_rev_b1_PLAIN ?= 1
+CORRELATION_top_rev_b1_DB ?= $(CORRELATION_REV_B1_TOP)/final/nhu_top.odb
+CORRELATION_top_rev_b1_DEF ?= $(CORRELATION_REV_B1_TOP)/final/nhu_top.def
+CORRELATION_top_rev_b1_SPEF ?= $(CORRELATION_REV_B1_TOP)/final/nhu_top.spef
+CORRELATION_top_rev_b1_FLOW_SDC ?= $(CORRELATION_REV_B1_TOP)/orfs/results/asap7/nhu_top/base/6_final.sdc
+CORRELATION_top_rev_b1_SDC_func ?= $(CORRELATION_REV_B_CONSTRAINTS)/nhu_top_rev_b_func.sdc
+CORRELATION_top_rev_b1_SDC_shift ?= $(CORRELATION_REV_B_CONSTRAINTS)/nhu_top_shift.sdc
+CORRELATION_top_rev_b1_LEFS ?= $(CORRELATION_top_rev_b_LEFS)
+CORRELATION_top_rev_b1_LIBS_slow ?= $(CORRELATION_top_rev_b_LIBS_slow)
+CORRELATION_top_rev_b1_LIBS_fast ?= $(CORRELATION_top_rev_b_LIBS_fast)
+CORRELATION_top_rev_b1_SIGNOFF ?= $(CORRELATION_REV_B_SIGNOFF)/top_rev_b1_full
+
 # the flow's timing setup, which the fixed setups judge
 CORRELATION_TIMING_SETUP ?= $(CORRELATION_ROOT)/flow/common/timing_setup.tcl
 CORRELATION_TIMING_TOOL ?= $(CORRELATION_ROOT)/tools/timing_setup_tool.tcl
@@ -203,7 +219,7 @@ define correlation-run
 	@echo "timer correlation: $(CORRELATION_JUDGED) within $(CORRELATION_TOLERANCE) ps of sign-off on every judged path and endpoint"
 endef
 
-.PHONY: timer-correlation timer-correlation-1200 timer-correlation-rev-b
+.PHONY: timer-correlation timer-correlation-1200 timer-correlation-rev-b timer-correlation-rev-b1
 timer-correlation:
 	$(correlation-run)
 
@@ -217,4 +233,10 @@ timer-correlation-1200:
 timer-correlation-rev-b: CORRELATION_LEVELS = replica_rev_b top_rev_b
 timer-correlation-rev-b: CORRELATION_BUILD = $(CORRELATION_REV_B_BUILD)
 timer-correlation-rev-b:
+	$(correlation-run)
+
+# revision B1's top against its whole sign-off run
+timer-correlation-rev-b1: CORRELATION_LEVELS = top_rev_b1
+timer-correlation-rev-b1: CORRELATION_BUILD = $(CORRELATION_REV_B1_BUILD)
+timer-correlation-rev-b1:
 	$(correlation-run)

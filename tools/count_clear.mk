@@ -30,8 +30,11 @@ B1_NETLIST = $(B1_TOP)/synth/nhu_top.v
 B1_RTL = $(addprefix $(NHU_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(B1_DESIGN)))
 
 .PHONY: b1-synth
-b1-synth: $(B1_SRC)/applied
+b1-synth: $(B1_TOP)/synth.done
+
+$(B1_TOP)/synth.done: $(B1_SRC)/applied
 	$(REV_B_MAKE) synth-top $(REV_B_TOP_VARS) TOP_BUILD=$(B1_TOP) TOP_DESIGN=$(B1_DESIGN) TOP_RTL="$(B1_RTL)"
+	touch $@
 
 # Stages on revision B's routed top, one database each; a stage runs again
 # when the content of its inputs changes.
@@ -75,7 +78,8 @@ $(B1_RESULTS)/b1_0_start.odb: $(B1_START_DB).odb $(B1_START_DB).sdc
 	cp $(B1_START_DB).sdc $(B1_RESULTS)/b1_0_start.sdc
 
 $(eval $(call b1-stage,b1_1_connect,$(B1_RESULTS)/b1_0_start.odb $(B1_MAPPING) $(B1_LOADS),connect,b1_0_start))
-$(eval $(call b1-stage,b1_2_route,$(B1_RESULTS)/b1_1_connect.odb $(B1_GATE),route,b1_1_connect))
+$(eval $(call b1-stage,b1_2_route,$(B1_RESULTS)/b1_1_connect.odb,route,b1_1_connect))
+$(B1_RESULTS)/b1_2_route.odb: | $(B1_GATE)
 $(eval $(call b1-stage,b1_0_timing,$(B1_RESULTS)/b1_0_start.odb,timing,b1_0_start,B1_MAPPING=))
 $(eval $(call b1-stage,b1_3_timing,$(B1_RESULTS)/b1_2_route.odb $(B1_RESULTS)/b1_0_timing.odb,timing,b1_2_route))
 
@@ -89,7 +93,7 @@ b1-timing: $(B1_RESULTS)/b1_3_timing.odb
 B1_EQUIV_OPTIONS = --top nhu_top --rtl $(B1_RTL) --libs $(NHU_SLOW_LIBS) $(NHU_LIB_DIR)/fakeram_256x128.lib \
   --stages $(B1_TOP)/synth/stages --clocks core_clk ring_clk --blackboxes nhu_replica --threads $(EQUIV_THREADS) --wall 900
 
-$(B1_EQUIV)/%.txt: $(B1_RESULTS)/%.odb
+$(B1_EQUIV)/%.txt: $(B1_RESULTS)/%.odb $(B1_TOP)/synth.done
 	$(call equiv-proof,$<,$(B1_EQUIV),$*,$@,$(B1_EQUIV_OPTIONS))
 
 # The timed database is the change's final one: its fill cells are revision
@@ -112,3 +116,27 @@ $(B1_FINAL)/nhu_top.gds: $(B1_RESULTS)/6_final.def $(REV_B_REPLICA_BUILD)/final/
 	cp $(B1_RESULTS)/6_final.v $(B1_FINAL)/nhu_top.v
 	cp $(B1_RESULTS)/6_final.spef $(B1_FINAL)/nhu_top.spef
 	cp $(B1_RESULTS)/6_final.gds $@
+
+# views of revision B1's top for chip integration, one corner a session
+.PHONY: b1-views
+b1-views: $(B1_FINAL)/nhu_top.gds
+	for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$(NHU_VIEW_LIBS_slow)";; typical) libs="$(NHU_VIEW_LIBS_typical)";; fast) libs="$(NHU_VIEW_LIBS_fast)";; esac; \
+	  VIEW_CELL=nhu_top VIEW_CORNER=$$corner VIEW_LIBS="$$libs $(NHU_LIB_DIR)/fakeram_256x128.lib $(REV_B_REPLICA_BUILD)/views/nhu_replica_$$corner.lib" \
+	  VIEW_DB=$(B1_RESULTS)/6_final.odb VIEW_SPEF=$(B1_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(NHU_ROOT)/constraints/nhu_top_rev_b_func.sdc VIEW_OUT=$(B1_FINAL) PLATFORM_DIR=$(NHU_PLATFORM_DIR) \
+	  $(LAYPNR) -exit -no_splash -threads $(B1_CORES) $(NHU_ROOT)/flow/common/views.tcl > $(B1_FINAL)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(B1_FINAL)/views_$$corner.log; exit 1; }; \
+	done
+	@grep -h "^worst slack" $(B1_FINAL)/views_*.log || true
+
+# pictures of revision B1's routed top: the whole top and the south-west
+# corner, unused spares in one colour, the used ones and their nets in others
+.PHONY: b1-image
+b1-image: $(B1_FINAL)/nhu_top.gds
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(NHU_IMAGE_LEFS) $(REV_B_TOP_BUILD)/views/nhu_replica.lef" \
+	  IMAGE_DEF=$(B1_FINAL)/nhu_top.def IMAGE_MAPPING=$(B1_MAPPING) IMAGE_PNG=$(NHU_ROOT)/runs/nhu_top_rev_b1_spares.png \
+	  IMAGE_RESOLUTION=0.3 $(OPENROAD) -gui -no_splash $(NHU_ROOT)/flow/b1/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(NHU_IMAGE_LEFS) $(REV_B_TOP_BUILD)/views/nhu_replica.lef" \
+	  IMAGE_DEF=$(B1_FINAL)/nhu_top.def IMAGE_MAPPING=$(B1_MAPPING) IMAGE_PNG=$(NHU_ROOT)/runs/nhu_top_rev_b1_change.png \
+	  IMAGE_AREA="0 -2 100 75" IMAGE_RESOLUTION=0.06 $(OPENROAD) -gui -no_splash $(NHU_ROOT)/flow/b1/image.tcl

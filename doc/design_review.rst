@@ -355,3 +355,60 @@ GHz block*):
   by a command of this project and revision B's top changed before the run
   was made again (record *Release 1.4: revision B of the 1.0 GHz block*).
   Every other figure above is the same in the release run.
+
+Revision B1
+-----------
+
+Revision B1 was reviewed in the same way, against the requirements, the plan
+for the change and the released records of revision B. Its findings and how
+the change answers them follow.
+
+=====  ==========================================  ========  ==========================================  ===========================================
+Row    Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ===========================================
+C1     The clear was to join the select of the     serious   The clear enters each count register        The timing stage's slack through every
+       count register's clamp, kept if that path             through its synchronous reset term, off     spare output; setup at SS in the sign-off
+       had 40 ps. The select comes at the end of             the compare and the add. The count-only     of revision B1's top and in flat timing (at
+       the ripple compare on the count loop's                reset gate takes the core reset gated by    least +30 ps); count_clear, case
+       long path. A spare NAND2x1, which may not             that epoch's clear, and the shared          update_meet (a clear in the count update of
+       be resized, costs 42 ps at SS into 4 fF,              underflow term is rebuilt from spares for   a stamp, a retire and an underflow)
+       53 ps at 5.8 fF and about 145 ps when it              the count bits alone, so
+       drives all sixteen selects, and an                    ``RETIRE_UNDERFLOW`` keeps the plain
+       inverter adds 25 to 30 ps. At the 40 ps               reset. The count becomes zero, that
+       threshold the slack ends near -5 ps. No               update's stamps and retires of the epoch
+       existing gate has a free input for it                 are dropped, and its underflow is still
+       without a new cell.                                   reported. A connection is kept only with
+                                                             30 ps of setup after the spare's own delay
+C2     Joining "the nearest scan chain" breaks     moderate  The two flops go into two different chains  The top's floorplan check (chain spread at
+       the chain balance. The top's own share of             that held 223, chain 3 behind an existing   most one); scan shift through every chain
+       the core chains is 224 in two and 223 in              hold buffer and chain 6 behind a spare      of both levels; shift hold at FF in flat
+       six, and the floorplan check allows a                 buffer as delay. The floorplan and scan     timing and in the sign-off of revision B1's
+       spread of one and fails any chain through             checks admit exactly the spare flops that   top
+       a spare flop. Both flops beside the count             the mapping table names
+       would join one chain (223 to 225), or one
+       would join a chain of 224. A hop into a
+       flop clocked more than about 30 ps later
+       misses the +5 ps of shift hold at FF, and
+       no delay cell may be added.
+C3     The models' counts rule says that every     moderate  The counts rule gains a term for lost and   ``make model`` with both models: the
+       count equals its stamps less its retires,             cleared reports, and a lost report          passing runs with a lost report and a
+       so the legitimate clear after a lost                  followed by the clear runs as a passing     clear, and the must-fail copies with the
+       report breaks it at the clear itself. With            case. The early clear is a must-fail copy   early clear; count_clear, case early_clear
+       a clear made while a lookup of that epoch             whose expected counterexample is the
+       is in flight, the replay writes the slot              ownership break, and the testbench shows
+       under that lookup, so ownership fails                 that case's later ``RETIRE_UNDERFLOW``
+       first and the checker stops before the
+       lookup's retire could show
+       ``RETIRE_UNDERFLOW``.
+=====  ==========================================  ========  ==========================================  ===========================================
+
+Results of the layout stages and the project's checks on revision B1's top:
+
+- C1: every spare output keeps at least +212 ps of setup at SS and positive
+  hold at FF in the timing stage, and flat setup at SS is +46.2 ps (revision
+  B: +46.6 ps).
+- C2: the floorplan check passes with the top's shares of chains 0 to 7 at
+  224, 224, 223, 224, 223, 223, 224 and 223, and scan shift passes through
+  every chain of both levels. The hop into ``spare_g12_flop`` keeps +16.9 ps
+  of shift hold at FF behind ``spare_g12_buf`` (+3.9 ps without it), and flat
+  shift hold is +6.8 ps.

@@ -6,10 +6,14 @@ partition ``nhu_replica``, and what the registers do. It is written to be
 verified from. The constants named here are in the design package
 (``rtl/nhu_pkg.sv``).
 
-Two releases are described. Release 1.0 is the RTL in ``rtl/``. Release 1.1
-differs from it only in what a retire underflow does to updates, as section
-Retire underflow block describes, and is built as an ECO on the routed top
-(``eco/underflow_block/``). Everything else holds for both.
+Release 1.0 is the RTL in ``rtl/``. Release 1.1 differs from it only in what
+a retire underflow does to updates, as section Retire underflow block
+describes, and is built as an ECO on the routed top
+(``eco/underflow_block/``). Revision B, the 1.0 GHz part from release 1.4 on,
+has release 1.1's function. Revision B1 (release 1.5) adds a clear of the idle
+epoch's in-flight count and a revision register to it, as section In-flight
+count clear describes, and is made in the metal layers of revision B
+(``eco/count_clear/``). Everything else holds for all of them.
 
 Ports of nhu_top
 ----------------
@@ -362,6 +366,59 @@ are still in flight. After any underflow software must still treat the
 tables as not loaded, disable the lanes, wait out the egress pipelines,
 clear the error and reload both slots.
 
+In-flight count clear
+---------------------
+
+In revision B1 software can set the in-flight count of the epoch that is not
+live to zero. A retire report that the egress pipelines lose leaves its
+epoch's count one high for good, so the next drain of that epoch never ends.
+The sequencer waits in its drain check or drain wait, sets ``DRAIN_TIMEOUT``
+and keeps waiting, and without the clear only a core reset ends the wait. The
+epoch that is not live takes no new stamps, so once the egress pipelines can
+hold no descriptor of it, its count holds only lost reports.
+
+=============================================  =============  ==========================================
+Item                                           Revision B     Revision B1
+=============================================  =============  ==========================================
+Write to ``INFLIGHT0`` while ``STATUS.EPOCH``  Ignored        Clears the count of that epoch, whatever
+is 1, or to ``INFLIGHT1`` while it is 0                       the value written
+Write to ``INFLIGHT0`` while ``STATUS.EPOCH``  Ignored        Ignored
+is 0, or to ``INFLIGHT1`` while it is 1
+Response to either write                       No error       No error
+Read of ``REVISION`` (0x0B)                    0              0x0001
+Write to ``REVISION``                          Ignored        Ignored
+=============================================  =============  ==========================================
+
+Cycles. Let ``w`` be the core cycle in which the write reaches the status
+unit. The write is decoded with the value that ``STATUS.EPOCH`` has in cycle
+``w``, the count of that epoch takes zero at the end of cycle ``w + 1``, and
+``INFLIGHT0`` or ``INFLIGHT1`` reads zero from cycle ``w + 2``. That is one
+cycle later than a write of ``ERROR`` takes effect.
+
+In the count update at the end of cycle ``w + 1`` the stamps and retires of
+the cleared epoch are dropped. A retire of that update that would take the
+count below zero still sets ``RETIRE_UNDERFLOW``, because the underflow is
+judged on the count before the clear. The other epoch's count is updated as
+usual. The drain of the cleared epoch is judged from its count as before, so
+a drain check or drain wait that waited on it ends as if retires had brought
+the count to zero. ``DRAIN_TIMEOUT`` stays set until software writes 1 to it.
+
+Resets. A core reset clears both counts and any clear on its way. The decoded
+write is low from the first clock of the reset, and the count's own reset
+wins over a clear. A ring reset that cuts the REG_WRITE packet short abandons
+it, so no clear follows. A write that the core had already taken is carried
+out and its response is lost, as for any request.
+
+Early clear. A clear made while a lookup of that epoch is still in flight
+lets a batch write that epoch's slot under the lookup. The lookup's own
+retire then finds the count at zero and sets ``RETIRE_UNDERFLOW``, which
+stops updates as section Retire underflow block describes, so an early clear
+is seen afterwards. A stamp of that epoch dropped by the clear has the same
+outcome.
+
+``REVISION`` tells revision B1 (0x0001) from revision B and earlier releases
+(0).
+
 Register ring
 -------------
 
@@ -429,7 +486,9 @@ Registers
 
 Registers are 16 bits, in the core domain, and reached with REG_WRITE and
 REG_READ. Writes to read-only registers and to unlisted addresses are ignored
-and answered without error. Reads of unlisted addresses return zero.
+and answered without error. Reads of unlisted addresses return zero. In
+revision B1 a write to the count of the epoch that is not live clears that
+count (section In-flight count clear).
 
 A write of ``CONTROL`` takes effect in the cycle it arrives for
 ``LANES_ENABLED``, ``TABLES_LOADED`` and the counting of retire reports, and
@@ -456,11 +515,17 @@ Address   Name           Type  Content
                                clears it
 0x07      UNCORRECTABLE  RC    Responses with an uncorrectable error, saturating; a
                                write clears it
-0x08      INFLIGHT0      RO    Count of epoch 0
-0x09      INFLIGHT1      RO    Count of epoch 1
+0x08      INFLIGHT0      RO    Count of epoch 0. Revision B1: a write while
+                               STATUS.EPOCH is 1 clears it, and one while
+                               STATUS.EPOCH is 0 is ignored
+0x09      INFLIGHT1      RO    Count of epoch 1. Revision B1: a write while
+                               STATUS.EPOCH is 0 clears it, and one while
+                               STATUS.EPOCH is 1 is ignored
 0x0A      BATCH          RO    [8:0] entries in the loading buffer, [9] loading
                                buffer number, [10] no buffer free for loading
                                (bits [9:0] then read zero)
+0x0B      REVISION       RO    Metal revision. Revision B1: 0x0001. Revision B
+                               and earlier releases do not list it, so it reads 0
 ========  =============  ====  =====================================================
 
 STATUS:
@@ -522,6 +587,43 @@ Underflow and parity error in one cycle     Release 1.1: both error bits are set
                                             stops at that word, as for either alone.
 Underflow and clearing write in one cycle   ERROR bit 0 stays set, in both releases. In release
                                             1.1 updates stay stopped.
+Count clear and a stamp of its epoch in     Revision B1: a write to INFLIGHTe in cycle ``w`` takes
+one count update                            the count update of cycle ``w + 1``. Stamps of ``e`` in
+                                            that update or earlier are gone, and stamps in later
+                                            updates are counted from zero. A stamp of a lookup
+                                            accepted in cycle ``a`` is in the update of cycle
+                                            ``a + 3 + b``.
+Count clear and a retire of its epoch in    Revision B1: the retire is dropped, without an
+one count update                            underflow if the count before the clear holds it. A
+                                            retire in the next update finds the count at zero and
+                                            sets RETIRE_UNDERFLOW.
+Count clear and an underflow in one count   Revision B1: RETIRE_UNDERFLOW is set, judged on the
+update                                      count before the clear, and the count is zero.
+Count clear and flip                        Revision B1: the write is judged on STATUS.EPOCH in its
+                                            own cycle. A write to the old epoch's count in the flip
+                                            cycle meets it still live and is ignored. One in the
+                                            next cycle clears it, and the retires of its lookups
+                                            still in flight then set RETIRE_UNDERFLOW.
+Count clear and drain judgement             Revision B1: the judgement in the cycle of the clear's
+                                            update still sees the count before the clear. The drain
+                                            can end from the next cycle, once every partition
+                                            reports the new epoch. Stamps of the old epoch still on
+                                            their way are counted after the clear and keep the
+                                            drain waiting.
+Count clear with a lookup of that epoch in  Revision B1: the count reads zero, and a batch can write
+flight                                      the slot under the lookup. Its retire sets
+                                            RETIRE_UNDERFLOW.
+Write to the live epoch's INFLIGHT          Ignored, whatever the value, and answered without
+register                                    error. In revision B1 the count and a drain that it
+                                            holds are unchanged.
+Count clear during a core reset             A write whose clear reaches the tracker in a reset
+                                            cycle is answered with an error and the reset bit.
+                                            Both counts read zero after the reset and no clear
+                                            follows. A write sent after the core has left reset is
+                                            carried out as usual.
+Ring reset in a REG_WRITE to INFLIGHT0      The packet is abandoned and no clear follows. The count
+                                            and a drain that it holds are unchanged, and the next
+                                            packet with sop is taken.
 Entry load with no loading buffer           Dropped, LOAD_OVERRUN, error response.
 Retire and stamp of one epoch in a cycle    Retires are subtracted first, then stamps added.
 Ring request while one is outstanding       Dropped, recorded in the waiting response.

@@ -637,6 +637,299 @@ repeaters on the scan hops between partitions out of the reach with the lane
 port buffers, because they stand in the strip above the partitions and serve
 the chains alone.
 
+Revision B1
+-----------
+
+Revision B1 is release 1.5. It is revision B's top with the in-flight count
+clear and the ``REVISION`` register of the interface specification (section
+In-flight count clear), made in the metal and via layers alone from revision
+B's spare cells. Every cell keeps its place and master, so cells added,
+removed, moved and resized are all zero, fill included. The partition is
+revision B's. The level is ``nhu_top_rev_b-count_clear``, its cells keep the
+names ``nhu_top`` and ``nhu_replica``, and its clocks, modes, constraints and
+port budgets are revision B's. Revision B stays built and signed off.
+
+The change lives in ``eco/count_clear/``. Its RTL patch is applied to a copy
+of the released sources after release 1.1's patches, and is written to the
+netlist that the spare cells can build: one register stage per epoch for the
+clear, and the clear entering each count register through its synchronous
+reset term. The patched sources are synthesized with revision B's recipe, and
+sign-off takes that netlist as the level's synthesized netlist. Two tables
+state the change: the mapping table (spare cell, role, input nets, output
+net) and the pin table, which lists the existing pins that move onto new
+nets.
+
+The sign-off configuration of revision B1 includes revision B's top limits
+unchanged. Its frozen table starts from revision B's routed top and keeps the
+ports, pins, pin order, outline, base layers and clock tree. Its goals are
+zero cells added, removed, moved and resized, and at most 85 rerouted nets,
+which is the trial route's 75 and ten for the router's choices near them.
+
+Mapping
+~~~~~~~
+
+The change uses 36 spare cells of 7 of the top's 51 groups (``g00``, ``g01``,
+``g12``, ``g13``, ``g14``, ``g25`` and ``g46``). An AOI22 with only A1 and A2
+connected serves as a NAND2, and an OAI22 with only A1 and A2 connected as a
+NOR2. The OAI22 of ``g12`` uses all four inputs, with B1 and B2 on one net.
+Inputs that a row does not list stay on the group's ties, and a role that
+ends in "low" is active low.
+
+The decode takes the outputs of the ring interface's request registers
+(``request_valid``, ``request_command`` and ``request_address`` of
+``u_ring_interface.u_core_side``) and the sequencer's ``epoch`` register,
+which the status unit reads in the same cycle. These are scan flops with an
+inverted output only, so the decode is built from their complements. The
+read of ``REVISION`` is decoded from the same registers and joins bit 0 of the
+read value ahead of the status unit's read data register. Reads of 0x0B
+return zero in revision B, so that one bit gives 0x0001.
+
+===================  ======================================  =========================
+Cell                 Role                                    Output net
+===================  ======================================  =========================
+``spare_g00_nand0``  Address bits 7 and 6 both zero, low     ``b1_addr_76``
+``spare_g00_aoi``    Address bits 5 and 4 both zero, low     ``b1_addr_54``
+``spare_g00_nor1``   Address bits 7 to 4 zero                ``b1_addr_high_zero``
+``spare_g00_nand1``  Address bits 7 to 4 and 2 zero, low     ``b1_addr_bit2``
+``spare_g00_oai``    Address 0x08 to 0x0B                    ``b1_addr_inflight``
+``spare_g12_aoi``    Command bits 3 and 2 zero, low          ``b1_command_high``
+``spare_g12_nor1``   Request valid, command below 4          ``b1_request``
+``spare_g12_nand1``  Request to 0x08 to 0x0B, low            ``b1_request_inflight_n``
+``spare_g13_inv0``   Command bit 0                           ``b1_command0``
+``spare_g13_aoi``    Write command, low                      ``b1_write_n``
+``spare_g14_nor1``   Write to 0x08 to 0x0B                   ``b1_write_inflight``
+``spare_g14_aoi``    Write to INFLIGHT0 or INFLIGHT1, low    ``b1_write_count_n``
+``spare_g46_inv0``   Live epoch                              ``b1_epoch``
+``spare_g46_nand0``  Address bit 0 low and epoch 1, low      ``b1_select0_n``
+``spare_g46_oai``    Clear request of epoch 0                ``b1_clear_request0``
+``spare_g46_inv1``   Address bit 0                           ``b1_address0``
+``spare_g46_aoi``    Address bit 0 high and epoch 0, low     ``b1_select1_n``
+``spare_g46_nor0``   Clear request of epoch 1                ``b1_clear_request1``
+``spare_g13_inv1``   Command bit 1                           ``b1_command1``
+``spare_g13_nand1``  Read command, low                       ``b1_read_n``
+``spare_g12_nor0``   Read of 0x08 to 0x0B                    ``b1_read_inflight``
+``spare_g14_inv1``   Address bit 1                           ``b1_address1``
+``spare_g14_nand1``  Address bits 1 and 0 high, low          ``b1_revision_address_n``
+``spare_g12_nand0``  Read out of reset, low                  ``b1_revision_read_n``
+``spare_g12_inv1``   Read data bit 0 as released, low        ``b1_read_data0_n``
+``spare_g12_oai``    Read data bit 0 with REVISION           ``b1_read_data0``
+``spare_g46_flop``   Clear strobe of epoch 0, low            ``b1_clear0_n``
+``spare_g12_buf``    Scan delay ahead of the epoch 1 strobe  ``b1_scan_delay1``
+``spare_g12_flop``   Clear strobe of epoch 1, low            ``b1_clear1_n``
+``spare_g46_nand1``  Core reset or clear of epoch 0          ``b1_reset0``
+``spare_g01_inv1``   Count 0 out of reset                    ``b1_reset_n0``
+``spare_g01_nand1``  Count 0 underflow select                ``b1_underflow_keep0``
+``spare_g01_aoi``    Core reset or clear of epoch 1          ``b1_reset1``
+``spare_g01_inv0``   Count 1 out of reset                    ``b1_reset_n1``
+``spare_g25_inv1``   Count 1 underflow                       ``b1_underflow1``
+``spare_g25_aoi``    Count 1 underflow select                ``b1_underflow_keep1``
+===================  ======================================  =========================
+
+Register stages
+~~~~~~~~~~~~~~~
+
+A write that reaches the status unit in core cycle ``t`` is decoded into
+``count_clear_request[e]`` in cycle ``t`` and registered in one flop per
+epoch, which drives the clear in cycle ``t + 1``. The count register of that
+epoch takes zero at the end of cycle ``t + 1`` through its synchronous reset
+term, so ``INFLIGHT0`` or ``INFLIGHT1`` reads zero from cycle ``t + 2``. The
+decode and the strobe each have a whole core cycle. ``spare_g46_flop`` holds
+the request of epoch 0 and ``spare_g12_flop`` that of epoch 1. Their clear
+strobes leave the flops' inverted outputs and are active low.
+
+The two flops have no reset. Their D is the decoded write, which is low from
+the first clock of a core reset, and the count's own reset wins over a clear,
+so a strobe held over from before the reset does no harm. Their clocks are on
+the tree as revision B built it, and their scan pins are placed on chains as
+section Scan describes.
+
+Insertion point
+~~~~~~~~~~~~~~~
+
+In revision B's netlist, synthesis merged each count's synchronous reset with
+the underflow select of its four low bits. For epoch 0 the core reset enters
+through an OR2 (reset or underflow) that feeds all sixteen count bits, and
+through a NAND2 (the underflow select without reset) that feeds the four low
+bits and the ``RETIRE_UNDERFLOW`` register. For epoch 1 it enters through an
+AND2 that feeds all sixteen bits and an OR2 that feeds the four low bits and
+``RETIRE_UNDERFLOW``.
+
+The gated reset (core reset or that epoch's clear) goes onto the gate that
+feeds only the count. It cannot go onto the shared gate, because
+``RETIRE_UNDERFLOW`` would then take a clear as a reset and lose an underflow
+of the same update. That shared term is therefore rebuilt from spares with
+the gated reset for the count bits alone, and the four count pins of each
+epoch move onto it. ``RETIRE_UNDERFLOW`` keeps the plain core reset. The
+clear thus zeroes the count and drops that update's stamps and retires of
+the epoch, while its underflow is still reported. The clamp select of the
+count is not touched (finding C1). It comes at the end of the ripple compare
+on the count loop's long path, where a spare x1 gate costs 40 to 55 ps at SS.
+
+The pin table moves thirteen existing pins:
+
+===============================================  ======================  ==========================================
+Pin                                              New net                 Function
+===============================================  ======================  ==========================================
+``_09988_/A``                                    ``b1_reset0``           Epoch 0 reset term, sixteen count bits
+``_09991_/A1``                                   ``b1_underflow_keep0``  Epoch 0 underflow select, low count bits
+``_09994_/A1``                                   ``b1_underflow_keep0``  Epoch 0 underflow select, low count bits
+``_09997_/B``                                    ``b1_underflow_keep0``  Epoch 0 underflow select, low count bits
+``_10001_/A1``                                   ``b1_underflow_keep0``  Epoch 0 underflow select, low count bits
+``_10054_/A``                                    ``b1_reset_n1``         Epoch 1 reset term, sixteen count bits
+``_10058_/A1``                                   ``b1_underflow_keep1``  Epoch 1 underflow select, low count bits
+``_10061_/A1``                                   ``b1_underflow_keep1``  Epoch 1 underflow select, low count bits
+``_10063_/B``                                    ``b1_underflow_keep1``  Epoch 1 underflow select, low count bits
+``_10067_/A1``                                   ``b1_underflow_keep1``  Epoch 1 underflow select, low count bits
+``u_status.register_read_data[0]$_SDFF_PP0_/D``  ``b1_read_data0``       ``REVISION`` on read data bit 0
+``u_status.error_bits[1]$_SDFF_PP0_/SI``         ``b1_clear0_n``         Scan chain 3 after the epoch 0 strobe
+``u_sequencer.code_word[41]$_DFF_P_/SI``         ``b1_clear1_n``         Scan chain 6 after the epoch 1 strobe
+===============================================  ======================  ==========================================
+
+Scan
+~~~~
+
+Both strobe flops join scan chains in the metal (SI from the chain's
+previous flop, the inverted output into the next flop's SI, SE on that
+flop's scan enable net), so the top keeps full scan. The top's own share of
+core chains 0 to 7 was 224 in chains 0 and 1 and 223 in the other six, and
+the floorplan check allows a spread of one. The flops therefore go into two
+different chains that held 223 (finding C2):
+
+==================  =====  ========================================  ===============================
+Flop                Chain  Previous                                  Next
+==================  =====  ========================================  ===============================
+``spare_g46_flop``  3      The hold buffer after                     ``u_status.error_bits[1]``
+                           ``u_update_trunk.u_bank1.out_word[21]``
+``spare_g12_flop``  6      ``spare_g12_buf``, after                  ``u_sequencer.code_word[41]``
+                           ``u_sequencer.code_word[10]``
+==================  =====  ========================================  ===============================
+
+The clock of ``spare_g12_flop`` arrives later than that of
+``u_sequencer.code_word[10]``. Without a delay the hop into it kept +3.9 ps
+of shift hold at FF, below the +5 ps that the top must keep, so the spare
+buffer ``spare_g12_buf`` is connected ahead of its SI, and the hop keeps
++16.9 ps. The hops out of the two flops keep +56.5 ps and +39.4 ps. The top's
+shares of chains 0 to 7 become 224, 224, 223, 224, 223, 223, 224 and 223.
+The floorplan check and the scan checks admit exactly the spare flops that
+the mapping table names (``CHAIN_SPARES``), and a chain through any other
+spare flop still fails.
+
+Layout
+~~~~~~
+
+The change runs as stages on a copy of revision B's routed top database, each
+writing a database of its own. Every object is found by name.
+
+================  ==========================================================  ===========================================
+Stage             Work                                                        Result
+================  ==========================================================  ===========================================
+Connect           Connects the spares of the mapping table and moves the      36 spares, 13 pins
+                  pins of the pin table, each checked against the net that
+                  it is on before it moves
+Equivalence gate  The connected netlist is proven equal to the patched        Passed in 16 s
+                  sources, with scan held off and the partitions as boxes.
+                  Routing starts only after the proof
+Route             The changed nets lose their wiring and are routed           74 changed nets, 75 nets with new wiring
+                  incrementally. Every other wire stays unless the router     (one a neighbour), no DRC violation
+                  needs its track
+Timing            The open extractor's parasitics and the flow's timing       See below
+                  setup at SS and FF, with every spare output timed
+Final             The flow's final report and GDS, with revision B's fill
+                  cells
+================  ==========================================================  ===========================================
+
+The timing stage times the path through every spare output, setup at SS and
+hold at FF, so that the spare's own delay is in the figure. A connection is
+kept only with at least 30 ps of setup and positive hold, and the stage lists
+every spare below that. The same stage runs on revision B's database for
+comparison, with the same extraction:
+
+===================  ==========  ===========
+Worst slack          Revision B  Revision B1
+===================  ==========  ===========
+Setup at SS          +82.5 ps    +82.2 ps
+Hold at FF           +8.4 ps     +8.3 ps
+===================  ==========  ===========
+
+Every spare output keeps at least 212 ps of setup at SS and positive hold at
+FF. These figures are the layout flow's estimate, and sign-off times the
+level with its own parasitics.
+
+Spare check
+~~~~~~~~~~~
+
+Revision B1's top is checked with ``make spare-check-top-rev-b1`` against the
+top's spare table and the mapping of the change (``eco/count_clear/mapping.tsv``).
+A spare that the mapping names must keep its table cell, position and
+orientation. Each input that its row lists must be on the row's source, which
+is either a ``b1_`` net driven by another row's output or the net on a named
+pin of an existing cell (``@INST/PIN``, the name taken exactly). Inputs that the
+row does not list stay on their ties, and the flop's clock stays on the tree.
+The spare's output must be the only driver of its ``b1_`` net, and that net
+must have at least one load. Every other spare is held to revision B's rules,
+so the two flops of the mapping may sit on scan chains while a chain through
+any other spare flop still fails. The report lists the used spares with
+their cell, master, role, inputs, output and position. Without a mapping the
+check is revision B's, unchanged.
+
+In addition to revision B's failures, the check fails on the cases below.
+
+=========================  ===================================================
+Item                       Failure
+=========================  ===================================================
+Mapping file               Missing, a header other than ``spare role inputs
+                           output``, a line without four tab-separated fields,
+                           or an input item that is not ``PIN=SOURCE``
+Mapping row                Names a cell outside the spare table or a tie cell,
+                           a pin that is not an input, an unknown source (a
+                           ``b1_`` net that no row drives, a missing cell, a
+                           spare, a pin without a net), or an output that is
+                           not a ``b1_`` net or that another row gives
+Used spare                 A listed input off its source's net, the output off
+                           its ``b1_`` net, a second driver on that net, or no
+                           load
+Spare outside the mapping  An input off its tie (used without a row), or an
+                           output loaded while every input is tied
+``b1_`` nets               A ``b1_`` net in the database that no row drives
+=========================  ===================================================
+
+The bad inputs run in CI on revision B's placed partition, because CI does
+not build revision B1's top. ``make spare-check-b1-cases`` applies a fixture
+of three spares of group ``g01`` (a NAND2 decoding two register outputs, a
+NOR2 used as an inverter, and the flop, stitched into the chain ahead of
+``upd_index_q[2]``) and runs the cases below. It fails if the fixture does not
+pass, if a bad input does not give its failure, or if a case cannot run.
+
+=======================  ===================================  =====================================================
+Case                     Input                                Expected result
+=======================  ===================================  =====================================================
+Fixture                  Fixture edit and its mapping         PASS
+Missing row              The mapping without the flop's row   ``spare_g01_flop: used but in no mapping row``
+Unconnected row          The mapping with a row for           ``spare_g01_nand1: input A on spare_g01_hi, not
+                         ``spare_g01_nand1``, left tied       b1_fixture_decode as its mapping row says``
+Unused spare loaded      The fixture edit, then               ``spare_g01_xor: unused, its inputs tied, but
+                         ``spare_g01_xor`` driving a scan     loaded``
+                         input
+=======================  ===================================  =====================================================
+
+Checks
+~~~~~~
+
+The project's checks pass on revision B1's top: both floorplan checks, scan
+shift through every chain of both levels, the four-state run, flat timing
+with revision B's targets, the SLVT share, the lane input check, the hold
+cells and the spare checks. Flat timing moves as follows (revision B from
+run ``release_1.4``):
+
+=====================  ==========  ===========
+Flat timing            Revision B  Revision B1
+=====================  ==========  ===========
+func, setup at SS      +46.6 ps    +46.2 ps
+func, hold at FF       +6.8 ps     +6.8 ps
+shift, setup at SS     +730.1 ps   +729.6 ps
+shift, hold at FF      +6.8 ps     +6.8 ps
+=====================  ==========  ===========
+
 Floorplan
 ---------
 
@@ -911,6 +1204,17 @@ while the bit is clear. A false retire that finds other lookups of its epoch
 counted is not offered, so the case in which the block protects lookups (two
 false retires, with the count still low when the underflow is seen) is not
 modelled. The test cases below cover these for the testbench.
+
+Revision B1. Both models take the count clear, and a lost retire report is
+one more unusual event. The counts rule gains a term for lost and cleared
+reports, so that a count together with the lookups that a clear removed from
+it equals its stamps less its retires and the reports lost since the last
+clear (finding C3). A lost report followed by the clear of the idle epoch,
+made once no lookup of that epoch is left, runs as a passing case of ``make
+model``. A copy in which the clear is made while a lookup of that epoch is in
+flight must fail, and its expected counterexample is the ownership break of
+the replay. The checker stops there, before that lookup's retire could show
+``RETIRE_UNDERFLOW``, so the testbench shows the later underflow.
 
 Rules
 ~~~~~

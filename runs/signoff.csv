@@ -115,3 +115,20 @@ nhu_top_rev_b,setup_slack_ns,0.090074
 nhu_top_rev_b,synth_cells,6215
 nhu_top_rev_b,timed_endpoints,15637
 nhu_top_rev_b,wire_length_um,173900
+nhu_top_rev_b-count_clear,bench_latency_cycles,8
+nhu_top_rev_b-count_clear,bench_lookups_per_cycle,8
+nhu_top_rev_b-count_clear,bench_window_end_ns,10893
+nhu_top_rev_b-count_clear,bench_window_start_ns,4394
+nhu_top_rev_b-count_clear,cell_area_um2,1504.29
+nhu_top_rev_b-count_clear,core_area_um2,121243
+nhu_top_rev_b-count_clear,die_area_um2,121706
+nhu_top_rev_b-count_clear,excepted_endpoints,5342
+nhu_top_rev_b-count_clear,exceptions,21
+nhu_top_rev_b-count_clear,hold_slack_ns,0.008038
+nhu_top_rev_b-count_clear,max_delays_ns,15
+nhu_top_rev_b-count_clear,period_ns,1
+nhu_top_rev_b-count_clear,power_mw,302.743
+nhu_top_rev_b-count_clear,setup_slack_ns,0.089655
+nhu_top_rev_b-count_clear,synth_cells,6224
+nhu_top_rev_b-count_clear,timed_endpoints,15647
+nhu_top_rev_b-count_clear,wire_length_um,175135

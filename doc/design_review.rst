@@ -404,7 +404,7 @@ C3     The models' counts rule says that every     moderate  The counts rule gai
 
 Results of the layout stages and the project's checks on revision B1's top:
 
-- C1: every spare output keeps at least +212 ps of setup at SS and positive
+- C1: every spare output keeps at least +209.9 ps of setup at SS and positive
   hold at FF in the timing stage, and flat setup at SS is +46.2 ps (revision
   B: +46.6 ps).
 - C2: the floorplan check passes with the top's shares of chains 0 to 7 at
@@ -412,3 +412,9 @@ Results of the layout stages and the project's checks on revision B1's top:
   every chain of both levels. The hop into ``spare_g12_flop`` keeps +16.9 ps
   of shift hold at FF behind ``spare_g12_buf`` (+3.9 ps without it), and flat
   shift hold is +6.8 ps.
+- C3: ``make model`` passes all 19 runs in 13 min 9 s. ``protocol`` and
+  ``pipeline`` pass with a lost report and the clear (6,185,874 and
+  6,043,636 states), and ``protocol_clear_early`` and
+  ``pipeline_clear_early`` stop at "write to a slot while a lookup of its
+  epoch is in flight". The testbench case ``early_clear`` shows the later
+  ``RETIRE_UNDERFLOW`` and release 1.1's block.

@@ -851,7 +851,7 @@ Setup at SS          +82.5 ps    +82.2 ps
 Hold at FF           +8.4 ps     +8.3 ps
 ===================  ==========  ===========
 
-Every spare output keeps at least 212 ps of setup at SS and positive hold at
+Every spare output keeps at least 209.9 ps of setup at SS and positive hold at
 FF. These figures are the layout flow's estimate, and sign-off times the
 level with its own parasitics.
 
@@ -1149,46 +1149,49 @@ The following had to be decided for the models.
   leaves ``TABLES_LOADED`` clear, as the event also wins over a clearing
   write of ``ERROR``.
 
-Results of ``make model`` with the model files as changed for release 1.1.
-Every run used 4 threads, one run at a time, on a shared machine, and the
-whole target took 10 min 39 s. Time is the checker's own, without generating
-and compiling it. The failing runs stop at their first counterexample, so
-their state counts vary from run to run. The earlier results of release 1.0
-(3,284,882 states for the messages and 3,272,003 for the pipeline) predate the
-change. The release 1.0 runs now count more states because both models gained
-the status bits and the batch outcome. The release 1.1 pipeline model, run
-once more at 2 threads, took 267 s, close to the five-minute limit, so ``make
-model`` uses 4 threads.
+Results of ``make model`` with the model files of revision B1. Every run used
+4 threads, except the failing copies of the message model with one, one run
+at a time, and the whole target took 13 min 9 s. Time is the checker's own,
+without generating and compiling it. The failing pipeline runs stop at their
+first counterexample, so their state counts vary from run to run
+(``pipeline_clear_early`` took 1,515,607 to 2,413,398 states in six runs).
 
 ===========================  =================================  =========  =====  ====================================
 Run                          Change                             States     Time   Result
 ===========================  =================================  =========  =====  ====================================
-protocol                     none, release 1.1                  5,610,034  157 s  pass
-protocol_release_1_0         block taken out, release 1.0       4,734,394  131 s  pass
-pipeline                     none, release 1.1                  5,544,102  136 s  pass
-pipeline_release_1_0         block taken out, release 1.0       4,123,430  105 s  pass
+protocol                     none, revision B1                  6,185,874  192 s  pass
+protocol_release_1_0         clear and block taken out,         4,734,394  143 s  pass
+                             release 1.0
+pipeline                     none, revision B1                  6,043,636  154 s  pass
+pipeline_release_1_0         clear and block taken out,         4,123,430  108 s  pass
+                             release 1.0
 pipeline_limit               count limit run                    11,267     0 s    pass at ``COUNT_STOP + 17``
-protocol_retires_dropped     retires dropped while disabled     734        0 s    fails, count differs from stamps
-                                                                                  less retires
-protocol_queue_kept          queue kept on a parity error       3,373,017  25 s   fails, a lookup reads another
+protocol_retires_dropped     retires dropped while disabled     1,627      0 s    fails, count differs from stamps
+                                                                                  less retires, lost and cleared
+                                                                                  reports
+protocol_queue_kept          queue kept on a parity error       1,258,287  41 s   fails, a lookup reads another
                                                                                   version
-pipeline_judge_early         drain judged at event registers    632,585    11 s   fails, write under a lookup in
+pipeline_judge_early         drain judged at event registers    636,530    12 s   fails, write under a lookup in
                                                                                   flight
-pipeline_net_delta           single net delta                   6,456      0 s    fails, false retire cancels a
+pipeline_net_delta           single net delta                   5,900      0 s    fails, false retire cancels a
                                                                                   stamp unseen
-pipeline_report_next         flipped epoch reported in the      324,636    5 s    fails, retire before its stamp
+pipeline_report_next         flipped epoch reported in the      338,437    6 s    fails, retire before its stamp
                              flip cycle
-pipeline_limit_tight         count limit one lower              10,906     0 s    fails, count above its limit
-pipeline_wait_short          drain wait bound 11                662        0 s    fails, drain wait outlasts its
+pipeline_limit_tight         count limit one lower              11,266     0 s    fails, count above its limit
+pipeline_wait_short          drain wait bound 11                660        0 s    fails, drain wait outlasts its
                                                                                   last retire
-protocol_flip_split          flip sent in a stopped flip cycle  4,271      0 s    fails, epochs split
-pipeline_flip_split          flip sent in a stopped flip cycle  12,053     0 s    fails, epochs split
-protocol_buffer_kept         stop keeps the buffer              207        0 s    fails, buffer applying while the
+protocol_flip_split          flip sent in a stopped flip cycle  943        0 s    fails, epochs split
+pipeline_flip_split          flip sent in a stopped flip cycle  11,639     1 s    fails, epochs split
+protocol_buffer_kept         stop keeps the buffer              139        0 s    fails, buffer applying while the
                                                                                   sequencer is idle
-protocol_queue_kept_blocked  stop keeps committed batches       60         0 s    fails, batch committed under the
+protocol_queue_kept_blocked  stop keeps committed batches       42         0 s    fails, batch committed under the
                                                                                   block
-protocol_loaded_kept         underflow keeps TABLES_LOADED      7,951      0 s    fails, batch dropped after its flip
+protocol_loaded_kept         underflow keeps TABLES_LOADED      1,997      0 s    fails, batch dropped after its flip
                                                                                   with the tables marked loaded
+protocol_clear_early         count cleared with a lookup of     150,145    4 s    fails, write under a lookup in
+                             its epoch in flight                                  flight
+pipeline_clear_early         count cleared with a lookup of     1,558,247  30 s   fails, write under a lookup in
+                             its epoch in flight                                  flight
 ===========================  =================================  =========  =====  ====================================
 
 What the models leave out. Both hold one entry. The message model gives that
@@ -1205,16 +1208,66 @@ counted is not offered, so the case in which the block protects lookups (two
 false retires, with the count still low when the underflow is seen) is not
 modelled. The test cases below cover these for the testbench.
 
-Revision B1. Both models take the count clear, and a lost retire report is
-one more unusual event. The counts rule gains a term for lost and cleared
-reports, so that a count together with the lookups that a clear removed from
-it equals its stamps less its retires and the reports lost since the last
-clear (finding C3). A lost report followed by the clear of the idle epoch,
-made once no lookup of that epoch is left, runs as a passing case of ``make
-model``. A copy in which the clear is made while a lookup of that epoch is in
-flight must fail, and its expected counterexample is the ownership break of
-the replay. The checker stops there, before that lookup's retire could show
-``RETIRE_UNDERFLOW``, so the testbench shows the later underflow.
+Revision B1. Both models take the in-flight count clear of revision B1. The constant
+``COUNT_CLEAR`` selects it, and revision B1 is the default of the model
+files. A run may lose one retire report in the egress path, as its one
+unusual event, so the count of that epoch stays one high and the next drain
+of the epoch waits. Software then writes the ``INFLIGHT`` register of the idle
+epoch while its count is not zero, once no partition stamps that epoch and
+none of its lookups, stamps or retires is left. This stands for the wait-out
+of the egress pipelines from the flip. The message model takes the clear as
+one step. In the pipeline model the write is decoded with ``STATUS.EPOCH`` in
+cycle ``t``, passes one register stage, and the count update of cycle
+``t + 1`` makes the count zero, so it reads zero from ``t + 2``. That update
+drops the stamps and retires of the epoch, and a retire in it that finds the
+count below itself still raises the underflow event.
+
+The counts rule gains a term for lost and cleared reports. In the message
+model every count, plus the lookups that a clear wrote off, equals its stamps
+less its retires plus its lost reports. A clear sets the lost reports of its
+epoch to zero and writes off the counted lookups of that epoch that have not
+retired. In the pipeline model the reference count keeps a lost report,
+because its stamp stays in the count. A clear takes from the reference what
+it takes from the count, and the lookups among it that were not lost are
+carried as written off. A retire of a written-off lookup finds its count at
+zero and sets ``RETIRE_UNDERFLOW``, as the RTL does. With the counts rule of
+release 1.1 the message model fails at the lost report and the pipeline model
+fails at the clear ("false retire cancelled a stamp unseen"), which is finding
+C3 of the design review. With the term, ``protocol`` and ``pipeline`` pass.
+Probe copies, which ``make model`` does not run, showed that in both models a
+batch whose drain waited on a lost report finishes after the clear. The drain
+wait bound of the pipeline model does not count while the idle epoch holds a
+lost report.
+
+The copies ``protocol_clear_early`` and ``pipeline_clear_early`` let software
+clear the count without the wait-out (``CLEAR_WAITS_OUT`` false). Both stop at
+the ownership check with "write to a slot while a lookup of its epoch is in
+flight". In the message trace a batch flips, a lookup of the old epoch is
+stamped on a partition that the flip has not yet reached, its count of one is
+cleared, the old epoch is judged drained, and the first write of the replay
+reaches that partition while the lookup is still reading. In the pipeline
+trace the clear is written while a lookup of the old epoch is in stage 5 of
+the lane at ``u_replica1``, the count reads zero two cycles later, the replay
+starts, and its write reaches that replica while the descriptor is delivered
+and not retired. The checker stops at the write, so the later retire of that
+lookup, which finds its count at zero and sets ``RETIRE_UNDERFLOW``, is not
+part of either trace. The testbench case Count clear and flip covers it.
+
+The following was also decided for revision B1.
+
+- A lost report is a run's one unusual event, so it never meets a core reset,
+  a parity error or an underflow, and a core reset never meets a clear on its
+  way. The models offer no write to the live epoch's ``INFLIGHT`` register.
+- The failing copies of the message model are checked on one thread. With
+  four threads the search order varies, and ``protocol_queue_kept`` stopped in
+  some runs at a second symptom of its broken rule ("finished batch missing
+  from a slot") instead of its own message.
+- Release 1.1 and revision B, the function without the clear, are not run on
+  their own. Their states are the states of the revision B1 runs in which no
+  report was lost, so every invariant is checked on them, but the liveness of
+  the message model without the clear is not checked again. The release 1.0
+  runs take the clear out as well, and their state counts equal those of
+  release 1.1's record.
 
 Rules
 ~~~~~

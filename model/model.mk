@@ -7,15 +7,16 @@ MODEL_CC ?= cc
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 
-# runs that must pass, release 1.1 as the models stand and release 1.0
-# with the underflow block taken out
+# runs that must pass, revision B1 as the models stand and release 1.0
+# with the count clear and the underflow block taken out
 MODEL_PASS := protocol pipeline pipeline_limit protocol_release_1_0 pipeline_release_1_0
 
 # runs with one design rule broken, each of which must fail with its message
 MODEL_FAIL := protocol_retires_dropped protocol_queue_kept pipeline_judge_early \
 	pipeline_net_delta pipeline_report_next pipeline_limit_tight pipeline_wait_short \
 	protocol_flip_split pipeline_flip_split protocol_buffer_kept \
-	protocol_queue_kept_blocked protocol_loaded_kept
+	protocol_queue_kept_blocked protocol_loaded_kept protocol_clear_early \
+	pipeline_clear_early
 
 MODEL_SOURCE_protocol := nhu_protocol
 MODEL_SOURCE_protocol_release_1_0 := nhu_protocol
@@ -25,6 +26,7 @@ MODEL_SOURCE_protocol_flip_split := nhu_protocol
 MODEL_SOURCE_protocol_buffer_kept := nhu_protocol
 MODEL_SOURCE_protocol_queue_kept_blocked := nhu_protocol
 MODEL_SOURCE_protocol_loaded_kept := nhu_protocol
+MODEL_SOURCE_protocol_clear_early := nhu_protocol
 MODEL_SOURCE_pipeline := nhu_pipeline
 MODEL_SOURCE_pipeline_release_1_0 := nhu_pipeline
 MODEL_SOURCE_pipeline_limit := nhu_pipeline
@@ -34,9 +36,10 @@ MODEL_SOURCE_pipeline_report_next := nhu_pipeline
 MODEL_SOURCE_pipeline_limit_tight := nhu_pipeline
 MODEL_SOURCE_pipeline_wait_short := nhu_pipeline
 MODEL_SOURCE_pipeline_flip_split := nhu_pipeline
+MODEL_SOURCE_pipeline_clear_early := nhu_pipeline
 
-MODEL_EDIT_protocol_release_1_0 := s/^  UNDERFLOW_BLOCK: true;/  UNDERFLOW_BLOCK: false;/
-MODEL_EDIT_pipeline_release_1_0 := s/^  UNDERFLOW_BLOCK: true;/  UNDERFLOW_BLOCK: false;/
+MODEL_EDIT_protocol_release_1_0 := s/^  UNDERFLOW_BLOCK: true;/  UNDERFLOW_BLOCK: false;/;s/^  COUNT_CLEAR: true;/  COUNT_CLEAR: false;/
+MODEL_EDIT_pipeline_release_1_0 := s/^  UNDERFLOW_BLOCK: true;/  UNDERFLOW_BLOCK: false;/;s/^  COUNT_CLEAR: true;/  COUNT_CLEAR: false;/
 MODEL_EDIT_pipeline_limit := s/^  LIMIT_RUN: false;/  LIMIT_RUN: true;/
 MODEL_EDIT_protocol_retires_dropped := s/^  COUNT_WHILE_DISABLED: true;/  COUNT_WHILE_DISABLED: false;/
 MODEL_EDIT_protocol_queue_kept := s/^  DISCARD_QUEUE_ON_PARITY: true;/  DISCARD_QUEUE_ON_PARITY: false;/
@@ -50,8 +53,10 @@ MODEL_EDIT_pipeline_flip_split := s/^  STOP_SENDS_FLIP: false;/  STOP_SENDS_FLIP
 MODEL_EDIT_protocol_buffer_kept := s/^  STOP_FREES_BUFFER: true;/  STOP_FREES_BUFFER: false;/
 MODEL_EDIT_protocol_queue_kept_blocked := s/^  STOP_DISCARDS_QUEUE: true;/  STOP_DISCARDS_QUEUE: false;/
 MODEL_EDIT_protocol_loaded_kept := s/^  STOP_CLEARS_LOADED: true;/  STOP_CLEARS_LOADED: false;/
+MODEL_EDIT_protocol_clear_early := s/^  CLEAR_WAITS_OUT: true;/  CLEAR_WAITS_OUT: false;/
+MODEL_EDIT_pipeline_clear_early := s/^  CLEAR_WAITS_OUT: true;/  CLEAR_WAITS_OUT: false;/
 
-MODEL_EXPECT_protocol_retires_dropped := count equals stamps less retires
+MODEL_EXPECT_protocol_retires_dropped := count equals stamps less retires, lost and cleared reports
 MODEL_EXPECT_protocol_queue_kept := lookup read another version than its epoch holds
 MODEL_EXPECT_pipeline_judge_early := write to a slot while a lookup of its epoch is in flight
 MODEL_EXPECT_pipeline_net_delta := false retire cancelled a stamp unseen
@@ -63,6 +68,13 @@ MODEL_EXPECT_pipeline_flip_split := sequencer and partition epochs agree once no
 MODEL_EXPECT_protocol_buffer_kept := a buffer is applying only while a batch is in progress
 MODEL_EXPECT_protocol_queue_kept_blocked := no batch stays committed while updates are blocked
 MODEL_EXPECT_protocol_loaded_kept := batch dropped after its flip with the tables marked loaded
+MODEL_EXPECT_protocol_clear_early := write to a slot while a lookup of its epoch is in flight
+MODEL_EXPECT_pipeline_clear_early := write to a slot while a lookup of its epoch is in flight
+
+# the message model's failing copies run on one thread, because the search
+# order of several threads varies and protocol_queue_kept can then stop at a
+# second symptom of its broken rule (finished batch missing from a slot)
+MODEL_ONE_THREAD := $(filter protocol_%,$(MODEL_FAIL))
 
 # the cycle model idles in place by design, so only a state without any
 # enabled rule counts as a deadlock there
@@ -82,7 +94,7 @@ $(MODEL_OUT)/%.m: $(MODEL_SRC)/$$(MODEL_SOURCE_$$*).m
 	@if [ -n '$(MODEL_EDIT_$*)' ] && cmp -s $< $@; then echo "model: edit for $* matched nothing"; rm -f $@; exit 1; fi
 
 $(MODEL_OUT)/%.c: $(MODEL_OUT)/%.m
-	$(RUMUR) --quiet --threads $(MODEL_THREADS) $(MODEL_FLAGS_$(MODEL_SOURCE_$*)) --output $@ $<
+	$(RUMUR) --quiet --threads $(if $(filter $*,$(MODEL_ONE_THREAD)),1,$(MODEL_THREADS)) $(MODEL_FLAGS_$(MODEL_SOURCE_$*)) --output $@ $<
 
 $(MODEL_OUT)/%.bin: $(MODEL_OUT)/%.c
 	$(MODEL_CC) -std=c11 -O2 -mcx16 -o $@ $< -lpthread

@@ -16,6 +16,11 @@ const
   -- release 1.1 stops updates on RETIRE_UNDERFLOW, release 1.0 does not
   UNDERFLOW_BLOCK: true;
 
+  -- revision B1 clears the count of the idle epoch on a write to its
+  -- INFLIGHT register, which software makes only after the wait-out
+  COUNT_CLEAR: true;
+  CLEAR_WAITS_OUT: true;
+
   -- design rules, set true only to see a check fail
   JUDGE_AT_EVENTS: false;
   NET_DELTA: false;
@@ -82,6 +87,7 @@ var
   err_underflow: boolean;
   write_loaded: boolean;
   write_clear: boolean;
+  write_inflight: array [epoch_t] of boolean;
 
   -- update trunk, trunk[1] is the sequencer output register
   trunk: array [1..TRUNK] of upd_t;
@@ -105,10 +111,13 @@ var
   count: array [epoch_t] of count_t;
   underflow_event: boolean;
   stop: array [0..BANKS_MAX-1] of boolean;
+  count_clear: array [epoch_t] of boolean;
 
   -- reference
   total_legal: array [epoch_t] of 0..1;
   owed: array [epoch_t] of count_t;
+  lost: array [epoch_t] of 0..1;
+  written_off: array [epoch_t] of 0..UNRETIRED;
   delivered: array [part_t] of array [epoch_t] of count_t;
   stale: array [epoch_t] of count_t;
   golden: boolean;
@@ -217,10 +226,21 @@ begin
     | exists k: 1..STAGES do pipe[p][k].valid & pipe[p][k].epoch = e endexists;
 end;
 
+-- a lost report keeps the drain waiting until software clears the count
 function awaited_clear(): boolean;
 begin
   return (seq_state = SEQ_WAIT | seq_state = SEQ_DRAIN)
+    & lost[1 - seq_epoch] = 0
     & forall p: part_t do !in_flight_at(p, 1 - seq_epoch) endforall;
+end;
+
+-- every partition has flipped past the epoch, and none of its lookups,
+-- stamps or retires is left on the way to the count
+function waited_out(e: epoch_t): boolean;
+begin
+  return total_stamps[e] = 0 & total_retires[e] = 0
+    & !(event_retire.valid & event_retire.epoch = e)
+    & forall p: part_t do part_epoch[p] != e & !in_flight_at(p, e) endforall;
 end;
 
 function fully_loaded(): boolean;
@@ -312,6 +332,10 @@ begin
     total_legal[e] := 0;
     count[e] := 0;
     owed[e] := 0;
+    lost[e] := 0;
+    written_off[e] := 0;
+    write_inflight[e] := false;
+    count_clear[e] := false;
   endfor;
   for k: 0..BANKS_MAX-1 do
     stop[k] := false;
@@ -413,6 +437,20 @@ begin
   write_clear := true;
 end;
 
+-- the clear of the idle epoch after a lost report, which software makes
+-- when two reads of the count across the wait-out agree
+ruleset e: epoch_t do
+  rule "write INFLIGHT of the idle epoch"
+    COUNT_CLEAR & !LIMIT_RUN & !software_acted
+    & e != seq_epoch & count[e] > 0 & !count_clear[e]
+    & (!CLEAR_WAITS_OUT | waited_out(e))
+  ==>
+  begin
+    software_acted := true;
+    write_inflight[e] := true;
+  end;
+endruleset;
+
 -- every core register is reset at the same edge, and lookups in the
 -- pipeline are lost without a response
 rule "core reset"
@@ -438,6 +476,18 @@ begin
   undefine golden;
   undefine expected;
 end;
+
+-- a report lost in the egress pipelines
+ruleset p: part_t; e: epoch_t do
+  rule "lose retire report"
+    COUNT_CLEAR & unusual_left > 0 & delivered[p][e] > 0
+  ==>
+  begin
+    unusual_left := unusual_left - 1;
+    delivered[p][e] := delivered[p][e] - 1;
+    lost[e] := 1;
+  end;
+endruleset;
 
 -- one core clock cycle
 
@@ -470,10 +520,15 @@ ruleset offer0: boolean; offer1: boolean; retire: port_t do
     source: part_t;
     underflow: boolean;
     blocked: boolean;
+    late: 0..1;
+    clear_request: array [epoch_t] of boolean;
   begin
     offer[0] := offer0;
     offer[1] := offer1;
     software_acted := false;
+    for e: epoch_t do
+      clear_request[e] := write_inflight[e] & e != seq_epoch;
+    endfor;
 
     -- retire port
     port.valid := retire != PORT_NONE;
@@ -512,8 +567,14 @@ ruleset offer0: boolean; offer1: boolean; retire: port_t do
     -- count update, retires first
     underflow := false;
     for e: epoch_t do
+      -- a retire whose stamp a clear removed finds its count at zero
+      late := 0;
       if total_legal[e] > count[e] then
-        error "retire reached the count before its stamp";
+        if written_off[e] = 0 then
+          error "retire reached the count before its stamp";
+        endif;
+        written_off[e] := written_off[e] - 1;
+        late := 1;
       endif;
       if NET_DELTA then
         if count[e] + total_stamps[e] >= total_retires[e] then
@@ -531,7 +592,16 @@ ruleset offer0: boolean; offer1: boolean; retire: port_t do
       if next_count[e] > COUNT_LIMIT then
         error "in-flight count above its limit";
       endif;
-      owed[e] := owed[e] - total_legal[e] + total_stamps[e];
+      owed[e] := owed[e] - total_legal[e] + late + total_stamps[e];
+
+      -- the clear drops this update's stamps and retires of the epoch,
+      -- and its lookups not lost are still to retire
+      if count_clear[e] then
+        next_count[e] := 0;
+        written_off[e] := written_off[e] + owed[e] - lost[e];
+        owed[e] := 0;
+        lost[e] := 0;
+      endif;
       if next_count[e] < owed[e] & total_retires[e] > total_legal[e]
          & count[e] > total_legal[e] then
         hidden_false_retire := true;
@@ -630,9 +700,11 @@ ruleset offer0: boolean; offer1: boolean; retire: port_t do
     write_clear := false;
     write_loaded := false;
 
-    -- count register
+    -- count register and the clear stage beside it
     underflow_event := underflow;
     for e: epoch_t do
+      count_clear[e] := clear_request[e];
+      write_inflight[e] := false;
       count[e] := next_count[e];
       total_stamps[e] := sum[e];
       total_retires[e] := retires[e];

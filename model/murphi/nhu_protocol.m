@@ -7,6 +7,11 @@ const
   -- release 1.1 stops updates on RETIRE_UNDERFLOW, release 1.0 does not
   UNDERFLOW_BLOCK: true;
 
+  -- revision B1 clears the count of the idle epoch on a write to its
+  -- INFLIGHT register, which software makes only after the wait-out
+  COUNT_CLEAR: true;
+  CLEAR_WAITS_OUT: true;
+
   -- design rules, set false only to see a check fail
   COUNT_WHILE_DISABLED: true;
   DISCARD_QUEUE_ON_PARITY: true;
@@ -93,9 +98,14 @@ var
   slot: array [part_t] of slots_t;
   stamps: array [part_t] of stamp_queue_t;
 
-  -- drain tracker
-  count: array [epoch_t] of count_t;
+  -- drain tracker, where a lost report leaves room for one more lookup
+  count: array [epoch_t] of 0..LOOKUPS+1;
   reported: array [part_t] of epoch_t;
+
+  -- reports lost in the egress path since the last clear, and counted
+  -- lookups whose count a clear removed before they retired
+  lost: array [epoch_t] of 0..1;
+  written_off: array [epoch_t] of count_t;
 
   -- lookups and the egress side
   lookup: array [lookup_id_t] of lookup_t;
@@ -285,6 +295,17 @@ begin
   endif;
 end;
 
+procedure retire_underflow();
+begin
+  err_underflow := true;
+  if UNDERFLOW_BLOCK then
+    if STOP_CLEARS_LOADED then
+      tables_loaded := false;
+    endif;
+    stop_updates();
+  endif;
+end;
+
 function flip_on_way(p: part_t): boolean;
 begin
   return exists k: 0..UPD_DEPTH-1 do
@@ -343,6 +364,13 @@ begin
     endif;
   endfor;
   return n;
+end;
+
+-- no partition stamps the epoch any more and none of its lookups is left
+function waited_out(e: epoch_t): boolean;
+begin
+  return forall p: part_t do reported[p] != e endforall
+    & forall i: lookup_id_t do !(lookup[i].valid & lookup[i].epoch = e) endforall;
 end;
 
 function fully_loaded(): boolean;
@@ -408,6 +436,8 @@ ruleset unusual: 0..1 do
     endfor;
     for e: epoch_t do
       count[e] := 0;
+      lost[e] := 0;
+      written_off[e] := 0;
       stale[e] := 0;
       for w: word_t do
         expected[e][w] := false;
@@ -515,6 +545,20 @@ begin
   err_underflow := false;
 end;
 
+-- the clear of the idle epoch after a lost report, which software makes
+-- when two reads of the count across the wait-out agree
+ruleset e: epoch_t do
+  rule "write INFLIGHT of the idle epoch"
+    COUNT_CLEAR & e != seq_epoch & count[e] > 0
+    & (!CLEAR_WAITS_OUT | waited_out(e))
+  ==>
+  begin
+    count[e] := 0;
+    lost[e] := 0;
+    written_off[e] := counted(e);
+  end;
+endruleset;
+
 rule "core reset"
   unusual_left > 0
 ==>
@@ -542,6 +586,8 @@ begin
   endfor;
   for e: epoch_t do
     count[e] := 0;
+    lost[e] := 0;
+    written_off[e] := 0;
   endfor;
   for i: lookup_id_t do
     if lookup[i].valid & lookup[i].step = DELIVERED then
@@ -785,9 +831,27 @@ ruleset i: lookup_id_t do
       endif;
     elsif count[e] > 0 then
       count[e] := count[e] - 1;
+    elsif written_off[e] > 0 then
+      -- its count was cleared under it
+      written_off[e] := written_off[e] - 1;
+      retire_underflow();
     else
       error "retire found its count at zero";
     endif;
+  end;
+
+  rule "lose retire report"
+    COUNT_CLEAR & counting & unusual_left > 0
+    & lookup[i].valid & lookup[i].step = DELIVERED
+  ==>
+  begin
+    unusual_left := unusual_left - 1;
+    lost[lookup[i].epoch] := 1;
+    lookup[i].valid := false;
+    undefine lookup[i].partition;
+    undefine lookup[i].epoch;
+    undefine lookup[i].step;
+    undefine lookup[i].counted;
   end;
 endruleset;
 
@@ -810,19 +874,13 @@ ruleset e: epoch_t do
   begin
     unusual_left := unusual_left - 1;
     if counting then
-      err_underflow := true;
-      if UNDERFLOW_BLOCK then
-        if STOP_CLEARS_LOADED then
-          tables_loaded := false;
-        endif;
-        stop_updates();
-      endif;
+      retire_underflow();
     endif;
   end;
 endruleset;
 
-invariant "count equals stamps less retires"
-  forall e: epoch_t do count[e] = counted(e) endforall;
+invariant "count equals stamps less retires, lost and cleared reports"
+  forall e: epoch_t do count[e] + written_off[e] = counted(e) + lost[e] endforall;
 
 invariant "sequencer and partition epochs agree once no flip is on its way"
   forall p: part_t do

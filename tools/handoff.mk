@@ -11,7 +11,8 @@ HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(NHU_ROOT)/Makefile
 # comes from the ECO's database and its own sign-off run, the partition from
 # its released run. HANDOFF_SET 1200 is the 1.2 GHz grade and rev_b is
 # revision B of the 1.0 GHz part, each with both levels from its own build
-# folders.
+# folders. rev_b1 is revision B1: revision B's top changed in the metal and
+# via layers, over revision B's partition.
 HANDOFF_SET ?= 1000
 
 ifeq ($(HANDOFF_SET),1000)
@@ -94,8 +95,39 @@ HANDOFF_IR_MAPS_VARS = CHECKS_BUILD=$(NHU_ROOT)/build/checks_rev_b \
   CHECKS_PICTURES=$(HANDOFF_PICTURES) IR_MAPS_PREFIX=$(HANDOFF_PICTURE_PREFIX) \
   IR_MAPS_SIGNOFF_REPLICA=$(HANDOFF_SIGNOFF_REPLICA) IR_MAPS_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP)
 
+else ifeq ($(HANDOFF_SET),rev_b1)
+HANDOFF_OUT ?= $(NHU_ROOT)/build/handoff_rev_b1
+HANDOFF_WORK ?= $(NHU_ROOT)/build/handoff_rev_b1_work
+HANDOFF_GRADE = 1.0 GHz, revision B1 (release 1.5)
+HANDOFF_CLOCK = core_clk 1000
+HANDOFF_NOTE = Revision B1 is revision B with the in-flight count clear and the REVISION register, made in the metal and via layers of revision B's routed top by reconnecting its spare cells. Its base layers and its partition are revision B's, and it is the 1.0 GHz part from release 1.5 on. The partition inside nhu_top.gds is checked against this set's nhu_replica.gds, which is revision B's.
+HANDOFF_REPLICA_FINAL = $(NHU_ROOT)/build/replica_rev_b/final
+HANDOFF_REPLICA_VIEWS = $(NHU_ROOT)/build/replica_rev_b/views
+HANDOFF_TOP_FINAL ?= $(NHU_ROOT)/build/eco/count_clear/final
+HANDOFF_TOP_LAYOUT_LEF = $(NHU_ROOT)/build/top_rev_b/views/nhu_replica.lef
+HANDOFF_SDC_nhu_replica_func = $(NHU_ROOT)/constraints/nhu_replica_rev_b_func.sdc
+HANDOFF_SDC_nhu_top_func = $(NHU_ROOT)/constraints/nhu_top_rev_b_func.sdc
+HANDOFF_SIGNOFF_REPLICA ?= $(NHU_ROOT)/build/signoff/replica_rev_b_full
+HANDOFF_SIGNOFF_TOP ?= $(NHU_ROOT)/build/signoff/top_rev_b1_full
+HANDOFF_IR_SUMMARY = $(NHU_ROOT)/build/checks_rev_b1/ir_maps/summary.txt
+HANDOFF_PICTURES ?= $(NHU_ROOT)/runs
+HANDOFF_PICTURE_PREFIX = checks_rev_b1
+HANDOFF_LEF_LEVELS = nhu_replica nhu_top nhu_top_release_1_0 nhu_replica_release_1_0
+HANDOFF_MADE_REPLICA = make final-replica-rev-b
+HANDOFF_MADE_REPLICA_VIEWS = make views-replica-rev-b
+HANDOFF_MADE_TOP = make b1-gds
+HANDOFF_MADE_TOP_VIEWS = make b1-views
+HANDOFF_MADE_MAPS = make rev-b1-checks
+HANDOFF_MADE_DROP = the sign-off runs of the partition of revision B and the top of revision B1
+HANDOFF_IR_MAPS_VARS = CHECKS_BUILD=$(NHU_ROOT)/build/checks_rev_b1 \
+  CHECKS_REPLICA_DEF=$(HANDOFF_REPLICA_FINAL)/nhu_replica.def CHECKS_TOP_DEF=$(HANDOFF_TOP_FINAL)/nhu_top.def \
+  CHECKS_PICTURES=$(HANDOFF_PICTURES) IR_MAPS_PREFIX=$(HANDOFF_PICTURE_PREFIX) \
+  IR_MAPS_SIGNOFF_REPLICA=$(HANDOFF_SIGNOFF_REPLICA) IR_MAPS_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP)
+HANDOFF_MASKS_BASE ?= $(NHU_ROOT)/build/top_rev_b/final/nhu_top.gds
+HANDOFF_MASKS_FROM = revision B
+
 else
-$(error HANDOFF_SET is 1000, 1200 or rev_b, not $(HANDOFF_SET))
+$(error HANDOFF_SET is 1000, 1200, rev_b or rev_b1, not $(HANDOFF_SET))
 endif
 
 HANDOFF_SDC_nhu_replica_shift = $(NHU_ROOT)/constraints/nhu_replica_shift.sdc
@@ -135,7 +167,7 @@ $(HANDOFF_IR_SUMMARY): $(HANDOFF_IR_NODES)
 endif
 
 HANDOFF_INPUTS = $(HANDOFF_REPLICA_FINAL)/nhu_replica.gds $(HANDOFF_TOP_FINAL)/nhu_top.gds $(HANDOFF_TOP_LAYOUT_LEF) \
-  $(HANDOFF_REPLICA_VIEWS)/nhu_replica.lef $(HANDOFF_REPLICA_LIBS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_IR_SUMMARY)
+  $(HANDOFF_REPLICA_VIEWS)/nhu_replica.lef $(HANDOFF_REPLICA_LIBS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_IR_SUMMARY) $(HANDOFF_MASKS_BASE)
 
 # The databases that the checks read beside the set are copied with it, so
 # that a level rebuilt during the hand-off cannot mix two layouts in one set.
@@ -394,6 +426,28 @@ define handoff-check-partition
 	  status=$$?; cat $(HANDOFF_WORK)/check_partition/result.txt; exit $$status
 endef
 
+# Masks of a revision made in the metal and via layers: the set's top GDS
+# against the released GDS that it changes, by XOR of each layer and
+# datatype. Any layer but M1 to M9 and V1 to V9 that differs fails, and so
+# does a GDS equal to the base. Only sets that name HANDOFF_MASKS_BASE run
+# it. HANDOFF_MASKS_EDIT names a script that writes a bad copy of the top's
+# GDS, and the table then stays in the work folder.
+HANDOFF_MASKS_BASE ?=
+HANDOFF_MASKS_EDIT ?=
+HANDOFF_MASKS_GDS = $(if $(HANDOFF_MASKS_EDIT),$(HANDOFF_WORK)/check_masks/nhu_top_edited.gds,$(HANDOFF_OUT)/nhu_top/nhu_top.gds)
+HANDOFF_MASKS_TABLE = $(if $(HANDOFF_MASKS_EDIT),$(HANDOFF_WORK)/check_masks/masks.txt,$(HANDOFF_OUT)/masks.txt)
+
+define handoff-check-masks
+	rm -rf $(HANDOFF_WORK)/check_masks
+	mkdir -p $(HANDOFF_WORK)/check_masks
+	$(if $(HANDOFF_MASKS_EDIT),$(HANDOFF_KLAYOUT_PYTHON) $(HANDOFF_MASKS_EDIT) $(HANDOFF_OUT)/nhu_top/nhu_top.gds $(HANDOFF_MASKS_GDS))
+	$(HANDOFF_KLAYOUT_PYTHON) $(NHU_ROOT)/scripts/handoff_masks.py --gds $(HANDOFF_MASKS_GDS) --base $(HANDOFF_MASKS_BASE) \
+	  --cell nhu_top --threads $(HANDOFF_THREADS) --layers $(NHU_PLATFORM_DIR)/KLayout/asap7.lyp \
+	  --out $(HANDOFF_MASKS_TABLE) > $(HANDOFF_WORK)/check_masks/result.txt 2>&1; \
+	  status=$$?; cat $(HANDOFF_WORK)/check_masks/result.txt; exit $$status
+	$(call handoff-note,masks.txt,$(HANDOFF_MASKS_BASE),make handoff from nhu_top.gds of this set against $(HANDOFF_MASKS_FROM))
+endef
+
 # Drop maps of make ir-maps with the figures of 25 um tiles, half the bump
 # pitch, from the nodes that the maps were drawn from. The sign-off run must
 # have analysed the layout of the set, by the checksum in its report.
@@ -425,12 +479,13 @@ endef
 define handoff-manifest
 	cat $(HANDOFF_WORK)/parasitics_*.txt $(HANDOFF_WORK)/readback/views.txt $(HANDOFF_WORK)/readback/levels.txt $(HANDOFF_WORK)/readback/gds_*.txt \
 	  $(HANDOFF_WORK)/check_lef/result.txt $(HANDOFF_WORK)/check_lib/result.txt \
-	  $(HANDOFF_WORK)/check_partition/result.txt $(HANDOFF_WORK)/ir_*.txt \
-	  > $(HANDOFF_OUT)/checks.txt
+	  $(HANDOFF_WORK)/check_partition/result.txt $(if $(HANDOFF_MASKS_BASE),$(HANDOFF_WORK)/check_masks/result.txt) \
+	  $(HANDOFF_WORK)/ir_*.txt > $(HANDOFF_OUT)/checks.txt
 	$(call handoff-note,checks.txt,-,make handoff)
 	python3 $(NHU_ROOT)/scripts/handoff_manifest.py --root $(NHU_ROOT) --handoff $(HANDOFF_OUT) \
 	  --origins $(HANDOFF_WORK)/origins --run "make handoff started $$(cat $(HANDOFF_WORK)/started)" \
 	  --grade "$(HANDOFF_GRADE)" --clock $(HANDOFF_CLOCK) \
+	  $(if $(HANDOFF_MASKS_BASE),--masks $(HANDOFF_OUT)/masks.txt --masks-from "$(HANDOFF_MASKS_FROM)") \
 	  --note "$(HANDOFF_NOTE)" \
 	  --note "The platform has one set of RC rules, so each level has one SPEF, which serves the slow, typical and fast corners." \
 	  --note "Each SPEF is the one that the level's sign-off run extracted and timed, from the DEF of this set by its checksum (checks.txt, parasitics), and the Liberty views are written from it." \
@@ -440,10 +495,10 @@ define handoff-manifest
 endef
 
 # make handoff builds every set, each in a make of its own
-.PHONY: handoff handoff-1000 handoff-1200 handoff-rev-b handoff-set
-handoff: handoff-1000 handoff-1200 handoff-rev-b
+.PHONY: handoff handoff-1000 handoff-1200 handoff-rev-b handoff-rev-b1 handoff-set
+handoff: handoff-1000 handoff-1200 handoff-rev-b handoff-rev-b1
 
-handoff-1000 handoff-1200 handoff-rev-b:
+handoff-1000 handoff-1200 handoff-rev-b handoff-rev-b1:
 	$(HANDOFF_MAKE) handoff-set HANDOFF_SET=$(subst -,_,$(subst handoff-,,$@))
 
 handoff-set: $(HANDOFF_INPUTS)
@@ -453,13 +508,15 @@ handoff-set: $(HANDOFF_INPUTS)
 	$(handoff-check-lef)
 	$(handoff-check-lib)
 	$(handoff-check-partition)
+	$(if $(HANDOFF_MASKS_BASE),$(handoff-check-masks))
 	$(handoff-ir)
 	$(handoff-manifest)
 
 # Parts of a set, on the files that it already holds. HANDOFF_SET=1200
-# picks the grade's set and HANDOFF_SET=rev_b revision B's.
+# picks the grade's set, HANDOFF_SET=rev_b revision B's and
+# HANDOFF_SET=rev_b1 revision B1's.
 .PHONY: handoff-files handoff-sdc handoff-readback handoff-check-lef handoff-check-lib handoff-check-partition handoff-ir \
-  handoff-manifest
+  handoff-manifest handoff-check-masks
 handoff-files:
 	$(handoff-files)
 
@@ -479,6 +536,10 @@ handoff-check-lib:
 
 handoff-check-partition:
 	$(handoff-check-partition)
+
+handoff-check-masks:
+	@test -n "$(HANDOFF_MASKS_BASE)" || { echo "set $(HANDOFF_SET) has no base GDS to compare with"; exit 1; }
+	$(handoff-check-masks)
 
 handoff-ir:
 	$(handoff-ir)

@@ -402,11 +402,14 @@ C3     The models' counts rule says that every     moderate  The counts rule gai
        ``RETIRE_UNDERFLOW``.
 =====  ==========================================  ========  ==========================================  ===========================================
 
-Results of the layout stages and the project's checks on revision B1's top:
+Results of run ``b1_1.5`` (record *Release 1.5: revision B1, an in-flight
+count clear in the metal layers*):
 
 - C1: every spare output keeps at least +209.9 ps of setup at SS and positive
-  hold at FF in the timing stage, and flat setup at SS is +46.2 ps (revision
-  B: +46.6 ps).
+  hold at FF in the timing stage, the top's sign-off setup is +89.7 ps
+  (revision B: +90.1 ps) and flat setup at SS is +46.2 ps (revision B:
+  +46.6 ps). The testbench case ``update_meet`` passes with a clear meeting a
+  stamp, a retire and an underflow in one count update.
 - C2: the floorplan check passes with the top's shares of chains 0 to 7 at
   224, 224, 223, 224, 223, 223, 224 and 223, and scan shift passes through
   every chain of both levels. The hop into ``spare_g12_flop`` keeps +16.9 ps

@@ -78,3 +78,7 @@ rev_b_trim,nhu_replica_rev_b,routed,,,3.4,0,0,19510,"hold cells trimmed on the r
 rev_b_drive,nhu_top_rev_b,routed,90.1,0,8.0,0,0,121706,"the repair on the routed database makes the top's BUFx2 and BUFx3 into u_replica0 scan_in[0] and scan_in[1] BUFx6f, where the partition's view lumps 16.3 and 18.0 fF at the pin: SIGNOFF PASS 29 checks with --record; the top's SS Liberty view within 8.2 ps of flat timing on every port (was 12.2 against 10); rev-b-checks PASS with unchanged figures; timer correlation within 1.9 ps"
 release_try1,nhu_top_1200,sign-off,,,,,,,"first release run of release 1.4 from a fresh clone of 209700d, started in the session's first minute: nhu_replica, nhu_top, nhu_top-underflow_block and nhu_replica_1200 SIGNOFF PASS, then stopped with the make recipe by a kill whose pattern matched its command text; nhu_top_1200 passed on its own; all seven routed DEF files equal to the working tree's"
 release_1.4,nhu_top_rev_b,sign-off,90.1,0,8.0,0,0,121706,"release run of release 1.4: make signoff SIGNOFF_RECORD=--release from a fresh clone of b7da297 with empty build and home folders, 108 minutes: SIGNOFF PASS for all seven configurations, project checks pass on every top (grade-checks on grade and on rev_b PASS); make handoff built all three sets in 6 minutes, revision B top Liberty within 8.2 ps of flat timing; released DEF files byte-equal to release 1.3"
+b1_trial1,nhu_top_rev_b-count_clear,trial route,82.1,0,3.9,0,0,121706,"first trial of revision B1 on revision B's routed top: 35 spare cells wired from the mapping, 13 pins moved, equivalence gate passed in 16 s, 73 changed nets and 76 with new wiring, no DRC violation; every spare output above 212 ps of setup, but shift hold into spare_g12_flop +3.9 ps at FF because its clock arrives after code_word[10]'s (layout flow's estimate)"
+b1_signoff_try1,nhu_top_rev_b-count_clear,sign-off,89.7,0,8.0,0,0,121706,"first whole sign-off run of revision B1, made before the testbench patch: SIGNOFF FAIL on bench, gatesim, coverage and mutants, because the released registers test read REVISION 0x0001 where it expected zero, and on record (no row yet); frozen, equiv, rtl, goals, slack, drc and lvs passed; the bench patch then changed that expectation"
+b1_1.5,nhu_top_rev_b-count_clear,sign-off,89.7,0,8.0,0,0,121706,"revision B1 with spare_g12_buf on the scan hop into spare_g12_flop (+16.9 ps): 36 spares, 74 changed nets, 75 rerouted, cells added/removed/moved/resized 0; SIGNOFF PASS with --record (frozen, equiv, rtl, goals pass); flat +46.2 / +6.8 ps; rev-b1-checks PASS; timer correlation within 1.9 ps; hand-off set rev_b1 built, masks V1-V6 and M2-M7"
+release_1.5,nhu_top_rev_b-count_clear,sign-off,89.7,0,8.0,0,0,121706,"release run of release 1.5: make signoff SIGNOFF_RECORD=--release from a fresh clone of ec664a7 with empty build and home folders, started 75 minutes into the session, 129 minutes: SIGNOFF PASS for all eight configurations, project checks pass on every top (grade, rev_b, rev_b1), B1 cases fail on the release 1.1 RTL; the seven released DEF files byte-equal to release 1.4, B1 equal to b1_1.5; make handoff at 0ac8cd8 built four sets, rev_b1 after a restart (pulled drop maps newer than their summary), masks V1-V6 and M2-M7, top Liberty within 8.2 ps"

@@ -124,8 +124,10 @@ run `rev_b_1.4`.
 ## Release 1.5: revision B1
 
 Revision B1 against revision B, from the release run `release_1.5` (commit
-ec664a7), whose project checks include `make rev-b1-checks`, with the timer
-correlation from the same layout (record *Release 1.5: revision B1, an
+ec664a7), whose project checks include `make rev-b1-checks`. The timer
+correlation comes from the working tree's run `b1_1.5` (commit 53fd6df) on
+the same DEF file (sha256 7893ab264b1d), and the masks from `make handoff` in
+the release clone at commit 0ac8cd8 (record *Release 1.5: revision B1, an
 in-flight count clear in the metal layers*). Slack is setup at SS and hold at
 FF.
 
@@ -238,6 +240,12 @@ write to the live epoch's `INFLIGHT` register; the testbench covers both.
 within the 10 ps target. Sign-off's mutant check on the patched sources
 keeps the staging unit's known survivor, whose state the unit proofs show
 unreachable (record *Mutant survivors and the tests that answer them*).
+`make handoff` in the release clone stopped once in revision B1's set,
+because the clone was brought to the hand-off commit after the run and that
+rewrote the committed drop maps (byte for byte the run's) with dates newer
+than their summary, which the drop check compares; with the run's own files
+back, `make handoff-rev-b1` passed. The hand-off's mask check took 183 s
+against its time-out of 600 s.
 
 ## Hand-off
 

@@ -450,7 +450,9 @@ endef
 
 # Drop maps of make ir-maps with the figures of 25 um tiles, half the bump
 # pitch, from the nodes that the maps were drawn from. The sign-off run must
-# have analysed the layout of the set, by the checksum in its report.
+# have analysed the layout of the set, by the checksum in its report. Each
+# map is drawn again from the nodes in the work folder and must have the same
+# checksum, because the dates of committed maps change with every checkout.
 # HANDOFF_IR_EDIT names a script that writes a bad copy of the partition's
 # VDD nodes.
 HANDOFF_TILE ?= 25
@@ -468,13 +470,64 @@ define handoff-ir
 	  --analysed $(if $(filter nhu_top,$(level)),$(HANDOFF_TOP_FINAL),$(HANDOFF_REPLICA_FINAL))/$(level).def \
 	  --report $(HANDOFF_SIGNOFF_$(if $(filter nhu_top,$(level)),TOP,REPLICA))/report.json --root $(NHU_ROOT) \
 	  --summary $(HANDOFF_IR_SUMMARY) --pictures $(HANDOFF_PICTURES) --prefix $(HANDOFF_PICTURE_PREFIX) \
-	  --out $(HANDOFF_OUT)/$(level) \
+	  --redraw $(HANDOFF_WORK)/ir_maps --out $(HANDOFF_OUT)/$(level) \
 	  > $(HANDOFF_WORK)/ir_$(level).txt; status=$$?; cat $(HANDOFF_WORK)/ir_$(level).txt; exit $$status
 	$(foreach rail,VDD VSS,
 	$(call handoff-note,$(level)/$(level)_ir_$(rail).png,$(HANDOFF_PICTURES)/$(HANDOFF_PICTURE_PREFIX)_ir_$(level)_$(rail).png,$(HANDOFF_MADE_MAPS))
 	$(call handoff-note,$(level)/$(level)_ir_$(rail)_tiles.csv,$(HANDOFF_SIGNOFF_$(if $(filter nhu_top,$(level)),TOP,REPLICA))/ir/$(rail).voltage.csv,make handoff from the drop of $(HANDOFF_MADE_DROP) times 1.25)))
 	$(call handoff-take,ir_summary.txt,$(HANDOFF_IR_SUMMARY),$(HANDOFF_MADE_MAPS))
 endef
+
+# The drop map check on the set's own inputs, twice. Copies of the maps
+# dated after the summary, as a pull leaves them, must pass. The same copies
+# with one tile of the top's VDD map changed must fail on that map alone.
+# A missing map, summary or node file stops the target.
+HANDOFF_IR_CASES ?= $(HANDOFF_WORK)/ir_cases
+HANDOFF_IR_CASE_EDIT = $(NHU_ROOT)/tests/cases/handoff_ir_map_tile.py
+HANDOFF_IR_CASE_MAP = $(HANDOFF_PICTURE_PREFIX)_ir_nhu_top_VDD.png
+HANDOFF_IR_MAPS = $(foreach level,nhu_replica nhu_top,$(foreach rail,VDD VSS,$(HANDOFF_PICTURES)/$(HANDOFF_PICTURE_PREFIX)_ir_$(level)_$(rail).png))
+HANDOFF_FINAL_nhu_replica = $(HANDOFF_REPLICA_FINAL)
+HANDOFF_FINAL_nhu_top = $(HANDOFF_TOP_FINAL)
+HANDOFF_RUN_nhu_replica = $(HANDOFF_SIGNOFF_REPLICA)
+HANDOFF_RUN_nhu_top = $(HANDOFF_SIGNOFF_TOP)
+
+# $(call handoff-ir-case,CASE,LEVEL), leaving the check's output and exit
+# status in CASE/LEVEL.txt
+define handoff-ir-case
+	python3 $(NHU_ROOT)/scripts/handoff_ir.py --level $(2) --scale 1.25 --tile $(HANDOFF_TILE) \
+	  --analysis $(HANDOFF_RUN_$(2))/ir --def $(HANDOFF_FINAL_$(2))/$(2).def --analysed $(HANDOFF_FINAL_$(2))/$(2).def \
+	  --report $(HANDOFF_RUN_$(2))/report.json --root $(NHU_ROOT) --summary $(HANDOFF_IR_SUMMARY) \
+	  --pictures $(HANDOFF_IR_CASES)/$(1)/maps --prefix $(HANDOFF_PICTURE_PREFIX) \
+	  --redraw $(HANDOFF_IR_CASES)/$(1)/redraw --out $(HANDOFF_IR_CASES)/$(1)/$(2) \
+	  > $(HANDOFF_IR_CASES)/$(1)/$(2).txt 2>&1; echo "exit $$?" >> $(HANDOFF_IR_CASES)/$(1)/$(2).txt
+
+endef
+
+.PHONY: handoff-ir-cases
+handoff-ir-cases:
+	rm -rf $(HANDOFF_IR_CASES)
+	mkdir -p $(HANDOFF_IR_CASES)/touched/maps $(HANDOFF_IR_CASES)/tile/maps
+	@test -f $(HANDOFF_IR_SUMMARY) || { echo "missing $(HANDOFF_IR_SUMMARY)"; exit 1; }
+	cp $(HANDOFF_IR_MAPS) $(HANDOFF_IR_CASES)/touched/maps
+	touch $(HANDOFF_IR_CASES)/touched/maps/*.png
+	@for map in $(HANDOFF_IR_CASES)/touched/maps/*.png; do \
+	  test $$map -nt $(HANDOFF_IR_SUMMARY) || { echo "$$map is not newer than $(HANDOFF_IR_SUMMARY)"; exit 1; }; \
+	done
+	cp $(HANDOFF_IR_CASES)/touched/maps/*.png $(HANDOFF_IR_CASES)/tile/maps
+	python3 $(HANDOFF_IR_CASE_EDIT) $(HANDOFF_IR_CASES)/touched/maps/$(HANDOFF_IR_CASE_MAP) \
+	  $(HANDOFF_IR_CASES)/tile/maps/$(HANDOFF_IR_CASE_MAP) $(HANDOFF_TOP_FINAL)/nhu_top.def
+	$(foreach case,touched tile,$(foreach level,nhu_replica nhu_top,$(call handoff-ir-case,$(case),$(level))))
+	@cd $(HANDOFF_IR_CASES); status=0; \
+	for result in touched/*.txt tile/*.txt; do sed "s|^|$${result%.txt}: |" $$result; done; \
+	for result in touched/nhu_replica.txt touched/nhu_top.txt tile/nhu_replica.txt; do \
+	  grep -qx "exit 0" $$result && ! grep -q "^FAIL" $$result \
+	    || { echo "$${result%.txt}: expected PASS"; status=1; }; \
+	done; \
+	grep -qx "exit 1" tile/nhu_top.txt && [ "$$(grep -c '^FAIL' tile/nhu_top.txt)" = 1 ] \
+	  && grep -qF "FAIL $(HANDOFF_IR_CASE_MAP) differs from the map drawn from" tile/nhu_top.txt \
+	  || { echo "tile/nhu_top: expected FAIL $(HANDOFF_IR_CASE_MAP) differs from the map drawn from its nodes"; status=1; }; \
+	[ $$status = 0 ] && echo "handoff-ir-cases on $(HANDOFF_SET): PASS, maps dated after the summary pass and one changed tile fails"; \
+	exit $$status
 
 define handoff-manifest
 	cat $(HANDOFF_WORK)/parasitics_*.txt $(HANDOFF_WORK)/readback/views.txt $(HANDOFF_WORK)/readback/levels.txt $(HANDOFF_WORK)/readback/gds_*.txt \

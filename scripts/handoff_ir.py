@@ -9,7 +9,10 @@ import shutil
 import sys
 from pathlib import Path
 
-SUPPLY = 0.63
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import ir_maps
+
+SUPPLY = ir_maps.SUPPLY
 
 
 def fail(message):
@@ -28,29 +31,12 @@ def die_area(path):
     return [int(value) / float(units.group(1)) for value in die.groups()]
 
 
-def read_drops(path, rail, scale):
-    if not Path(path).is_file():
-        fail(f"missing {path}")
-    points = []
-    with open(path) as handle:
-        for row in csv.DictReader(handle):
-            try:
-                x, y, voltage = float(row["X location"]), float(row["Y location"]), float(row["Voltage"])
-            except (KeyError, TypeError, ValueError):
-                fail(f"{path}: cannot read {row}")
-            drop = SUPPLY - voltage if rail == "VDD" else voltage
-            points.append((x, y, drop * scale))
-    if not points:
-        fail(f"{path} holds no nodes")
-    return points
-
-
 def read_summary(path):
-    """Worst drops of each rail by level, and the node count of each map, as make ir-maps printed them."""
+    """Worst drops of each rail by level, and the node count of each map by its name, as make ir-maps printed them."""
     if not Path(path).is_file():
         fail(f"missing {path}")
     text = Path(path).read_text()
-    maps = {str(Path(match.group(1)).resolve()): int(match.group(2))
+    maps = {Path(match.group(1)).name: int(match.group(2))
             for match in re.finditer(r"^map (\S+) with (\d+) nodes$", text, re.M)}
     worst = {}
     for match in re.finditer(r"^(VDD|VSS)\s+(\S+) mV\s+\S+%\s+(\S+) mV\s+\S+%\s+(\S+) mV\s+\S+%\s+(PASS|FAIL)$", text, re.M):
@@ -59,6 +45,14 @@ def read_summary(path):
     if not maps or set(worst) != {"VDD", "VSS"}:
         fail(f"{path}: cannot read the maps and the worst drops")
     return maps, worst
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 
 def analysed(report, root, name, layout):
@@ -72,11 +66,8 @@ def analysed(report, root, name, layout):
     recorded = [digest for item, digest in inputs.items() if (Path(root) / item).resolve() == Path(name).resolve()]
     if len(recorded) != 1:
         fail(f"{report} lists no input {name}")
-    digest = hashlib.sha256()
-    with open(layout, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return recorded[0] == digest.hexdigest(), recorded[0], digest.hexdigest()
+    actual = sha256(layout)
+    return recorded[0] == actual, recorded[0], actual
 
 
 def main():
@@ -92,6 +83,7 @@ def main():
     parser.add_argument("--analysed", required=True, help="the layout as the sign-off run names it, a copy of --def")
     parser.add_argument("--report", required=True, help="report of the sign-off run that analysed the drop")
     parser.add_argument("--root", required=True, help="the project's checkout, where the report's paths start")
+    parser.add_argument("--redraw", required=True, help="folder where the maps are drawn again from the nodes")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -100,24 +92,36 @@ def main():
     print(f"ir {arguments.level}: {arguments.report} analysed {arguments.analysed} with sha256 {recorded[:12]}, "
           f"{'the same as the set' if same else 'the set has ' + actual[:12]}")
     maps, summary = read_summary(arguments.summary)
-    summary_time = Path(arguments.summary).stat().st_mtime
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
+    redraw = Path(arguments.redraw)
+    redraw.mkdir(parents=True, exist_ok=True)
     columns = math.ceil((x1 - x0) / arguments.tile - 1e-9)
     rows = math.ceil((y1 - y0) / arguments.tile - 1e-9)
     failures = [] if same else [f"the drop was analysed on another {Path(arguments.def_path).name}"]
     for rail in ("VDD", "VSS"):
         source = Path(arguments.analysis) / f"{rail}.voltage.csv"
-        points = read_drops(source, rail, arguments.scale)
+        if not source.is_file():
+            fail(f"missing {source}")
+        points = ir_maps.read_nodes(source, rail)
+        points[:, 2] *= arguments.scale
+        worst = points[:, 2].max()
 
-        # the map drawn from the same nodes in the same run
+        # The map must equal the one drawn again from the same nodes. Its
+        # date proves nothing, because a checkout or pull writes it anew.
         picture = Path(arguments.pictures) / f"{arguments.prefix}_ir_{arguments.level}_{rail}.png"
         if not picture.is_file():
             fail(f"missing {picture}")
-        if maps.get(str(picture.resolve())) != len(points):
+        if maps.get(picture.name) != len(points):
             failures.append(f"{picture.name} was not drawn from the {len(points)} nodes of {source}")
-        if not source.stat().st_mtime <= picture.stat().st_mtime <= summary_time:
-            failures.append(f"{picture.name} is not from the run that wrote {arguments.summary}")
+        drawn = redraw / picture.name
+        ir_maps.draw(drawn, points, [x0, y0, x1, y1], worst)
+        kept, expected = sha256(picture), sha256(drawn)
+        print(f"ir {arguments.level} {rail}: {picture.name} sha256 {kept[:12]}, "
+              + ("equal to the map drawn from the nodes" if kept == expected
+                 else f"the map drawn from the nodes has {expected[:12]}"))
+        if kept != expected:
+            failures.append(f"{picture.name} differs from the map drawn from the {len(points)} nodes of {source}")
         shutil.copyfile(picture, out / f"{arguments.level}_ir_{rail}.png")
 
         tiles = {}
@@ -125,10 +129,9 @@ def main():
             column = min(max(int((x - x0) // arguments.tile), 0), columns - 1)
             row = min(max(int((y - y0) // arguments.tile), 0), rows - 1)
             tiles.setdefault((column, row), []).append(drop)
-        worst = max(drop for _, _, drop in points)
-        expected = summary[rail][arguments.level]
-        if abs(worst * 1e3 - expected) > 0.006:
-            failures.append(f"{rail} worst {worst * 1e3:.3f} mV here, {expected:.2f} mV in {arguments.summary}")
+        printed = summary[rail][arguments.level]
+        if abs(worst * 1e3 - printed) > 0.006:
+            failures.append(f"{rail} worst {worst * 1e3:.3f} mV here, {printed:.2f} mV in {arguments.summary}")
 
         path = out / f"{arguments.level}_ir_{rail}_tiles.csv"
         with open(path, "w", newline="") as handle:

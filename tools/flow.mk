@@ -176,9 +176,11 @@ check-floorplan:
 	  OPENROAD_ARGS="-exit -no_splash $(NHU_ROOT)/scripts/check_floorplan.tcl"
 
 # every mode's SDC on the placed partition: no unmatched name, no unconstrained endpoint
+REPLICA_SHIFT_SDC ?= $(NHU_ROOT)/constraints/nhu_replica_shift.sdc
+
 .PHONY: check-constraints
 check-constraints:
-	for sdc in $(REPLICA_SDC) $(NHU_ROOT)/constraints/nhu_replica_shift.sdc; do \
+	for sdc in $(REPLICA_SDC) $(REPLICA_SHIFT_SDC); do \
 	  CHECK_DB=$(REPLICA_CHECK_DB) CHECK_SDC=$$sdc $(REPLICA_ORFS) command SCAN_EN_FREE=0 \
 	    OPENROAD_ARGS="-exit -no_splash $(NHU_ROOT)/flow/common/check_constraints.tcl" || exit 1; \
 	done
@@ -222,6 +224,14 @@ $(REPLICA_EQUIV)/%.txt: $(REPLICA_RESULTS)/%.odb
 .PHONY: ci-flow
 ci-flow: place-replica
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-constraints check-floorplan equiv-replica
+
+# placed timing of the macro read paths at SS
+.PHONY: read-paths-replica
+read-paths-replica: $(REPLICA_RESULTS)/3_place.odb
+	CHECK_DB=$< CHECK_SDC=$(REPLICA_SDC) $(REPLICA_ORFS) command \
+	  OPENROAD_ARGS="-exit -no_splash $(NHU_ROOT)/scripts/read_paths.tcl" > $(REPLICA_BUILD)/read_paths.txt 2>&1 \
+	  || { tail -20 $(REPLICA_BUILD)/read_paths.txt; exit 1; }
+	@grep -h "^read path\|^wns\|^tns" $(REPLICA_BUILD)/read_paths.txt
 
 # picture of the placed partition
 REPLICA_IMAGE ?= $(NHU_ROOT)/runs/nhu_replica_placed.png

@@ -12,6 +12,7 @@ include scripts/checks.mk
 -include tools/grade.mk
 -include tools/rev_b.mk
 -include tools/count_clear.mk
+-include tools/b4.mk
 -include scripts/grade_checks.mk
 -include scripts/rev_b_checks.mk
 -include scripts/correlation.mk

@@ -1,0 +1,89 @@
+{
+  "top": "nhu_replica",
+  "files": [
+    "build/b4/src/rtl/nhu_pkg.sv",
+    "build/b4/src/rtl/nhu_clock_gate.sv",
+    "build/b4/src/rtl/nhu_sram_128x64.sv",
+    "build/b4/src/rtl/nhu_sram_128x128.sv",
+    "build/b4/src/rtl/nhu_ecc_decoder.sv",
+    "build/b4/src/rtl/nhu_replica_arbiter.sv",
+    "build/b4/src/rtl/nhu_replica_queue.sv",
+    "build/b4/src/rtl/nhu_replica_stage.sv",
+    "build/b4/src/rtl/nhu_replica_lane.sv",
+    "build/b4/src/rtl/nhu_replica.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "nhu_tb",
+    "files": [
+      "build/b4/src/rtl/nhu_sync.sv",
+      "build/b4/src/rtl/nhu_core_reset.sv",
+      "build/b4/src/rtl/nhu_ring_node.sv",
+      "build/b4/src/rtl/nhu_ring_core_side.sv",
+      "build/b4/src/rtl/nhu_ring_interface.sv",
+      "build/b4/src/rtl/nhu_request_dispatch.sv",
+      "build/b4/src/rtl/nhu_status.sv",
+      "build/b4/src/rtl/nhu_staging.sv",
+      "build/b4/src/rtl/nhu_ecc_encoder.sv",
+      "build/b4/src/rtl/nhu_sequencer.sv",
+      "build/b4/src/rtl/nhu_update_bank.sv",
+      "build/b4/src/rtl/nhu_update_trunk.sv",
+      "build/b4/src/rtl/nhu_event_count.sv",
+      "build/b4/src/rtl/nhu_drain_tracker.sv",
+      "build/b4/src/rtl/nhu_top.sv",
+      "build/b4/src/model/nhu_model.sv",
+      "build/b4/src/tb/nhu_tb_pkg.sv",
+      "build/b4/src/tb/nhu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=conflicts +seed=2",
+      "+test=batches +seed=3",
+      "+test=readback +seed=4",
+      "+test=registers +seed=5",
+      "+test=ecc +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=review +seed=8",
+      "+test=ring +seed=9",
+      "+test=underflow +seed=10",
+      "+test=underflow_meet +seed=11",
+      "+test=count_clear +seed=12"
+    ],
+    "instance": "dut.u_replica0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/b4/src/model/nhu_model.sv",
+  "macros": [
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/nhu_replica/config_b4.mk",
+    "sdc": [
+      "constraints/nhu_replica_b4_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,25 @@
+# The four-bank derivative's partition: revision B's flow and settings, with
+# 24 macros of 128 words in four columns, one per bank, on its own outline
+# and pins.
+include $(dir $(lastword $(MAKEFILE_LIST)))config_rev_b.mk
+
+NHU_MACRO_LIBS = $(NHU_LIB_DIR)/fakeram7_128x64.lib
+NHU_MACRO_LEFS = $(NHU_PLATFORM_DIR)/lef/fakeram7_128x64.lef
+
+export SDC_FILE = $(NHU_ROOT)/constraints/nhu_replica_b4_func.sdc
+export NHU_SDC = $(SDC_FILE)
+export NHU_TIMING_SDC = $(SDC_FILE)
+export SYNTH_NETLIST_FILES = $(NHU_ROOT)/build/replica_b4/synth/nhu_replica.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# outline (specification, section Four-bank derivative, floorplan)
+export DIE_AREA = 0 0 124.416 163.08
+export CORE_AREA = 0 0 124.416 163.08
+export MACRO_PLACEMENT_TCL = $(NHU_ROOT)/flow/nhu_replica/floorplan_b4.tcl
+export PDN_TCL = $(NHU_ROOT)/flow/nhu_replica/pdn_b4.tcl
+
+# pins on revision B's edges and in its order, on the derivative's outline
+export PRE_IO_PLACEMENT_TCL = $(NHU_ROOT)/flow/nhu_replica/pins_b4.tcl
+
+# spare groups of the derivative's floorplan
+export NHU_SPARES_TABLE = $(NHU_ROOT)/flow/nhu_replica/spares_b4.tsv

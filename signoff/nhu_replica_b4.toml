@@ -1,0 +1,50 @@
+include = "signoff/nhu_replica_b4.limits.toml"
+design = "designs/nhu_replica_b4.json"
+
+[files]
+synth = "build/replica_b4/synth/nhu_replica.v"
+def = "build/replica_b4/final/nhu_replica.def"
+gds = "build/replica_b4/final/nhu_replica.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nhu_replica_b4_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nhu_replica_b4_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["build/b4/src/tb/macros/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan, chained after global placement and ordered again after the clock tree"
+
+# port budgets of the partition at 1.0 GHz, those of release 1.0 (specification, sections Revision B and Four-bank derivative)
+[[timing.port]]
+name = ["lane_*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

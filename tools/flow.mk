@@ -48,7 +48,7 @@ ROUTE_ECO_SCRIPTS = $(addprefix $(NHU_ROOT)/flow/common/,route_eco.tcl timing_se
 REPLICA_SYNTH_INPUTS = $(REPLICA_RTL) $(REPLICA_SDC) $(NHU_ROOT)/tools/synth.tcl $(NHU_ROOT)/flow/common/asap7.mk $(REPLICA_CONFIG)
 REPLICA_FLOORPLAN_INPUTS = $(REPLICA_NETLIST) $(REPLICA_SDC) $(REPLICA_CONFIG) \
   $(filter-out %/views.tcl $(ROUTE_ECO_SCRIPTS),$(wildcard $(NHU_ROOT)/flow/common/*.tcl)) $(NHU_ROOT)/flow/nhu_replica/floorplan.tcl \
-  $(NHU_ROOT)/flow/nhu_replica/pdn.tcl
+  $(NHU_ROOT)/flow/nhu_replica/pdn.tcl $(REPLICA_FLOORPLAN_EXTRA)
 REPLICA_PLACE_INPUTS = $(REPLICA_STAMPS)/floorplan $(NHU_ROOT)/flow/nhu_replica/pins.tcl \
   $(if $(REPLICA_ROUTE_ECO),$(NHU_ROOT)/flow/nhu_replica/pins_frozen.tcl $(NHU_ROOT)/flow/nhu_replica/frozen_pins.tsv) \
   $(REPLICA_PLACE_EXTRA)
@@ -172,7 +172,7 @@ REPLICA_CHECK_DB ?= $(REPLICA_RESULTS)/3_place.odb
 
 .PHONY: check-floorplan
 check-floorplan:
-	CHECK_DB=$(REPLICA_CHECK_DB) $(REPLICA_ORFS) command \
+	CHECK_DB=$(REPLICA_CHECK_DB) $(if $(REPLICA_COLUMN_MACROS),NHU_COLUMN_MACROS="$(REPLICA_COLUMN_MACROS)") $(REPLICA_ORFS) command \
 	  OPENROAD_ARGS="-exit -no_splash $(NHU_ROOT)/scripts/check_floorplan.tcl"
 
 # every mode's SDC on the placed partition: no unmatched name, no unconstrained endpoint

@@ -72,6 +72,15 @@ foreach inst $cells {
 set share [expr {$logic ? 100.0 * $slvt / $logic : 0.0}]
 check vt_mix [expr {$share <= $slvt_share}] [format "%d of %d cells SLVT, %.1f%%, at most %.0f%%" $slvt $logic $share $slvt_share]
 
+# Released partitions stack an encapsulation macro under an adjacency
+# macro. A flow that sets NHU_COLUMN_MACROS names the instances of a column
+# from south to north instead, by patterns, all of one bank.
+set column_names {}
+if {[info exists ::env(NHU_COLUMN_MACROS)]} {
+  set column_names $::env(NHU_COLUMN_MACROS)
+}
+set column_size [expr {[llength $column_names] ? [llength $column_names] : 2}]
+
 # macros: legal, fixed, N or MY, columns on the south edge facing their channel
 set grid [$tech getManufacturingGrid]
 set legal 1
@@ -105,34 +114,61 @@ foreach inst $macros {
     }
   }
 }
-check macros_legal [expr {$legal && [llength $macros] == 8}] \
+check macros_legal [expr {$legal && [llength $macros] == 4 * $column_size}] \
   "[llength $macros] macros[expr {[llength $notes] ? ": [join $notes {, }]" : ""}]"
 
-# columns: encapsulation macro on a strip of at most 10 um above the south
-# edge, adjacency macro at most 5 um above it
+# columns: on a strip of at most 10 um above the south edge, each macro at
+# most 5 um above the one below it, one orientation a column
 set columns {}
 foreach inst $macros {
   set box [$inst getBBox]
   dict lappend columns [$box xMin] $inst
 }
 set stacked 1
-set facing 1
 set notes {}
+set order {}
 foreach left [lsort -integer [dict keys $columns]] {
-  set pair [dict get $columns $left]
-  set bottom [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $pair] 0]
-  set upper [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $pair] end]
-  if {[llength $pair] != 2 || [[$bottom getMaster] getName] ne "fakeram_256x128"
-      || [[$upper getMaster] getName] ne "fakeram_256x64" || [[$bottom getBBox] yMin] - [$die yMin] > 10 * $dbu
-      || [[$upper getBBox] yMin] < [[$bottom getBBox] yMax] || [[$upper getBBox] yMin] - [[$bottom getBBox] yMax] > 5 * $dbu
-      || [$bottom getOrient] ne [$upper getOrient]} {
+  set stack [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [dict get $columns $left]]
+  set bottom [lindex $stack 0]
+  set fault ""
+  if {[llength $stack] != $column_size} {
+    set fault "[llength $stack] macros"
+  } elseif {[[$bottom getBBox] yMin] - [$die yMin] > 10 * $dbu} {
+    set fault "lowest macro [um [expr {[[$bottom getBBox] yMin] - [$die yMin]}]] um above the edge"
+  }
+  if {$fault eq "" && ![llength $column_names]} {
+    if {[[[lindex $stack 0] getMaster] getName] ne "fakeram_256x128" || [[[lindex $stack 1] getMaster] getName] ne "fakeram_256x64"} {
+      set fault "not an encapsulation macro under an adjacency macro"
+    }
+  }
+  set banks {}
+  foreach inst $stack pattern $column_names {
+    if {$fault ne ""} break
+    if {$pattern ne "" && ![string match $pattern [$inst getName]]} {
+      set fault "[$inst getName] where $pattern belongs"
+    }
+    if {[regexp {bank(\d+)} [$inst getName] -> bank]} {
+      lappend banks $bank
+    }
+  }
+  if {$fault eq "" && [llength $column_names] && [llength [lsort -unique $banks]] != 1} {
+    set fault "banks [lsort -unique $banks]"
+  }
+  foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
+    if {$fault ne ""} break
+    set gap [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]
+    if {$gap < 0 || $gap > 5 * $dbu || [$upper getOrient] ne [$lower getOrient]} {
+      set fault "[$upper getName] [um $gap] um above [$lower getName], [$upper getOrient] on [$lower getOrient]"
+    }
+  }
+  if {$fault ne ""} {
     set stacked 0
-    lappend notes "column at [um $left] um"
+    lappend notes "column at [um $left] um: $fault"
   }
   lappend order [list $left [$bottom getOrient] [[$bottom getBBox] xMax]]
 }
 check macro_columns [expr {$stacked && [llength $order] == 4}] \
-  "[llength $order] columns of an encapsulation macro under an adjacency macro[expr {[llength $notes] ? ": [join $notes {, }]" : ""}]"
+  "[llength $order] columns of $column_size macros[expr {[llength $notes] ? ": [join $notes {, }]" : ""}]"
 
 set flush [expr {[lindex $order 0 0] == [$die xMin] && [lindex $order 3 2] == [$die xMax]}]
 set orients [lmap column $order {lindex $column 1}]

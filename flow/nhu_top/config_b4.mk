@@ -1,0 +1,18 @@
+# The four-bank derivative's top: revision B's flow and settings on the
+# derivative's partition, with the die grown by the partition's outline.
+NHU_REPLICA_VIEWS ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)/build/replica_b4/views
+export NHU_REPLICA_GDS ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)/build/replica_b4/final/nhu_replica.gds
+include $(dir $(lastword $(MAKEFILE_LIST)))config_rev_b.mk
+
+export SYNTH_NETLIST_FILES = $(NHU_ROOT)/build/top_b4/synth/nhu_top.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# Revision B's die, wider by four partitions' extra width and taller by their
+# extra height: the west column, the 5 um north strip, the south band and
+# the east margin keep their sizes, and the channels stay at 11.952 um on the
+# placement grid.
+export DIE_AREA = 0 0 612 205.28
+export CORE_AREA = 0.216 0.27 611.784 205.01
+
+# spare groups of the derivative's floorplan
+export NHU_SPARES_TABLE = $(FLOW_TOP)/spares_b4.tsv

@@ -46,7 +46,7 @@ B4_REPLICA_VARS = NHU_VT="$(REV_B_VT)" REPLICA_ROUTE_ECO=1 REPLICA_EQUIV_GATES="
   NHU_MACRO_LIBS="$(B4_MACRO_LIBS)" NHU_MACRO_LEFS="$(B4_MACRO_LEFS)" \
   REPLICA_COLUMN_MACROS="$(B4_COLUMN_MACROS)" \
   REPLICA_FLOORPLAN_EXTRA="$(NHU_ROOT)/flow/nhu_replica/floorplan_b4.tcl $(NHU_ROOT)/flow/nhu_replica/pdn_b4.tcl" \
-  REPLICA_PLACE_EXTRA="$(NHU_ROOT)/flow/rev_b/post_resize.tcl $(NHU_ROOT)/flow/nhu_replica/post_global_place_rev_b.tcl $(REV_B_SPARES_TCL) $(B4_REPLICA_SPARES) $(NHU_ROOT)/flow/nhu_replica/pins_b4.tcl" \
+  REPLICA_PLACE_EXTRA="$(NHU_ROOT)/flow/rev_b/post_resize.tcl $(NHU_ROOT)/flow/nhu_replica/post_global_place_rev_b.tcl $(REV_B_SPARES_TCL) $(B4_REPLICA_SPARES) $(NHU_ROOT)/flow/nhu_replica/pins_b4.tcl $(NHU_ROOT)/flow/nhu_replica/scan_in_buffers.tcl" \
   REPLICA_IMAGE=$(NHU_ROOT)/runs/nhu_replica_b4_placed.png \
   REPLICA_ROUTED_IMAGE=$(NHU_ROOT)/runs/nhu_replica_b4_routed.png
 

@@ -16,6 +16,7 @@ include scripts/checks.mk
 -include scripts/grade_checks.mk
 -include scripts/rev_b_checks.mk
 -include scripts/correlation.mk
+-include scripts/b4_bench.mk
 include scripts/docs.mk
 
 .PHONY: help
@@ -23,7 +24,7 @@ help:
 	@echo "make ci        checks that CI runs on every landing"
 	@echo "make bench     every run of the testbench"
 	@echo "make model     the protocol models"
-	@echo "make signoff   every level of both grades and of revisions B and B1 to GDS and the sign-off command"
+	@echo "make signoff   every level of both grades, of revisions B and B1 and of the four-bank derivative to GDS and the sign-off command"
 
 # testbench runs on the RTL
 .PHONY: bench
@@ -68,8 +69,23 @@ ci-rev-b:
 ci-rev-b1: b1-src
 	$(SIGNOFF) run $(B1_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function_rev_b1
 
+# The four-bank derivative in CI: sign-off's function checks of its
+# sources, its unit benches, the random-traffic comparison with revision B1,
+# the access rate of every macro in the peak workload, and its partition
+# through placement with its checks, equivalence and the early sign-off run.
+# Its top is left to make signoff.
+.PHONY: ci-b4 b4-unit
+ci-b4: b4-src
+	$(SIGNOFF) run signoff/nhu_top_b4.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function_b4
+	$(MAKE) b4-unit b4-random b4-access
+	$(MAKE) ci-flow-b4
+	$(SIGNOFF) run signoff/nhu_replica_b4.toml --early build/replica_b4/placed.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early_replica_b4
+
+b4-unit: b4-src
+	$(MAKE) -f $(B4_SRC)/tb/unit.mk unit UNIT_OUT=$(B4_BUILD)/unit
+
 .PHONY: ci
-ci: signoff-function ci-flow early unit eco-unit eco-bench-released ci-grade ci-rev-b spare-check-b1-cases ci-rev-b1 b1-bench-released
+ci: signoff-function ci-flow early unit eco-unit eco-bench-released ci-grade ci-rev-b spare-check-b1-cases ci-rev-b1 b1-bench-released ci-b4
 
 # Each release 1.1 case of the patched testbench, run alone on the released
 # RTL, must fail. ECO_BENCH_RTL names another RTL, for a bad input.
@@ -112,7 +128,8 @@ eco-frozen: $(ECO_RESULTS)/eco_1_netlist.odb
 eco-unit: eco-src
 	$(MAKE) -f $(ECO_SRC)/tb/unit.mk unit UNIT_OUT=$(ECO_BUILD)/unit
 
-# Every level of both speed grades and of revisions B and B1 from its sources to GDS and views, the
+# Every level of both speed grades, of revisions B and B1 and of the
+# four-bank derivative from its sources to GDS and views, the
 # whole sign-off run of each level, the floorplan checks on the routed
 # databases and the project's own checks on every top. A failure of one step does not stop the others. With
 # SIGNOFF_RECORD=--record the runs write their figures to runs/signoff.csv.
@@ -127,6 +144,8 @@ layouts:
 	$(MAKE) gds-top-1200 views-top-1200
 	$(MAKE) final-replica-rev-b views-replica-rev-b
 	$(MAKE) gds-top-rev-b views-top-rev-b
+	$(MAKE) final-replica-b4 views-replica-b4
+	$(MAKE) gds-top-b4 views-top-b4
 
 signoff: layouts
 	$(MAKE) eco-gds
@@ -140,6 +159,8 @@ signoff: layouts
 	$(SIGNOFF) run signoff/nhu_replica_rev_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/replica_rev_b_full || status=1; \
 	$(SIGNOFF) run signoff/nhu_top_rev_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top_rev_b_full || status=1; \
 	$(SIGNOFF) run $(B1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top_rev_b1_full || status=1; \
+	$(SIGNOFF) run signoff/nhu_replica_b4.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/replica_b4_full || status=1; \
+	$(SIGNOFF) run signoff/nhu_top_b4.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top_b4_full || status=1; \
 	$(MAKE) check-floorplan REPLICA_CHECK_DB=$(REPLICA_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) check-floorplan-top TOP_CHECK_DB=$(TOP_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) project-checks IR_MAPS_SIGNOFF_REPLICA=$(SIGNOFF_OUT)/replica_full IR_MAPS_SIGNOFF_TOP=$(SIGNOFF_OUT)/top_full || status=1; \
@@ -149,6 +170,8 @@ signoff: layouts
 	$(MAKE) rev-b-checks || status=1; \
 	$(MAKE) rev-b1-checks || status=1; \
 	$(MAKE) b1-bench-released || status=1; \
+	$(MAKE) b4-checks || status=1; \
+	$(MAKE) handoff-ir-cases HANDOFF_SET=rev_b1 || status=1; \
 	exit $$status
 
 # The project's checks on the ECO's top: its floorplan, scan shift through

@@ -42,6 +42,8 @@
       "build/b4/src/rtl/nhu_update_trunk.sv",
       "build/b4/src/rtl/nhu_event_count.sv",
       "build/b4/src/rtl/nhu_drain_tracker.sv",
+      "build/b4/src/rtl/nhu_sram_256x128.sv",
+      "tb/macros/fakeram_256x128.sv",
       "build/b4/src/rtl/nhu_top.sv",
       "build/b4/src/model/nhu_model.sv",
       "build/b4/src/tb/nhu_tb_pkg.sv",

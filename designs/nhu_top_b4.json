@@ -89,7 +89,7 @@
   "flow": {
     "config": "flow/nhu_top/config_b4.mk",
     "sdc": [
-      "constraints/nhu_top_b4_func.sdc"
+      "constraints/nhu_top_rev_b_func.sdc"
     ]
   },
   "goal": {

@@ -28,6 +28,14 @@ if {![info exists ::env(NO_PORT_DRIVERS)] || !$::env(NO_PORT_DRIVERS)} {
 }
 set_load 5 [all_outputs]
 
+# The partition's views lump an output's wire inside the partition at its
+# driver, so a long wire reads as a slow output at the top. stamp_epoch, a
+# BUFx3 145 um from its south pin, read 335 ps in the view against the top's
+# limit of 320 ps, while the partition saw 0.31 ns at the pin. Outputs are
+# held to 150 ps inside the partition, so that a long one gets its buffer
+# near the pin.
+set_max_transition 150 [all_outputs]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 

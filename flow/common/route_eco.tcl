@@ -182,6 +182,29 @@ if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
 }
 global_route -start_incremental
 
+# With ROUTE_ECO_SLEW_MEND naming a buffer, each driver over its slew limit
+# gets that buffer behind it, which takes the wire and the loads. The global
+# route's hold repair can leave a weak delay cell on two SRAM pins, and the
+# routed wire then puts its slew past the limit.
+if {[info exists ::env(ROUTE_ECO_SLEW_MEND)] && $::env(ROUTE_ECO_SLEW_MEND) ne ""} {
+  with_output_to_variable violators { report_check_types -max_slew -violators -digits 3 }
+  set slew_mended 0
+  foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "output"} {
+      puts "route eco: slew violation at $name is not at a cell output, left as it is"
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    insert_buffer -net $net -buffer_cell $::env(ROUTE_ECO_SLEW_MEND) -buffer_name slew_mend -net_name slew_mend
+    puts "route eco: $::env(ROUTE_ECO_SLEW_MEND) behind $name"
+    incr slew_mended
+  }
+  puts "route eco: $slew_mended drivers over their slew limit buffered"
+  eco_figures buffered
+}
+
 # Hold is mended only at the endpoints that miss it at FF, each with one
 # delay cell ahead of its pin where setup at SS keeps its margin, because
 # the global route's hold repair stops at its buffer limit with a few

@@ -13,8 +13,8 @@ export SYNTH_NETLIST_FILES = $(NHU_ROOT)/build/replica_b4/synth/nhu_replica.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 
 # outline (specification, section Four-bank derivative, floorplan)
-export DIE_AREA = 0 0 124.416 163.08
-export CORE_AREA = 0 0 124.416 163.08
+export DIE_AREA = 0 0 122.472 163.08
+export CORE_AREA = 0 0 122.472 163.08
 export MACRO_PLACEMENT_TCL = $(NHU_ROOT)/flow/nhu_replica/floorplan_b4.tcl
 export PDN_TCL = $(NHU_ROOT)/flow/nhu_replica/pdn_b4.tcl
 
@@ -23,3 +23,13 @@ export PRE_IO_PLACEMENT_TCL = $(NHU_ROOT)/flow/nhu_replica/pins_b4.tcl
 
 # spare groups of the derivative's floorplan
 export NHU_SPARES_TABLE = $(NHU_ROOT)/flow/nhu_replica/spares_b4.tsv
+
+# hold waits for the routes, and each scan input is buffered at its pin
+export HOLD_AFTER_GLOBAL_ROUTE = 1
+export SCAN_IN_BUFFERS_TCL = $(NHU_ROOT)/flow/nhu_replica/scan_in_buffers.tcl
+
+# an SRAM's clock buffer is charged for the delay that it adds to its net's sinks
+export MACRO_CLOCK_LOAD_WEIGHT = 4
+
+# a driver over its slew limit on the routed database gets a buffer behind it
+export ROUTE_ECO_SLEW_MEND = BUFx2_ASAP7_75t_L

@@ -11,7 +11,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # The offset keeps every strap pair at least 0.1 um from the pin edges of
-# the macro columns (16.72, 43.328, 81.088 and 107.696 um). A strap there
+# the macro columns (16.72, 42.356, 80.116 and 105.752 um), as in revision B. A strap there
 # puts its M4 via pad on the macro's supply bar within 40 nm of the signal
 # wire that enters the pin in line with that bar (M4.S.2).
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.66

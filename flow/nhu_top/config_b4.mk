@@ -7,12 +7,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config_rev_b.mk
 export SYNTH_NETLIST_FILES = $(NHU_ROOT)/build/top_b4/synth/nhu_top.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 
-# Revision B's die, wider by four partitions' extra width and taller by their
-# extra height: the west column, the 5 um north strip, the south band and
-# the east margin keep their sizes, and the channels stay at 11.952 um on the
-# placement grid.
-export DIE_AREA = 0 0 612 205.28
-export CORE_AREA = 0.216 0.27 611.784 205.01
+# Revision B's die, taller by the partition's extra height: the west column,
+# the 5 um north strip, the south band, the east margin and the 11.88 um
+# channels keep their sizes.
+export DIE_AREA = 0 0 604 205.28
+export CORE_AREA = 0.216 0.27 603.784 205.01
 
 # spare groups of the derivative's floorplan
 export NHU_SPARES_TABLE = $(FLOW_TOP)/spares_b4.tsv
+
+# hold waits for the routes
+export HOLD_AFTER_GLOBAL_ROUTE = 1

@@ -378,7 +378,11 @@ if {[info exists ::env(STAGING_HOLD_AT_GLOBAL_ROUTE)] && $::env(STAGING_HOLD_AT_
     -filter "direction == input && name != clk"]
   set_false_path -hold -to $staging_inputs
 }
-repair_timing_helper
+if {[info exists ::env(HOLD_AFTER_GLOBAL_ROUTE)] && $::env(HOLD_AFTER_GLOBAL_ROUTE)} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 if {[llength $staging_inputs]} {
   unset_path_exceptions -hold -to $staging_inputs
   utl::info FLW 197 "[llength $staging_inputs] staging buffer inputs left to the repair after global routing"

@@ -25,7 +25,7 @@ CHECKS_LEFS = $(NHU_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(NHU_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(NHU_MACRO_LEFS)
 CHECKS_LIBS_slow = $(NHU_SLOW_LIBS) $(NHU_MACRO_LIBS)
 CHECKS_LIBS_fast = $(subst _SS_,_FF_,$(NHU_SLOW_LIBS)) $(NHU_MACRO_LIBS)
-CHECKS_MACRO_MODELS = $(CHECKS_ROOT)/tb/macros/fakeram_256x64.sv $(CHECKS_ROOT)/tb/macros/fakeram_256x128.sv
+CHECKS_MACRO_MODELS ?= $(CHECKS_ROOT)/tb/macros/fakeram_256x64.sv $(CHECKS_ROOT)/tb/macros/fakeram_256x128.sv
 
 .PHONY: project-checks scan-shift four-state flat-timing vt-share ir-maps
 project-checks: scan-shift four-state flat-timing vt-share ir-maps
@@ -78,7 +78,7 @@ FOUR_STATE_DESIGN ?= designs/nhu_top.json
 four-state:
 	python3 $(CHECKS_ROOT)/scripts/four_state.py prepare --out $(FOUR_STATE_BUILD) --patch "$(FOUR_STATE_PATCH)" \
 	  --design $(FOUR_STATE_DESIGN) \
-	  --model tb/macros/fakeram_256x64.sv tb/macros/fakeram_256x128.sv tb/cells/ICGx1_ASAP7_75t_L.sv \
+	  --model $(CHECKS_MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_L.sv \
 	  --bench tb/four_state/nhu_four_state_tb.sv
 	$(call checks_simulate,$(FOUR_STATE_BUILD)/files.f,nhu_four_state_tb,$(FOUR_STATE_SEED)) \
 	  > $(FOUR_STATE_BUILD)/sim.log 2>&1; \

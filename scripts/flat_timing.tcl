@@ -275,7 +275,7 @@ set classes [list \
   tracker_count [list -to [get_pins -hierarchical u_drain_tracker.count*/D]] \
   retire_ports [list -from [get_ports retire_*]] \
   sram_reads [list -from $srams] \
-  adj_sram_reads [list -from [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]] \
+  adj_sram_reads [list -from [get_cells -hierarchical -filter "ref_name =~ fakeram*" *u_adj_bank*]] \
   sram_writes [list -to $srams] \
   scan_hops [list -to [get_pins -hierarchical */SI]] \
   ring_to_core [list -from [get_clocks ring_clk] -to [get_clocks core_clk]] \
@@ -293,9 +293,12 @@ foreach {label arguments} $classes {
 # the pessimistic one at that corner. The SRAMs' own setup and hold checks
 # keep the view's values. A slack here is a risk to name, not a failure.
 set kit_factor 1.42
-set sram_lib_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set sram_lib_cells {}
+foreach name [lsort -unique [lmap cell $srams {get_property $cell ref_name}]] {
+  lappend sram_lib_cells {*}[get_lib_cells */$name]
+}
 if {[llength $sram_lib_cells] != 2} {
-  error "flat_timing: [llength $sram_lib_cells] SRAM library cells found, expected 2"
+  error "flat_timing: [llength $sram_lib_cells] SRAM library cells found, expected the table's and the staging buffer's"
 }
 if {$corner eq "slow"} {
   set_timing_derate -late $kit_factor -cell_delay $sram_lib_cells

@@ -68,8 +68,28 @@ GRADE_CHECKS_PICTURE_PREFIX ?= checks_rev_b1
 GRADE_CHECKS_FLAT_TARGETS = --setup-target 30 --hold-target 5 --offset-limit 10
 # the two clear strobes of revision B1 are on scan chains
 export CHAIN_SPARES = $(shell awk -F'\t' '$$1 ~ /_flop$$/ {print $$1}' $(GRADE_CHECKS_ROOT)/eco/count_clear/mapping.tsv)
+else ifeq ($(GRADE_CHECKS_DATA),b4)
+GRADE_CHECKS_REPLICA = $(GRADE_CHECKS_ROOT)/build/replica_b4
+GRADE_CHECKS_TOP_FINAL = $(GRADE_CHECKS_ROOT)/build/top_b4/final
+GRADE_CHECKS_DESIGN = designs/nhu_top_b4.json
+GRADE_CHECKS_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_top_rev_b_func.sdc
+GRADE_CHECKS_REPLICA_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_replica_b4_func.sdc
+GRADE_CHECKS_SIGNOFF_REPLICA = build/signoff/replica_b4_full
+GRADE_CHECKS_SIGNOFF_TOP = build/signoff/top_b4_full
+GRADE_CHECKS_FLOW_REPLICA = $(B4_REPLICA_VARS)
+GRADE_CHECKS_FLOW_TOP = $(B4_TOP_VARS)
+GRADE_CHECKS_SPARES = spare-check-replica-b4 spare-check-top-b4
+GRADE_CHECKS_BUILD ?= $(GRADE_CHECKS_ROOT)/build/checks_b4
+GRADE_CHECKS_PICTURES ?= $(GRADE_CHECKS_ROOT)/runs
+GRADE_CHECKS_PICTURE_PREFIX ?= checks_b4
+GRADE_CHECKS_FLAT_TARGETS = --setup-target 30 --hold-target 5 --offset-limit 10 --sram-cells fakeram7_128x64 fakeram_256x128
+# the derivative's table macros beside the top's staging buffers
+GRADE_CHECKS_MACROS = NHU_MACRO_LIBS="$(NHU_LIB_DIR)/fakeram7_128x64.lib $(NHU_LIB_DIR)/fakeram_256x128.lib" \
+  NHU_MACRO_LEFS="$(NHU_PLATFORM_DIR)/lef/fakeram7_128x64.lef $(NHU_PLATFORM_DIR)/lef/fakeram_256x128.lef" \
+  CHECKS_MACRO_MODELS="$(GRADE_CHECKS_ROOT)/build/b4/src/tb/macros/fakeram7_128x64.sv $(GRADE_CHECKS_ROOT)/tb/macros/fakeram_256x128.sv" \
+  FLAT_DERATE_SDC=$(GRADE_CHECKS_ROOT)/constraints/nhu_flat_derate_b4.sdc
 else
-$(error GRADE_CHECKS_DATA is grade, release_1.1, release_1.0, rev_b or rev_b1, not $(GRADE_CHECKS_DATA))
+$(error GRADE_CHECKS_DATA is grade, release_1.1, release_1.0, rev_b, rev_b1 or b4, not $(GRADE_CHECKS_DATA))
 endif
 
 # a stand-in writes nothing where the grade's results go
@@ -95,7 +115,8 @@ GRADE_CHECKS_VARS = CHECKS_BUILD=$(GRADE_CHECKS_BUILD) FLAT_TARGETS="$(GRADE_CHE
   FLAT_TOP_SPEF_fast=$(GRADE_CHECKS_TOP_FINAL)/nhu_top.spef \
   FLAT_SDC_func=$(GRADE_CHECKS_SDC) \
   CHECKS_PICTURES=$(GRADE_CHECKS_PICTURES) IR_MAPS_PREFIX=$(GRADE_CHECKS_PICTURE_PREFIX) \
-  IR_MAPS_SIGNOFF_REPLICA=$(GRADE_CHECKS_SIGNOFF_REPLICA) IR_MAPS_SIGNOFF_TOP=$(GRADE_CHECKS_SIGNOFF_TOP)
+  IR_MAPS_SIGNOFF_REPLICA=$(GRADE_CHECKS_SIGNOFF_REPLICA) IR_MAPS_SIGNOFF_TOP=$(GRADE_CHECKS_SIGNOFF_TOP) \
+  $(GRADE_CHECKS_MACROS)
 
 GRADE_CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 GRADE_CHECKS = scan-chains scan-shift four-state flat-timing vt-share ir-maps lane-inputs hold-cells
@@ -135,6 +156,11 @@ rev-b-checks:
 .PHONY: rev-b1-checks
 rev-b1-checks:
 	$(GRADE_CHECKS_MAKE) grade-checks GRADE_CHECKS_DATA=rev_b1
+
+# the same on the four-bank derivative's levels
+.PHONY: b4-checks
+b4-checks: b4-src
+	$(GRADE_CHECKS_MAKE) grade-checks GRADE_CHECKS_DATA=b4
 
 # No cell but the port buffer between a lane input port and its partition
 # pin, with each path's delay at SS and FF from the top's parasitics.

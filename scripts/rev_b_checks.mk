@@ -43,6 +43,14 @@ spare-check-top-rev-b:
 spare-check-top-rev-b1:
 	$(call spare-check,nhu_top_rev_b-count_clear,$(or $(SPARE_CHECK_DB),$(SPARE_CHECK_B1_DB)),$(REV_B_CHECKS_ROOT)/flow/nhu_top/spares_rev_b.tsv,1,$(SPARE_CHECK_B1_MAPPING))
 
+# the four-bank derivative's levels against their own tables
+.PHONY: spare-check-replica-b4 spare-check-top-b4
+spare-check-replica-b4:
+	$(call spare-check,nhu_replica_b4,$(or $(SPARE_CHECK_DB),$(REV_B_CHECKS_ROOT)/build/replica_b4/orfs/results/asap7/nhu_replica/base/6_final.odb),$(REV_B_CHECKS_ROOT)/flow/nhu_replica/spares_b4.tsv,0)
+
+spare-check-top-b4:
+	$(call spare-check,nhu_top_b4,$(or $(SPARE_CHECK_DB),$(REV_B_CHECKS_ROOT)/build/top_b4/orfs/results/asap7/nhu_top/base/6_final.odb),$(REV_B_CHECKS_ROOT)/flow/nhu_top/spares_b4.tsv,1)
+
 # Bad inputs of the mapping on revision B's placed partition, which CI
 # builds: a fixture of three used spares must pass, and each bad input must
 # fail with its own message. The good case runs first, so that a broken

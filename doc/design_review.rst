@@ -421,3 +421,83 @@ count clear in the metal layers*):
   ``pipeline_clear_early`` stop at "write to a slot while a lookup of its
   epoch is in flight". The testbench case ``early_clear`` shows the later
   ``RETIRE_UNDERFLOW`` and release 1.1's block.
+
+Four-bank derivative
+--------------------
+
+The plan of the four-bank derivative was reviewed in the same way, against the
+requirements and the plan with its section on the derivative. The review
+recomputed the macro area, the pin counts, the column height, the credits, the
+macro power and drop, and the load that the released tests offer. Its findings
+on the derivative's plan and how the derivative answers them follow. Runs
+named in lower case are runs of the derivative's patched testbench, and run
+random is made on revision B1's sources as well.
+
+=====  ==========================================  ========  ==========================================  ===========================================
+Row    Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ===========================================
+D1     A stage after the adjacency read moves the  serious   ``LANE_CREDITS`` = 6 with a stage after     workload (8.000 per cycle, latency 8),
+       encapsulation win to cycle 5, so five                 the adjacency read, 5 with one after the    readback, batches; the credit derivation in
+       credits give each lane five lookups in six            encapsulation read. No stage was needed     the specification, section Four-bank
+       cycles (6.67 per cycle for the block), and            (D2), so the latency stays 8 and the        derivative
+       the latency and the old-slot window grow.             credits 5
+D2     A stage was due only below about -50 ps     moderate  Read paths judged at the trial placement    Placed read paths of run ``b4_trial3``;
+       placed, while sign-off needs +30 ps, so               against +30 ps at SS with OCV and           setup at SS in the first sign-off
+       -20 ps would add none and leave 50 ps to              uncertainty
+       repair after the freeze.
+D3     The throughput target had no workload.      moderate  A full-offer test, indexes and pointers     random (``+test=random``) on both products,
+       Pointers in one bank collide at any bank              uniform over 512, the same seeds on both    its FIGURE line and the spread over seeds
+       count, and the released conflicts test                products, the spread stated
+       offers at most 5.0 per cycle and draws by
+       bank.
+D4     Slot selection at the lanes sends both      moderate  Slot selected beside each column, one word  Trial global route (runs ``b4_trial2``,
+       slots' words north, 768 wires a channel,              per bank and table, 768 wires for the       ``b4_trial3``); the partition's routing and
+       68% of its M3 and M5 tracks with the                  partition                                   DRC checks in sign-off
+       update bus.
+D5     An entry spans two macros with a SEC-DED    moderate  Every bank, slot and half read back with    readback over every bank, slot and half;
+       code per half, so swapped halves or a lost            distinct patterns, wrapper faults among     sign-off's mutant check on the derivative's
+       write enable give a mixed descriptor with             the mutants, tears left to hold at every    sources; hold at FF at every macro pin
+       clean syndromes.                                      macro pin
+D6     ``MACRO_DEPTH`` is also the staging depth   serious   ``STAGE_DEPTH`` = 256 in the reference      batches with a full buffer and one entry
+       of the model and benches. At 128 the model            model, used by the testbench and the        more; the staging parity case at 256 words;
+       sets ``LOAD_OVERRUN`` at entry 129 while              parity unit bench                           the parity unit bench
+       the RTL takes 256, and the full-buffer
+       cases shrink unseen.
+D7     ``REVISION`` 0x0002 collides with a second  minor     Bits 15:8 the product, bits 7:0 the metal   registers on the derivative
+       metal revision of the two-bank part.                  revision. The derivative reads 0x0100
+D8     At 4 mW for each 128x64 a partition         serious   2 mW a macro, 4 mW at the busiest macro's   Access-rate listing of the peak workload;
+       carries 96 mW of macros and the drop                  rate of one half. Rates listed from the     sign-off's drop check of both levels; the
+       reaches about 3.3% VSS at 1.25 times peak,            peak workload, drop open above one half     drop maps
+       for accesses that no cycle makes.
+D9     A column of six with its gaps and south     moderate  Outline derived from the column and the     The partition's floorplan check
+       strip is 144.72 um, not 129.6, leaving a              band. Encapsulation halves moved north.     (utilization, aspect, channels); placed
+       north band of about 15 um against revision            Outline 122.472 by 163.08 um, its north     congestion in the trial record
+       B's 26.8 um.                                          band 18.36 um
+=====  ==========================================  ========  ==========================================  ===========================================
+
+The review also corrected figures of the plan. A 128x64 has 138 signal pins,
+so the derivative's partition has 3,312 macro signal pins and revision B's
+1,624. The released partition's branch for four banks is on 256-word macros,
+which would hold 1,024 entries. The partition's drop is compared at 1.25 times
+peak on both sides (0.35% against 0.63%).
+
+It found the rest sound: the macro area (8,427 to 8,668 um2) and utilization
+near 55.5% on revision B's outline, the macro leakage of the views (1.03 to
+3.09 mW per partition), the 218 ps access time, the +260.2 ps that release
+1.4's SRAM read paths keep at the kit's factor of 1.42, a 138-pin edge within
+19.9 um of the macro's 21.6 um, and the model's throughput ratio of 1.17.
+
+D1, D2 and D9 were settled at the trial placement. Runs ``b4_trial1`` to
+``b4_trial3`` kept both read paths far above +30 ps, so no register stage was
+added, and ``b4_trial3`` put the encapsulation halves at the north of each
+column (specification, section Four-bank derivative).
+
+The first full pass (run ``b4_pass2``) ran the rest. Random traffic gives the
+derivative 16.2% over revision B1 with a spread over seeds of 0.023 lookups
+per cycle at most (D3). Swapped halves and a lost ``u_high`` write enable
+each fail all 13 testbench runs (D5), and the batches run fails with the
+model's staging depth at 128 (D6). The busiest 128x64 is enabled in 26.8% of
+the workload's window and in half of the cycles while its slot is live (D8).
+The drop still misses its target, for a cause outside D8: sign-off adds each
+macro view's clock energy, 2.69 mW a macro, to the limits' 2 mW (record
+*Four-bank derivative: first full pass and RTL freeze*).

@@ -13,7 +13,12 @@ describes, and is built as an ECO on the routed top
 has release 1.1's function. Revision B1 (release 1.5) adds a clear of the idle
 epoch's in-flight count and a revision register to it, as section In-flight
 count clear describes, and is made in the metal layers of revision B
-(``eco/count_clear/``). Everything else holds for all of them.
+(``eco/count_clear/``). The four-bank derivative (release 1.6) has revision
+B1's function with four banks per table in place of two, and is built from
+revision B1's sources with patches of its own (``derivative/b4/``). It
+differs only in where entries lie (section Lookup lanes), in the cycle that a
+readback takes (section Requests that meet) and in the value of ``REVISION``
+(section Registers). Everything else holds for all of them.
 
 Ports of nhu_top
 ----------------
@@ -173,14 +178,17 @@ and ``lane_rsp_tag`` keep the values of the lane's last response (zero after
 a core reset). There is no backpressure on responses.
 
 Latency. Without a bank conflict, and without a readback at the macros the
-lookup reads, a lookup accepted in cycle ``t`` is returned with
-``lane_rsp_valid`` high in cycle ``t + 8``. A lookup that waits at an arbiter
+lookup reads (at its banks in the four-bank derivative), a lookup accepted in
+cycle ``t`` is returned with ``lane_rsp_valid`` high in cycle ``t + 8``. The
+four-bank derivative has the same latency. A lookup that waits at an arbiter
 is returned later by the cycles it waited.
 
 Throughput. Each lane can accept one lookup every cycle, so a partition takes
 two and the block eight. Adjacency entries are in bank ``index mod BANKS``,
-encapsulation entries in bank ``pointer mod BANKS``. When both lanes need the
-same bank of one table in a cycle, one of them waits. The lane that waited at
+encapsulation entries in bank ``pointer mod BANKS``. ``BANKS`` is 2, and 4 in
+the four-bank derivative, where the banks are ``index mod 4`` and
+``pointer mod 4``. When both lanes need the same bank of one table in a
+cycle, one of them waits, whichever slot each reads. The lane that waited at
 the last conflict of that arbiter wins the next one (lane 0 wins the first
 after reset). Each arbiter keeps its own turn.
 
@@ -417,7 +425,7 @@ is seen afterwards. A stamp of that epoch dropped by the clear has the same
 outcome.
 
 ``REVISION`` tells revision B1 (0x0001) from revision B and earlier releases
-(0).
+(0). The four-bank derivative (0x0100) has the clear as well.
 
 Register ring
 -------------
@@ -524,8 +532,10 @@ Address   Name           Type  Content
 0x0A      BATCH          RO    [8:0] entries in the loading buffer, [9] loading
                                buffer number, [10] no buffer free for loading
                                (bits [9:0] then read zero)
-0x0B      REVISION       RO    Metal revision. Revision B1: 0x0001. Revision B
-                               and earlier releases do not list it, so it reads 0
+0x0B      REVISION       RO    [15:8] product, 0 for two banks and 1 for four
+                               banks. [7:0] metal revision. Revision B1: 0x0001.
+                               Four-bank derivative: 0x0100. Revision B and
+                               earlier releases do not list it, so it reads 0
 ========  =============  ====  =====================================================
 
 STATUS:
@@ -569,8 +579,13 @@ Case                                        Outcome
 ==========================================  =========================================================
 Both lanes on one bank of one table         One waits a cycle, by the turn rule above. Both return,
                                             each lane in order.
-Lookup and readback at one macro            The readback takes a cycle in which no lookup of either
-                                            epoch uses that macro. After four cycles without one,
+Lookup and readback at one macro            Two banks: the readback takes a cycle in which no lookup
+                                            of either epoch uses that macro. After four cycles
+                                            without one, both lanes' lookups to that table hold for
+                                            one cycle.
+Lookup and readback at one bank             Four-bank derivative: the readback takes a cycle in
+                                            which no lookup of either epoch uses that bank of its
+                                            table, in either slot. After four cycles without one,
                                             both lanes' lookups to that table hold for one cycle.
 Entry write and lookup at one macro         Cannot meet: a slot is written only while no lookup of
                                             its epoch is in flight.

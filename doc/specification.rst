@@ -930,6 +930,386 @@ shift, setup at SS     +730.1 ps   +729.6 ps
 shift, hold at FF      +6.8 ps     +6.8 ps
 =====================  ==========  ===========
 
+Four-bank derivative
+--------------------
+
+The four-bank derivative is a second product of the 1.0 GHz block for line
+cards whose lookups have no locality, prepared for release 1.6. It has revision
+B1's function with each table split into four banks in place of two, on macros
+of 128 words and an outline of its own. The levels are ``nhu_replica_b4`` and
+``nhu_top_b4``, and their cells keep the names ``nhu_replica`` and
+``nhu_top``. Clocks, modes, port budgets, layers, the partition's grid and the
+top's arrangement are revision B's, and both levels run revision B's flow and
+settings. The partition's constraints are revision B's with the 10% derate of
+the SRAM arcs on the 128x64, and the top takes revision B's. Revision B1,
+revision B, release 1.1 and the grade stay built and signed off.
+
+The sources are revision B1's (the released RTL with release 1.1's and
+revision B1's patches, applied to a copy), and the derivative's patches in
+``derivative/b4/`` are applied after them. The released RTL, the locked
+testbench and model and the earlier patches do not change.
+
+Two lanes of a partition collide when they need the same bank of one table in
+the same cycle, and the lane that waits costs its partition a lookup. With
+indexes drawn uniformly, a lane meets its partner's bank in half of the cycles
+with two banks and in a quarter of them with four. A first-order model of the
+two arbiters in series, with two saturated lanes of five credits each and the
+turn rule at every collision, gives 1.47 lookups per cycle per partition with
+two banks and 1.72 with four. That is about 5.9 and 6.9 lookups per cycle for
+the block, 17% more. Without conflicts both products take 8 per cycle. The
+requirements allow two to four banks, with 512 entries per table.
+
+===========================  =================================  =================================
+Item                         Revision B1                        Four-bank derivative
+===========================  =================================  =================================
+``BANKS``                    2                                  4
+Adjacency bank, address      Index bit 0, bits 8:1              Index bits 1:0, bits 8:2
+Encapsulation bank, address  Pointer bit 0, bits 8:1            Pointer bits 1:0, bits 8:2
+Table macros, partition      Four ``fakeram_256x64`` and four   24 ``fakeram7_128x64``
+                             ``fakeram_256x128``
+SRAMs in the block           34                                 98
+Slot selected                At the lanes                       Beside each bank's column
+A readback gives way to      Lookups at its macro               Lookups at its bank, in either slot
+``REVISION``                 0x0001                             0x0100
+Latency without conflict     8 cycles                           8 cycles
+``LANE_CREDITS``             5                                  5
+Staging depth, batch limit   256 entries                        256 entries
+Partition outline            122.472 by 159.3 um                122.472 by 163.08 um
+Die                          604 by 201.5 um                    604 by 205.28 um
+===========================  =================================  =================================
+
+Banks and memories
+~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL patch sets ``BANKS`` to 4 in the design package and
+derives the depth and address width of the table macros from it,
+``MACRO_DEPTH`` = ``ENTRIES`` / ``BANKS`` = 128 and ``MACRO_ADDR_BITS`` = 7.
+The released partition already had a branch for four banks, but on 256-word
+macros, which would have held 1,024 entries per table. The collision rule and
+the turn rule are unchanged. A collision is both lanes on the same bank of one
+table in the same cycle, whichever slot each reads.
+
+Each partition holds 24 ``fakeram7_128x64`` macros (16.72 by 21.6 um, 128
+words of 64 bits) behind two wrappers:
+
+==============  =====================  ======================================  ======
+Table           Wrapper                Macros in each bank and slot            Macros
+==============  =====================  ======================================  ======
+Adjacency       ``nhu_sram_128x64``    ``u_macro``                             8
+Encapsulation   ``nhu_sram_128x128``   ``u_low`` (code bits 63:0) and          16
+                                       ``u_high`` (127:64), with one address,
+                                       enable and write
+==============  =====================  ======================================  ======
+
+The wrappers stand as ``u_adj_bank<b>_slot<s>`` and ``u_enc_bank<b>_slot<s>``
+for banks 0 to 3 and slots 0 and 1. With the top's two ``fakeram_256x128``
+staging buffers the block holds 98 SRAMs.
+
+The kit has no macro of 128 words by 128 bits. A ``fakeram_256x128`` used at
+half its depth would leave half of every macro unused. A ``fakeram7_64x256``
+holding two entries in a word would need a read ahead of every update write,
+because the kit's macros have no write mask, and that read would take a cycle
+from the lanes. Two 64-bit macros with shared controls hold 128 words of 128
+bits with nothing left over.
+
+Each half of an encapsulation entry is a separate SEC-DED word, so a wrapper
+fault that swaps the halves or loses one macro's write enable returns a mixed
+descriptor with clean syndromes. The readback run therefore writes and reads
+back every bank, slot and half with distinct patterns, and sign-off's mutant
+check takes such faults on the derivative's sources (finding D5). A half torn
+by timing is a hold failure at a macro pin, which sign-off judges at every
+pin.
+
+Slot selection and readback
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B each lane selects its word among all macros of a table, so both
+slots of every bank send their read words north to the lane logic. With four
+banks that would be 2 x 2 x 192 = 768 wires in each logic channel, about 950
+with the update bus and the addresses, or 68% of its 1,395 M3 and M5 tracks
+before the straps (finding D4). The derivative selects the slot beside each
+column instead. A bank's arbiter grants one lane a cycle, and the granted
+lookup's stamped epoch names the slot. For each bank and table a register
+(``adj_column_slot``, ``enc_column_slot``) takes the slot of the cycle's read,
+which is the granted lookup's slot or else the readback's, at the edge at
+which the macros take their address. In the read cycle a 2:1 multiplexer
+beside the column returns that slot's word. Each bank then sends one 64-bit
+adjacency word and one 128-bit encapsulation word north, 768 wires for the
+partition as in revision B, and each lane selects its bank one-hot in one
+and-or level.
+
+Because a bank now returns one word a cycle, a readback cannot share a cycle
+with a lookup of the other slot of its bank. It waits for a cycle in which no
+lookup of its table uses its bank, in either slot, where revision B waits only
+for its macro. After four blocked cycles both lanes' lookups of that table
+hold for one cycle, as before, so the wait stays bounded. The readback takes
+its word from the same selection beside the column. Lookups stamped before a
+flip still read the old slot for up to five cycles after it, and the rule
+covers them because it does not look at the slot. The outcome at the ports is
+given in the interface specification, section Requests that meet.
+
+REVISION and staging depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``REVISION`` (0x0B) reads 0x0100. Bits 15:8 give the product, 0 for two banks
+and 1 for four, and bits 7:0 the metal revision, 0 for the derivative's base.
+A later metal revision of either product then gets a value of its own. The
+value 0x0002 would have been the natural one for a second metal revision of
+the two-bank part (finding D7).
+
+The staging buffers stay 256 entries deep, and a batch holds at most 256 entry
+writes. The released reference model, testbench and parity unit bench used
+``MACRO_DEPTH`` as the staging depth. At 128 the model would set
+``LOAD_OVERRUN`` at entry 129 while the RTL's buffer takes 256, and the
+full-buffer and staging parity cases would shrink to 128 words without failing
+(finding D6). The reference model therefore has a constant ``STAGE_DEPTH`` =
+256, which the testbench and the parity unit bench use. The RTL's staging unit
+does not use ``MACRO_DEPTH`` and is unchanged.
+
+Read stages and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The multiplexer beside the column puts one more level after each macro read,
+and a bank's column can lie up to one column pitch farther from the lane logic
+than in revision B, whose partition keeps +46.4 ps of setup. A register stage
+after either read was held in reserve, to be decided at the trial placement
+against the sign-off target and not after the freeze (finding D2). Both read
+paths were timed on the placed partition at SS with 5% OCV (10% on the SRAM
+arcs) and 30 ps of setup uncertainty, with scan flops and clock gates in place
+and an ideal clock. A path below +30 ps would have taken a stage.
+
+=============  ==================  ==============  ===============  ==================
+Run            Outline (um)        Encapsulation   Adjacency read   Encapsulation read
+                                   halves          path             path
+=============  ==================  ==============  ===============  ==================
+``b4_trial1``  120.312 by 162.0    South           +269.2 ps        +318.2 ps
+``b4_trial2``  124.416 by 163.08   South           +302.3 ps        +274.1 ps
+``b4_trial3``  124.416 by 163.08   North           +191.4 ps        +224.2 ps
+``b4_pass1``   122.472 by 163.08   North           +275.6 ps        +211.8 ps
+``b4_pass2``   122.472 by 163.08   North           +177.5 ps        +240.3 ps
+=============  ==================  ==============  ===============  ==================
+
+Run ``b4_trial3`` has the arrangement that was kept (Floorplan, below). Both
+of its paths keep far more than +30 ps, so no stage was added, and the two
+passes on the frozen outline confirm it. These slacks run through the
+typical-only SRAM views and are estimates.
+
+Without a stage the latency stays 8 cycles and ``LANE_CREDITS`` stays 5. A
+lookup holds its credit from acceptance until it wins the encapsulation bank
+in cycle 4. The credit enters the ready register at the end of that cycle, so
+a request sampled in cycle 5 can use it again:
+
+    credits = 4 cycles held + 1 cycle through the ready register = 5
+
+The slot register is loaded at the same edge as the macro address and adds no
+cycle. The window in which a lookup stamped before a flip reads the old slot,
+and with it the readback rule, is unchanged too. A stage after the adjacency
+read would have moved the encapsulation win to cycle 5, and with five credits
+each lane would then take five lookups in six cycles, 6.67 per cycle for the
+block. That stage would have needed ``LANE_CREDITS`` = 6, and a stage after
+the encapsulation read would have kept 5 (finding D1).
+
+Throughput
+~~~~~~~~~~
+
+Without conflicts the workload run must again give 8.000 lookups per cycle and
+a latency of 8. The gain over two banks is measured by the random-traffic run
+(``+test=random``), in which every lane's valid stays high, indexes are drawn
+uniformly over the 512 entries and the tables are loaded with every adjacency
+entry's pointer uniform over 512 (finding D3). Indexes are not drawn by bank,
+so one seed gives the same traffic at two and at four banks. The run is made
+with the same seeds on revision B1's sources and on the derivative, over a
+window long enough that the spread between seeds is stated and smaller than
+the gain, and its FIGURE line gives the lookups per cycle. The derivative must
+reach at least 10% more than revision B1. The released conflicts run offers at
+most 5.0 lookups per cycle, which revision B1 nearly takes, so it cannot show
+the gain.
+
+Floorplan
+~~~~~~~~~
+
+Partition. Four macro columns, one per bank, stand from west to east in bank
+order 0, 1, 2 and 3, with orientations MY, R0, MY and R0. The macro's pins lie
+on its west edge in R0, so banks 0 and 2 are mirrored to face east. The outer
+columns are flush with the west and east edges, and a corridor of 4.32 um
+between banks 1 and 2 lies under a placement blockage. Banks 0 and 1 face each
+other across the west bank channel, and banks 2 and 3 across the east one.
+Each channel holds the addresses, write data, slot registers and multiplexers
+of its two banks. The lane logic and the descriptor assembly stand in the
+north band by the lane pins, and the update bus enters from the south. Each
+column stacks six macros:
+
+=================  ====================================
+From the north     Macro
+=================  ====================================
+1                  Encapsulation slot 0, ``u_low``
+2                  Encapsulation slot 0, ``u_high``
+3                  Encapsulation slot 1, ``u_low``
+4                  Encapsulation slot 1, ``u_high``
+5                  Adjacency slot 0
+6                  Adjacency slot 1
+=================  ====================================
+
+As in revision B, the columns stand on a strip of 4.32 um above the south
+edge, where the update word crosses between the channels, and stacked macros
+keep 2.16 um apart. The lowest read pin (``rd_out[0]``) lies 48 nm above a
+macro's edge and cannot be reached next to the M4 obstruction of the macro
+below it. A column is therefore
+
+    4.32 + 6 x 21.6 + 5 x 2.16 = 144.72 um
+
+tall, against 132.5 um in revision B and the 129.6 um of macros alone that the
+plan first counted (finding D9).
+
+The plan stacked the adjacency macros at the north. The encapsulation halves
+were moved there before the freeze. The encapsulation words are two thirds of
+the read data, and from the north of the columns they leave next to the lane
+logic and cross between the two channels in the north band, where M4 is free.
+From the south they crossed the inner columns at mid height on M6 alone. The
+trial global route on one outline (124.416 by 163.08 um) shows the difference:
+
+=============  ==============  ======================  ======
+Run            Encapsulation   Overflowing gcell       On M6
+               halves          edges
+=============  ==============  ======================  ======
+``b4_trial2``  South           1,005                   727
+``b4_trial3``  North           41                      36
+=============  ==============  ======================  ======
+
+Outline. The first full pass, on 124.416 by 163.08 um, routed at 53.29% (run
+``b4_pass0``). The outline was then fixed at revision B's width of 122.472 um
+and a height of 163.08 um, on which the used area of run ``b4_pass0`` comes to
+about 54.1%, or 54% as the floorplan check rounds it. On that outline the
+partition routed at 54.14% in run ``b4_pass1`` and 54.22% in run
+``b4_pass2``. Revision B's width keeps
+the column pin edges at 16.72, 42.356, 80.116 and 105.752 um and the M5 straps
+at revision B's offset, which keeps every strap pair at least 0.1 um from
+those edges. The width is four columns of 16.72 um, two bank channels of
+25.636 um and the corridor, 66.88 + 51.272 + 4.32 = 122.472 um. The height
+leaves a north band of 163.08 - 144.72 = 18.36 um of rows for the lane
+registers, the arbiters, the queues and the descriptor outputs, against
+revision B's 26.8 um. The 24 macros take 24 x 16.72 x 21.6 = 8,668 um2, 43.4%
+of the outline.
+
+Top. The top keeps revision B's arrangement: the west column of 60 um with the
+staging buffers, the four partitions in a row along the north edge with
+channels of 11.88 um, the south band of 36.72 um and the north strip of 5.48
+um. The die is revision B's 604 um wide and 36.72 + 163.08 + 5.48 = 205.28 um
+tall, which is revision B's 201.5 um and the partition's extra 3.78 um.
+
+The derivative's RTL froze at ``derivative/b4/rtl.patch`` as committed in
+f47e071, and its outline with it (record *Four-bank derivative: first full
+pass and RTL freeze*). Utilization is that of run ``b4_pass2``, counted as
+revision B counts it (cells, taps, spares and macros in the core), and the
+top's counts the partitions as macros.
+
+==================  ==========  ===========  ==========  ===========  ==============  ====================================
+Level               Width (um)  Height (um)  Area (um2)  Utilization  Height / width  Channels (um)
+==================  ==========  ===========  ==========  ===========  ==============  ====================================
+``nhu_replica_b4``  122.472     163.08       19,972.7    54.22%       1.332           Bank channels 25.636, corridor 4.32
+``nhu_top_b4``      604         205.28       123,989.1   68.3%        0.340           11.88 between partitions
+==================  ==========  ===========  ==========  ===========  ==============  ====================================
+
+Pins keep revision B's edges and order: lanes north, retire reports south,
+ring west, and the scan ports where revision B has them. The partition's 596
+signal pins are placed from revision B's pin table. Along the south edge each
+position is mapped piece by piece between the column pin edges, which on
+revision B's width leaves it in place, and along the west and east edges the
+pins move up with the taller columns.
+
+Power
+~~~~~
+
+Sign-off and the drop maps charge every macro of a type one fixed power.
+Revision B charges each macro its accessed-every-cycle figure, which is exact
+for the live slot's macros, because two conflict-free lanes on two banks read
+both banks every cycle. With four banks the two lanes read two of the four
+banks of a table in a cycle, and a batch writes one idle-slot word a cycle, so
+in the peak workload no 128x64 is accessed in more than half of the cycles.
+The kit gives no power for this macro, and a 128x64 accessed every cycle is
+taken at the 256x64's 4 mW, the same word at half the depth. The partition's
+limits charge each 128x64 2 mW, which is 4 mW at the busiest macro's rate of
+one half (finding D8). The top's staging buffers keep 7 mW each. Charging 4 mW
+to all 24 macros would put 96 mW of macros in each partition and the block's
+drop near 3.3% at 1.25 times peak, for accesses that no cycle makes.
+
+======================  ============  ====================
+Macro power at peak     Revision B    Four-bank derivative
+======================  ============  ====================
+Each table macro        4 or 7 mW     2 mW
+One column              11 mW         12 mW
+One partition           44 mW         48 mW
+======================  ============  ====================
+
+The testbench counts the accesses of every macro in the peak workload and
+lists their rates. If any 128x64 is accessed in more than half of the cycles,
+2 mW understates that macro and the drop stays open. The macro views give the
+128x64 the access time (218 ps), setup and leakage (128.9 uW) of the 256-word
+macros, and only a typical corner, so macro leakage in the views grows with
+the number of macros, from 1.03 to 3.09 mW per partition. That is a figure of
+the views. The derivative's power and drop are taken from its sign-off runs.
+
+Budgets
+~~~~~~~
+
+Cells. The plan put the partition at about 22,000 cells, the requirements'
+20,000 and about 10% for the read selection, addresses and write data of two
+more banks, and the top at about 15,000. Synthesis gives about half of that,
+as it did for release 1.0, whose partition came to 9,184 cells. The
+derivative's first synthesis gave 10,346 cells in the partition, 2,852 of
+them registers, which is 12.7% more than release 1.0's partition and eight
+registers more (the column slot registers), and 6,051 cells in the top, 2,105
+of them registers (run ``b4_pass2``). The planned sizes are therefore about
+10,500 cells for the partition and 6,000 for the top, or 47,435 for the
+block at synthesis, and the locked limits of 44,000 and 30,000 cells stand
+well above them.
+
+Area. On revision B's outline the 24 macros (8,668 um2, 241 um2 more than
+revision B's eight) and about 10% more logic would have filled near 55.5%, so
+the plan grew the outline by about 3%. The frozen outline is 2.4% larger than
+revision B's (19,972.7 against 19,509.8 um2).
+
+Timing. Both levels must keep +30 ps of setup at SS and +5 ps of hold at FF in
+sign-off and in flat timing, in both modes, with insertion at most 600 ps and
+skew at most 100 ps at SS and FF and the top's registers and taps within 10 ps
+of the partitions' mean. The die keeps revision B's width and the partitions'
+clock pins keep their places, so insertion is expected near revision B's 473
+ps at SS. The plan allowed about 10 ps more for a die about 2% wider.
+
+Routing. A 128x64 has 138 signal pins at a pitch of 0.144 um on M4 along one
+21.6 um edge, so a column of six brings 828 wires to its channel edge against
+about 2,700 M4 tracks along it. The partition has 3,312 macro signal pins
+against revision B's 1,624. The read words going north stay at revision B's
+768 wires. The grid keeps revision B's M5 strap pitch, because the vertical
+layers are lightly used. In the global route of run ``b4_pass2`` M3 carries
+37.7% and M5 24.7% of their capacity, and no vertical edge is more than one
+track over. Of the 88 overflowing edges, 72 are horizontal ones on M6, and the
+detailed router cleared all of them.
+
+Power and drop. Each partition carries 48 mW of macros against revision B's 44
+mW, and its logic is expected to grow by about 10%, from 26 to 29 mW. The plan
+puts the block near 4 x 77 mW and the top's 22 mW, about 330 mW against
+revision B1's 302.7 mW. Drop scales by about 0.0064% per milliwatt on this
+grid, which puts the block near 2.1% on VSS at 1.25 times peak against 3%, and
+the partition near 0.35% at 1.25 times peak (revision B: 0.32%) against 0.63%,
+which is the partition's 0.5% at peak.
+
+The first full pass measured far more (run ``b4_pass2``): 119.2 mW in each
+partition and 499.1 mW for the block. Sign-off adds each macro's own view to
+the power that the limits charge, and the view charges 1.345 pJ at each clock
+edge whether the macro is enabled or not, which is 2.69 mW a macro at 1 GHz.
+In revision B that was 21.5 mW of the 26 mW taken above as logic. With 24
+macros it is 64.6 mW, so a partition carries 48 mW from the limits, 67.8 mW
+from the macro views (clock, pins and leakage) and 3.4 mW in its own cells.
+The drop at 1.25 times peak then comes to 2.80% on VDD and 3.06% on VSS for
+the whole block, and sign-off's top check reads 2.09% on VSS against its 1.9%
+at peak, so the drop misses its target in the first pass. It is an open item
+of the derivative's closure (record *Four-bank derivative: first full pass and
+RTL freeze*).
+
+Run time. The derivative adds a partition and a top to ``make signoff``, about
+40 minutes, so the release run takes about 170 minutes.
+
 Floorplan
 ---------
 

@@ -82,3 +82,14 @@ b1_trial1,nhu_top_rev_b-count_clear,trial route,82.1,0,3.9,0,0,121706,"first tri
 b1_signoff_try1,nhu_top_rev_b-count_clear,sign-off,89.7,0,8.0,0,0,121706,"first whole sign-off run of revision B1, made before the testbench patch: SIGNOFF FAIL on bench, gatesim, coverage and mutants, because the released registers test read REVISION 0x0001 where it expected zero, and on record (no row yet); frozen, equiv, rtl, goals, slack, drc and lvs passed; the bench patch then changed that expectation"
 b1_1.5,nhu_top_rev_b-count_clear,sign-off,89.7,0,8.0,0,0,121706,"revision B1 with spare_g12_buf on the scan hop into spare_g12_flop (+16.9 ps): 36 spares, 74 changed nets, 75 rerouted, cells added/removed/moved/resized 0; SIGNOFF PASS with --record (frozen, equiv, rtl, goals pass); flat +46.2 / +6.8 ps; rev-b1-checks PASS; timer correlation within 1.9 ps; hand-off set rev_b1 built, masks V1-V6 and M2-M7"
 release_1.5,nhu_top_rev_b-count_clear,sign-off,89.7,0,8.0,0,0,121706,"release run of release 1.5: make signoff SIGNOFF_RECORD=--release from a fresh clone of ec664a7 with empty build and home folders, started 75 minutes into the session, 129 minutes: SIGNOFF PASS for all eight configurations, project checks pass on every top (grade, rev_b, rev_b1), B1 cases fail on the release 1.1 RTL; the seven released DEF files byte-equal to release 1.4, B1 equal to b1_1.5; make handoff at 0ac8cd8 built four sets, rev_b1 after a restart (pulled drop maps newer than their summary), masks V1-V6 and M2-M7, top Liberty within 8.2 ps"
+b4_trial1,nhu_replica_b4,placement,112.0,0,,129,,19490,"first trial of the four-bank partition: 120.312 by 162.0 um, columns of six 128x64 with the adjacency macros north; placed at 55.2%; read paths +269.2 ps (adjacency) and +318.2 ps (encapsulation) at SS with OCV, ideal clock; trial global route 129 overflowing edges (101 on M6), over the inner columns at mid height"
+b4_trial2,nhu_replica_b4,placement,,0,,1005,,20290,"124.416 by 163.08 um, adjacency macros north: placed at 52.9%; read paths +302.3 / +274.1 ps; trial global route 1005 overflowing edges (727 on M6), encapsulation words crossing the inner columns on M6 at mid height"
+b4_trial3,nhu_replica_b4,placement,,0,,41,,20290,"the same outline with the encapsulation halves north and the adjacency macros south: placed at 53.0%; read paths +191.4 / +224.2 ps, no register stage; trial global route 41 overflowing edges (36 on M6); kept"
+b4_pass0_v1,nhu_replica_b4,final,57.8,0,5.4,809,0,20290,"the whole flow ran on trial 2's floorplan (encapsulation south) because the derivative's floorplan script was not yet in the floorplan stage's inputs: global route 809 overflowing edges, routed with 0 violations, layout timer +57.8 / +5.4 ps; dropped"
+b4_pass0,nhu_replica_b4,final,38.0,0,5.5,110,0,20290,"trial 3's floorplan to GDS on 124.416 by 163.08 um: global route 110 overflowing edges, routed clean, layout timer +38.0 / +5.5 ps with 9 slew misses on hold cells; routed at 53.29%, which rounds to 53%; sign-off stopped after electrical (9 slew pins); the outline then narrowed to revision B's width"
+b4_pass1,nhu_replica_b4,sign-off,60.8,0,4.9,77,0,19973,"first full pass on 122.472 by 163.08 um (revision B's width): placed 53.8%, routed 54.14%, aspect 1.332; read paths +275.6 / +211.8 ps; global route 77 overflowing edges, routed clean; SIGNOFF PASS with --record (27 checks), hold +4.949 ps below the 5 ps target; drop 0.45% per rail at 1.25 times peak; power 119.2 mW"
+b4_pass1,nhu_top_b4,sign-off,97.9,0,7.0,,0,123988,"first full pass of the top, 604 by 205.28 um on b4_pass1's partition: SIGNOFF FAIL on design (the design file named a constraints file that does not exist), electrical (stamp_epoch of each partition 0.386 to 0.396 ns against 0.32 at SS: the partition's view lumps the 145 um wire behind it), levels (the partition's earlier run) and record; slack, clocks, crossings, drc, lvs, ir, gatesim, bench pass; flat func +61.9 / +6.4 ps, shift +757.6 / +6.4 ps; whole drop 1.60% VDD, 1.38% VSS at 1.25 times peak; hold classes over 15 ps beyond the margin: partition trunk 217 cells (24.5 ps median), partition SRAM pins 162 (35.7), top SRAM pins 223 (28.4), top retire inputs 19 (21.6)"
+b4_pass2a,nhu_replica_b4,sign-off,66.0,0,4.9,,0,19973,"second pass: SDC max transition of 150 ps on the outputs, a BUFx4f at each scan input pin, hold left to the global route and the routed database; SIGNOFF FAIL on clocks only: port skew 56.3 ps at SS against 50, capture_adj[0] clocked at 247 ps against a mean of 191, because six SRAM clock buffers hung on one branch (clknet_2_3_0, 52 fF, 102 ps slew); dropped"
+b4_pass2b,nhu_replica_b4,sign-off,81.2,0,5.1,,0,19973,"SRAM clock buffers charged for the delay that they add to their net's sinks (weight 4): port skew 29.6 ps; SIGNOFF FAIL on electrical only: hold5396 (HB1xp67 on two SRAM address pins, 14.4 fF) at 329 ps slew against 320; dropped"
+b4_pass2,nhu_replica_b4,sign-off,81.2,0,5.1,88,0,19973,"a BUFx2 behind each driver over its slew limit on the routed database: SIGNOFF PASS (27 checks, --record), setup +81.2 ps, hold +5.10 ps, port skew 29.6 ps, drop 0.356% per rail at peak, 119.2 mW of which 115.8 mW in the 24 macros; global route 88 overflowing edges (72 on M6) before repair, routed clean; 54.22% routed; read paths +177.5 / +240.3 ps placed; 480 hold cells; RTL freeze"
+b4_pass2,nhu_top_b4,sign-off,91.0,0,7.1,,0,123988,"top on b4_pass2's partition: SIGNOFF FAIL on ir only, VSS 2.09% against 1.9% at peak (VDD 1.88%), block power 499.1 mW; flat func +36.0 / +5.7 ps, shift +751.7 / +5.7 ps; whole drop at 1.25 times peak 2.80% VDD, 3.06% VSS (fail); core_clk insertion / skew 441.0 / 53.6 ps at SS, 313.0 / 37.5 ps at FF; top registers -3.2 / -2.9 ps, taps within 6.0 ps; hold classes over 15 ps beyond the margin: partition SRAM pins 203 cells (26.0 ps median), partition scan hops 12 (21.4), top SRAM pins 269 (35.5), top retire inputs 18 (22.5), top other 27 (46.8); lane inputs, scan shift, four-state, vt-share, spare checks PASS"

@@ -31,6 +31,22 @@ nhu_replica_1200,setup_slack_ns,0.041524
 nhu_replica_1200,synth_cells,9344
 nhu_replica_1200,timed_endpoints,13920
 nhu_replica_1200,wire_length_um,199397
+nhu_replica_b4,bench_latency_cycles,8
+nhu_replica_b4,bench_lookups_per_cycle,8
+nhu_replica_b4,bench_window_end_ns,20899
+nhu_replica_b4,bench_window_start_ns,14400
+nhu_replica_b4,cell_area_um2,2091.22
+nhu_replica_b4,core_area_um2,19972.7
+nhu_replica_b4,die_area_um2,19972.7
+nhu_replica_b4,excepted_endpoints,0
+nhu_replica_b4,exceptions,2
+nhu_replica_b4,hold_slack_ns,0.005102
+nhu_replica_b4,period_ns,1
+nhu_replica_b4,power_mw,119.236
+nhu_replica_b4,setup_slack_ns,0.081229
+nhu_replica_b4,synth_cells,10322
+nhu_replica_b4,timed_endpoints,15760
+nhu_replica_b4,wire_length_um,252414
 nhu_replica_rev_b,bench_latency_cycles,8
 nhu_replica_rev_b,bench_lookups_per_cycle,8
 nhu_replica_rev_b,bench_window_end_ns,10893
@@ -98,6 +114,23 @@ nhu_top_1200,setup_slack_ns,0.039447
 nhu_top_1200,synth_cells,6009
 nhu_top_1200,timed_endpoints,15637
 nhu_top_1200,wire_length_um,168507
+nhu_top_b4,bench_latency_cycles,8
+nhu_top_b4,bench_lookups_per_cycle,8
+nhu_top_b4,bench_window_end_ns,20899
+nhu_top_b4,bench_window_start_ns,14400
+nhu_top_b4,cell_area_um2,1507.67
+nhu_top_b4,core_area_um2,123524
+nhu_top_b4,die_area_um2,123989
+nhu_top_b4,excepted_endpoints,5342
+nhu_top_b4,exceptions,21
+nhu_top_b4,hold_slack_ns,0.007131
+nhu_top_b4,max_delays_ns,15
+nhu_top_b4,period_ns,1
+nhu_top_b4,power_mw,499.108
+nhu_top_b4,setup_slack_ns,0.091013
+nhu_top_b4,synth_cells,6219
+nhu_top_b4,timed_endpoints,15647
+nhu_top_b4,wire_length_um,171644
 nhu_top_rev_b,bench_latency_cycles,8
 nhu_top_rev_b,bench_lookups_per_cycle,8
 nhu_top_rev_b,bench_window_end_ns,10893

@@ -22,21 +22,28 @@ Figure                                          Partition (``nhu_replica_b4``)  
 Cells at the first synthesis (registers)        10,346 (2,852)                     6,051 (2,105)
 Plan                                            about 22,000                       about 15,000
 Outline                                         122.472 by 163.08 um               604 by 205.28 um
-Routed utilization                              54.22%                             not judged
+Routed utilization                              54.22%                             68.3% of the core
 Sign-off, func                                  +81.2 / +5.1                       +91.0 / +7.1
 Sign-off, shift                                 +7495.3 / +5.5                     +756.4 / +7.1
-Flat timing, func and shift                     top with partitions               +36.0 / +5.7 and +751.7 / +5.7
 Port skew, SS                                   29.6 (limit 50)                    16.3
-Clock insertion / skew, core_clk, flat          441.0 / 53.6 at SS, 313.0 / 37.5 at FF
-Top registers and taps against partitions       registers -3.2 at SS and -2.9 at FF, taps within 6.0
 Power, workload at the period                   119.2 mW (macros 115.8 mW)         499.1 mW for the block
 Drop at peak, sign-off                          0.356% per rail (limit 0.5)        VDD 1.88%, VSS 2.09% (limit 1.9)
-Drop at 1.25 times peak, whole block            2.80% VDD, 3.06% VSS (limit 3%)
 Hold cells                                      480                                324
-SLVT share                                      3.84%                              1.32% (block 3.41%)
-Lane inputs: cells beside the port buffer                                          0 of 208
+SLVT share                                      3.84%                              1.32%
 Sign-off verdict                                SIGNOFF PASS                       SIGNOFF FAIL on ir
 ==============================================  =================================  =================================
+
+==============================================  ======================================================
+Block figure                                    Run ``b4_pass2``
+==============================================  ======================================================
+Flat timing, func                               +36.0 / +5.7
+Flat timing, shift                              +751.7 / +5.7
+Clock insertion / skew, core_clk, flat          441.0 / 53.6 at SS, 313.0 / 37.5 at FF
+Top registers against partitions' mean          -3.2 at SS, -2.9 at FF; taps within 6.0
+Drop at 1.25 times peak, whole block            2.80% VDD, 3.06% VSS (limit 3%)
+SLVT share, top and four partitions             3.41%
+Lane inputs: cells beside the port buffer       0 of 208
+==============================================  ======================================================
 
 The sign-off verdict lines::
 
@@ -102,7 +109,13 @@ busiest staging buffer in 1.5%. Lane 0 of each partition takes banks 0 and 2
 in turn and lane 1 banks 1 and 3, so the workload has no conflict (8.000
 lookups per cycle, latency 8). The window spans two flips. While a slot is
 live its macros are read in exactly half of the cycles, which is the rate of
-one half on which the limits' 2 mW rest.
+one half on which the limits' 2 mW rest. The busiest lines of the listing
+(``build/b4/access/macro_access.txt``)::
+
+    macro instance enabled written cycles rate
+    fakeram7_128x64 nhu_tb.dut.u_replica1.u_adj_bank0_slot1.u_macro 1740 11 6499 0.2677
+    fakeram7_128x64 nhu_tb.dut.u_replica3.u_adj_bank0_slot1.u_macro 1740 11 6499 0.2677
+    fakeram_256x128 nhu_tb.dut.u_staging0.u_macro 96 24 6499 0.0148
 
 Sign-off's mutant check leaves one survivor in the partition and none at
 the top. In the partition, 105 (``'upd_bank == adj_bank[l]'`` stuck at 0 in

@@ -28,8 +28,8 @@ export NHU_SPARES_TABLE = $(NHU_ROOT)/flow/nhu_replica/spares_b4.tsv
 export HOLD_AFTER_GLOBAL_ROUTE = 1
 export SCAN_IN_BUFFERS_TCL = $(NHU_ROOT)/flow/nhu_replica/scan_in_buffers.tcl
 
-# an SRAM's clock buffer is charged for the delay that it adds to its net's sinks
-export MACRO_CLOCK_LOAD_WEIGHT = 4
-
 # a driver over its slew limit on the routed database gets a buffer behind it
 export ROUTE_ECO_SLEW_MEND = BUFx2_ASAP7_75t_L
+
+# each SRAM is clocked through its wrapper's clock gate
+export MACRO_CLOCK_GATES = 1

@@ -57,25 +57,6 @@ dict for {name driver} $tree {
 
 # The model picks twelve nets for each SRAM, and the one that the timer puts
 # nearest the mean is kept.
-#
-# With MACRO_CLOCK_LOAD_WEIGHT the cost also counts how much the buffer's load
-# delays the net's own sinks, times that weight. Without it, six of the
-# derivative's 24 SRAM buffers hung on one branch of the tree, whose slew
-# reached 102 ps at SS and whose registers were clocked 75 ps after the rest.
-set load_weight 0.0
-if {[info exists ::env(MACRO_CLOCK_LOAD_WEIGHT)]} {
-  set load_weight $::env(MACRO_CLOCK_LOAD_WEIGHT)
-}
-
-proc net_load_pin {net skip} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $skip || ![$iterm isInputSignal]} continue
-    set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]
-    return [get_pins $name/[[$iterm getMTerm] getName]]
-  }
-  return ""
-}
-
 foreach pin $::macro_clock_pins {
   set macro [$pin getInst]
   lassign [$pin getAvgXY] found x y
@@ -100,20 +81,10 @@ foreach pin $::macro_clock_pins {
   set best ""
   foreach entry [lrange [lsort -real -index 0 $ranked] 0 11] {
     lassign $entry model name distance
-    set before ""
-    if {$load_weight > 0} {
-      set reference [net_load_pin [$block findNet $name] $buffer]
-      if {$reference ne ""} {
-        set before [clock_arrival $reference]
-      }
-    }
     [$buffer findITerm A] connect [$block findNet $name]
     estimate_parasitics -placement
     set arrival [clock_arrival [get_pins [$macro getName]/clk]]
     set cost [expr {abs($arrival - $target) + $wire_delay * $distance}]
-    if {$before ne ""} {
-      set cost [expr {$cost + $load_weight * max(0.0, [clock_arrival $reference] - $before)}]
-    }
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $name $arrival $distance]
     }

@@ -492,12 +492,56 @@ D1, D2 and D9 were settled at the trial placement. Runs ``b4_trial1`` to
 added, and ``b4_trial3`` put the encapsulation halves at the north of each
 column (specification, section Four-bank derivative).
 
-The first full pass (run ``b4_pass2``) ran the rest. Random traffic gives the
-derivative 16.2% over revision B1 with a spread over seeds of 0.023 lookups
-per cycle at most (D3). Swapped halves and a lost ``u_high`` write enable
-each fail all 13 testbench runs (D5), and the batches run fails with the
-model's staging depth at 128 (D6). The busiest 128x64 is enabled in 26.8% of
-the workload's window and in half of the cycles while its slot is live (D8).
-The drop still misses its target, for a cause outside D8: sign-off adds each
-macro view's clock energy, 2.69 mW a macro, to the limits' 2 mW (record
-*Four-bank derivative: first full pass and RTL freeze*).
+The full passes (runs ``b4_pass2`` and ``b4_pass3``) ran the rest. Random
+traffic gives the derivative 16.2% over revision B1 with a spread over seeds
+of 0.023 lookups per cycle at most (D3). Swapped halves and a lost ``u_high``
+write enable each fail all 13 testbench runs (D5), and the batches run fails
+with the model's staging depth at 128 (D6). The busiest 128x64 is enabled in
+26.8% of the workload's window and in half of the cycles while its slot is
+live (D8). The drop still missed its target in the second pass, for a cause
+outside D8: sign-off adds each macro view's clock energy, 2.69 mW a macro at
+every clock edge, to the limits' 2 mW. The clock gates below cure it, and run
+``b4_pass3`` keeps 1.51% per rail at 1.25 times peak (record *Four-bank
+derivative: first full pass and RTL freeze*).
+
+Gated SRAM clocks
+-----------------
+
+The second pass showed the macros' clock energy as the cause of the drop
+miss, and the derivative's wrappers gained a clock gate each before the
+freeze (specification, section Four-bank derivative, Banks and memories).
+That change to the plan's clock structure was reviewed in the same way,
+against the requirements and the plan with the two wrappers, and its
+findings were answered as follows.
+
+=====  ========================================  ========  ========================================  ==========================================
+Row    Failing case                              Severity  Fix                                       Covered by
+=====  ========================================  ========  ========================================  ==========================================
+G1     The kit's ICGx1 cannot drive macro clock  serious   The gate's clock pin is a register sink,  Sign-off's electrical and clock checks of
+       pins: 153 ps and 314 ps of slew into one            and the tree builder buffers each gated   run ``b4_pass3``; the macros' clock
+       macro at SS, and a pair's 50 fF is over             net, so each gate drives one buffer of    arrival in the run record
+       its 46 fF limit.                                    0.7 to 2.4 fF
+G2     The gate delay unbalances the macros      moderate  The tree builder balances the gated       Macro clock arrival against the register
+       from the registers, as skew and as more             macros with the registers. At SS they     mean at SS and FF; hold cells by class
+       hold cells at the macro inputs.                     stand 189.6 to 203.2 ps against a mean
+                                                           of 193.5 ps
+G3     A gate enable tied to 1 and a ``ce_in``   moderate  The testbench fails on a derivative       The workload run with the gate enable tied
+       tied to 1 behind the gate pass every                macro clocked in a cycle without an       to 1 fails (seen once); ``ce_in`` tied to
+       run, so an ungated macro reaches power              access. ``ce_in`` tied to 1 behind a      1 is listed, not tested
+       unseen.                                             working gate is equivalent in function
+G4     An unclocked macro holds its word, so a   minor     None in the RTL. The specification        Open: the late-capture case is killed only
+       readback taken a cycle late is caught               states that read data is used only in     by readbacks under traffic
+       only under traffic, not by quiet                    the cycle after its access
+       readbacks.
+G5     The plan says the macros join the         minor     The specification states the clock gate,  This section and the specification
+       register tree, that every gate opens in             its missing reset term and the measured
+       reset, and charges one fixed power a                power
+       macro.
+=====  ========================================  ========  ========================================  ==========================================
+
+Points found sound: every consumer takes read data in the cycle after the
+access, so held data changes nothing at the ports; the enable comes from
+registers and meets the gate's setup as it met the macro's; the gates are
+closed in reset; every macro is clocked in shift as before; port skew is
+unaffected; the gate is a cell in both netlists of the equivalence check;
+and every test of the testbench passes on the gated sources.

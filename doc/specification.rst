@@ -969,6 +969,7 @@ Table macros, partition      Four ``fakeram_256x64`` and four   24 ``fakeram7_12
                              ``fakeram_256x128``
 SRAMs in the block           34                                 98
 Slot selected                At the lanes                       Beside each bank's column
+SRAM clock                   From the register tree             Through a clock gate in each wrapper
 A readback gives way to      Lookups at its macro               Lookups at its bank, in either slot
 ``REVISION``                 0x0001                             0x0100
 Latency without conflict     8 cycles                           8 cycles
@@ -1004,6 +1005,22 @@ Encapsulation   ``nhu_sram_128x128``   ``u_low`` (code bits 63:0) and          1
 The wrappers stand as ``u_adj_bank<b>_slot<s>`` and ``u_enc_bank<b>_slot<s>``
 for banks 0 to 3 and slots 0 and 1. With the top's two ``fakeram_256x128``
 staging buffers the block holds 98 SRAMs.
+
+Each wrapper clocks its macros through a clock gate of its own
+(``u_clock_gate``, the project's ``nhu_clock_gate``), enabled by the
+wrapper's enable and with its test enable on ``scan_en``, so a macro is
+clocked only in the cycles that access it and in every shift cycle. Read data
+is used only in the cycle after its access, by the lane's data stages, the
+readback capture and the column's slot multiplexer, so a macro that holds
+its last word while it is not clocked changes nothing at the ports. The gates
+have no reset term, unlike the register gates, because the macros hold no
+state that reset clears, and every term of each enable is itself reset. The
+macros' views charge 1.345 pJ of clock energy at every edge, whether the
+macro is enabled or not. Clocked every cycle, the 24 macros took 64.6 mW of
+the partition's 119.2 mW in run ``b4_pass2`` and the block missed its drop
+target (section Power). The gate's clock pin is a sink of the register tree,
+and the tree builder buffers each gated net, so the kit's smallest gate
+drives one buffer and not the macro pins.
 
 The kit has no macro of 128 words by 128 bits. A ``fakeram_256x128`` used at
 half its depth would leave half of every macro unused. A ``fakeram7_64x256``
@@ -1087,10 +1104,11 @@ Run            Outline (um)        Encapsulation   Adjacency read   Encapsulatio
 ``b4_trial3``  124.416 by 163.08   North           +191.4 ps        +224.2 ps
 ``b4_pass1``   122.472 by 163.08   North           +275.6 ps        +211.8 ps
 ``b4_pass2``   122.472 by 163.08   North           +177.5 ps        +240.3 ps
+``b4_pass3``   122.472 by 163.08   North           +270.8 ps        +254.7 ps
 =============  ==================  ==============  ===============  ==================
 
 Run ``b4_trial3`` has the arrangement that was kept (Floorplan, below). Both
-of its paths keep far more than +30 ps, so no stage was added, and the two
+of its paths keep far more than +30 ps, so no stage was added, and the
 passes on the frozen outline confirm it. These slacks run through the
 typical-only SRAM views and are estimates.
 
@@ -1180,8 +1198,8 @@ Outline. The first full pass, on 124.416 by 163.08 um, routed at 53.29% (run
 ``b4_pass0``). The outline was then fixed at revision B's width of 122.472 um
 and a height of 163.08 um, on which the used area of run ``b4_pass0`` comes to
 about 54.1%, or 54% as the floorplan check rounds it. On that outline the
-partition routed at 54.14% in run ``b4_pass1`` and 54.22% in run
-``b4_pass2``. Revision B's width keeps
+partition routed at 54.14% in run ``b4_pass1``, 54.22% in run ``b4_pass2``
+and 54.15% in run ``b4_pass3``. Revision B's width keeps
 the column pin edges at 16.72, 42.356, 80.116 and 105.752 um and the M5 straps
 at revision B's offset, which keeps every strap pair at least 0.1 um from
 those edges. The width is four columns of 16.72 um, two bank channels of
@@ -1198,15 +1216,15 @@ um. The die is revision B's 604 um wide and 36.72 + 163.08 + 5.48 = 205.28 um
 tall, which is revision B's 201.5 um and the partition's extra 3.78 um.
 
 The derivative's RTL froze at ``derivative/b4/rtl.patch`` as committed in
-f47e071, and its outline with it (record *Four-bank derivative: first full
-pass and RTL freeze*). Utilization is that of run ``b4_pass2``, counted as
+f0f6fbf, with the clock gates in the SRAM wrappers, and its outline with it (record *Four-bank derivative: first full
+pass and RTL freeze*). Utilization is that of run ``b4_pass3``, counted as
 revision B counts it (cells, taps, spares and macros in the core), and the
 top's counts the partitions as macros.
 
 ==================  ==========  ===========  ==========  ===========  ==============  ====================================
 Level               Width (um)  Height (um)  Area (um2)  Utilization  Height / width  Channels (um)
 ==================  ==========  ===========  ==========  ===========  ==============  ====================================
-``nhu_replica_b4``  122.472     163.08       19,972.7    54.22%       1.332           Bank channels 25.636, corridor 4.32
+``nhu_replica_b4``  122.472     163.08       19,972.7    54.15%       1.332           Bank channels 25.636, corridor 4.32
 ``nhu_top_b4``      604         205.28       123,989.1   68.3%        0.340           11.88 between partitions
 ==================  ==========  ===========  ==========  ===========  ==============  ====================================
 
@@ -1259,7 +1277,9 @@ as it did for release 1.0, whose partition came to 9,184 cells. The
 derivative's first synthesis gave 10,346 cells in the partition, 2,852 of
 them registers, which is 12.7% more than release 1.0's partition and eight
 registers more (the column slot registers), and 6,051 cells in the top, 2,105
-of them registers (run ``b4_pass2``). The planned sizes are therefore about
+of them registers (run ``b4_pass2``). With the clock gates of the frozen RTL
+they come to 10,224 and 6,221 cells (run ``b4_pass3``). The planned sizes are
+therefore about
 10,500 cells for the partition and 6,000 for the top, or 47,435 for the
 block at synthesis, and the locked limits of 44,000 and 30,000 cells stand
 well above them.
@@ -1281,9 +1301,9 @@ Routing. A 128x64 has 138 signal pins at a pitch of 0.144 um on M4 along one
 about 2,700 M4 tracks along it. The partition has 3,312 macro signal pins
 against revision B's 1,624. The read words going north stay at revision B's
 768 wires. The grid keeps revision B's M5 strap pitch, because the vertical
-layers are lightly used. In the global route of run ``b4_pass2`` M3 carries
-37.7% and M5 24.7% of their capacity, and no vertical edge is more than one
-track over. Of the 88 overflowing edges, 72 are horizontal ones on M6, and the
+layers are lightly used. In the global route of run ``b4_pass3`` M3 carries
+36.3% and M5 22.7% of their capacity, and no vertical edge is more than one
+track over. Of the 26 overflowing edges, 24 are horizontal ones on M6, and the
 detailed router cleared all of them.
 
 Power and drop. Each partition carries 48 mW of macros against revision B's 44
@@ -1299,12 +1319,15 @@ partition and 499.1 mW for the block. Sign-off adds each macro's own view to
 the power that the limits charge, and the view charges 1.345 pJ at each clock
 edge whether the macro is enabled or not, which is 2.69 mW a macro at 1 GHz.
 In revision B that was 21.5 mW of the 26 mW taken above as logic. With 24
-macros it is 64.6 mW, so a partition carries 48 mW from the limits, 67.8 mW
+macros it is 64.6 mW, so a partition carried 48 mW from the limits, 67.8 mW
 from the macro views (clock, pins and leakage) and 3.4 mW in its own cells.
-The drop at 1.25 times peak then comes to 2.80% on VDD and 3.06% on VSS for
-the whole block, and sign-off's top check reads 2.09% on VSS against its 1.9%
-at peak, so the drop misses its target in the first pass. It is an open item
-of the derivative's closure (record *Four-bank derivative: first full pass and
+The drop at 1.25 times peak came to 2.80% on VDD and 3.06% on VSS for the
+whole block, and sign-off's top check read 2.09% on VSS against its 1.9% at
+peak. With a clock gate in each wrapper (section Banks and memories) a macro
+is charged its clock energy only in the cycles that access it. Run
+``b4_pass3`` then gives 58.8 mW for each partition, 56.0 mW of it in the
+macros, 257 mW for the block, 0.173% of drop per rail in the partition at
+peak and 1.03% at the top (record *Four-bank derivative: first full pass and
 RTL freeze*).
 
 Run time. The derivative adds a partition and a top to ``make signoff``, about

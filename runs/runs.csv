@@ -91,5 +91,7 @@ b4_pass1,nhu_replica_b4,sign-off,60.8,0,4.9,77,0,19973,"first full pass on 122.4
 b4_pass1,nhu_top_b4,sign-off,97.9,0,7.0,,0,123988,"first full pass of the top, 604 by 205.28 um on b4_pass1's partition: SIGNOFF FAIL on design (the design file named a constraints file that does not exist), electrical (stamp_epoch of each partition 0.386 to 0.396 ns against 0.32 at SS: the partition's view lumps the 145 um wire behind it), levels (the partition's earlier run) and record; slack, clocks, crossings, drc, lvs, ir, gatesim, bench pass; flat func +61.9 / +6.4 ps, shift +757.6 / +6.4 ps; whole drop 1.60% VDD, 1.38% VSS at 1.25 times peak; hold classes over 15 ps beyond the margin: partition trunk 217 cells (24.5 ps median), partition SRAM pins 162 (35.7), top SRAM pins 223 (28.4), top retire inputs 19 (21.6)"
 b4_pass2a,nhu_replica_b4,sign-off,66.0,0,4.9,,0,19973,"second pass: SDC max transition of 150 ps on the outputs, a BUFx4f at each scan input pin, hold left to the global route and the routed database; SIGNOFF FAIL on clocks only: port skew 56.3 ps at SS against 50, capture_adj[0] clocked at 247 ps against a mean of 191, because six SRAM clock buffers hung on one branch (clknet_2_3_0, 52 fF, 102 ps slew); dropped"
 b4_pass2b,nhu_replica_b4,sign-off,81.2,0,5.1,,0,19973,"SRAM clock buffers charged for the delay that they add to their net's sinks (weight 4): port skew 29.6 ps; SIGNOFF FAIL on electrical only: hold5396 (HB1xp67 on two SRAM address pins, 14.4 fF) at 329 ps slew against 320; dropped"
-b4_pass2,nhu_replica_b4,sign-off,81.2,0,5.1,88,0,19973,"a BUFx2 behind each driver over its slew limit on the routed database: SIGNOFF PASS (27 checks, --record), setup +81.2 ps, hold +5.10 ps, port skew 29.6 ps, drop 0.356% per rail at peak, 119.2 mW of which 115.8 mW in the 24 macros; global route 88 overflowing edges (72 on M6) before repair, routed clean; 54.22% routed; read paths +177.5 / +240.3 ps placed; 480 hold cells; RTL freeze"
+b4_pass2,nhu_replica_b4,sign-off,81.2,0,5.1,88,0,19973,"a BUFx2 behind each driver over its slew limit on the routed database: SIGNOFF PASS (27 checks, --record), setup +81.2 ps, hold +5.10 ps, port skew 29.6 ps, drop 0.356% per rail at peak, 119.2 mW of which 115.8 mW in the 24 macros; global route 88 overflowing edges (72 on M6) before repair, routed clean; 54.22% routed; read paths +177.5 / +240.3 ps placed; 480 hold cells; the top then missed its drop"
 b4_pass2,nhu_top_b4,sign-off,91.0,0,7.1,,0,123988,"top on b4_pass2's partition: SIGNOFF FAIL on ir only, VSS 2.09% against 1.9% at peak (VDD 1.88%), block power 499.1 mW; flat func +36.0 / +5.7 ps, shift +751.7 / +5.7 ps; whole drop at 1.25 times peak 2.80% VDD, 3.06% VSS (fail); core_clk insertion / skew 441.0 / 53.6 ps at SS, 313.0 / 37.5 ps at FF; top registers -3.2 / -2.9 ps, taps within 6.0 ps; hold classes over 15 ps beyond the margin: partition SRAM pins 203 cells (26.0 ps median), partition scan hops 12 (21.4), top SRAM pins 269 (35.5), top retire inputs 18 (22.5), top other 27 (46.8); lane inputs, scan shift, four-state, vt-share, spare checks PASS"
+b4_pass3,nhu_replica_b4,sign-off,87.3,0,5.1,26,0,19973,"RTL freeze (f0f6fbf): a clock gate in each SRAM wrapper, the tree builder buffering each gated net, SRAM clock pins -3.9 to +9.7 ps from the register mean at SS; SIGNOFF PASS (27 checks, --record), shift +7531.0 / +5.2 ps, port skew 12.4 ps, 58.8 mW (macros 56.0 mW), drop 0.173% per rail at peak; read paths +270.8 / +254.7 ps placed; global route 26 overflowing edges (24 on M6), routed clean; 54.15% routed; 526 hold cells"
+b4_pass3,nhu_top_b4,sign-off,91.9,0,6.8,,0,123988,"top on b4_pass3's partition: SIGNOFF PASS (29 checks, --record), shift +734.0 / +6.8 ps, block 257.3 mW, drop 1.03% per rail at peak; flat func +66.0 / +6.4 ps, shift +732.4 / +6.4 ps; core_clk 432.8 / 45.0 ps at SS, 311.0 / 35.6 ps at FF; top registers -0.5 / -0.6 ps, taps within 4.0 ps; whole drop 1.51% per rail at 1.25 times peak; hold classes over 15 ps beyond the margin: partition SRAM pins 163 cells (27.2 ps median), top SRAM pins 221 (38.0); b4-checks PASS"

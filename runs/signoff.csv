@@ -35,18 +35,18 @@ nhu_replica_b4,bench_latency_cycles,8
 nhu_replica_b4,bench_lookups_per_cycle,8
 nhu_replica_b4,bench_window_end_ns,20899
 nhu_replica_b4,bench_window_start_ns,14400
-nhu_replica_b4,cell_area_um2,2091.22
+nhu_replica_b4,cell_area_um2,2076.54
 nhu_replica_b4,core_area_um2,19972.7
 nhu_replica_b4,die_area_um2,19972.7
 nhu_replica_b4,excepted_endpoints,0
 nhu_replica_b4,exceptions,2
-nhu_replica_b4,hold_slack_ns,0.005102
+nhu_replica_b4,hold_slack_ns,0.005139
 nhu_replica_b4,period_ns,1
-nhu_replica_b4,power_mw,119.236
-nhu_replica_b4,setup_slack_ns,0.081229
-nhu_replica_b4,synth_cells,10322
-nhu_replica_b4,timed_endpoints,15760
-nhu_replica_b4,wire_length_um,252414
+nhu_replica_b4,power_mw,58.7883
+nhu_replica_b4,setup_slack_ns,0.087309
+nhu_replica_b4,synth_cells,10200
+nhu_replica_b4,timed_endpoints,15792
+nhu_replica_b4,wire_length_um,239337
 nhu_replica_rev_b,bench_latency_cycles,8
 nhu_replica_rev_b,bench_lookups_per_cycle,8
 nhu_replica_rev_b,bench_window_end_ns,10893
@@ -118,19 +118,19 @@ nhu_top_b4,bench_latency_cycles,8
 nhu_top_b4,bench_lookups_per_cycle,8
 nhu_top_b4,bench_window_end_ns,20899
 nhu_top_b4,bench_window_start_ns,14400
-nhu_top_b4,cell_area_um2,1507.67
+nhu_top_b4,cell_area_um2,1506.26
 nhu_top_b4,core_area_um2,123524
 nhu_top_b4,die_area_um2,123989
 nhu_top_b4,excepted_endpoints,5342
 nhu_top_b4,exceptions,21
-nhu_top_b4,hold_slack_ns,0.007131
+nhu_top_b4,hold_slack_ns,0.006848
 nhu_top_b4,max_delays_ns,15
 nhu_top_b4,period_ns,1
-nhu_top_b4,power_mw,499.108
-nhu_top_b4,setup_slack_ns,0.091013
-nhu_top_b4,synth_cells,6219
+nhu_top_b4,power_mw,257.305
+nhu_top_b4,setup_slack_ns,0.091943
+nhu_top_b4,synth_cells,6215
 nhu_top_b4,timed_endpoints,15647
-nhu_top_b4,wire_length_um,171644
+nhu_top_b4,wire_length_um,173437
 nhu_top_rev_b,bench_latency_cycles,8
 nhu_top_rev_b,bench_lookups_per_cycle,8
 nhu_top_rev_b,bench_window_end_ns,10893

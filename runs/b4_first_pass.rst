@@ -239,9 +239,14 @@ Top, SRAM pins (staging buffers)     221    38.0          108 cells, 16.8
 
 The update trunk, the scan hops (17.5 and 18.6), the top's retire inputs
 (16.1) and the other top cells (19.1) are inside the goal now. The SRAM pins
-are not: the macros need 50 ps of hold at every corner, and the global
-route's repair pads each pin for the worst of its paths at a parasitic
-estimate, which the routed paths beat. That stays open for closure.
+are not. In the partition all 163 sit on write data pins (``wd_in``), each
+behind ``u_upd_word_stage``, whose every bit fans out to eight or sixteen
+macros: 93 from the global route's repair (HB1xp67 and HB2xp67) and 70 mends
+on the routed database (HB1xp67), at a median of 28.6 ps. Each pin needs a
+few ps, and the smallest delay cell gives far more into a macro pin's 5 fF,
+where the mend's table counts 11 ps. A delay ahead of the fan-out, or a
+smaller buffer for small needs, is the candidate for closure, which also has
+the staging buffers' pins at the top to answer.
 
 Drop
 ----

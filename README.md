@@ -25,7 +25,7 @@ off, and the [release history](runs/release_history.rst) describes releases
 1.0 to 1.5. A four-bank derivative of revision B1 (`nhu_replica_b4`,
 `nhu_top_b4`) is being prepared for release 1.6. Its RTL and outline are
 frozen after its first full passes, in which both levels gave SIGNOFF PASS
-(record [Four-bank derivative: first full pass and RTL freeze](runs/b4_first_pass.rst)),
+(run `b4_pass3`, commit f0f6fbf; record [Four-bank derivative: first full pass and RTL freeze](runs/b4_first_pass.rst)),
 and its closure is open.
 
 ## Targets and results
@@ -59,7 +59,7 @@ are estimates.
 ## Open items
 
 - In the four-bank derivative, the SRAM pin hold classes keep more than 15 ps beyond the 5 ps margin: 163 cells at a median 27.2 ps in the partition and 221 at 38.0 ps at the top; the update trunk, scan hops and retire inputs are inside it now (`b4_pass3`, f0f6fbf). The partition's sign-off hold is +5.1 ps.
-- Sign-off's mutant check keeps survivor 105 in the derivative's partition, an always-false term of the adjacency request that the write guard proof covers. An unclocked derivative SRAM holds its last word, so a readback captured a cycle late is caught only under traffic (record *Four-bank derivative: first full pass and RTL freeze*).
+- Sign-off's mutant check keeps survivor 105 in the derivative's partition, an always-false term of the adjacency request that the write guard proof covers. An unclocked derivative SRAM holds its last word, so a readback captured a cycle late is caught only under traffic (`b4_pass3`, f0f6fbf; record *Four-bank derivative: first full pass and RTL freeze*).
 - The derivative has no hand-off set or release run yet.
 - Three hold cell classes of revision B's levels keep more than 15 ps beyond the 5 ps margin at sign-off: the partition's update trunk (260 cells, median 20.9 ps beyond), the partition's SRAM pins (16 cells, 36.2 ps) and the top's SRAM pins (108 cells, 16.8 ps) (`release_1.4`, b7da297). The trim of run `rev_b_trim` failed.
 - The top's spare share is 6.33%, above the 3% to 5% first expected, because the 30 um reach needs 51 groups (`release_1.4`, b7da297).

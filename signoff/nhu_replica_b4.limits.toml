@@ -31,3 +31,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.03]
+
+# the outline frozen at the four-bank derivative's RTL freeze: 122.472 by 163.08 um
+[[goal]]
+figure = "die_area_um2"
+max = 19973

@@ -82,3 +82,8 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# the die frozen at the four-bank derivative's RTL freeze: 604 by 205.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 123990

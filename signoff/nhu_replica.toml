@@ -52,3 +52,10 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# Power is timed over the full-offer window that the workload run marks
+# with its figures: all eight lanes offering while two batches broadcast,
+# the peak of the requirements (specification, section Power).
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -68,3 +68,10 @@ scheme = "qualified"
 from = ["u_ring_interface.u_core_side.held_response_error", "u_ring_interface.u_core_side.held_response_data"]
 to = ["u_ring_interface.u_node.buffer_error", "u_ring_interface.u_node.buffer_data"]
 reason = "an answer is held in the core side while response_done is high and taken by the ring node behind a clock gate enabled from the synchronised response_done"
+
+# Power is timed over the full-offer window that the workload run marks
+# with its figures: all eight lanes offering while two batches broadcast,
+# the peak of the requirements (specification, section Power).
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

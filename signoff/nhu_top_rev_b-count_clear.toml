@@ -98,3 +98,10 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 85
+
+# Power is timed over the full-offer window that the workload run marks
+# with its figures: all eight lanes offering while two batches broadcast,
+# the peak of the requirements (specification, section Power).
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -182,6 +182,101 @@ if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
 }
 global_route -start_incremental
 
+# With ROUTE_ECO_HOLD_TRIM, each delay cell of the hold repair before
+# routing is sized again from the routed need at FF: it is taken out where
+# every hold path through it keeps ROUTE_ECO_HOLD_TRIM without its delay,
+# else made the smallest delay cell that keeps that much. The repair judged
+# its cells on estimated wires, and one cell at an SRAM pin that drives the
+# routed wire to the pin gives several times what the pin needs. The cells
+# with the most to spare go first, because taking one out moves its
+# neighbours. Mended endpoints below follow if the reroute costs more.
+if {[info exists ::env(ROUTE_ECO_HOLD_TRIM)] && $::env(ROUTE_ECO_HOLD_TRIM) ne ""} {
+  set trim_keep $::env(ROUTE_ECO_HOLD_TRIM)
+  set smaller_cell [dict create HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67]
+
+  proc hold_through {name} {
+    set paths [find_timing_paths -path_delay min -scene fast -through [get_pins $name/Y] -group_path_count 1]
+    if {![llength $paths]} {
+      return ""
+    }
+    set path [lindex $paths 0]
+    set input ""
+    set output ""
+    foreach point [get_property $path points] {
+      set pin_name [get_full_name [get_property $point pin]]
+      if {$pin_name eq "$name/A"} {
+        set input [get_property $point arrival]
+      } elseif {$pin_name eq "$name/Y"} {
+        set output [get_property $point arrival]
+      }
+    }
+    if {$input eq "" || $output eq ""} {
+      error "route eco: the hold path through $name/Y does not pass $name/A"
+    }
+    list [get_property $path slack] [expr {$output - $input}]
+  }
+
+  set ranked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^hold\d+$} $name]} continue
+    if {![regexp {^(HB\dxp67|BUFx\w+)_ASAP7_75t_\w+$} [[$inst getMaster] getName]]} continue
+    set through [hold_through $name]
+    if {$through eq ""} continue
+    lappend ranked [list $name [lindex $through 0]]
+  }
+
+  set trimmed_out 0
+  set trimmed_smaller 0
+  set trim_nets [dict create]
+  foreach entry [lsort -real -decreasing -index 1 $ranked] {
+    set name [lindex $entry 0]
+    set inst [$block findInst $name]
+    set through [hold_through $name]
+    if {$through eq ""} continue
+    lassign $through slack delay
+    if {$slack < $trim_keep} continue
+
+    if {$slack - $delay >= $trim_keep} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set trim_nets [$net getName] 1
+        }
+      }
+      remove_buffers [get_cells $name]
+      incr trimmed_out
+      continue
+    }
+
+    regexp {^(\w+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt
+    set kept [$inst getMaster]
+    while {[dict exists $smaller_cell $size]} {
+      set size [dict get $smaller_cell $size]
+      $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+      set through [hold_through $name]
+      if {$through eq "" || [lindex $through 0] < $trim_keep} break
+      set kept [$inst getMaster]
+    }
+    if {[$inst getMaster] ne $kept} {
+      $inst swapMaster $kept
+    }
+    if {[[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+      incr trimmed_smaller
+    }
+  }
+
+  # a net that lost a cell keeps one of its two names and is routed again
+  dict for {net_name unused} $trim_nets {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route eco: $trimmed_out hold cells taken out and $trimmed_smaller made smaller where hold keeps $trim_keep ps at FF"
+  eco_figures trimmed
+}
+
 # With ROUTE_ECO_SLEW_MEND naming a buffer, each driver over its slew limit
 # gets that buffer behind it, which takes the wire and the loads. The global
 # route's hold repair can leave a weak delay cell on two SRAM pins, and the

@@ -31,5 +31,16 @@ export SCAN_IN_BUFFERS_TCL = $(NHU_ROOT)/flow/nhu_replica/scan_in_buffers.tcl
 # a driver over its slew limit on the routed database gets a buffer behind it
 export ROUTE_ECO_SLEW_MEND = BUFx2_ASAP7_75t_L
 
-# each SRAM is clocked through its wrapper's clock gate
+# each SRAM is clocked through its wrapper's clock gate, 25 ps at FF ahead
+# of the mean register arrival (specification, section Four-bank
+# derivative, clock tree)
 export MACRO_CLOCK_GATES = 1
+export MACRO_CLOCK_ADVANCE = 25
+
+# The repair on the routed database aims its hold mends at 6.5 ps, as the
+# top's does, because the first pass's mends aimed at 5.5 ps and sign-off
+# read the partition's worst hold at 5.1 ps. Delay cells of the repair
+# before routing are sized again from the routed need, keeping 1.5 ps over
+# that aim.
+ROUTE_ECO_HOLD_MARGIN = 6.5
+export ROUTE_ECO_HOLD_TRIM = 8

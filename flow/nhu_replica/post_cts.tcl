@@ -103,6 +103,105 @@ foreach pin $::macro_clock_pins {
   utl::info FLW 145 [format "%s at %.1f ps" $name [clock_arrival [get_pins $name]]]
 }
 
+# With MACRO_CLOCK_ADVANCE, the SRAMs behind their wrappers' clock gates
+# are clocked that many ps at FF ahead of the mean register arrival. An
+# SRAM view holds its inputs for 50 ps, more than a register's
+# clock-to-output and wire, so SRAM inputs launched at the mean arrival need
+# a delay cell on nearly every pin. Each column of SRAMs gets a clock buffer
+# of its own on the tree's root net, placed beside the root buffer so that
+# the root carries no long wire, and the column's gates move to it from the
+# leaves. The buffer's size is the one that brings the column's SRAMs
+# nearest the advanced arrival. The gates' own buffers below them stay as
+# the tree builder made them. Moving the gates one level up the tree
+# instead loaded its trunk with their wires, and every register ran 67 ps
+# later at SS.
+if {[info exists ::env(MACRO_CLOCK_ADVANCE)] && $::env(MACRO_CLOCK_ADVANCE) ne ""} {
+  set arrivals {}
+  foreach pin $register_clocks {
+    set arrival [clock_arrival $pin fast]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set fast_target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::env(MACRO_CLOCK_ADVANCE)}]
+
+  # the root net: the tree net with the earliest arrival
+  set root ""
+  dict for {name driver} $tree {
+    set arrival [clock_arrival [get_pins [[lindex $driver 0] getName]/Y] fast]
+    if {$arrival ne "" && ($root eq "" || $arrival < [lindex $root 1])} {
+      set root [list $name $arrival]
+    }
+  }
+  set root_net [$block findNet [lindex $root 0]]
+  set root_driver [lindex [dict get $tree [lindex $root 0]] 0]
+
+  # gates whose clock reaches SRAM pins through buffers alone, by column
+  set columns [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set front [list [[$inst findITerm GCLK] getNet]]
+    set sram ""
+    while {[llength $front] && $sram eq ""} {
+      set next {}
+      foreach net $front {
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+          set load [$iterm getInst]
+          if {[$iterm isOutputSignal]} continue
+          if {[string match fakeram* [[$load getMaster] getName]]} {
+            set sram $load
+          } elseif {[string match BUF* [[$load getMaster] getName]]} {
+            lappend next [[$load findITerm Y] getNet]
+          }
+        }
+      }
+      set front $next
+    }
+    if {$sram eq ""} continue
+    set column [expr {int(round([lindex [$sram getLocation] 0] / double($dbu)))}]
+    dict lappend columns $column [list $inst [$sram getName]/clk]
+  }
+
+  set sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+  set index 0
+  dict for {column gates} $columns {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clkbuf_sram_column_$index]
+    set net [odb::dbNet_create $block clknet_sram_column_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$root_driver getLocation]
+    $buffer setPlacementStatus PLACED
+    foreach gate $gates {
+      set clock_pin [[lindex $gate 0] findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+
+    set best ""
+    foreach size $sizes {
+      $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+      estimate_parasitics -placement
+      set column_arrivals [lmap gate $gates { clock_arrival [get_pins [lindex $gate 1]] fast }]
+      set mean [expr {[tcl::mathop::+ {*}$column_arrivals] / [llength $column_arrivals]}]
+      if {$best eq "" || abs($mean - $fast_target) < [lindex $best 0]} {
+        set best [list [expr {abs($mean - $fast_target)}] $size $mean \
+          [tcl::mathfunc::min {*}$column_arrivals] [tcl::mathfunc::max {*}$column_arrivals]]
+      }
+    }
+    lassign $best cost size mean earliest latest
+    $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+    utl::info FLW 147 [format "SRAM column at x %d um: %d gates on %s, SRAMs at %.1f ps at FF (%.1f to %.1f)" \
+      $column [llength $gates] $size $mean $earliest $latest]
+    incr index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  utl::info FLW 148 [format "SRAM clock target at FF %.1f ps, %s ps ahead of the mean register arrival" \
+    $fast_target $::env(MACRO_CLOCK_ADVANCE)]
+}
+
 # chains ordered again on the finished tree
 if {[info exists ::env(SCAN_ORDER_AFTER_TREE)] && $::env(SCAN_ORDER_AFTER_TREE)} {
   source $::env(FLOW_COMMON)/scan_order.tcl

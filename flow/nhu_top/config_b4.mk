@@ -18,3 +18,7 @@ export NHU_SPARES_TABLE = $(FLOW_TOP)/spares_b4.tsv
 
 # hold waits for the routes
 export HOLD_AFTER_GLOBAL_ROUTE = 1
+
+# delay cells of the repair before routing are sized again from the routed
+# need, keeping 1.5 ps over the routed repair's aim
+export ROUTE_ECO_HOLD_TRIM = 8

@@ -39,8 +39,9 @@ B4_TOP_SPARES = $(NHU_ROOT)/flow/nhu_top/spares_b4.tsv
 B4_COLUMN_MACROS = *u_adj_bank*_slot1.u_macro *u_adj_bank*_slot0.u_macro *u_enc_bank*_slot1.u_high \
   *u_enc_bank*_slot1.u_low *u_enc_bank*_slot0.u_high *u_enc_bank*_slot0.u_low
 
+B4_REPLICA_MEND := $(or $(shell sed -n 's/^ROUTE_ECO_HOLD_MARGIN = //p' $(B4_REPLICA_CONFIG)),$(REV_B_REPLICA_HOLD))
 B4_REPLICA_VARS = NHU_VT="$(REV_B_VT)" REPLICA_ROUTE_ECO=1 REPLICA_EQUIV_GATES="$(REV_B_EQUIV_GATES)" \
-  ROUTE_ECO_HOLD_KEEP=$(REV_B_REPLICA_HOLD) ROUTE_ECO_HOLD_MARGIN=$(REV_B_REPLICA_HOLD) REPLICA_BUILD=$(B4_REPLICA_BUILD) \
+  ROUTE_ECO_HOLD_KEEP=$(REV_B_REPLICA_HOLD) ROUTE_ECO_HOLD_MARGIN=$(B4_REPLICA_MEND) REPLICA_BUILD=$(B4_REPLICA_BUILD) \
   REPLICA_CONFIG=$(B4_REPLICA_CONFIG) REPLICA_DESIGN=$(B4_REPLICA_DESIGN) \
   REPLICA_SDC=$(NHU_ROOT)/constraints/nhu_replica_b4_func.sdc REPLICA_SHIFT_SDC=$(NHU_ROOT)/constraints/nhu_replica_b4_shift.sdc \
   NHU_MACRO_LIBS="$(B4_MACRO_LIBS)" NHU_MACRO_LEFS="$(B4_MACRO_LEFS)" \

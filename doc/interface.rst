@@ -417,6 +417,20 @@ wins over a clear. A ring reset that cuts the REG_WRITE packet short abandons
 it, so no clear follows. A write that the core had already taken is carried
 out and its response is lost, as for any request.
 
+No port can tell a clear on its way when a core reset begins from the
+reset's own clear, in revision B1 and in the four-bank derivative alike. The
+clear keeps no state of its own. It acts only on the count of its epoch, in
+the one count update after its strobe, and the reset zeroes both counts in
+that update or an earlier one. A count of zero can only end a drain wait and
+start the replay, and the drain judgement, the sequencer, the update trunk
+and the partitions' input registers are cleared by the same reset in the same
+cycle as the counts. The write's ring response is formed when the write
+reaches the status unit, a cycle before the clear's update, and is the same
+for a write that clears and for one that is ignored. The ports differ only
+when a replay write has reached the tables before the reset, because table
+contents survive it, and by then the clear has taken effect and is no longer
+on its way.
+
 Early clear. A clear made while a lookup of that epoch is still in flight
 lets a batch write that epoch's slot under the lookup. The lookup's own
 retire then finds the count at zero and sets ``RETIRE_UNDERFLOW``, which

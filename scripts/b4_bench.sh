@@ -111,10 +111,11 @@ random_traffic() {
   return "${PIPESTATUS[0]}"
 }
 
-# Access rate of every macro over the workload's window. The listing must hold
-# all 96 partition macros and both staging buffers, each accessed in the
-# window, with batch writes among them, and no 128x64 may be enabled in more
-# than half the cycles.
+# Access rate of every macro over the window that the workload's FIGURE lines
+# mark, the one that sign-off times power over. The listing must hold all 96
+# partition macros and both staging buffers, each accessed in that window and
+# counted over exactly it, with batch writes among them, and no 128x64 may be
+# enabled in more than half the cycles.
 macro_access() {
   local out="$1" src="$2"
   rm -f "$out/bench/test=workload,seed=1.log"
@@ -125,24 +126,38 @@ macro_access() {
     echo "b4_bench: FAIL, the workload run failed"
     return 1
   fi
+  local start end
+  start=$(grep -m 1 '^FIGURE window_start_ns ' "$log" | cut -d' ' -f3)
+  end=$(grep -m 1 '^FIGURE window_end_ns ' "$log" | cut -d' ' -f3)
+  if [ -z "$start" ] || [ -z "$end" ]; then
+    echo "b4_bench: FAIL, the workload run marked no window"
+    return 1
+  fi
   {
-    echo "macro instance enabled written cycles rate"
+    echo "macro instance enabled written cycles rate start_ns end_ns"
     grep '^ACCESS ' "$log" | cut -d' ' -f2- | sort -k2
   } > "$out/macro_access.txt"
   echo "listing in $out/macro_access.txt"
-  awk 'NR > 1 {
+  awk -v start="$start" -v end="$end" 'NR > 1 {
       count[$1]++
+      enabled += $3
+      if (NR == 2) cycles = $5
+      if ($7 != start || $8 != end) { printf "%s: counted from %s to %s ns, the window is %s to %s ns\n", $2, $7, $8, start, end; bad = 1 }
+      if ($5 != cycles) { printf "%s: %d cycles, %d for the first macro\n", $2, $5, cycles; bad = 1 }
       if ($3 == 0) { printf "%s %s: never accessed in the window\n", $1, $2; bad = 1 }
       if ($1 == "fakeram7_128x64") written += $4
       if (!($1 in top) || $6 > top[$1]) { top[$1] = $6; where[$1] = $2 }
       if ($1 == "fakeram7_128x64" && 2 * $3 > $5) { printf "%s %s: enabled in %d of %d cycles\n", $1, $2, $3, $5; bad = 1 }
     }
     END {
+      printf "window %s to %s ns, %d cycles\n", start, end, cycles
       for (type in top) printf "%-16s %3d macros, highest rate %.4f (%s)\n", type, count[type], top[type], where[type]
+      if (cycles > 0) printf "macro accesses per cycle %.3f (%d in the window)\n", enabled / cycles, enabled
       if (count["fakeram7_128x64"] != 96 || count["fakeram_256x128"] != 2 || NR - 1 != 98) {
         printf "listing incomplete: %d lines, %d fakeram7_128x64, %d fakeram_256x128\n", NR - 1, count["fakeram7_128x64"], count["fakeram_256x128"]
         bad = 1
       }
+      if (cycles == 0) { print "no cycle in the window"; bad = 1 }
       if (written == 0) { print "no batch wrote a partition macro in the window"; bad = 1 }
       if (bad) { print "b4_bench: FAIL"; exit 1 }
       print "b4_bench: PASS"

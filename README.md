@@ -59,12 +59,13 @@ are estimates.
 ## Open items
 
 - In the four-bank derivative, the SRAM pin hold classes keep more than 15 ps beyond the 5 ps margin: 163 cells at a median 27.2 ps in the partition and 221 at 38.0 ps at the top; the update trunk, scan hops and retire inputs are inside it now (`b4_pass3`, f0f6fbf). The partition's sign-off hold is +5.1 ps.
-- Sign-off's mutant check keeps survivor 105 in the derivative's partition, an always-false term of the adjacency request that the write guard proof covers. An unclocked derivative SRAM holds its last word, so a readback captured a cycle late is caught only under traffic (`b4_pass3`, f0f6fbf; record *Four-bank derivative: first full pass and RTL freeze*).
+- Sign-off's mutant check keeps survivor 105 in the derivative's partition, an always-false term of the adjacency request that the write guard proof covers (`b4_pass3`, f0f6fbf; record *Four-bank derivative: first full pass and RTL freeze*).
 - The derivative has no hand-off set or release run yet.
 - Three hold cell classes of revision B's levels keep more than 15 ps beyond the 5 ps margin at sign-off: the partition's update trunk (260 cells, median 20.9 ps beyond), the partition's SRAM pins (16 cells, 36.2 ps) and the top's SRAM pins (108 cells, 16.8 ps) (`release_1.4`, b7da297). The trim of run `rev_b_trim` failed.
 - The top's spare share is 6.33%, above the 3% to 5% first expected, because the 30 um reach needs 51 groups (`release_1.4`, b7da297).
 - The partition's view lumps 16 to 18 fF at `scan_in[0]` and `scan_in[1]`, so a direct user of the partition must drive them as strongly as the top's BUFx6f (integration notes).
-- The testbench's drain check case pauses traffic for a moment, and its core reset case cannot tell a clear on its way from the reset's own clear. The protocol models give a lost retire report no core reset, parity error or underflow to meet, and never write the live epoch's `INFLIGHT` register, and the testbench tests both.
+- The protocol models give a lost retire report no core reset, parity error or underflow to meet, and never write the live epoch's `INFLIGHT` register, and the testbench tests both. The testbench's first drain check case pauses traffic for a moment, and the derivative's case `check_traffic` covers the drain check under full offer. No port can tell a clear on its way from a core reset's own clear (interface specification, section In-flight count clear), so no case tries.
+- An unclocked derivative SRAM holds its last word, so a readback captured a cycle late is caught only under traffic (design review, row G4).
 - Sign-off's mutant check keeps the staging unit's known survivor, whose state the unit proofs show unreachable (record *Mutant survivors and the tests that answer them*).
 - The release 1.1 function, which every later part keeps, cannot undo the harm of a single false retire, which is done before the underflow is seen (interface specification, section Retire underflow block).
 - The hand-off's SDC, Liberty and label bad inputs were not run on revision B1's hand-off set.

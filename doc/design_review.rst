@@ -521,10 +521,12 @@ G1     The kit's ICGx1 cannot drive macro clock  serious   The gate's clock pin 
        pins: 153 ps and 314 ps of slew into one            and the tree builder buffers each gated   run ``b4_pass3``; the macros' clock
        macro at SS, and a pair's 50 fF is over             net, so each gate drives one buffer of    arrival in the run record
        its 46 fF limit.                                    0.7 to 2.4 fF
-G2     The gate delay unbalances the macros      moderate  The tree builder balances the gated       Macro clock arrival against the register
-       from the registers, as skew and as more             macros with the registers. At SS they     mean at SS and FF; hold cells by class
-       hold cells at the macro inputs.                     stand 189.6 to 203.2 ps against a mean
-                                                           of 193.5 ps
+G2     The gate delay unbalances the macros      moderate  The tree builder balanced the gated       Macro clock arrival against the register
+       from the registers, as skew and as more             macros with the registers in run          mean at SS and FF; hold cells by class
+       hold cells at the macro inputs.                     ``b4_pass3`` (189.6 to 203.2 ps against
+                                                           a mean of 193.5 ps at SS). Closure then
+                                                           clocked them 25 ps at FF ahead of the
+                                                           mean on purpose (below)
 G3     A gate enable tied to 1 and a ``ce_in``   moderate  The testbench fails on a derivative       The workload run with the gate enable tied
        tied to 1 behind the gate pass every                macro clocked in a cycle without an       to 1 fails (seen once); ``ce_in`` tied to
        run, so an ungated macro reaches power              access. ``ce_in`` tied to 1 behind a      1 is listed, not tested
@@ -538,6 +540,15 @@ G5     The plan says the macros join the         minor     The specification sta
        reset, and charges one fixed power a                power
        macro.
 =====  ========================================  ========  ========================================  ==========================================
+
+In closure the macros were clocked ahead of the registers on purpose
+(specification, section Four-bank derivative, Clock tree). Balanced with the
+registers, every write-data pin needed a delay cell, because the macro view
+holds its inputs for 50 ps. The advance costs the macros' input setup and
+the read paths' hold what it gives their write-data hold, and both kept more
+than 100 ps at the layouts of the first pass. The gates' test enable, the
+gates themselves and the function are unchanged, so rows G1, G3 and G4 stand
+as they were.
 
 Points found sound: every consumer takes read data in the cycle after the
 access, so held data changes nothing at the ports; the enable comes from

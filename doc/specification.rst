@@ -1235,6 +1235,41 @@ position is mapped piece by piece between the column pin edges, which on
 revision B's width leaves it in place, and along the west and east edges the
 pins move up with the taller columns.
 
+Clock tree
+~~~~~~~~~~
+
+The partition's register tree is built as revision B's, with the wrapper
+clock gates as register sinks. The SRAMs are then clocked ahead of the
+registers on purpose. The macro view holds its inputs for 50 ps after the
+clock, and hold at FF also carries 10 ps of uncertainty and the 5 ps margin,
+while a write-data input driven from ``u_upd_word_stage`` arrives about 55
+ps after that register's clock (clock-to-output and one inverter). With the
+SRAMs balanced to the mean register arrival, as in run ``b4_pass3``, each
+write-data pin needed 10 to 25 ps more, and the repair gave 163 pins a delay
+cell each, whose routed delay kept a median 27.2 ps of slack.
+
+After the tree is built, each column of SRAMs gets a clock buffer of its own
+on the partition's root clock net, placed beside the root buffer, and the
+column's four wrapper gates move to it from their leaf nets. Its size is the
+one of BUFx4f to BUFx16f that brings the column's SRAMs nearest 25 ps at FF
+ahead of the mean register arrival (``MACRO_CLOCK_ADVANCE``). The gates' own
+buffers stay as the tree builder made them. Putting the gates on the tree's
+trunk net instead loaded it with their wires and made every register 67 ps
+later at SS.
+
+=====================================  ===================  ==================
+Figure at FF unless stated             Run ``b4_pass3``     Closure
+=====================================  ===================  ==================
+SRAM clock against the register mean   -3 to +9 ps          -25 ps (target)
+Delay cells at SRAM pins               163                  0
+SRAM input hold, worst                 not taken            +10.0 ps
+SRAM input setup at SS, worst          +152.8 ps            +122.2 ps
+Read path hold, worst                  +195.8 ps            +175.7 ps
+=====================================  ===================  ==================
+
+The closure figures are those of the layout timer on the final partition
+with its own parasitics (record *Four-bank derivative: closure*).
+
 Power
 ~~~~~
 
@@ -1260,7 +1295,9 @@ One partition           44 mW         48 mW
 ======================  ============  ====================
 
 The testbench counts the accesses of every macro in the peak workload and
-lists their rates. If any 128x64 is accessed in more than half of the cycles,
+lists their rates over the full-offer window that the workload run marks with
+its figures ``window_start_ns`` and ``window_end_ns``, the window over which
+sign-off times power. If any 128x64 is accessed in more than half of the cycles,
 2 mW understates that macro and the drop stays open. The macro views give the
 128x64 the access time (218 ps), setup and leakage (128.9 uW) of the 256-word
 macros, and only a typical corner, so macro leakage in the views grows with
@@ -1404,8 +1441,13 @@ scales with current, so at peak power the limit is 3% / 1.25 = 2.4%, which is
 shared as 1.9% (11.97 mV at 0.63 V) for the top and 0.5% (3.15 mV) for a
 partition, because the two drops add. Power is taken at the SS corner.
 
-Peak power is the workload run with all eight lanes conflict-free while a
-batch broadcasts. Sign-off sets one power per macro type, and the live slot's
+Peak power is that of the workload run's full-offer window, in which all
+eight lanes offer conflict-free lookups every cycle while two batches
+broadcast. The testbench prints the window's first and last time as the
+figures ``window_start_ns`` and ``window_end_ns`` (6,499 cycles of the
+workload run), and every sign-off configuration times power over that window
+and not over the whole run, whose power-up, table loads and drain leave the
+lanes idle. Sign-off sets one power per macro type, and the live slot's
 macros are read every cycle in that workload, so every 256x64 macro is taken
 at 4 mW and every 256x128 at 7 mW. A partition then draws 44 mW in macros
 and about 66 mW in all, about 3 W/mm2 over its outline.

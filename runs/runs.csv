@@ -95,3 +95,11 @@ b4_pass2,nhu_replica_b4,sign-off,81.2,0,5.1,88,0,19973,"a BUFx2 behind each driv
 b4_pass2,nhu_top_b4,sign-off,91.0,0,7.1,,0,123988,"top on b4_pass2's partition: SIGNOFF FAIL on ir only, VSS 2.09% against 1.9% at peak (VDD 1.88%), block power 499.1 mW; flat func +36.0 / +5.7 ps, shift +751.7 / +5.7 ps; whole drop at 1.25 times peak 2.80% VDD, 3.06% VSS (fail); core_clk insertion / skew 441.0 / 53.6 ps at SS, 313.0 / 37.5 ps at FF; top registers -3.2 / -2.9 ps, taps within 6.0 ps; hold classes over 15 ps beyond the margin: partition SRAM pins 203 cells (26.0 ps median), partition scan hops 12 (21.4), top SRAM pins 269 (35.5), top retire inputs 18 (22.5), top other 27 (46.8); lane inputs, scan shift, four-state, vt-share, spare checks PASS"
 b4_pass3,nhu_replica_b4,sign-off,87.3,0,5.1,26,0,19973,"RTL freeze (f0f6fbf): a clock gate in each SRAM wrapper, the tree builder buffering each gated net, SRAM clock pins -3.9 to +9.7 ps from the register mean at SS; SIGNOFF PASS (27 checks, --record), shift +7531.0 / +5.2 ps, port skew 12.4 ps, 58.8 mW (macros 56.0 mW), drop 0.173% per rail at peak; read paths +270.8 / +254.7 ps placed; global route 26 overflowing edges (24 on M6), routed clean; 54.15% routed; 526 hold cells"
 b4_pass3,nhu_top_b4,sign-off,91.9,0,6.8,,0,123988,"top on b4_pass3's partition: SIGNOFF PASS (29 checks, --record), shift +734.0 / +6.8 ps, block 257.3 mW, drop 1.03% per rail at peak; flat func +66.0 / +6.4 ps, shift +732.4 / +6.4 ps; core_clk 432.8 / 45.0 ps at SS, 311.0 / 35.6 ps at FF; top registers -0.5 / -0.6 ps, taps within 4.0 ps; whole drop 1.51% per rail at 1.25 times peak; hold classes over 15 ps beyond the margin: partition SRAM pins 163 cells (27.2 ps median), top SRAM pins 221 (38.0); b4-checks PASS"
+b4_close1,nhu_replica_b4,route eco,87.0,0,5.5,,,19973,"closure trial on b4_pass3's partition: the routed repair resizes or removes each hold cell of the repair before routing from the routed need (keep 8 ps at FF): 7 removed, 34 smaller; SRAM-pin class 156 cells at 25.8 ps median (was 163 at 27.2); the cells are needed but overshoot, because the SRAMs are clocked with the registers and the view holds for 50 ps"
+b4_close1,nhu_top_b4,route eco,91.9,0,7.0,,,123988,"closure trial, top with the same resizing: 20 removed, 138 smaller; SRAM-pin class 201 cells at 13.6 ps median (was 221 at 38.0); kept"
+b4_close2,nhu_replica_b4,route eco,61.7,0,5.8,,,19973,"each wrapper gate's clock pin moved up to the trunk net that brings its SRAMs nearest 25 ps at FF ahead of the register mean: SRAM-pin class gone (242 hold cells), but the gates' wires on the trunk made every register 67 ps later at SS (mean 269.1 ps) and setup fell to +39.4 ps before the repair; dropped"
+b4_close3,nhu_replica_b4,route eco,62.6,0,5.5,,,19973,"a clock buffer per SRAM column on the root net, placed among the column's gates: SRAMs at 102 to 107 ps at FF against a target of 101.8, no SRAM-pin cells (220 hold cells), but the root's long wires made the register mean 17 ps later at SS (219.9 ps) and setup +62.6 ps; dropped"
+b4_close4,nhu_replica_b4,route eco,78.2,0,7.0,,,19973,"the column buffers placed beside the root buffer, sized BUFx4f to BUFx16f to the target: SRAMs 96.4 to 109.7 ps at FF against 101.8, register mean 203.1 ps at SS (b4_pass3 202.5), no SRAM-pin cells, 186 hold cells (trunk 15.2, lane inputs 12.8, scan hops 16.9 ps median); mends aim at 6.5 ps; final report setup +77.5 ps; kept"
+b4_close4,nhu_top_b4,route eco,93.0,0,7.1,,,123988,"top on b4_close4's partition: 28 hold cells removed and 163 made smaller from the routed need, 27 mends; SRAM-pin class 212 cells at 13.8 ps median, retire inputs 33 at 13.7, 262 hold cells; final report setup +59.8 ps"
+b4_close4,nhu_replica_b4,sign-off,76.1,0,6.7,,0,19973,"closure (layouts of d466e02): SIGNOFF PASS (28 checks, --record), shift +7534.1 / +6.7 ps, port skew 25.6 ps, 54.03% routed, 75.2 mW at the full-offer window (macros 67.6 mW), drop 0.297% per rail at the window's power; 186 hold cells, SRAM-pin class none"
+b4_close4,nhu_top_b4,sign-off,92.9,0,6.6,,0,123988,"top on b4_close4's partition: SIGNOFF PASS (29 checks, --record), shift +735.2 / +6.6 ps, block 323.5 mW at the window, drop 1.32% at the window's power; flat func +59.9 / +7.6 ps, shift +732.6 / +7.6 ps; core_clk 432.6 / 86.4 ps at SS, 309.7 / 67.3 ps at FF (SRAM clocks ahead); top registers -6.7 / -7.2 ps, taps within 8.0 ps; whole drop 1.77% VDD, 2.02% VSS at 1.25 times the window's power; hold classes within 20 ps (top SRAM pins 212 at 13.8); b4-checks PASS"

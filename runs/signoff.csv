@@ -10,7 +10,7 @@ nhu_replica,excepted_endpoints,0
 nhu_replica,exceptions,2
 nhu_replica,hold_slack_ns,0.002803
 nhu_replica,period_ns,1
-nhu_replica,power_mw,70.2363
+nhu_replica,power_mw,72.7338
 nhu_replica,setup_slack_ns,0.083635
 nhu_replica,synth_cells,9184
 nhu_replica,timed_endpoints,13920
@@ -35,18 +35,18 @@ nhu_replica_b4,bench_latency_cycles,8
 nhu_replica_b4,bench_lookups_per_cycle,8
 nhu_replica_b4,bench_window_end_ns,20899
 nhu_replica_b4,bench_window_start_ns,14400
-nhu_replica_b4,cell_area_um2,2076.54
+nhu_replica_b4,cell_area_um2,2052.4
 nhu_replica_b4,core_area_um2,19972.7
 nhu_replica_b4,die_area_um2,19972.7
 nhu_replica_b4,excepted_endpoints,0
 nhu_replica_b4,exceptions,2
-nhu_replica_b4,hold_slack_ns,0.005139
+nhu_replica_b4,hold_slack_ns,0.006655
 nhu_replica_b4,period_ns,1
-nhu_replica_b4,power_mw,58.7883
-nhu_replica_b4,setup_slack_ns,0.087309
+nhu_replica_b4,power_mw,75.1806
+nhu_replica_b4,setup_slack_ns,0.076134
 nhu_replica_b4,synth_cells,10200
 nhu_replica_b4,timed_endpoints,15792
-nhu_replica_b4,wire_length_um,239337
+nhu_replica_b4,wire_length_um,240263
 nhu_replica_rev_b,bench_latency_cycles,8
 nhu_replica_rev_b,bench_lookups_per_cycle,8
 nhu_replica_rev_b,bench_window_end_ns,10893
@@ -58,7 +58,7 @@ nhu_replica_rev_b,excepted_endpoints,0
 nhu_replica_rev_b,exceptions,2
 nhu_replica_rev_b,hold_slack_ns,0.005711
 nhu_replica_rev_b,period_ns,1
-nhu_replica_rev_b,power_mw,70.1309
+nhu_replica_rev_b,power_mw,72.4784
 nhu_replica_rev_b,setup_slack_ns,0.046444
 nhu_replica_rev_b,synth_cells,9184
 nhu_replica_rev_b,timed_endpoints,13920
@@ -75,7 +75,7 @@ nhu_top,exceptions,21
 nhu_top,hold_slack_ns,0.008179
 nhu_top,max_delays_ns,15
 nhu_top,period_ns,1
-nhu_top,power_mw,303.553
+nhu_top,power_mw,314.221
 nhu_top,setup_slack_ns,0.091772
 nhu_top,synth_cells,6030
 nhu_top,timed_endpoints,15637
@@ -118,19 +118,19 @@ nhu_top_b4,bench_latency_cycles,8
 nhu_top_b4,bench_lookups_per_cycle,8
 nhu_top_b4,bench_window_end_ns,20899
 nhu_top_b4,bench_window_start_ns,14400
-nhu_top_b4,cell_area_um2,1506.26
+nhu_top_b4,cell_area_um2,1498.62
 nhu_top_b4,core_area_um2,123524
 nhu_top_b4,die_area_um2,123989
 nhu_top_b4,excepted_endpoints,5342
 nhu_top_b4,exceptions,21
-nhu_top_b4,hold_slack_ns,0.006848
+nhu_top_b4,hold_slack_ns,0.006609
 nhu_top_b4,max_delays_ns,15
 nhu_top_b4,period_ns,1
-nhu_top_b4,power_mw,257.305
-nhu_top_b4,setup_slack_ns,0.091943
-nhu_top_b4,synth_cells,6215
+nhu_top_b4,power_mw,323.487
+nhu_top_b4,setup_slack_ns,0.092946
+nhu_top_b4,synth_cells,6039
 nhu_top_b4,timed_endpoints,15647
-nhu_top_b4,wire_length_um,173437
+nhu_top_b4,wire_length_um,173074
 nhu_top_rev_b,bench_latency_cycles,8
 nhu_top_rev_b,bench_lookups_per_cycle,8
 nhu_top_rev_b,bench_window_end_ns,10893
@@ -143,7 +143,7 @@ nhu_top_rev_b,exceptions,21
 nhu_top_rev_b,hold_slack_ns,0.008046
 nhu_top_rev_b,max_delays_ns,15
 nhu_top_rev_b,period_ns,1
-nhu_top_rev_b,power_mw,302.743
+nhu_top_rev_b,power_mw,312.44
 nhu_top_rev_b,setup_slack_ns,0.090074
 nhu_top_rev_b,synth_cells,6215
 nhu_top_rev_b,timed_endpoints,15637

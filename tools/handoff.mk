@@ -12,7 +12,8 @@ HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(NHU_ROOT)/Makefile
 # its released run. HANDOFF_SET 1200 is the 1.2 GHz grade and rev_b is
 # revision B of the 1.0 GHz part, each with both levels from its own build
 # folders. rev_b1 is revision B1: revision B's top changed in the metal and
-# via layers, over revision B's partition.
+# via layers, over revision B's partition. b4 is the four-bank derivative,
+# both levels from its own build folders and sign-off runs.
 HANDOFF_SET ?= 1000
 
 ifeq ($(HANDOFF_SET),1000)
@@ -126,12 +127,62 @@ HANDOFF_IR_MAPS_VARS = CHECKS_BUILD=$(NHU_ROOT)/build/checks_rev_b1 \
 HANDOFF_MASKS_BASE ?= $(NHU_ROOT)/build/top_rev_b/final/nhu_top.gds
 HANDOFF_MASKS_FROM = revision B
 
+else ifeq ($(HANDOFF_SET),b4)
+HANDOFF_OUT ?= $(NHU_ROOT)/build/handoff_b4
+HANDOFF_WORK ?= $(NHU_ROOT)/build/handoff_b4_work
+HANDOFF_GRADE = 1.0 GHz, four-bank derivative (nhu_replica_b4 and nhu_top_b4, for release 1.6)
+HANDOFF_CLOCK = core_clk 1000
+HANDOFF_NOTE = The four-bank derivative is revision B1's function with four banks per table on 24 SRAMs of 128 words in each partition, and reads REVISION 0x0100. Its die is 604 by 205.28 um and its partition 122.472 by 163.08 um, both 3.78 um taller than revision B's, and its pins keep revision B's edges and order: every north pin stands 3.78 um higher, and the partition's west and east pins moved up with its macro columns. Its cells are named nhu_top and nhu_replica as in every other set, so the partition inside nhu_top.gds is checked against this set's nhu_replica.gds, and a chip takes every view from this set.
+HANDOFF_REPLICA_FINAL = $(NHU_ROOT)/build/replica_b4/final
+HANDOFF_REPLICA_VIEWS = $(NHU_ROOT)/build/replica_b4/views
+HANDOFF_TOP_FINAL ?= $(NHU_ROOT)/build/top_b4/final
+HANDOFF_TOP_LAYOUT_LEF = $(NHU_ROOT)/build/top_b4/views/nhu_replica.lef
+HANDOFF_SDC_nhu_replica_func = $(NHU_ROOT)/constraints/nhu_replica_b4_func.sdc
+HANDOFF_SDC_nhu_replica_shift = $(NHU_ROOT)/constraints/nhu_replica_b4_shift.sdc
+HANDOFF_SDC_nhu_top_func = $(NHU_ROOT)/constraints/nhu_top_rev_b_func.sdc
+HANDOFF_SIGNOFF_REPLICA ?= $(NHU_ROOT)/build/signoff/replica_b4_full
+HANDOFF_SIGNOFF_TOP ?= $(NHU_ROOT)/build/signoff/top_b4_full
+HANDOFF_IR_SUMMARY = $(NHU_ROOT)/build/checks_b4/ir_maps/summary.txt
+HANDOFF_PICTURES ?= $(NHU_ROOT)/runs
+HANDOFF_PICTURE_PREFIX = checks_b4
+# Release 1.0's routed levels cannot be the derivative's reference, because
+# both of its outlines are 3.78 um taller, so every north pin stands higher,
+# and the partition's west and east pins moved up with its macro columns.
+# Its abstracts are held instead to revision B's routed levels, whose edges
+# and order the derivative keeps: every signal pin on the same edge, layer
+# and size, at the same place along that edge, and along the partition's
+# west and east edges in the same order.
+HANDOFF_LEF_LEVELS = nhu_replica nhu_top nhu_top_rev_b nhu_replica_rev_b
+HANDOFF_LEF_OPTIONS_nhu_top_rev_b = --edges
+HANDOFF_LEF_OPTIONS_nhu_replica_rev_b = --edges --order-only W E
+HANDOFF_CASE_SWAPPED_PINS = FAIL order along the W edge differs from the reference
+HANDOFF_CASE_PARTITION = $(NHU_ROOT)/build/replica_rev_b/final/nhu_replica.gds
+HANDOFF_MADE_REPLICA = make final-replica-b4
+HANDOFF_MADE_REPLICA_VIEWS = make views-replica-b4
+HANDOFF_MADE_TOP = make gds-top-b4
+HANDOFF_MADE_TOP_VIEWS = make views-top-b4
+HANDOFF_MADE_MAPS = make b4-checks
+HANDOFF_MADE_DROP = the sign-off runs of the four-bank derivative
+HANDOFF_MACRO_LIBS = $(NHU_LIB_DIR)/fakeram7_128x64.lib $(NHU_LIB_DIR)/fakeram_256x128.lib
+HANDOFF_MACRO_LEFS = $(NHU_PLATFORM_DIR)/lef/fakeram7_128x64.lef $(NHU_PLATFORM_DIR)/lef/fakeram_256x128.lef
+HANDOFF_EMPTY_CELLS = fakeram7_* fakeram_*
+HANDOFF_SRAM_NOTE = The SRAM cells fakeram7_128x64 (partition) and fakeram_256x128 (top) have no layout in either GDS, as the kit gives them as abstracts only.
+HANDOFF_IR_MAPS_VARS = CHECKS_BUILD=$(NHU_ROOT)/build/checks_b4 \
+  CHECKS_REPLICA_DEF=$(HANDOFF_REPLICA_FINAL)/nhu_replica.def CHECKS_TOP_DEF=$(HANDOFF_TOP_FINAL)/nhu_top.def \
+  CHECKS_PICTURES=$(HANDOFF_PICTURES) IR_MAPS_PREFIX=$(HANDOFF_PICTURE_PREFIX) \
+  IR_MAPS_SIGNOFF_REPLICA=$(HANDOFF_SIGNOFF_REPLICA) IR_MAPS_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP) \
+  NHU_MACRO_LIBS="$(HANDOFF_MACRO_LIBS)" NHU_MACRO_LEFS="$(HANDOFF_MACRO_LEFS)"
+
 else
-$(error HANDOFF_SET is 1000, 1200, rev_b or rev_b1, not $(HANDOFF_SET))
+$(error HANDOFF_SET is 1000, 1200, rev_b, rev_b1 or b4, not $(HANDOFF_SET))
 endif
 
-HANDOFF_SDC_nhu_replica_shift = $(NHU_ROOT)/constraints/nhu_replica_shift.sdc
-HANDOFF_SDC_nhu_top_shift = $(NHU_ROOT)/constraints/nhu_top_shift.sdc
+HANDOFF_SDC_nhu_replica_shift ?= $(NHU_ROOT)/constraints/nhu_replica_shift.sdc
+HANDOFF_SDC_nhu_top_shift ?= $(NHU_ROOT)/constraints/nhu_top_shift.sdc
+HANDOFF_MACRO_LIBS ?= $(NHU_MACRO_LIBS)
+HANDOFF_MACRO_LEFS ?= $(NHU_MACRO_LEFS)
+HANDOFF_EMPTY_CELLS ?= fakeram_*
+HANDOFF_SRAM_NOTE ?= The SRAM cells fakeram_256x64 and fakeram_256x128 have no layout in either GDS, as the kit gives them as abstracts only.
 
 # databases and views that the hand-off takes, and the runs that make them
 HANDOFF_REPLICA_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_REPLICA_VIEWS)/nhu_replica_$(corner).lib)
@@ -153,8 +204,8 @@ $(HANDOFF_IR_SUMMARY): $(HANDOFF_IR_NODES)
 	  CHECKS_PICTURES=$(HANDOFF_PICTURES)
 
 else
-# The hand-off never rebuilds a level of the grade or of revision B, so views
-# that are missing or older than their layout stop it.
+# The hand-off never rebuilds a level of the grade, of revision B or of the
+# derivative, so views that are missing or older than their layout stop it.
 $(HANDOFF_REPLICA_VIEWS)/nhu_replica.lef $(HANDOFF_REPLICA_LIBS) &: $(HANDOFF_REPLICA_FINAL)/nhu_replica.gds
 	@echo "the partition's views are missing or older than its GDS: $(HANDOFF_MADE_REPLICA_VIEWS)"; exit 1
 
@@ -223,7 +274,7 @@ endef
 # first, then the top's, which reads the set's partition views. The views that
 # the top's flow and sign-off read stay as their flows wrote them.
 HANDOFF_VIEWS = $(HANDOFF_WORK)/views
-HANDOFF_VIEW_LIBS_nhu_replica = $(NHU_MACRO_LIBS)
+HANDOFF_VIEW_LIBS_nhu_replica = $(HANDOFF_MACRO_LIBS)
 HANDOFF_VIEW_LIBS_nhu_top = $(NHU_LIB_DIR)/fakeram_256x128.lib $(HANDOFF_OUT)/nhu_replica/nhu_replica_$(1).lib
 
 # $(call handoff-view,LEVEL,CORNER)
@@ -248,9 +299,9 @@ endef
 # times every port with that SDC against the first. HANDOFF_SDC_EDIT names a
 # script that rewrites each SDC before the second session, for a bad input.
 HANDOFF_SDC_EDIT ?=
-HANDOFF_LIBS_slow = $(NHU_VIEW_LIBS_slow) $(NHU_MACRO_LIBS)
-HANDOFF_LIBS_typical = $(NHU_VIEW_LIBS_typical) $(NHU_MACRO_LIBS)
-HANDOFF_LIBS_fast = $(NHU_VIEW_LIBS_fast) $(NHU_MACRO_LIBS)
+HANDOFF_LIBS_slow = $(NHU_VIEW_LIBS_slow) $(HANDOFF_MACRO_LIBS)
+HANDOFF_LIBS_typical = $(NHU_VIEW_LIBS_typical) $(HANDOFF_MACRO_LIBS)
+HANDOFF_LIBS_fast = $(NHU_VIEW_LIBS_fast) $(HANDOFF_MACRO_LIBS)
 HANDOFF_LEVEL_nhu_replica = HANDOFF_NETLIST=$(HANDOFF_OUT)/nhu_replica/nhu_replica.v HANDOFF_SPEF=$(HANDOFF_OUT)/nhu_replica/nhu_replica.spef
 HANDOFF_LEVEL_nhu_top = HANDOFF_NETLIST=$(HANDOFF_SOURCE)/nhu_top.v HANDOFF_SPEF=$(HANDOFF_OUT)/nhu_top/nhu_top.spef
 HANDOFF_PARTITION_nhu_top = $(HANDOFF_OUT)/nhu_replica/nhu_replica_$(1).lib
@@ -296,7 +347,7 @@ HANDOFF_EXTRA_SDC ?=
 HANDOFF_GDS_EDIT ?=
 HANDOFF_READ_GDS = $(if $(HANDOFF_GDS_EDIT),$(HANDOFF_WORK)/readback/nhu_replica_edited.gds,$(HANDOFF_OUT)/nhu_replica/nhu_replica.gds)
 HANDOFF_TECH_LEFS = $(NHU_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,L R SL,$(NHU_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(NHU_MACRO_LEFS)
+  $(foreach vt,L R SL,$(NHU_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(HANDOFF_MACRO_LEFS)
 HANDOFF_READ_nhu_replica = HANDOFF_NETLISTS=$(HANDOFF_OUT)/nhu_replica/nhu_replica.v HANDOFF_SPEF=$(HANDOFF_OUT)/nhu_replica/nhu_replica.spef
 HANDOFF_READ_nhu_top = HANDOFF_NETLISTS=$(HANDOFF_OUT)/nhu_top/nhu_top.v HANDOFF_SPEF=$(HANDOFF_OUT)/nhu_top/nhu_top.spef \
   HANDOFF_REPLICA_SPEF=$(HANDOFF_OUT)/nhu_replica/nhu_replica.spef
@@ -330,43 +381,52 @@ define handoff-readback
 	  > $(HANDOFF_WORK)/readback/levels.txt; status=$$?; cat $(HANDOFF_WORK)/readback/levels.txt; exit $$status
 	$(if $(HANDOFF_GDS_EDIT),$(HANDOFF_KLAYOUT_PYTHON) $(HANDOFF_GDS_EDIT) $(HANDOFF_OUT)/nhu_replica/nhu_replica.gds $(HANDOFF_READ_GDS))
 	$(HANDOFF_KLAYOUT_PYTHON) $(NHU_ROOT)/scripts/handoff_gds.py --gds $(HANDOFF_READ_GDS) \
-	  --cell nhu_replica --lef $(HANDOFF_OUT)/nhu_replica/nhu_replica.lef --top-metal M6 --empty 'fakeram_*' \
+	  --cell nhu_replica --lef $(HANDOFF_OUT)/nhu_replica/nhu_replica.lef --top-metal M6 --empty $(foreach cell,$(HANDOFF_EMPTY_CELLS),'$(cell)') \
 	  --layers $(NHU_PLATFORM_DIR)/KLayout/asap7.lyp > $(HANDOFF_WORK)/readback/gds_nhu_replica.txt; \
 	  status=$$?; cat $(HANDOFF_WORK)/readback/gds_nhu_replica.txt; exit $$status
 	$(HANDOFF_KLAYOUT_PYTHON) $(NHU_ROOT)/scripts/handoff_gds.py --gds $(HANDOFF_OUT)/nhu_top/nhu_top.gds \
-	  --cell nhu_top --lef $(HANDOFF_OUT)/nhu_top/nhu_top.lef --top-metal M9 --empty 'fakeram_*' --block nhu_replica=4 \
+	  --cell nhu_top --lef $(HANDOFF_OUT)/nhu_top/nhu_top.lef --top-metal M9 --empty $(foreach cell,$(HANDOFF_EMPTY_CELLS),'$(cell)') --block nhu_replica=4 \
 	  --layers $(NHU_PLATFORM_DIR)/KLayout/asap7.lyp > $(HANDOFF_WORK)/readback/gds_nhu_top.txt; \
 	  status=$$?; cat $(HANDOFF_WORK)/readback/gds_nhu_top.txt; exit $$status
 endef
 
 # Check of the abstracts: pins and outline of each LEF against its routed
 # database, and against release 1.0's routed levels, whose pins and outline
-# every later release keeps. HANDOFF_LEF_EDIT names a script that writes a
-# bad copy of the top's LEF from the good one, and the check then reads the
-# copy.
+# every later release keeps, or against the references that a set names
+# with the options of their comparison. HANDOFF_LEF_EDIT names a script that
+# writes a bad copy of the top's LEF from the good one, and
+# HANDOFF_REPLICA_LEF_EDIT one of the partition's, and the check then reads
+# the copy.
 HANDOFF_LEF_EDIT ?=
+HANDOFF_REPLICA_LEF_EDIT ?=
 HANDOFF_CHECK_LEF ?= $(HANDOFF_OUT)/nhu_top/nhu_top.lef
+HANDOFF_CHECK_REPLICA_LEF = $(HANDOFF_OUT)/nhu_replica/nhu_replica.lef
 HANDOFF_DB_nhu_top = $(HANDOFF_SOURCE)/nhu_top.odb
 HANDOFF_DB_nhu_replica = $(HANDOFF_SOURCE)/nhu_replica.odb
 HANDOFF_DB_nhu_top_release_1_0 = $(TOP_FINAL)/nhu_top.odb
 HANDOFF_DB_nhu_replica_release_1_0 = $(REPLICA_FINAL)/nhu_replica.odb
-HANDOFF_LEF_nhu_replica = $(HANDOFF_OUT)/nhu_replica/nhu_replica.lef
+HANDOFF_DB_nhu_top_rev_b = $(NHU_ROOT)/build/top_rev_b/final/nhu_top.odb
+HANDOFF_DB_nhu_replica_rev_b = $(NHU_ROOT)/build/replica_rev_b/final/nhu_replica.odb
+HANDOFF_LEF_nhu_replica = $(if $(HANDOFF_REPLICA_LEF_EDIT),$(HANDOFF_WORK)/check_lef/nhu_replica_edited.lef,$(HANDOFF_CHECK_REPLICA_LEF))
 HANDOFF_LEF_nhu_top = $(if $(HANDOFF_LEF_EDIT),$(HANDOFF_WORK)/check_lef/nhu_top_edited.lef,$(HANDOFF_CHECK_LEF))
+
+# $(call handoff-lef-reference,LEVEL), a branch of the shell's case
+handoff-lef-reference = $(1)) db=$(HANDOFF_DB_$(1)); options="$(HANDOFF_LEF_OPTIONS_$(1))";;
 
 define handoff-check-lef
 	rm -rf $(HANDOFF_WORK)/check_lef
 	mkdir -p $(HANDOFF_WORK)/check_lef
 	$(if $(HANDOFF_LEF_EDIT),python3 $(HANDOFF_LEF_EDIT) $(HANDOFF_CHECK_LEF) $(HANDOFF_LEF_nhu_top))
+	$(if $(HANDOFF_REPLICA_LEF_EDIT),python3 $(HANDOFF_REPLICA_LEF_EDIT) $(HANDOFF_CHECK_REPLICA_LEF) $(HANDOFF_LEF_nhu_replica))
 	status=0; \
 	for level in $(HANDOFF_LEF_LEVELS); do \
 	  case $$level in nhu_top*) lef=$(HANDOFF_LEF_nhu_top);; *) lef=$(HANDOFF_LEF_nhu_replica);; esac; \
-	  case $$level in nhu_top) db=$(HANDOFF_DB_nhu_top);; nhu_replica) db=$(HANDOFF_DB_nhu_replica);; \
-	    nhu_top_release_1_0) db=$(HANDOFF_DB_nhu_top_release_1_0);; *) db=$(HANDOFF_DB_nhu_replica_release_1_0);; esac; \
+	  case $$level in $(foreach level,$(HANDOFF_LEF_LEVELS),$(call handoff-lef-reference,$(level))) esac; \
 	  echo "abstract $$level"; \
 	  HANDOFF_DB=$$db HANDOFF_OUT=$(HANDOFF_WORK)/check_lef/$$level.pins \
 	    $(HANDOFF_LAYOUT) $(NHU_ROOT)/scripts/handoff_pins.tcl > $(HANDOFF_WORK)/check_lef/$$level.log 2>&1 \
 	    || { tail -5 $(HANDOFF_WORK)/check_lef/$$level.log; status=1; continue; }; \
-	  python3 $(NHU_ROOT)/scripts/handoff_lef.py --lef $$lef --pins $(HANDOFF_WORK)/check_lef/$$level.pins || status=1; \
+	  python3 $(NHU_ROOT)/scripts/handoff_lef.py --lef $$lef --pins $(HANDOFF_WORK)/check_lef/$$level.pins $$options || status=1; \
 	done > $(HANDOFF_WORK)/check_lef/result.txt 2>&1; \
 	cat $(HANDOFF_WORK)/check_lef/result.txt; exit $$status
 endef
@@ -529,6 +589,66 @@ handoff-ir-cases:
 	[ $$status = 0 ] && echo "handoff-ir-cases on $(HANDOFF_SET): PASS, maps dated after the summary pass and one changed tile fails"; \
 	exit $$status
 
+# Bad inputs of the hand-off's checks, each on the set's own files in a
+# scratch folder. The parts of the set are built there first and must pass,
+# so that a bad input fails for its own reason: its step must end in an
+# error and print the line given here. The SDC case runs after the
+# read-backs, because it leaves its moved delay in the scratch set's SDC
+# files, and the DEF case builds a second scratch set, which stops at the
+# parasitics. The drop map cases of handoff-ir-cases close the list.
+HANDOFF_CASES ?= $(HANDOFF_OUT)_cases
+HANDOFF_CASE_SET = HANDOFF_SET=$(HANDOFF_SET) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+  HANDOFF_OUT=$(HANDOFF_CASES)/set HANDOFF_WORK=$(HANDOFF_CASES)/work
+HANDOFF_CASE_PARTITION ?= $(REPLICA_FINAL)/nhu_replica.gds
+HANDOFF_CASE_DEF = HANDOFF_DEF_EDIT=$(NHU_ROOT)/tests/cases/handoff_def_moved_cell.py \
+  HANDOFF_OUT=$(HANDOFF_CASES)/def_set HANDOFF_WORK=$(HANDOFF_CASES)/def_work
+HANDOFF_CASE_SWAPPED_PINS ?= FAIL pin scan_in[1] shape
+HANDOFF_CASE_PARTS = handoff-files handoff-sdc handoff-readback handoff-check-lef handoff-check-lib handoff-check-partition \
+  $(if $(HANDOFF_MASKS_BASE),handoff-check-masks) handoff-ir
+
+# $(call handoff-case,NAME,TARGET,SETTINGS,EXPECTED)
+define handoff-case
+	@echo "case $(1): make $(2) $(3)"
+	@$(HANDOFF_MAKE) $(2) $(HANDOFF_CASE_SET) $(3) > $(HANDOFF_CASES)/$(1).txt 2>&1; status=$$?; \
+	echo "exit $$status" >> $(HANDOFF_CASES)/$(1).txt; \
+	if [ $$status -ne 0 ] && grep -qF "$(4)" $(HANDOFF_CASES)/$(1).txt; then \
+	  echo "$(1): exit $$status, $$(grep -F -m1 "$(4)" $(HANDOFF_CASES)/$(1).txt)" >> $(HANDOFF_CASES)/results.txt; \
+	else \
+	  echo "$(1): exit $$status, expected a failure with '$(4)'" >> $(HANDOFF_CASES)/results.txt; \
+	  echo $(1) >> $(HANDOFF_CASES)/unexpected; \
+	fi
+
+endef
+
+.PHONY: handoff-cases
+handoff-cases: $(HANDOFF_INPUTS)
+	rm -rf $(HANDOFF_CASES)
+	mkdir -p $(HANDOFF_CASES)
+	@for part in $(HANDOFF_CASE_PARTS); do \
+	  echo "good inputs: make $$part"; \
+	  $(HANDOFF_MAKE) $$part $(HANDOFF_CASE_SET) > $(HANDOFF_CASES)/good_$$part.txt 2>&1 \
+	    || { tail -20 $(HANDOFF_CASES)/good_$$part.txt; echo "handoff-cases on $(HANDOFF_SET): $$part fails on good inputs"; exit 1; }; \
+	done
+	$(call handoff-case,unmatched_port,handoff-readback,HANDOFF_EXTRA_SDC=$(NHU_ROOT)/tests/cases/handoff_unmatched_port.sdc,port 'lane_req_priority*' not found)
+	$(call handoff-case,lost_label,handoff-readback,HANDOFF_GDS_EDIT=$(NHU_ROOT)/tests/cases/handoff_gds_lost_label.py,first ['lane_req_valid[0]'])
+	$(call handoff-case,shifted_arc,handoff-check-lib,HANDOFF_LIB_EDIT=$(NHU_ROOT)/tests/cases/handoff_lib_shifted_arc.py,FAIL retire_valid[3] setup:)
+	$(call handoff-case,moved_pin,handoff-check-lef,HANDOFF_LEF_EDIT=$(NHU_ROOT)/tests/cases/handoff_lef_moved_pin.py,FAIL pin retire_valid[3])
+	$(call handoff-case,swapped_scan_pins,handoff-check-lef,HANDOFF_REPLICA_LEF_EDIT=$(NHU_ROOT)/tests/cases/handoff_lef_swapped_scan_pins.py,$(HANDOFF_CASE_SWAPPED_PINS))
+	$(call handoff-case,other_partition,handoff-check-partition,HANDOFF_PARTITION_GDS=$(HANDOFF_CASE_PARTITION),FAIL layer)
+	$(if $(HANDOFF_MASKS_BASE),$(call handoff-case,added_active,handoff-check-masks,HANDOFF_MASKS_EDIT=$(NHU_ROOT)/tests/cases/handoff_masks_added_active.py,FAIL layer 11/0 Active))
+	$(call handoff-case,lost_node,handoff-ir,HANDOFF_IR_EDIT=$(NHU_ROOT)/tests/cases/handoff_ir_lost_node.py,was not drawn from the)
+	$(call handoff-case,moved_delay,handoff-sdc,HANDOFF_SDC_EDIT=$(NHU_ROOT)/tests/cases/handoff_sdc_moved_delay.py,FAIL lane_req_index[0] setup:)
+	$(call handoff-case,moved_cell,handoff-files,$(HANDOFF_CASE_DEF),the run timed another layout)
+	@echo "case map_tile: make handoff-ir-cases"
+	@$(HANDOFF_MAKE) handoff-ir-cases $(HANDOFF_CASE_SET) HANDOFF_IR_CASES=$(HANDOFF_CASES)/ir > $(HANDOFF_CASES)/map_tile.txt 2>&1; \
+	status=$$?; \
+	echo "map_tile: exit $$status, $$(tail -1 $(HANDOFF_CASES)/map_tile.txt)" >> $(HANDOFF_CASES)/results.txt; \
+	[ $$status = 0 ] || echo map_tile >> $(HANDOFF_CASES)/unexpected
+	@cat $(HANDOFF_CASES)/results.txt
+	@if [ -s $(HANDOFF_CASES)/unexpected ]; then \
+	  echo "handoff-cases on $(HANDOFF_SET): FAIL $$(tr '\n' ' ' < $(HANDOFF_CASES)/unexpected)"; exit 1; fi
+	@echo "handoff-cases on $(HANDOFF_SET): PASS, good inputs pass and $$(wc -l < $(HANDOFF_CASES)/results.txt) bad inputs fail as they must"
+
 define handoff-manifest
 	cat $(HANDOFF_WORK)/parasitics_*.txt $(HANDOFF_WORK)/readback/views.txt $(HANDOFF_WORK)/readback/levels.txt $(HANDOFF_WORK)/readback/gds_*.txt \
 	  $(HANDOFF_WORK)/check_lef/result.txt $(HANDOFF_WORK)/check_lib/result.txt \
@@ -544,14 +664,14 @@ define handoff-manifest
 	  --note "Each SPEF is the one that the level's sign-off run extracted and timed, from the DEF of this set by its checksum (checks.txt, parasitics), and the Liberty views are written from it." \
 	  --note "The top's SPEF leaves the partitions out: read nhu_replica.spef once for each of u_replica0 to u_replica3 (read_spef -path)." \
 	  --note "SDC files are by mode and corner, because their port delays hold the clock arrival of that corner." \
-	  --note "The SRAM cells fakeram_256x64 and fakeram_256x128 have no layout in either GDS, as the kit gives them as abstracts only."
+	  --note "$(HANDOFF_SRAM_NOTE)"
 endef
 
 # make handoff builds every set, each in a make of its own
-.PHONY: handoff handoff-1000 handoff-1200 handoff-rev-b handoff-rev-b1 handoff-set
-handoff: handoff-1000 handoff-1200 handoff-rev-b handoff-rev-b1
+.PHONY: handoff handoff-1000 handoff-1200 handoff-rev-b handoff-rev-b1 handoff-b4 handoff-set
+handoff: handoff-1000 handoff-1200 handoff-rev-b handoff-rev-b1 handoff-b4
 
-handoff-1000 handoff-1200 handoff-rev-b handoff-rev-b1:
+handoff-1000 handoff-1200 handoff-rev-b handoff-rev-b1 handoff-b4:
 	$(HANDOFF_MAKE) handoff-set HANDOFF_SET=$(subst -,_,$(subst handoff-,,$@))
 
 handoff-set: $(HANDOFF_INPUTS)
@@ -566,8 +686,8 @@ handoff-set: $(HANDOFF_INPUTS)
 	$(handoff-manifest)
 
 # Parts of a set, on the files that it already holds. HANDOFF_SET=1200
-# picks the grade's set, HANDOFF_SET=rev_b revision B's and
-# HANDOFF_SET=rev_b1 revision B1's.
+# picks the grade's set, HANDOFF_SET=rev_b revision B's, HANDOFF_SET=rev_b1
+# revision B1's and HANDOFF_SET=b4 the four-bank derivative's.
 .PHONY: handoff-files handoff-sdc handoff-readback handoff-check-lef handoff-check-lib handoff-check-partition handoff-ir \
   handoff-manifest handoff-check-masks
 handoff-files:

@@ -131,8 +131,10 @@ eco-unit: eco-src
 # Every level of both speed grades, of revisions B and B1 and of the
 # four-bank derivative from its sources to GDS and views, the
 # whole sign-off run of each level, the floorplan checks on the routed
-# databases and the project's own checks on every top. A failure of one step does not stop the others. With
-# SIGNOFF_RECORD=--record the runs write their figures to runs/signoff.csv.
+# databases, the project's own checks on every top and the hand-off's bad
+# inputs on the sets of revision B1 and the derivative. A failure of one
+# step does not stop the others. With SIGNOFF_RECORD=--record the runs write
+# their figures to runs/signoff.csv.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_RECORD ?=
 
@@ -171,7 +173,8 @@ signoff: layouts
 	$(MAKE) rev-b1-checks || status=1; \
 	$(MAKE) b1-bench-released || status=1; \
 	$(MAKE) b4-checks || status=1; \
-	$(MAKE) handoff-ir-cases HANDOFF_SET=rev_b1 || status=1; \
+	$(MAKE) handoff-cases HANDOFF_SET=rev_b1 || status=1; \
+	$(MAKE) handoff-cases HANDOFF_SET=b4 || status=1; \
 	exit $$status
 
 # The project's checks on the ECO's top: its floorplan, scan shift through

@@ -8,8 +8,9 @@ endif
 
 # Each level names its routed database and DEF, the flow's own SPEF and
 # written SDC, the mode SDCs, the views of its macros at each corner and its
-# whole sign-off run. make timer-correlation-1200 compares the grade's levels
-# and make timer-correlation-rev-b revision B's.
+# whole sign-off run. make timer-correlation-1200 compares the grade's levels,
+# make timer-correlation-rev-b revision B's and make timer-correlation-b4 the
+# four-bank derivative's.
 CORRELATION_BUILD ?= $(CORRELATION_ROOT)/build/timer_correlation/run
 CORRELATION_LEVELS ?= replica top eco
 CORRELATION_MODES ?= func shift
@@ -151,6 +152,41 @@ CORRELATION_top_rev_b1_LIBS_slow ?= $(CORRELATION_top_rev_b_LIBS_slow)
 CORRELATION_top_rev_b1_LIBS_fast ?= $(CORRELATION_top_rev_b_LIBS_fast)
 CORRELATION_top_rev_b1_SIGNOFF ?= $(CORRELATION_REV_B_SIGNOFF)/top_rev_b1_full
 
+# The four-bank derivative from its build folders and whole sign-off runs,
+# with its own SRAM views in place of the 256-word ones.
+CORRELATION_B4_REPLICA ?= $(CORRELATION_ROOT)/build/replica_b4
+CORRELATION_B4_TOP ?= $(CORRELATION_ROOT)/build/top_b4
+CORRELATION_B4_SIGNOFF ?= $(CORRELATION_ROOT)/build/signoff
+CORRELATION_B4_BUILD ?= $(CORRELATION_ROOT)/build/timer_correlation/b4
+CORRELATION_B4_LEFS = $(filter-out $(NHU_MACRO_LEFS),$(CORRELATION_LEFS)) \
+  $(NHU_PLATFORM_DIR)/lef/fakeram7_128x64.lef $(NHU_PLATFORM_DIR)/lef/fakeram_256x128.lef
+CORRELATION_RAM_B4 = $(NHU_LIB_DIR)/fakeram7_128x64.lib
+
+CORRELATION_replica_b4_PLAIN ?= 1
+CORRELATION_top_b4_PLAIN ?= 1
+
+CORRELATION_replica_b4_DB ?= $(CORRELATION_B4_REPLICA)/final/nhu_replica.odb
+CORRELATION_replica_b4_DEF ?= $(CORRELATION_B4_REPLICA)/final/nhu_replica.def
+CORRELATION_replica_b4_SPEF ?= $(CORRELATION_B4_REPLICA)/final/nhu_replica.spef
+CORRELATION_replica_b4_FLOW_SDC ?= $(CORRELATION_B4_REPLICA)/final/nhu_replica.sdc
+CORRELATION_replica_b4_SDC_func ?= $(CORRELATION_REV_B_CONSTRAINTS)/nhu_replica_b4_func.sdc
+CORRELATION_replica_b4_SDC_shift ?= $(CORRELATION_REV_B_CONSTRAINTS)/nhu_replica_b4_shift.sdc
+CORRELATION_replica_b4_LEFS ?= $(CORRELATION_B4_LEFS)
+CORRELATION_replica_b4_LIBS_slow ?= $(CORRELATION_RAM_B4)
+CORRELATION_replica_b4_LIBS_fast ?= $(CORRELATION_RAM_B4)
+CORRELATION_replica_b4_SIGNOFF ?= $(CORRELATION_B4_SIGNOFF)/replica_b4_full
+
+CORRELATION_top_b4_DB ?= $(CORRELATION_B4_TOP)/final/nhu_top.odb
+CORRELATION_top_b4_DEF ?= $(CORRELATION_B4_TOP)/final/nhu_top.def
+CORRELATION_top_b4_SPEF ?= $(CORRELATION_B4_TOP)/final/nhu_top.spef
+CORRELATION_top_b4_FLOW_SDC ?= $(CORRELATION_B4_TOP)/orfs/results/asap7/nhu_top/base/6_final.sdc
+CORRELATION_top_b4_SDC_func ?= $(CORRELATION_REV_B_CONSTRAINTS)/nhu_top_rev_b_func.sdc
+CORRELATION_top_b4_SDC_shift ?= $(CORRELATION_REV_B_CONSTRAINTS)/nhu_top_shift.sdc
+CORRELATION_top_b4_LEFS ?= $(CORRELATION_B4_LEFS) $(CORRELATION_B4_TOP)/views/nhu_replica.lef
+CORRELATION_top_b4_LIBS_slow ?= $(CORRELATION_RAM_128) $(CORRELATION_B4_REPLICA)/views/nhu_replica_slow.lib
+CORRELATION_top_b4_LIBS_fast ?= $(CORRELATION_RAM_128) $(CORRELATION_B4_REPLICA)/views/nhu_replica_fast.lib
+CORRELATION_top_b4_SIGNOFF ?= $(CORRELATION_B4_SIGNOFF)/top_b4_full
+
 # the flow's timing setup, which the fixed setups judge
 CORRELATION_TIMING_SETUP ?= $(CORRELATION_ROOT)/flow/common/timing_setup.tcl
 CORRELATION_TIMING_TOOL ?= $(CORRELATION_ROOT)/tools/timing_setup_tool.tcl
@@ -219,7 +255,7 @@ define correlation-run
 	@echo "timer correlation: $(CORRELATION_JUDGED) within $(CORRELATION_TOLERANCE) ps of sign-off on every judged path and endpoint"
 endef
 
-.PHONY: timer-correlation timer-correlation-1200 timer-correlation-rev-b timer-correlation-rev-b1
+.PHONY: timer-correlation timer-correlation-1200 timer-correlation-rev-b timer-correlation-rev-b1 timer-correlation-b4
 timer-correlation:
 	$(correlation-run)
 
@@ -233,6 +269,12 @@ timer-correlation-1200:
 timer-correlation-rev-b: CORRELATION_LEVELS = replica_rev_b top_rev_b
 timer-correlation-rev-b: CORRELATION_BUILD = $(CORRELATION_REV_B_BUILD)
 timer-correlation-rev-b:
+	$(correlation-run)
+
+# the four-bank derivative's final databases against their whole sign-off runs
+timer-correlation-b4: CORRELATION_LEVELS = replica_b4 top_b4
+timer-correlation-b4: CORRELATION_BUILD = $(CORRELATION_B4_BUILD)
+timer-correlation-b4:
 	$(correlation-run)
 
 # revision B1's top against its whole sign-off run

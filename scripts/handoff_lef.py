@@ -126,14 +126,101 @@ def inside(inner, outer):
         and inner[3] <= outer[3] and inner[4] <= outer[4]
 
 
+def edge_of(shape, low, high):
+    """The edge of the outline from LOW to HIGH that a pin shape stands on, and its place along that edge."""
+    _, x_low, y_low, x_high, y_high = shape
+    if y_high == high[1]:
+        return "N", x_low - low[0]
+    if y_low == low[1]:
+        return "S", x_low - low[0]
+    if x_low == low[0]:
+        return "W", y_low - low[1]
+    if x_high == high[0]:
+        return "E", y_low - low[1]
+    return None, None
+
+
+def compare_edges(cell, dbu, die, database, size, origin, abstract, loose):
+    """Signal pins of an abstract against a reference on another outline: the
+    same names, directions, layers and shape sizes on the same edges, at the
+    same place along each edge, or in the same order along the edges LOOSE."""
+    failures = []
+    reference_low, reference_high = (die[0], die[1]), (die[2], die[3])
+    low, high = origin, (origin[0] + size[0], origin[1] + size[1])
+    print(f"lef {cell}: outline {size[0] / dbu:.3f} by {size[1] / dbu:.3f} um, reference die "
+          f"{(die[2] - die[0]) / dbu:.3f} by {(die[3] - die[1]) / dbu:.3f} um")
+
+    def signals(pins):
+        return {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+
+    reference, shown = signals(database), signals(abstract)
+    for name in sorted(set(reference) - set(shown)):
+        failures.append(f"pin {name} is in the reference only")
+    for name in sorted(set(shown) - set(reference)):
+        failures.append(f"pin {name} is in the LEF only")
+    places = {"reference": defaultdict(list), "lef": defaultdict(list)}
+    for name in sorted(set(reference) & set(shown)):
+        old, new = reference[name], shown[name]
+        if old["direction"] != new["direction"]:
+            failures.append(f"pin {name} is {new['direction']} in the LEF and {old['direction']} in the reference")
+        old_shapes, new_shapes = sorted(old["shapes"]), sorted(new["shapes"])
+        if len(old_shapes) != len(new_shapes):
+            failures.append(f"pin {name} has {len(new_shapes)} shapes in the LEF and {len(old_shapes)} in the reference")
+            continue
+        for old_shape, new_shape in zip(old_shapes, new_shapes):
+            old_edge, old_along = edge_of(old_shape, reference_low, reference_high)
+            new_edge, new_along = edge_of(new_shape, low, high)
+            old_size = (old_shape[3] - old_shape[1], old_shape[4] - old_shape[2])
+            new_size = (new_shape[3] - new_shape[1], new_shape[4] - new_shape[2])
+            if new_edge is None or new_edge != old_edge:
+                failures.append(f"pin {name} is on the {new_edge or 'no'} edge in the LEF and the {old_edge or 'no'} "
+                                f"edge in the reference")
+            elif new_shape[0] != old_shape[0] or new_size != old_size:
+                failures.append(f"pin {name} is {new_size[0] / dbu:.3f} by {new_size[1] / dbu:.3f} um on {new_shape[0]} "
+                                f"in the LEF and {old_size[0] / dbu:.3f} by {old_size[1] / dbu:.3f} um on {old_shape[0]} "
+                                f"in the reference")
+            elif new_edge not in loose and new_along != old_along:
+                failures.append(f"pin {name} stands {new_along / dbu:.3f} um along the {new_edge} edge in the LEF and "
+                                f"{old_along / dbu:.3f} um in the reference")
+            else:
+                places["reference"][old_edge].append((old_along, name))
+                places["lef"][new_edge].append((new_along, name))
+    for edge in loose:
+        old_order = [name for _, name in sorted(places["reference"][edge])]
+        new_order = [name for _, name in sorted(places["lef"][edge])]
+        if old_order != new_order:
+            first = next((index for index, pair in enumerate(zip(old_order, new_order)) if pair[0] != pair[1]),
+                         min(len(old_order), len(new_order)))
+            failures.append(f"order along the {edge} edge differs from the reference at place {first + 1}: "
+                            f"{new_order[first:first + 2]} in the LEF, {old_order[first:first + 2]} in the reference")
+    counts = ", ".join(f"{edge} {len(places['lef'][edge])}" for edge in "NSWE" if places["lef"][edge])
+    fixed = " ".join(edge for edge in "NSWE" if edge not in loose)
+    print(f"lef {cell}: {len(shown)} LEF signal pins, {len(reference)} in the reference, by edge {counts}; "
+          f"places along {fixed} compared{', order along ' + ' '.join(loose) if loose else ''}; "
+          f"{len(abstract) - len(shown)} supply pins left to the database check")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--pins", required=True, help="pins of the routed database, from handoff_pins.tcl")
+    parser.add_argument("--edges", action="store_true",
+                        help="the pins file is a reference on another outline: compare signal pins by edge")
+    parser.add_argument("--order-only", nargs="*", default=[], choices=list("NSWE"),
+                        help="with --edges, edges along which the pins need only keep their order")
     arguments = parser.parse_args()
 
     cell, dbu, die, database = read_database(arguments.pins)
     size, origin, abstract = read_lef(arguments.lef, cell, dbu)
+    if arguments.edges:
+        failures = compare_edges(cell, dbu, die, database, size, origin, abstract, arguments.order_only)
+        for failure in failures[:20]:
+            print(f"FAIL {failure}")
+        if len(failures) > 20:
+            print(f"FAIL and {len(failures) - 20} more")
+        print(f"lef {cell}: {'FAIL' if failures else 'PASS'}")
+        sys.exit(1 if failures else 0)
     failures = []
 
     # outline

@@ -23,10 +23,14 @@ SIGNOFF PASS in release mode for all eight configurations, and
 `signoff/pending` is empty. Revision B, release 1.1 and the grade stay signed
 off, and the [release history](runs/release_history.rst) describes releases
 1.0 to 1.5. A four-bank derivative of revision B1 (`nhu_replica_b4`,
-`nhu_top_b4`) is being prepared for release 1.6. Its RTL and outline are
-frozen after its first full passes, in which both levels gave SIGNOFF PASS
-(run `b4_pass3`, commit f0f6fbf; record [Four-bank derivative: first full pass and RTL freeze](runs/b4_first_pass.rst)),
-and its closure is open.
+`nhu_top_b4`) is prepared for release 1.6. Its RTL and outline froze after
+its first full passes (run `b4_pass3`, commit f0f6fbf; record
+[Four-bank derivative: first full pass and RTL freeze](runs/b4_first_pass.rst)),
+and its closure gave SIGNOFF PASS at both levels outside release mode (run
+`b4_close4`, layouts of commit d466e02; record
+[Four-bank derivative: closure](runs/b4_closure.rst)). Release 1.6's run is
+still to be made. Power is now timed over the workload run's full-offer
+window in every configuration.
 
 ## Targets and results
 
@@ -37,38 +41,38 @@ release run built again byte for byte. Timing through the SRAMs, power and
 drop rest on typical-only SRAM views and fixed SRAM power, so these figures
 are estimates.
 
-| Target | Limit | Revision B1 | Four-bank derivative (first pass) |
+| Target | Limit | Revision B1 | Four-bank derivative (closure) |
 |---|---|---|---|
-| Setup / hold, partition | +30 / +5 ps in both modes | +46.4 / +5.7 ps (`release_1.4`, b7da297), not split by mode in the records | func +87.3 / +5.1 ps, shift +7531.0 / +5.2 ps (`b4_pass3`, f0f6fbf) |
-| Setup / hold, top | +30 / +5 ps in both modes | func +89.7 / +8.0 ps (`release_1.5`, ec664a7); shift +735.6 / +8.0 ps (`b1_1.5`, 53fd6df) | func +91.9 / +6.8 ps, shift +734.0 / +6.8 ps (`b4_pass3`, f0f6fbf) |
-| Setup / hold, flat | +30 / +5 ps in both modes | func +46.2 / +6.8 ps, shift +729.6 / +6.8 ps (`b1_1.5`, 53fd6df) | func +66.0 / +6.4 ps, shift +732.4 / +6.4 ps (`b4_pass3`, f0f6fbf) |
-| Clock insertion / skew, `core_clk`, flat | 600 / 100 ps at SS and FF | 473.3 / 55.4 ps at SS, 336.6 / 41.4 ps at FF (`b1_1.5`, 53fd6df) | 432.8 / 45.0 ps at SS, 311.0 / 35.6 ps at FF (`b4_pass3`, f0f6fbf) |
-| Top registers and taps against the partitions' mean, flat | within 10 ps at SS and FF | registers +0.8 ps at SS, -4.3 ps at FF; `clk_core_tap_2` -9.6 ps at FF (`b1_1.5`, 53fd6df) | registers -0.5 ps at SS, -0.6 ps at FF; taps within 4.0 ps (`b4_pass3`, f0f6fbf) |
-| SLVT share | at most 25% of cells | top 1.58% (`b1_1.5`, 53fd6df); partition 1.73%, block 1.70% (`release_1.4`, b7da297) | top 1.37%, partition 2.60%, block 2.39% (`b4_pass3`, f0f6fbf) |
-| Static drop at 1.25 times peak | 3% per rail (1.9% top, 0.5% partition at peak) | whole block 1.77% VDD, 1.93% VSS (`b1_1.5`, 53fd6df, drawn again by `release_1.5`, ec664a7); partition 0.32% on each rail (`release_1.4`, b7da297) | whole block 1.51% per rail; partition 0.22% (`b4_pass3`, f0f6fbf) |
-| Partition utilization and shape | 54%, about 1.3 times taller than wide | 53.29% routed, spares included (`release_1.4`, b7da297), in release 1.0's outline of 122.472 by 159.3 um (1.30) | 54.15% routed in 122.472 by 163.08 um (1.332), frozen (`b4_pass3`, f0f6fbf) |
-| Channels | at most 12 um | 11.88 um (`release_1.5`, ec664a7) | 11.88 um between partitions (`b4_pass3`, f0f6fbf) |
-| Pins | lanes north, retire reports south, ring west | release 1.0's pins in both abstracts (`release_1.4`, b7da297), kept by the frozen check (`release_1.5`, ec664a7) | revision B's edges and order, held by both floorplan checks (`b4_pass3`, f0f6fbf) |
-| Layers | partition M6, top M7, M8 and M9 power only | held by sign-off's routing check (`release_1.5`, ec664a7); masks changed from revision B are V1 to V6 and M2 to M7 (`release_1.5`, hand-off at 0ac8cd8) | held by sign-off's routing check at both levels (`b4_pass3`, f0f6fbf) |
-| Latency | at most 12 cycles | 8 (`release_1.5`, ec664a7) | 8, no read stage (`b4_pass3`, f0f6fbf) |
+| Setup / hold, partition | +30 / +5 ps in both modes | +46.4 / +5.7 ps (`release_1.4`, b7da297), not split by mode in the records | func +76.1 / +6.7 ps, shift +7534.1 / +6.7 ps (`b4_close4`, d466e02) |
+| Setup / hold, top | +30 / +5 ps in both modes | func +89.7 / +8.0 ps (`release_1.5`, ec664a7); shift +735.6 / +8.0 ps (`b1_1.5`, 53fd6df) | func +92.9 / +6.6 ps, shift +735.2 / +6.6 ps (`b4_close4`, d466e02) |
+| Setup / hold, flat | +30 / +5 ps in both modes | func +46.2 / +6.8 ps, shift +729.6 / +6.8 ps (`b1_1.5`, 53fd6df) | func +59.9 / +7.6 ps, shift +732.6 / +7.6 ps (`b4_close4`, d466e02) |
+| Clock insertion / skew, `core_clk`, flat | 600 / 100 ps at SS and FF | 473.3 / 55.4 ps at SS, 336.6 / 41.4 ps at FF (`b1_1.5`, 53fd6df) | 432.6 / 86.4 ps at SS, 309.7 / 67.3 ps at FF, the SRAM clocks ahead on purpose (`b4_close4`, d466e02) |
+| Top registers and taps against the partitions' mean, flat | within 10 ps at SS and FF | registers +0.8 ps at SS, -4.3 ps at FF; `clk_core_tap_2` -9.6 ps at FF (`b1_1.5`, 53fd6df) | registers -6.7 ps at SS, -7.2 ps at FF; taps within 8.0 ps (`b4_close4`, d466e02) |
+| SLVT share | at most 25% of cells | top 1.58% (`b1_1.5`, 53fd6df); partition 1.73%, block 1.70% (`release_1.4`, b7da297) | top 1.41%, partition 2.72%, block 2.49% (`b4_close4`, d466e02) |
+| Static drop at 1.25 times peak | 3% per rail (1.9% top, 0.5% partition at peak) | whole block 1.77% VDD, 1.93% VSS (`b1_1.5`, 53fd6df, drawn again by `release_1.5`, ec664a7), over the whole workload run; partition 0.32% on each rail (`release_1.4`, b7da297) | at the full-offer window: whole block 1.77% VDD, 2.02% VSS; partition 0.297%, top 1.32% at peak (`b4_close4`, d466e02) |
+| Partition utilization and shape | 54%, about 1.3 times taller than wide | 53.29% routed, spares included (`release_1.4`, b7da297), in release 1.0's outline of 122.472 by 159.3 um (1.30) | 54.03% routed in 122.472 by 163.08 um (1.332), the locked die area goal (`b4_close4`, d466e02) |
+| Channels | at most 12 um | 11.88 um (`release_1.5`, ec664a7) | 11.88 um between partitions (`b4_close4`, d466e02) |
+| Pins | lanes north, retire reports south, ring west | release 1.0's pins in both abstracts (`release_1.4`, b7da297), kept by the frozen check (`release_1.5`, ec664a7) | revision B's edges and order, held by both floorplan checks (`b4_close4`, d466e02) |
+| Layers | partition M6, top M7, M8 and M9 power only | held by sign-off's routing check (`release_1.5`, ec664a7); masks changed from revision B are V1 to V6 and M2 to M7 (`release_1.5`, hand-off at 0ac8cd8) | held by sign-off's routing check at both levels (`b4_close4`, d466e02) |
+| Latency | at most 12 cycles | 8 (`release_1.5`, ec664a7) | 8, no read stage (`b4_close4`, d466e02) |
 | Lookups per cycle | 8 for the block, without conflicts | 8.000 (`release_1.5`, ec664a7) | 8.000 without conflicts; 6.605 under random traffic against revision B1's 5.685, +16.2% (`b4_pass3`, f0f6fbf) |
-| Power, bench workload | none | 302.743 mW block, leakage at SS of the top's own cells 0.32278 mW (`b1_1.5`, 53fd6df); partition 70.13 mW (`release_1.4`, b7da297) | 257.3 mW block, partition 58.8 mW with its SRAM clocks gated (`b4_pass3`, f0f6fbf) |
+| Power, bench workload | none | 302.743 mW block over the whole workload run, leakage at SS of the top's own cells 0.32278 mW (`b1_1.5`, 53fd6df); partition 70.13 mW (`release_1.4`, b7da297) | at the full-offer window: 323.5 mW block, partition 75.2 mW with its SRAM clocks gated (`b4_close4`, d466e02) |
 | Change in metal and via layers | 0 cells added, removed, moved or resized, at most 85 nets rerouted | none added, removed, moved or resized, 75 nets rerouted (`release_1.5`, ec664a7) | not a metal change |
-| Sign-off | SIGNOFF PASS at every level | PASS in release mode for `nhu_top_rev_b-count_clear` and `nhu_replica_rev_b` (`release_1.5`, ec664a7) | SIGNOFF PASS for `nhu_replica_b4` and `nhu_top_b4`, not in release mode (`b4_pass3`, f0f6fbf) |
+| Sign-off | SIGNOFF PASS at every level | PASS in release mode for `nhu_top_rev_b-count_clear` and `nhu_replica_rev_b` (`release_1.5`, ec664a7) | SIGNOFF PASS for `nhu_replica_b4` and `nhu_top_b4`, not in release mode (`b4_close4`, d466e02) |
 
 ## Open items
 
-- In the four-bank derivative, the SRAM pin hold classes keep more than 15 ps beyond the 5 ps margin: 163 cells at a median 27.2 ps in the partition and 221 at 38.0 ps at the top; the update trunk, scan hops and retire inputs are inside it now (`b4_pass3`, f0f6fbf). The partition's sign-off hold is +5.1 ps.
-- Sign-off's mutant check keeps survivor 105 in the derivative's partition, an always-false term of the adjacency request that the write guard proof covers (`b4_pass3`, f0f6fbf; record *Four-bank derivative: first full pass and RTL freeze*).
-- The derivative has no hand-off set or release run yet.
+- Release 1.0's top (`nhu_top`) misses the top's 1.9% VSS drop by 0.001% at the full-offer window's power (1.901% at 314.2 mW, run `window_1.6`, configurations of 3f9a1f6). It stays released as it was, and the miss is a row of `signoff/pending`. Release 1.1's top (1.861% VSS) and revision B1's top (1.330%) pass at the window in the same run.
+- Sign-off's mutant check keeps survivor 105 in the derivative's partition, an always-false term of the adjacency request that the write guard proof covers (`b4_close4`, d466e02; record *Four-bank derivative: first full pass and RTL freeze*).
+- The derivative has no hand-off set on its final layouts and no release run yet. The top's SRAM-pin hold cells of the derivative are still one a pin (212 cells at a median 13.8 ps, `b4_close4`, d466e02), each sized from its routed need.
 - Three hold cell classes of revision B's levels keep more than 15 ps beyond the 5 ps margin at sign-off: the partition's update trunk (260 cells, median 20.9 ps beyond), the partition's SRAM pins (16 cells, 36.2 ps) and the top's SRAM pins (108 cells, 16.8 ps) (`release_1.4`, b7da297). The trim of run `rev_b_trim` failed.
 - The top's spare share is 6.33%, above the 3% to 5% first expected, because the 30 um reach needs 51 groups (`release_1.4`, b7da297).
 - The partition's view lumps 16 to 18 fF at `scan_in[0]` and `scan_in[1]`, so a direct user of the partition must drive them as strongly as the top's BUFx6f (integration notes).
 - The protocol models give a lost retire report no core reset, parity error or underflow to meet, and never write the live epoch's `INFLIGHT` register, and the testbench tests both. The testbench's first drain check case pauses traffic for a moment, and the derivative's case `check_traffic` covers the drain check under full offer. No port can tell a clear on its way from a core reset's own clear (interface specification, section In-flight count clear), so no case tries.
+- A count that judges the underflow with the update's stamps added (a net delta, `tests/cases/bench_check_traffic_net_delta.patch`) passes every run of the testbench but the derivative's case `check_traffic`, the review run's false retire sweep of revision B1's locked testbench included, because the sweep asks only for one change from underflow to cancel over its offsets (record *Four-bank derivative: drain check under full offer and the access window*).
 - An unclocked derivative SRAM holds its last word, so a readback captured a cycle late is caught only under traffic (design review, row G4).
 - Sign-off's mutant check keeps the staging unit's known survivor, whose state the unit proofs show unreachable (record *Mutant survivors and the tests that answer them*).
 - The release 1.1 function, which every later part keeps, cannot undo the harm of a single false retire, which is done before the underflow is seen (interface specification, section Retire underflow block).
-- The hand-off's SDC, Liberty and label bad inputs were not run on revision B1's hand-off set.
 - At the 1.2 GHz grade's top, 268 hold cells on the staging SRAMs' write data keep 35 to 44 ps of hold at sign-off, because they were placed at the clock tree stage while the ring interface's clock gate stood 16 ps from its target (`release_1.3`, 8f48773).
 - The grade top's two small clock taps run 10 to 12 ps before the partitions at FF, although their mean is within 4 ps (`release_1.3`, 8f48773).
 - The grade's hand-off SDC at FF reads `scan_out[0]` at -0.5 ps of hold against +5.5 ps at sign-off, because numeric port delays carry no common clock path credit (`release_1.3`, hand-off at eb7c6cc).
@@ -81,8 +85,8 @@ are estimates.
 | `make ci` | The checks of every landing: sign-off's function checks (revision B1's patched sources included), each partition's flow through placement with its floorplan, constraint, spare and equivalence checks, the early sign-off runs, the unit benches, the grade's testbench at 833 ps, and the cases of release 1.1 and revision B1 on the RTL before each change |
 | `make bench` | Every run of the testbench on the RTL |
 | `make model` | The Murphi models of the epoch protocol with their must-fail copies, outside CI (about thirteen minutes) |
-| `make signoff` | Every level from the sources to GDS, the ECO and revision B1's stages included, the sign-off command on all eight configurations, and the project's checks on every top |
-| `make handoff` | After `make signoff`, one hand-off set per part in `build/handoff`, `build/handoff_1200`, `build/handoff_rev_b` and `build/handoff_rev_b1` (integration notes, section Hand-off set) |
+| `make signoff` | Every level from the sources to GDS, the ECO and revision B1's stages included, the sign-off command on all ten configurations, the project's checks on every top, and the hand-off's bad inputs on the sets of revision B1 and the four-bank derivative |
+| `make handoff` | After `make signoff`, one hand-off set per part in `build/handoff`, `build/handoff_1200`, `build/handoff_rev_b`, `build/handoff_rev_b1` and `build/handoff_b4` (integration notes, section Hand-off set) |
 
 The test command is `make ci`. `build/` holds every result and is never
 committed.

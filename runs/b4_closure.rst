@@ -37,7 +37,7 @@ Top drop at that power                            1.03%                       1.
 Whole drop at 1.25 times that power, VDD / VSS    1.51% / 1.51%               1.77% / 2.02%
 Partition utilization                             54.15%                      54.03%
 Hold cells, partition / top                       526 / 284                   186 / 262
-SLVT, partition                                   2.60%                       2.7% (352 of 12,945)
+SLVT, partition / top / block                     2.60% / 1.37% / 2.39%       2.72% / 1.41% / 2.49%
 ================================================  ==========================  ==========================
 
 Both levels give SIGNOFF PASS outside release mode, and ``make b4-checks``
@@ -75,8 +75,24 @@ Configuration                     Power         Drop          Verdict
 ``nhu_replica``                   72.7 mW       0.258%        SIGNOFF PASS
 ``nhu_replica_rev_b``             72.5 mW       0.258%        SIGNOFF PASS
 ``nhu_top``                       314.2 mW      1.901% VSS    SIGNOFF FAIL on ir only
+``nhu_top-underflow_block``       314.2 mW      1.861% VSS    SIGNOFF PASS
 ``nhu_top_rev_b``                 312.4 mW      1.330% VSS    SIGNOFF PASS
+``nhu_top_rev_b-count_clear``     312.4 mW      1.330% VSS    SIGNOFF PASS
 ================================  ============  ============  ===============================
+
+The project's drop maps of the whole block at 1.25 times the window's power
+(``make ir-maps`` on release 1.0's runs, ``make eco-checks``, ``make
+rev-b-checks`` and ``make rev-b1-checks``, every one passing):
+
+================================  ============  ============
+Block                             VDD           VSS
+================================  ============  ============
+Release 1.0                       1.82%         2.70%
+Release 1.1                       1.82%         2.65%
+Revision B                        1.82%         1.98%
+Revision B1                       1.82%         1.98%
+Four-bank derivative              1.77%         2.02%
+================================  ============  ============
 
 Release 1.0's top misses the top's 1.9% on VSS by 0.001% at a hold cell
 (``hold8319``) near its north edge, where revision B's grid reads 1.33%. It

@@ -1304,6 +1304,15 @@ macros, and only a typical corner, so macro leakage in the views grows with
 the number of macros, from 1.03 to 3.09 mW per partition. That is a figure of
 the views. The derivative's power and drop are taken from its sign-off runs.
 
+Sign-off times power over the workload run's full-offer window, 6,499 cycles
+from 14,400 to 20,899 ns (section Power). In that window the busiest 128x64
+is accessed in 0.268 of the cycles and the 98 macros of the block take 24.1
+accesses a cycle. With the SRAM clocks gated, a partition draws 75.2 mW in the
+window, 67.6 mW of it in its macros, against 58.8 mW over the whole run, and
+the block 323.5 mW. The drop at that power is 0.297% in the partition and
+1.32% in the top, and 1.77% on VDD and 2.02% on VSS for the whole block at
+1.25 times (run ``b4_close4``, record *Four-bank derivative: closure*).
+
 Budgets
 ~~~~~~~
 

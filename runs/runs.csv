@@ -103,3 +103,10 @@ b4_close4,nhu_replica_b4,route eco,78.2,0,7.0,,,19973,"the column buffers placed
 b4_close4,nhu_top_b4,route eco,93.0,0,7.1,,,123988,"top on b4_close4's partition: 28 hold cells removed and 163 made smaller from the routed need, 27 mends; SRAM-pin class 212 cells at 13.8 ps median, retire inputs 33 at 13.7, 262 hold cells; final report setup +59.8 ps"
 b4_close4,nhu_replica_b4,sign-off,76.1,0,6.7,,0,19973,"closure (layouts of d466e02): SIGNOFF PASS (28 checks, --record), shift +7534.1 / +6.7 ps, port skew 25.6 ps, 54.03% routed, 75.2 mW at the full-offer window (macros 67.6 mW), drop 0.297% per rail at the window's power; 186 hold cells, SRAM-pin class none"
 b4_close4,nhu_top_b4,sign-off,92.9,0,6.6,,0,123988,"top on b4_close4's partition: SIGNOFF PASS (29 checks, --record), shift +735.2 / +6.6 ps, block 323.5 mW at the window, drop 1.32% at the window's power; flat func +59.9 / +7.6 ps, shift +732.6 / +7.6 ps; core_clk 432.6 / 86.4 ps at SS, 309.7 / 67.3 ps at FF (SRAM clocks ahead); top registers -6.7 / -7.2 ps, taps within 8.0 ps; whole drop 1.77% VDD, 2.02% VSS at 1.25 times the window's power; hold classes within 20 ps (top SRAM pins 212 at 13.8); b4-checks PASS"
+window_1.6,nhu_replica,sign-off,83.6,0,2.8,,0,19510,"release 1.0's partition at the full-offer window (configurations of 3f9a1f6, layout of release 1.5): SIGNOFF PASS (--record), 72.7 mW, drop 0.258% at that power"
+window_1.6,nhu_top,sign-off,,,,,0,121706,"release 1.0's top at the window: SIGNOFF FAIL on ir only, VSS 1.901% against 1.9% at hold8319 (VDD 1.202%), block 314.2 mW; whole drop at 1.25 times 1.82% VDD, 2.70% VSS (make ir-maps); listed in signoff/pending, layout unchanged"
+window_1.6,nhu_top-underflow_block,sign-off,,,,,0,121706,"release 1.1's top at the window: SIGNOFF PASS (--record), VSS 1.861%, block 314.2 mW; make eco-checks PASS with whole drop 1.82% VDD, 2.65% VSS at 1.25 times"
+window_1.6,nhu_replica_rev_b,sign-off,,,,,0,19510,"revision B's partition at the window: SIGNOFF PASS (--record), 72.5 mW, drop 0.258%"
+window_1.6,nhu_top_rev_b,sign-off,,,,,0,121706,"revision B's top at the window: SIGNOFF PASS (--record), block 312.4 mW, VSS 1.330%; make rev-b-checks PASS with whole drop 1.82% VDD, 1.98% VSS at 1.25 times"
+window_1.6,nhu_top_rev_b-count_clear,sign-off,,,,,0,121706,"revision B1's top at the window: SIGNOFF PASS (--record), block 312.4 mW, VSS 1.330%; make rev-b1-checks PASS with whole drop 1.82% VDD, 1.98% VSS at 1.25 times"
+window_1.6,nhu_replica_1200,sign-off,,,,,0,19510,"the grade's partition at the window: SIGNOFF PASS (--record)"

@@ -78,6 +78,8 @@ Configuration                     Power         Drop          Verdict
 ``nhu_top-underflow_block``       314.2 mW      1.861% VSS    SIGNOFF PASS
 ``nhu_top_rev_b``                 312.4 mW      1.330% VSS    SIGNOFF PASS
 ``nhu_top_rev_b-count_clear``     312.4 mW      1.330% VSS    SIGNOFF PASS
+``nhu_replica_1200``              86.7 mW       0.308%        SIGNOFF PASS
+``nhu_top_1200``                  373.7 mW      1.591% VSS    SIGNOFF PASS
 ================================  ============  ============  ===============================
 
 The project's drop maps of the whole block at 1.25 times the window's power
@@ -177,7 +179,14 @@ Revision B's partition and top, built again in copies with the changed
 scripts, gave routed DEF files byte-equal to release 1.5's (62cff984704c and
 212d3be0586d). The other six were not built again here.
 
-Not run here: the release run, the derivative's hand-off set on these
-layouts, and the timer correlation on them. The grade's tops and release
-1.1's top were still being signed off at the window when this record was
-written.
+The derivative's hand-off set was built from these layouts and sign-off
+runs (``make handoff-b4``), and ``make handoff-cases`` passed on it and on
+revision B1's set: every part passes and each bad input fails its check. The
+top's SS Liberty view times every port path within 2.1 ps of flat timing.
+``make timer-correlation-b4`` fails: every judged path agrees with sign-off
+within 2.5 ps, but at FF the hold of ``gen_lane[0].u_lane.credits_used[2]``
+from ``lane_req_valid[0]`` reads 46.1 ps in the layout's timer and 38.7 ps in
+sign-off, 7.5 ps apart against the 5 ps tolerance. Its cause was not found
+here. It stays a failing check and an open item.
+
+Not run here: the release run and ``make handoff`` for all five sets.

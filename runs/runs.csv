@@ -110,3 +110,4 @@ window_1.6,nhu_replica_rev_b,sign-off,,,,,0,19510,"revision B's partition at the
 window_1.6,nhu_top_rev_b,sign-off,,,,,0,121706,"revision B's top at the window: SIGNOFF PASS (--record), block 312.4 mW, VSS 1.330%; make rev-b-checks PASS with whole drop 1.82% VDD, 1.98% VSS at 1.25 times"
 window_1.6,nhu_top_rev_b-count_clear,sign-off,,,,,0,121706,"revision B1's top at the window: SIGNOFF PASS (--record), block 312.4 mW, VSS 1.330%; make rev-b1-checks PASS with whole drop 1.82% VDD, 1.98% VSS at 1.25 times"
 window_1.6,nhu_replica_1200,sign-off,,,,,0,19510,"the grade's partition at the window: SIGNOFF PASS (--record)"
+window_1.6,nhu_top_1200,sign-off,,,,,0,121706,"the grade's top at the window: SIGNOFF PASS (--record), block 373.7 mW, drop 1.481% VDD, 1.591% VSS (partition 86.7 mW, 0.308%)"

@@ -26,7 +26,7 @@ nhu_replica_1200,excepted_endpoints,0
 nhu_replica_1200,exceptions,2
 nhu_replica_1200,hold_slack_ns,0.005681
 nhu_replica_1200,period_ns,0.833
-nhu_replica_1200,power_mw,83.9255
+nhu_replica_1200,power_mw,86.7133
 nhu_replica_1200,setup_slack_ns,0.041524
 nhu_replica_1200,synth_cells,9344
 nhu_replica_1200,timed_endpoints,13920
@@ -92,7 +92,7 @@ nhu_top-underflow_block,exceptions,21
 nhu_top-underflow_block,hold_slack_ns,0.008471
 nhu_top-underflow_block,max_delays_ns,15
 nhu_top-underflow_block,period_ns,1
-nhu_top-underflow_block,power_mw,303.535
+nhu_top-underflow_block,power_mw,314.181
 nhu_top-underflow_block,setup_slack_ns,0.091719
 nhu_top-underflow_block,synth_cells,6220
 nhu_top-underflow_block,timed_endpoints,15637
@@ -109,7 +109,7 @@ nhu_top_1200,exceptions,21
 nhu_top_1200,hold_slack_ns,0.005511
 nhu_top_1200,max_delays_ns,15.833
 nhu_top_1200,period_ns,0.833
-nhu_top_1200,power_mw,362.206
+nhu_top_1200,power_mw,373.662
 nhu_top_1200,setup_slack_ns,0.039447
 nhu_top_1200,synth_cells,6009
 nhu_top_1200,timed_endpoints,15637
@@ -160,7 +160,7 @@ nhu_top_rev_b-count_clear,exceptions,21
 nhu_top_rev_b-count_clear,hold_slack_ns,0.008038
 nhu_top_rev_b-count_clear,max_delays_ns,15
 nhu_top_rev_b-count_clear,period_ns,1
-nhu_top_rev_b-count_clear,power_mw,302.743
+nhu_top_rev_b-count_clear,power_mw,312.44
 nhu_top_rev_b-count_clear,setup_slack_ns,0.089655
 nhu_top_rev_b-count_clear,synth_cells,6224
 nhu_top_rev_b-count_clear,timed_endpoints,15647

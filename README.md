@@ -19,9 +19,8 @@ register made from its spare cells in the metal and via layers alone
 (specification, section Revision B1). The picture is revision B's top from
 run `rev_b_1.4` (commit a4b67a7), before run `rev_b_drive` resized two of its
 buffers. Revision B1 is signed off: run `release_1.5` (commit ec664a7) gave
-SIGNOFF PASS in release mode for all eight configurations, and
-`signoff/pending` is empty. Revision B, release 1.1 and the grade stay signed
-off, and the [release history](runs/release_history.rst) describes releases
+SIGNOFF PASS in release mode for all eight configurations. Revision B,
+release 1.1 and the grade stay signed off, and the [release history](runs/release_history.rst) describes releases
 1.0 to 1.5. A four-bank derivative of revision B1 (`nhu_replica_b4`,
 `nhu_top_b4`) is prepared for release 1.6. Its RTL and outline froze after
 its first full passes (run `b4_pass3`, commit f0f6fbf; record
@@ -30,7 +29,10 @@ and its closure gave SIGNOFF PASS at both levels outside release mode (run
 `b4_close4`, layouts of commit d466e02; record
 [Four-bank derivative: closure](runs/b4_closure.rst)). Release 1.6's run is
 still to be made. Power is now timed over the workload run's full-offer
-window in every configuration.
+window in every configuration. Signed off again at the window with their
+layouts unchanged, every released configuration passes but release 1.0's
+top, whose VSS drop is 1.901% against 1.9% and is the one row of
+`signoff/pending` (run `window_1.6`).
 
 ## Targets and results
 

@@ -84,7 +84,8 @@ Configuration                     Power         Drop          Verdict
 
 The project's drop maps of the whole block at 1.25 times the window's power
 (``make ir-maps`` on release 1.0's runs, ``make eco-checks``, ``make
-rev-b-checks`` and ``make rev-b1-checks``, every one passing):
+rev-b-checks``, ``make rev-b1-checks`` and ``make grade-checks``, every one
+passing):
 
 ================================  ============  ============
 Block                             VDD           VSS
@@ -93,6 +94,7 @@ Release 1.0                       1.82%         2.70%
 Release 1.1                       1.82%         2.65%
 Revision B                        1.82%         1.98%
 Revision B1                       1.82%         1.98%
+1.2 GHz grade                     2.24%         2.37%
 Four-bank derivative              1.77%         2.02%
 ================================  ============  ============
 

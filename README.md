@@ -78,7 +78,8 @@ are estimates.
 - At the 1.2 GHz grade's top, 268 hold cells on the staging SRAMs' write data keep 35 to 44 ps of hold at sign-off, because they were placed at the clock tree stage while the ring interface's clock gate stood 16 ps from its target (`release_1.3`, 8f48773).
 - The grade top's two small clock taps run 10 to 12 ps before the partitions at FF, although their mean is within 4 ps (`release_1.3`, 8f48773).
 - The grade's hand-off SDC at FF reads `scan_out[0]` at -0.5 ps of hold against +5.5 ps at sign-off, because numeric port delays carry no common clock path credit (`release_1.3`, hand-off at eb7c6cc).
-- SRAM views are typical only, DRC runs on sampled windows and the kit has no antenna rules. At the kit's TT-to-SS factor of 1.42 on the SRAM arcs, revision B's SRAM paths keep +260.2 ps of setup from the SRAMs and +173.2 ps into them (`release_1.4`, b7da297). The listing at that factor was not made again on the grade's release 1.3 layouts.
+- SRAM views are typical only, DRC runs on sampled windows and the kit has no antenna rules. At the kit's TT-to-SS factor of 1.42 on the SRAM arcs, revision B's SRAM paths keep +260.2 ps of setup from the SRAMs and +173.2 ps into them (`release_1.4`, b7da297). The listing at that factor was not made again on the grade's release 1.3 layouts. The derivative's SRAM paths keep +164.6 ps of setup from the SRAMs and +122.1 ps into them at that factor (`b4_close4`, d466e02).
+- Cell counts stay below the plan's estimates, and no logic was added to reach a size: the derivative's partition has 10,191 logic cells and its top 6,036 at sign-off (`b4_close4`, d466e02), against about 22,000 and 15,000 in the plan.
 
 ## Build and test
 

@@ -179,7 +179,16 @@ Released layouts. The new steps run only where the derivative's
 configurations set ``MACRO_CLOCK_ADVANCE`` and ``ROUTE_ECO_HOLD_TRIM``.
 Revision B's partition and top, built again in copies with the changed
 scripts, gave routed DEF files byte-equal to release 1.5's (62cff984704c and
-212d3be0586d). The other six were not built again here.
+212d3be0586d), and so did the grade's top and revision B's top when the
+working build ran them again from the clock tree stage (94a3ed2cdb81 and
+212d3be0586d). Release 1.0's levels, release 1.1's top and revision B1's top
+were not built again here.
+
+``make handoff`` then built all five sets, the derivative's included, with
+every check passing. One earlier run of it stopped without a message after
+the partition check of release 1.1's set had written its XOR result, and
+``make handoff-1000`` alone and the whole ``make handoff`` again passed. The
+cause was not found.
 
 The derivative's hand-off set was built from these layouts and sign-off
 runs (``make handoff-b4``), and ``make handoff-cases`` passed on it and on
@@ -191,4 +200,4 @@ from ``lane_req_valid[0]`` reads 46.1 ps in the layout's timer and 38.7 ps in
 sign-off, 7.5 ps apart against the 5 ps tolerance. Its cause was not found
 here. It stays a failing check and an open item.
 
-Not run here: the release run and ``make handoff`` for all five sets.
+Not run here: the release run.

@@ -32,7 +32,8 @@ still to be made. Power is now timed over the workload run's full-offer
 window in every configuration. Signed off again at the window with their
 layouts unchanged, every released configuration passes but release 1.0's
 top, whose VSS drop is 1.901% against 1.9% and is the one row of
-`signoff/pending` (run `window_1.6`).
+`signoff/pending` (run `window_1.6`, configurations of commit 3f9a1f6 on
+release 1.5's layouts).
 
 ## Targets and results
 
@@ -65,6 +66,7 @@ are estimates.
 ## Open items
 
 - Release 1.0's top (`nhu_top`) misses the top's 1.9% VSS drop by 0.001% at the full-offer window's power (1.901% at 314.2 mW, run `window_1.6`, configurations of 3f9a1f6). It stays released as it was, and the miss is a row of `signoff/pending`. Release 1.1's top (1.861% VSS) and revision B1's top (1.330%) pass at the window in the same run.
+- One whole `make handoff` run stopped without a message after the partition check of release 1.1's set, and `make handoff-1000` alone and `make handoff` again passed (working build at b98dae3's scripts, record *Four-bank derivative: closure*). The cause was not found.
 - Sign-off's mutant check keeps survivor 105 in the derivative's partition, an always-false term of the adjacency request that the write guard proof covers (`b4_close4`, d466e02; record *Four-bank derivative: first full pass and RTL freeze*).
 - The derivative has no release run yet. Its hand-off set was built from the final layouts with every check and bad input passing (`b4_close4`, d466e02; integration notes, section Four-bank derivative). The layout's timer correlates with sign-off within 2.5 ps on every judged path of the derivative but misses the 5 ps endpoint tolerance at one partition endpoint, `gen_lane[0].u_lane.credits_used[2]` hold at FF from `lane_req_valid[0]` (46.1 ps in the layout's timer, 38.7 ps in sign-off), so `make timer-correlation-b4` fails; its cause is not yet found. The top's SRAM-pin hold cells of the derivative are still one a pin (212 cells at a median 13.8 ps, `b4_close4`, d466e02), each sized from its routed need.
 - Three hold cell classes of revision B's levels keep more than 15 ps beyond the 5 ps margin at sign-off: the partition's update trunk (260 cells, median 20.9 ps beyond), the partition's SRAM pins (16 cells, 36.2 ps) and the top's SRAM pins (108 cells, 16.8 ps) (`release_1.4`, b7da297). The trim of run `rev_b_trim` failed.

@@ -6,13 +6,19 @@ functional change as an ECO on its routed top, release 1.4 implemented that
 function again from the sources as revision B, and release 1.5 changed
 revision B in the metal and via layers alone as revision B1, which is the
 1.0 GHz part from then on. Releases 1.2 and 1.3 added and rebuilt a 1.2 GHz
-speed grade of release 1.1. Every release was built and signed off from a
-fresh clone, and ``make signoff`` still builds and signs off the levels of
-every part.
+speed grade of release 1.1, and release 1.6 added a four-bank derivative of
+revision B1 and timed power over the workload's full-offer window in every
+configuration. Every release was built and signed off from a fresh clone,
+and ``make signoff`` still builds and signs off the levels of every part.
+Since the window, release 1.0's top misses its drop limit by 0.001%.
 
 +---------+-------------------------------+--------------------------------+--------------------------------------+
 | Release | Part                          | Levels                         | Runs and commits                     |
 +=========+===============================+================================+======================================+
+| 1.6     | Four-bank derivative of       | ``nhu_replica_b4``,            | ``release_1.6`` at a409aab, hand-off |
+|         | revision B1; power at the     | ``nhu_top_b4``                 | in the same clone                    |
+|         | full-offer window             |                                |                                      |
++---------+-------------------------------+--------------------------------+--------------------------------------+
 | 1.5     | Revision B1 of the 1.0 GHz    | ``nhu_top_rev_b-count_clear``  | ``release_1.5`` at ec664a7, hand-off |
 |         | block                         | on revision B's partition      | at 0ac8cd8                           |
 +---------+-------------------------------+--------------------------------+--------------------------------------+
@@ -32,13 +38,32 @@ every part.
 |         |                               |                                | ``top_release_1.0`` at 3a869fe       |
 +---------+-------------------------------+--------------------------------+--------------------------------------+
 
-Slack is setup at SS and hold at FF throughout. The records *Release 1.5:
+Slack is setup at SS and hold at FF throughout. The records *Release 1.6:
+the four-bank derivative*, *Four-bank derivative: closure*, *Four-bank
+derivative: first full pass and RTL freeze*, *Release 1.5:
 revision B1, an in-flight count clear in the metal layers*, *Release 1.4:
 revision B of the 1.0 GHz block*, *Release 1.3*, *Release 1.3: clock balance
 and hold recovery of the 1.2 GHz grade*, *Release 1.2*, *1.2 GHz grade*,
 *Timer correlation*, *Hand-off of the 1.2 GHz grade*, *ECO underflow_block
 (release 1.1)*, *Release 1.1* and *Release 1.0* in this folder give the
 details.
+
+Release 1.6: the four-bank derivative
+-------------------------------------
+
+Release 1.6 (run ``release_1.6``, commit a409aab) added the four-bank
+derivative (``nhu_replica_b4``, ``nhu_top_b4``): revision B1's function with
+each table in four banks on 24 ``fakeram7_128x64`` macros a partition, the
+SRAM clocks gated in each wrapper, ``REVISION`` 0x0100, and a die of 604 by
+205.28 um. Under random traffic it takes 6.605 lookups per cycle against
+revision B1's 5.685. Every configuration now times power over the
+workload's full-offer window. The release run from a fresh clone gave
+SIGNOFF PASS in release mode for nine of the ten configurations and passed
+every project check, and ``make handoff`` built all five sets. Release 1.0's
+top, kept as released, misses the top's 1.9% VSS drop at the window by
+0.001% (1.901%) and is the one row of ``signoff/pending``. The eight earlier
+routed DEF files are byte-equal to release 1.5's (record *Release 1.6: the
+four-bank derivative*).
 
 Release 1.5: revision B1
 ------------------------

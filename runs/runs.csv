@@ -111,3 +111,13 @@ window_1.6,nhu_top_rev_b,sign-off,,,,,0,121706,"revision B's top at the window: 
 window_1.6,nhu_top_rev_b-count_clear,sign-off,,,,,0,121706,"revision B1's top at the window: SIGNOFF PASS (--record), block 312.4 mW, VSS 1.330%; make rev-b1-checks PASS with whole drop 1.82% VDD, 1.98% VSS at 1.25 times"
 window_1.6,nhu_replica_1200,sign-off,,,,,0,19510,"the grade's partition at the window: SIGNOFF PASS (--record)"
 window_1.6,nhu_top_1200,sign-off,,,,,0,121706,"the grade's top at the window: SIGNOFF PASS (--record), block 373.7 mW, drop 1.481% VDD, 1.591% VSS (partition 86.7 mW, 0.308%)"
+release_1.6,nhu_replica,sign-off,83.6,0,2.8,,0,19510,"release run of release 1.6: make signoff SIGNOFF_RECORD=--release from a fresh clone of a409aab with empty build and home folders, started as the session's first action, 2 h 55 min: SIGNOFF PASS, 72.73 mW at the window, DEF 2b9ef89e7498 equal to release 1.5"
+release_1.6,nhu_top,sign-off,91.8,0,8.2,,0,121706,"release run: SIGNOFF FAIL on ir only, VSS 1.901% against 1.9% at hold8319, 314.22 mW at the window; layout kept as released (DEF c3ee721c468c), the row of signoff/pending; whole drop at 1.25 times 1.82% VDD, 2.70% VSS"
+release_1.6,nhu_top-underflow_block,sign-off,91.7,0,8.5,,0,121706,"release run: SIGNOFF PASS, VSS 1.861%, 314.18 mW; DEF c990ca30689e equal to release 1.5; make eco-checks PASS, whole drop 1.82% VDD, 2.65% VSS"
+release_1.6,nhu_replica_1200,sign-off,41.5,0,5.7,,0,19510,"release run: SIGNOFF PASS, 86.71 mW; DEF 9ab030c7916a equal to release 1.5"
+release_1.6,nhu_top_1200,sign-off,39.4,0,5.5,,0,121706,"release run: SIGNOFF PASS, 373.66 mW; DEF 94a3ed2cdb81 equal to release 1.5; make grade-checks PASS, whole drop 2.24% VDD, 2.37% VSS"
+release_1.6,nhu_replica_rev_b,sign-off,46.4,0,5.7,,0,19510,"release run: SIGNOFF PASS, 72.48 mW; DEF 62cff984704c equal to release 1.5"
+release_1.6,nhu_top_rev_b,sign-off,90.1,0,8.0,,0,121706,"release run: SIGNOFF PASS, 312.44 mW; DEF 212d3be0586d equal to release 1.5; make rev-b-checks PASS, whole drop 1.82% VDD, 1.98% VSS"
+release_1.6,nhu_top_rev_b-count_clear,sign-off,89.7,0,8.0,,0,121706,"release run: SIGNOFF PASS, 312.44 mW; DEF 7893ab264b1d equal to release 1.5; make rev-b1-checks and the B1 cases on the release 1.1 RTL PASS, whole drop 1.82% VDD, 1.98% VSS"
+release_1.6,nhu_replica_b4,sign-off,76.1,0,6.7,,0,19973,"release run: SIGNOFF PASS in release mode, shift +7534.1 / +6.7 ps, 75.18 mW, drop 0.297%; DEF ef3405324aef equal to b4_close4"
+release_1.6,nhu_top_b4,sign-off,92.9,0,6.6,,0,123989,"release run: SIGNOFF PASS in release mode, shift +735.2 / +6.6 ps, 323.49 mW, drop 1.322%; DEF 8e9ef9d873f7 equal to b4_close4; make b4-checks PASS, flat +59.9 / +7.6 ps, whole drop 1.77% VDD, 2.02% VSS; make handoff built all five sets in 9 min 49 s"

@@ -13,62 +13,64 @@ a 1.2 GHz grade with the same function, outline and pins.
 ![Routed top of revision B: the staging buffers in the west column, four partitions along the north edge, the update trunk in the south band](runs/nhu_top_rev_b.png)
 
 The 1.0 GHz part is revision B1 (release 1.5), configuration
-`nhu_top_rev_b-count_clear` on the partition `nhu_replica_rev_b`. It is
-revision B's routed top with an in-flight count clear and a `REVISION`
-register made from its spare cells in the metal and via layers alone
-(specification, section Revision B1). The picture is revision B's top from
-run `rev_b_1.4` (commit a4b67a7), before run `rev_b_drive` resized two of its
-buffers. Revision B1 is signed off: run `release_1.5` (commit ec664a7) gave
-SIGNOFF PASS in release mode for all eight configurations. Revision B,
-release 1.1 and the grade stay signed off, and the [release history](runs/release_history.rst) describes releases
-1.0 to 1.5. A four-bank derivative of revision B1 (`nhu_replica_b4`,
-`nhu_top_b4`) is prepared for release 1.6. Its RTL and outline froze after
-its first full passes (run `b4_pass3`, commit f0f6fbf; record
-[Four-bank derivative: first full pass and RTL freeze](runs/b4_first_pass.rst)),
-and its closure gave SIGNOFF PASS at both levels outside release mode (run
-`b4_close4`, layouts of commit d466e02; record
-[Four-bank derivative: closure](runs/b4_closure.rst)). Release 1.6's run is
-still to be made. Power is now timed over the workload run's full-offer
-window in every configuration. Signed off again at the window with their
-layouts unchanged, every released configuration passes but release 1.0's
-top, whose VSS drop is 1.901% against 1.9% and is the one row of
-`signoff/pending` (run `window_1.6`, configurations of commit 3f9a1f6 on
-release 1.5's layouts).
+`nhu_top_rev_b-count_clear` on the partition `nhu_replica_rev_b`: revision
+B's routed top with an in-flight count clear and a `REVISION` register made
+from its spare cells in the metal and via layers alone (specification, section
+Revision B1). The picture is revision B's top from run `rev_b_1.4` (commit
+a4b67a7). Release 1.6 adds the four-bank derivative of revision B1
+(`nhu_replica_b4`, `nhu_top_b4`), which splits each table into four banks on
+24 macros a partition and takes 16.2% more lookups under random traffic
+(specification, section Four-bank derivative), and times power over the
+workload's full-offer window in every configuration.
+
+Release 1.6 was made by run `release_1.6`, from a fresh clone of commit
+a409aab with empty build and home folders: `make signoff` in the sign-off
+command's release mode gave SIGNOFF PASS for nine of the ten configurations,
+the project's checks passed on every top, and `make handoff` built all five
+hand-off sets (record [Release 1.6: the four-bank derivative](runs/release_1.6.rst)).
+Release 1.0's top (`nhu_top`) is not signed off at the window: its VSS drop is
+1.901% against the top's 1.9%, and it is kept as released and listed in
+`signoff/pending`. Release 1.1, the grade, revision B and revision B1 pass,
+with routed DEF files byte-equal to release 1.5's. The
+[release history](runs/release_history.rst) describes releases 1.0 to 1.6.
 
 ## Targets and results
 
 Slack is setup at SS and hold at FF at 1.0 GHz with 5% OCV and 30 ps setup
 and 10 ps hold uncertainty, and revision B's margins apply to every level in
 both modes. Run `b1_1.5` timed the routed top (sha256 7893ab264b1d) that the
-release run built again byte for byte. Timing through the SRAMs, power and
+release runs built again byte for byte. The derivative's column comes from the
+release run and its project checks, on the layouts of run `b4_close4` (commit
+d466e02), which the release run built again byte for byte. Timing through the SRAMs, power and
 drop rest on typical-only SRAM views and fixed SRAM power, so these figures
 are estimates.
 
-| Target | Limit | Revision B1 | Four-bank derivative (closure) |
+| Target | Limit | Revision B1 | Four-bank derivative (`release_1.6`, a409aab) |
 |---|---|---|---|
-| Setup / hold, partition | +30 / +5 ps in both modes | +46.4 / +5.7 ps (`release_1.4`, b7da297), not split by mode in the records | func +76.1 / +6.7 ps, shift +7534.1 / +6.7 ps (`b4_close4`, d466e02) |
-| Setup / hold, top | +30 / +5 ps in both modes | func +89.7 / +8.0 ps (`release_1.5`, ec664a7); shift +735.6 / +8.0 ps (`b1_1.5`, 53fd6df) | func +92.9 / +6.6 ps, shift +735.2 / +6.6 ps (`b4_close4`, d466e02) |
-| Setup / hold, flat | +30 / +5 ps in both modes | func +46.2 / +6.8 ps, shift +729.6 / +6.8 ps (`b1_1.5`, 53fd6df) | func +59.9 / +7.6 ps, shift +732.6 / +7.6 ps (`b4_close4`, d466e02) |
-| Clock insertion / skew, `core_clk`, flat | 600 / 100 ps at SS and FF | 473.3 / 55.4 ps at SS, 336.6 / 41.4 ps at FF (`b1_1.5`, 53fd6df) | 432.6 / 86.4 ps at SS, 309.7 / 67.3 ps at FF, the SRAM clocks ahead on purpose (`b4_close4`, d466e02) |
-| Top registers and taps against the partitions' mean, flat | within 10 ps at SS and FF | registers +0.8 ps at SS, -4.3 ps at FF; `clk_core_tap_2` -9.6 ps at FF (`b1_1.5`, 53fd6df) | registers -6.7 ps at SS, -7.2 ps at FF; taps within 8.0 ps (`b4_close4`, d466e02) |
-| SLVT share | at most 25% of cells | top 1.58% (`b1_1.5`, 53fd6df); partition 1.73%, block 1.70% (`release_1.4`, b7da297) | top 1.41%, partition 2.72%, block 2.49% (`b4_close4`, d466e02) |
-| Static drop at 1.25 times peak | 3% per rail (1.9% top, 0.5% partition at peak) | whole block 1.77% VDD, 1.93% VSS (`b1_1.5`, 53fd6df, drawn again by `release_1.5`, ec664a7), over the whole workload run; partition 0.32% on each rail (`release_1.4`, b7da297) | at the full-offer window: whole block 1.77% VDD, 2.02% VSS; partition 0.297%, top 1.32% at peak (`b4_close4`, d466e02) |
-| Partition utilization and shape | 54%, about 1.3 times taller than wide | 53.29% routed, spares included (`release_1.4`, b7da297), in release 1.0's outline of 122.472 by 159.3 um (1.30) | 54.03% routed in 122.472 by 163.08 um (1.332), the locked die area goal (`b4_close4`, d466e02) |
-| Channels | at most 12 um | 11.88 um (`release_1.5`, ec664a7) | 11.88 um between partitions (`b4_close4`, d466e02) |
-| Pins | lanes north, retire reports south, ring west | release 1.0's pins in both abstracts (`release_1.4`, b7da297), kept by the frozen check (`release_1.5`, ec664a7) | revision B's edges and order, held by both floorplan checks (`b4_close4`, d466e02) |
-| Layers | partition M6, top M7, M8 and M9 power only | held by sign-off's routing check (`release_1.5`, ec664a7); masks changed from revision B are V1 to V6 and M2 to M7 (`release_1.5`, hand-off at 0ac8cd8) | held by sign-off's routing check at both levels (`b4_close4`, d466e02) |
-| Latency | at most 12 cycles | 8 (`release_1.5`, ec664a7) | 8, no read stage (`b4_close4`, d466e02) |
+| Setup / hold, partition | +30 / +5 ps in both modes | +46.4 / +5.7 ps (`release_1.4`, b7da297), not split by mode in the records | func +76.1 / +6.7 ps, shift +7534.1 / +6.7 ps |
+| Setup / hold, top | +30 / +5 ps in both modes | func +89.7 / +8.0 ps (`release_1.5`, ec664a7); shift +735.6 / +8.0 ps (`b1_1.5`, 53fd6df) | func +92.9 / +6.6 ps, shift +735.2 / +6.6 ps |
+| Setup / hold, flat | +30 / +5 ps in both modes | func +46.2 / +6.8 ps, shift +729.6 / +6.8 ps (`b1_1.5`, 53fd6df) | func +59.9 / +7.6 ps, shift +732.6 / +7.6 ps |
+| Clock insertion / skew, `core_clk`, flat | 600 / 100 ps at SS and FF | 473.3 / 55.4 ps at SS, 336.6 / 41.4 ps at FF (`b1_1.5`, 53fd6df) | 432.6 / 86.4 ps at SS, 309.7 / 67.3 ps at FF, the SRAM clocks ahead on purpose |
+| Top registers and taps against the partitions' mean, flat | within 10 ps at SS and FF | registers +0.8 ps at SS, -4.3 ps at FF; `clk_core_tap_2` -9.6 ps at FF (`b1_1.5`, 53fd6df) | registers -6.7 ps at SS, -7.2 ps at FF; taps within 8.0 ps |
+| SLVT share | at most 25% of cells | top 1.58% (`b1_1.5`, 53fd6df); partition 1.73%, block 1.70% (`release_1.4`, b7da297) | top 1.41%, partition 2.72%, block 2.49% |
+| Static drop at 1.25 times peak (the full-offer window) | 3% per rail (1.9% top, 0.5% partition at peak) | whole block 1.82% VDD, 1.98% VSS; partition 0.258%, top 1.330% at peak (`window_1.6`, configurations of 3f9a1f6) | whole block 1.77% VDD, 2.02% VSS; partition 0.297%, top 1.322% at peak |
+| Partition utilization and shape | 54%, about 1.3 times taller than wide | 53.29% routed, spares included (`release_1.4`, b7da297), in release 1.0's outline of 122.472 by 159.3 um (1.30) | 54.03% routed in 122.472 by 163.08 um (1.332), the locked die area goal |
+| Channels | at most 12 um | 11.88 um (`release_1.5`, ec664a7) | 11.88 um between partitions |
+| Pins | lanes north, retire reports south, ring west | release 1.0's pins in both abstracts (`release_1.4`, b7da297), kept by the frozen check (`release_1.5`, ec664a7) | revision B's edges and order, held by both floorplan checks and the hand-off's pin check |
+| Layers | partition M6, top M7, M8 and M9 power only | held by sign-off's routing check (`release_1.5`, ec664a7); masks changed from revision B are V1 to V6 and M2 to M7 (`release_1.6`, a409aab) | held by sign-off's routing check at both levels |
+| Latency | at most 12 cycles | 8 (`release_1.5`, ec664a7) | 8, no read stage |
 | Lookups per cycle | 8 for the block, without conflicts | 8.000 (`release_1.5`, ec664a7) | 8.000 without conflicts; 6.605 under random traffic against revision B1's 5.685, +16.2% (`b4_pass3`, f0f6fbf) |
-| Power, bench workload | none | 302.743 mW block over the whole workload run, leakage at SS of the top's own cells 0.32278 mW (`b1_1.5`, 53fd6df); partition 70.13 mW (`release_1.4`, b7da297) | at the full-offer window: 323.5 mW block, partition 75.2 mW with its SRAM clocks gated (`b4_close4`, d466e02) |
+| Power at the full-offer window | none | block 312.4 mW, partition 72.5 mW (`window_1.6`, configurations of 3f9a1f6) | block 323.5 mW, partition 75.2 mW with its SRAM clocks gated |
 | Change in metal and via layers | 0 cells added, removed, moved or resized, at most 85 nets rerouted | none added, removed, moved or resized, 75 nets rerouted (`release_1.5`, ec664a7) | not a metal change |
-| Sign-off | SIGNOFF PASS at every level | PASS in release mode for `nhu_top_rev_b-count_clear` and `nhu_replica_rev_b` (`release_1.5`, ec664a7) | SIGNOFF PASS for `nhu_replica_b4` and `nhu_top_b4`, not in release mode (`b4_close4`, d466e02) |
+| Sign-off | SIGNOFF PASS at every level | PASS in release mode for `nhu_top_rev_b-count_clear` and `nhu_replica_rev_b` (`release_1.6`, a409aab) | PASS in release mode for `nhu_replica_b4` and `nhu_top_b4` |
 
 ## Open items
 
-- Release 1.0's top (`nhu_top`) misses the top's 1.9% VSS drop by 0.001% at the full-offer window's power (1.901% at 314.2 mW, run `window_1.6`, configurations of 3f9a1f6). It stays released as it was, and the miss is a row of `signoff/pending`. Release 1.1's top (1.861% VSS) and revision B1's top (1.330%) pass at the window in the same run.
-- One whole `make handoff` run stopped without a message after the partition check of release 1.1's set, and `make handoff-1000` alone and `make handoff` again passed (working build at b98dae3's scripts, record *Four-bank derivative: closure*). The cause was not found.
+- Release 1.0's top (`nhu_top`) misses the top's 1.9% VSS drop by 0.001% at the full-offer window's power (1.901% at 314.2 mW at `hold8319`, runs `window_1.6` and `release_1.6`), so it fails sign-off in release mode on its drop alone. It stays released as it was, and the miss is the row of `signoff/pending`. Release 1.1's top (1.861% VSS) and revision B1's top (1.330%) pass at the window.
+- One whole `make handoff` run stopped without a message after the partition check of release 1.1's set, and `make handoff-1000` alone and `make handoff` again passed (working build at b98dae3's scripts, record *Four-bank derivative: closure*). The cause was not found. The release run's `make handoff` passed at the first attempt.
+- Three faults of the released RTL stand in every part and are not yet mended: at the third `core_clk` edge after `core_rst_n` falls, `lane_rsp_desc`, `lane_rsp_epoch` and `lane_rsp_tag` can hold a lost lookup's data while `lane_rsp_valid` is low, because the partition's response stage still loads at the second edge; a `DRAIN_LIMIT` lowered below a drain wait's count is not seen until the 16-bit count wraps, because the sequencer compares for equality; and the ring reset's synchronizer output reaches the ring node's registers asynchronously at its assertion, untimed, and `partition_reset_n` samples the core synchronizer's asynchronously cleared output.
 - Sign-off's mutant check keeps survivor 105 in the derivative's partition, an always-false term of the adjacency request that the write guard proof covers (`b4_close4`, d466e02; record *Four-bank derivative: first full pass and RTL freeze*).
-- The derivative has no release run yet. Its hand-off set was built from the final layouts with every check and bad input passing (`b4_close4`, d466e02; integration notes, section Four-bank derivative). The layout's timer correlates with sign-off within 2.5 ps on every judged path of the derivative but misses the 5 ps endpoint tolerance at one partition endpoint, `gen_lane[0].u_lane.credits_used[2]` hold at FF from `lane_req_valid[0]` (46.1 ps in the layout's timer, 38.7 ps in sign-off), so `make timer-correlation-b4` fails; its cause is not yet found. The top's SRAM-pin hold cells of the derivative are still one a pin (212 cells at a median 13.8 ps, `b4_close4`, d466e02), each sized from its routed need.
+- The layout's timer correlates with sign-off within 2.5 ps on every judged path of the derivative but misses the 5 ps endpoint tolerance at one partition endpoint, `gen_lane[0].u_lane.credits_used[2]` hold at FF from `lane_req_valid[0]` (46.1 ps in the layout's timer, 38.7 ps in sign-off), so `make timer-correlation-b4` fails (`b4_close4`, d466e02); its cause is not yet found. The top's SRAM-pin hold cells of the derivative are still one a pin (212 cells at a median 13.8 ps, `release_1.6`, a409aab), each sized from its routed need.
 - Three hold cell classes of revision B's levels keep more than 15 ps beyond the 5 ps margin at sign-off: the partition's update trunk (260 cells, median 20.9 ps beyond), the partition's SRAM pins (16 cells, 36.2 ps) and the top's SRAM pins (108 cells, 16.8 ps) (`release_1.4`, b7da297). The trim of run `rev_b_trim` failed.
 - The top's spare share is 6.33%, above the 3% to 5% first expected, because the 30 um reach needs 51 groups (`release_1.4`, b7da297).
 - The partition's view lumps 16 to 18 fF at `scan_in[0]` and `scan_in[1]`, so a direct user of the partition must drive them as strongly as the top's BUFx6f (integration notes).

@@ -38,15 +38,37 @@ signoff-function: eco-src
 	$(SIGNOFF) run signoff/nhu_replica.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function_replica
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function_eco
 
-# constraints and taps before routing, every level
-.PHONY: early
-early: place-replica synth-top
+# Constraints and taps before routing, every level of every configuration.
+# The partitions run on their placed DEF (the other three in ci-grade,
+# ci-rev-b and ci-b4), the tops on their synthesized netlists with the
+# partition as a black box, all six at once.
+EARLY_TOP_CORES ?= 2
+EARLY_TOPS = nhu_top nhu_top-underflow_block nhu_top_1200 nhu_top_rev_b nhu_top_rev_b-count_clear nhu_top_b4
+EARLY_NETLIST_nhu_top = $(TOP_NETLIST)
+EARLY_NETLIST_nhu_top-underflow_block = $(ECO_NETLIST)
+EARLY_NETLIST_nhu_top_1200 = build/top_1200/synth/nhu_top.v
+EARLY_NETLIST_nhu_top_rev_b = build/top_rev_b/synth/nhu_top.v
+EARLY_NETLIST_nhu_top_rev_b-count_clear = $(B1_NETLIST)
+EARLY_NETLIST_nhu_top_b4 = build/top_b4/synth/nhu_top.v
+
+.PHONY: early early-tops-synth early-tops $(addprefix early-,$(EARLY_TOPS))
+early: place-replica
 	$(SIGNOFF) run signoff/nhu_replica.toml --early $(REPLICA_BUILD)/placed.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early_replica
-	$(SIGNOFF) run signoff/nhu_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_CORES) --out build/signoff/ci_early_top
+	$(MAKE) early-tops-synth
+	$(MAKE) -j 6 early-tops
+
+early-tops-synth: synth-top eco-synth synth-top-1200 synth-top-rev-b b1-synth synth-top-b4
+
+early-tops: $(addprefix early-,$(EARLY_TOPS))
+
+$(addprefix early-,$(EARLY_TOPS)): early-%:
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_NETLIST_$*) -j $(EARLY_TOP_CORES) --out build/signoff/ci_early_$* > build/signoff/ci_early_$*.log 2>&1 \
+	  || { cat build/signoff/ci_early_$*.log; exit 1; }
+	@grep "^SIGNOFF" build/signoff/ci_early_$*.log
 
 # The 1.2 GHz grade in CI: the testbench at 833 ps, and the partition
 # through placement with its checks, equivalence and early sign-off run.
-# Its top is left to make signoff.
 .PHONY: ci-grade
 ci-grade: eco-src
 	$(SIGNOFF) run signoff/nhu_top_1200.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_function_top_1200
@@ -55,7 +77,7 @@ ci-grade: eco-src
 
 # Revision B in CI: its partition through placement with its checks,
 # equivalence, the spare check on the placed database and the early sign-off
-# run. Its top is left to make signoff.
+# run.
 .PHONY: ci-rev-b
 ci-rev-b:
 	$(REV_B_MAKE) ci-flow $(REV_B_REPLICA_VARS)
@@ -63,8 +85,7 @@ ci-rev-b:
 	$(SIGNOFF) run signoff/nhu_replica_rev_b.toml --early build/replica_rev_b/placed.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early_replica_rev_b
 
 # Revision B1 in CI: sign-off's function checks of the patched sources and
-# the B1 cases of the patched testbench on the release 1.1 RTL. Its top is
-# left to make signoff.
+# the B1 cases of the patched testbench on the release 1.1 RTL.
 .PHONY: ci-rev-b1
 ci-rev-b1: b1-src
 	$(SIGNOFF) run $(B1_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function_rev_b1
@@ -73,7 +94,6 @@ ci-rev-b1: b1-src
 # sources, its unit benches, the random-traffic comparison with revision B1,
 # the access rate of every macro in the peak workload, and its partition
 # through placement with its checks, equivalence and the early sign-off run.
-# Its top is left to make signoff.
 .PHONY: ci-b4 b4-unit
 ci-b4: b4-src
 	$(SIGNOFF) run signoff/nhu_top_b4.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function_b4

@@ -89,7 +89,7 @@ are estimates.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The checks of every landing: sign-off's function checks (revision B1's patched sources included), each partition's flow through placement with its floorplan, constraint, spare and equivalence checks, the early sign-off runs, the unit benches, the grade's testbench at 833 ps, and the cases of release 1.1 and revision B1 on the RTL before each change |
+| `make ci` | The checks of every landing: sign-off's function checks (revision B1's patched sources included), each partition's flow through placement with its floorplan, constraint, spare and equivalence checks, the early sign-off run of every level of the ten configurations (partitions on their placed DEF, tops on their synthesized netlists), the unit benches, the grade's testbench at 833 ps, and the cases of release 1.1 and revision B1 on the RTL before each change |
 | `make bench` | Every run of the testbench on the RTL |
 | `make model` | The Murphi models of the epoch protocol with their must-fail copies, outside CI (about thirteen minutes) |
 | `make signoff` | Every level from the sources to GDS, the ECO and revision B1's stages included, the sign-off command on all ten configurations, the project's checks on every top, and the hand-off's bad inputs on the sets of revision B1 and the four-bank derivative |

@@ -135,7 +135,9 @@ core_rst_n alone    Clears the epoch (to 0), both in-flight counts, the staging 
 ring_rst_n alone    Drops flits that arrive during it and abandons a packet in progress, so a
                     partial entry load is never written. The response buffer is cleared. A
                     request that the core had already taken is still carried out, and its
-                    response is lost. The core domain is not affected.
+                    response is lost. A request whose last flit arrived within two ring
+                    cycles before the reset may be carried out or dropped, and is never
+                    answered. The core domain is not affected.
 ==================  ===========================================================================
 
 Table contents survive both resets, but after a core reset the two slots of
@@ -150,7 +152,8 @@ A lookup is accepted in a cycle in which ``lane_req_valid`` and
 register and does not depend on ``lane_req_valid``. It is low while the core
 domain is in reset, while the lanes are disabled, while ``stamp_hold`` is high
 (at the top: while an in-flight count is at or above the stop level), and
-while all five credits of the lane are taken.
+while all five credits of the lane are taken. An offer need not be held
+until it is accepted, and only accepted lookups have any effect.
 
 The lookup is stamped with the partition's epoch ``E`` in the cycle it is
 accepted. It reads adjacency entry ``lane_req_index`` in slot ``E``, takes the
@@ -278,14 +281,17 @@ A batch goes through these steps:
    free.
 
 Writes of one batch to one entry take effect in order, so the last wins.
-``STATUS.EPOCH`` changes when the flip is sent. A drain wait (step 2 or 5)
-sets ``DRAIN_TIMEOUT`` in its cycle ``DRAIN_LIMIT + 1`` and keeps waiting,
-with ``STATUS.DRAINING`` set until the drain ends. A parity error found in
-step 2 refuses the batch at once, without waiting for the drain.
+``STATUS.EPOCH`` changes when the flip is sent. A drain wait counts the
+cycles of step 2 or 5 in which the drain is not met, step 5 from the cycle
+after the flip cycle. It sets ``DRAIN_TIMEOUT`` in its cycle
+``DRAIN_LIMIT + 1`` and keeps waiting, with ``STATUS.DRAINING`` set until the
+drain ends. A parity error found in step 2 refuses the batch at once, without
+waiting for the drain.
 
 Readbacks and lane-enable operations are sent on the update bus only while
 the sequencer is idle or in a drain wait, never from the start of a
-broadcast to its flip, nor during a replay.
+broadcast to its flip, nor during a replay. A lane-enable operation that
+waits together with a readback is sent first.
 
 Check bits. Each stored 64-bit word is ``{check[7:0], data[55:0]}``. Check
 bit ``j`` is the exclusive OR of the data bits ``i`` whose column
@@ -307,8 +313,9 @@ first, which rewrites the half-written slot, and then write
 
 Error injection. ``INJECT`` flips up to two chosen bits of the next encoded
 word that the sequencer writes (broadcast or replay), and then clears
-itself. One bit gives a correctable error and two bits an uncorrectable one.
-Bits 64 to 127 have no effect on an adjacency word.
+itself. One bit gives a correctable error, and two bits in one 64-bit word an
+uncorrectable one. Where bit A and bit B name the same bit, it is flipped
+once. Bits 64 to 127 have no effect on an adjacency word.
 
 Retire underflow block
 ----------------------
@@ -447,7 +454,8 @@ Register ring
 The ring carries 16-bit flits with valid and a start-of-packet flag, and has
 no backpressure. The node forwards every packet that is not addressed to it
 with one cycle of delay and unchanged. A packet is addressed to the node when
-its header names ``ring_node_id``.
+its header names ``ring_node_id``. Flits of one packet may be separated by
+idle cycles.
 
 Header flit: ``[15:12]`` node, ``[11:8]`` command, ``[7:0]`` register address
 (zero for other commands).
@@ -484,7 +492,8 @@ Bit     Meaning
 ======  ==================================================================
 15      Valid: a response was waiting (otherwise the flit and data are zero)
 14      Error: the request was not carried out
-13      The core domain was reset since the last response
+13      Set when the core domain has been in reset since the last response
+        that carried this bit was consumed, power-up included
 12      A request was dropped because one was outstanding or waiting
 11:8    Command of the request answered
 7:0     Register address of a REG_READ or REG_WRITE, else zero
@@ -508,7 +517,8 @@ Registers
 
 Registers are 16 bits, in the core domain, and reached with REG_WRITE and
 REG_READ. Writes to read-only registers and to unlisted addresses are ignored
-and answered without error. Reads of unlisted addresses return zero. In
+and answered without error. Reads of unlisted addresses return zero. Bits
+that a register does not list read zero, and writes to them are ignored. In
 revision B1 a write to the count of the epoch that is not live clears that
 count (section In-flight count clear).
 
@@ -569,6 +579,8 @@ Bit    Name             Meaning
 9:8    BUFFER0          0 free, 1 loading, 2 committed, 3 applying
 11:10  BUFFER1          As BUFFER0
 =====  ===============  =========================================================
+
+After a core reset buffer 0 is loading and buffer 1 is free.
 
 ERROR (each bit stays set until a write of 1 to it):
 

@@ -202,8 +202,7 @@ Partitions                          ``b``  Cycles a lane  Lanes
 ==================================  =====  =============  ============
 
 At most 4 x 8 + 4 x 10 = 72 stamps follow a count of 64,511, so a count never
-exceeds 64,583, which a 16-bit count holds with 952 to spare. The interface
-specification quotes the looser 64,640 (16 cycles on every lane).
+exceeds 64,583, which a 16-bit count holds with 952 to spare.
 
 Clocks and resets
 -----------------
@@ -1863,8 +1862,8 @@ Case              Set-up and outcome
 idle              Two batches have completed and a third is being loaded.
                   Its entries are in neither slot until they are committed
                   after the bit is cleared. An idle sequencer takes a
-                  committed batch at once, so an idle sequencer with
-                  committed batches cannot be reached from the ports.
+                  committed batch in its first idle cycle, in which
+                  ``STATUS`` shows it committed with no buffer applying.
 check             A batch waits in its drain check. It is in neither slot,
                   and ``STATUS.EPOCH`` keeps its value.
 broadcast         ``b`` falls three cycles before the flip cycle of a batch

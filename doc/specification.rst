@@ -933,7 +933,7 @@ Four-bank derivative
 --------------------
 
 The four-bank derivative is a second product of the 1.0 GHz block for line
-cards whose lookups have no locality, prepared for release 1.6. It has revision
+cards whose lookups have no locality, released in release 1.6. It has revision
 B1's function with each table split into four banks in place of two, on macros
 of 128 words and an outline of its own. The levels are ``nhu_replica_b4`` and
 ``nhu_top_b4``, and their cells keep the names ``nhu_replica`` and

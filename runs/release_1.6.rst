@@ -194,15 +194,49 @@ Revision B1's set again lists V1 to V6 and M2 to M7 as the masks changed
 from revision B (``masks nhu_top: PASS in 163 s``). Release 1.0's set is
 built on release 1.1's top, which passes at the window.
 
+Timer correlation of the derivative
+-----------------------------------
+
+In ``b4_close4`` the layout's timer read the hold at FF of
+``gen_lane[0].u_lane.credits_used[2]`` from ``lane_req_valid[0]`` as 46.1 ps
+in every setup, against 38.7 ps in sign-off. The path was timed again on the
+release run's partition in two sessions of the layout tool that differ only
+in the libraries loaded: both corners, as the flow and the correlation load
+them, and the FF libraries alone. Every cell delay on the path agrees within
+0.15 ps but one, ``_12751_`` (``XNOR2xp5_ASAP7_75t_R``):
+
+==========================  ==================  ==================
+Figure at FF                Both corners        FF libraries alone
+==========================  ==================  ==================
+``_12751_`` B to Y          14.30 ps            7.28 ps
+``_18799_`` A to Y          14.48 ps            14.34 ps
+Path hold slack, change     reference           -7.16 ps
+==========================  ==================  ==================
+
+The kit's FF library of the RVT simple cells is a later revision than its SS
+library. For six cells (``XOR2xp5``, ``XOR2x1``, ``XOR2x2``, ``XNOR2xp5``,
+``XNOR2x1`` and ``XNOR2x2``, RVT) it adds an unconditional non-unate arc
+from each input to ``Y`` beside the conditional arcs that both revisions
+have. With both corners in one session the layout tool links each cell to its
+SS view and drops the FF arcs that the SS cell lacks, so at FF those cells are
+timed on the conditional arcs alone, about 7 ps slower. Sign-off reads the FF
+libraries on their own. The 7.16 ps accounts for the 7.4 ps gap. The
+derivative's other judged paths agree within 2.5 ps. The flow's timing setup
+loads both corners in one session too, so its hold repair at FF sees the same
+optimistic delays, so a hold miss through those cells can first appear at
+sign-off. Sign-off's hold of +6.7 ps in both modes holds on the released
+layouts. Timing the FF corner in a session of its own, or keeping the six
+RVT cells out of the flow, is the fix for the next layout, and the check
+stays failing until then.
+
 Failed and not run
 ------------------
 
 - Release 1.0's top fails sign-off's drop check at the window in release
   mode (above). Its layout was not changed, and no attempt at it was made.
 - ``make timer-correlation-b4`` was not run again. It failed in
-  ``b4_close4`` at one partition endpoint (``gen_lane[0].u_lane.credits_used[2]``
-  hold at FF, 46.1 ps in the layout's timer against 38.7 ps in sign-off),
-  and its cause is still open.
+  ``b4_close4`` at one partition endpoint (section Timer correlation of the
+  derivative).
 - The random-traffic comparison (``make b4-random``) runs in CI, not in
   ``make signoff``, and was not run in the release clone. Its figure is that
   of ``b4_pass3``, on the same RTL.

@@ -70,7 +70,7 @@ are estimates.
 - One whole `make handoff` run stopped without a message after the partition check of release 1.1's set, and `make handoff-1000` alone and `make handoff` again passed (working build at b98dae3's scripts, record *Four-bank derivative: closure*). The cause was not found. The release run's `make handoff` passed at the first attempt.
 - Three faults of the released RTL stand in every part and are not yet mended: at the third `core_clk` edge after `core_rst_n` falls, `lane_rsp_desc`, `lane_rsp_epoch` and `lane_rsp_tag` can hold a lost lookup's data while `lane_rsp_valid` is low, because the partition's response stage still loads at the second edge; a `DRAIN_LIMIT` lowered below a drain wait's count is not seen until the 16-bit count wraps, because the sequencer compares for equality; and the ring reset's synchronizer output reaches the ring node's registers asynchronously at its assertion, untimed, and `partition_reset_n` samples the core synchronizer's asynchronously cleared output.
 - Sign-off's mutant check keeps survivor 105 in the derivative's partition, an always-false term of the adjacency request that the write guard proof covers (`b4_close4`, d466e02; record *Four-bank derivative: first full pass and RTL freeze*).
-- The layout's timer correlates with sign-off within 2.5 ps on every judged path of the derivative but misses the 5 ps endpoint tolerance at one partition endpoint, `gen_lane[0].u_lane.credits_used[2]` hold at FF from `lane_req_valid[0]` (46.1 ps in the layout's timer, 38.7 ps in sign-off), so `make timer-correlation-b4` fails (`b4_close4`, d466e02); its cause is not yet found. The top's SRAM-pin hold cells of the derivative are still one a pin (212 cells at a median 13.8 ps, `release_1.6`, a409aab), each sized from its routed need.
+- The layout's timer correlates with sign-off within 2.5 ps on every judged path of the derivative but misses the 5 ps endpoint tolerance at one partition endpoint, `gen_lane[0].u_lane.credits_used[2]` hold at FF from `lane_req_valid[0]` (46.1 ps in the layout's timer, 38.7 ps in sign-off), so `make timer-correlation-b4` fails (`b4_close4`, d466e02). The cause is six RVT XOR2 and XNOR2 cells whose FF library has arcs that their SS library lacks: with both corners in one session, as the flow and the check load them, the layout tool times them at FF about 7 ps slower than sign-off does (record *Release 1.6: the four-bank derivative*, section Timer correlation of the derivative). The flow's hold repair at FF is optimistic through those cells in every part that uses RVT cells, and sign-off's hold holds on every released layout. The top's SRAM-pin hold cells of the derivative are still one a pin (212 cells at a median 13.8 ps, `release_1.6`, a409aab), each sized from its routed need.
 - Three hold cell classes of revision B's levels keep more than 15 ps beyond the 5 ps margin at sign-off: the partition's update trunk (260 cells, median 20.9 ps beyond), the partition's SRAM pins (16 cells, 36.2 ps) and the top's SRAM pins (108 cells, 16.8 ps) (`release_1.4`, b7da297). The trim of run `rev_b_trim` failed.
 - The top's spare share is 6.33%, above the 3% to 5% first expected, because the 30 um reach needs 51 groups (`release_1.4`, b7da297).
 - The partition's view lumps 16 to 18 fF at `scan_in[0]` and `scan_in[1]`, so a direct user of the partition must drive them as strongly as the top's BUFx6f (integration notes).

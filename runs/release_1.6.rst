@@ -56,10 +56,10 @@ Sign-off, both levels                              PASS, release mode   PASS    
 Revision B1's timing, insertion, taps and SLVT come from ``release_1.4`` and
 ``release_1.5``, its power and drop at the window from ``window_1.6``
 (configurations of commit 3f9a1f6), and its partition is revision B's. The
-first pass averaged power over the whole workload run. The derivative's SRAM
-path, hold cell, SLVT, insertion and random traffic figures come from the
-project's checks of ``b4_close4`` and ``b4_pass3`` on the same layouts and
-sources, and every other derivative figure from the release run.
+first pass averaged power over the whole workload run. The derivative's
+random-traffic figure comes from ``b4_pass3`` on the same RTL, and every
+other figure of the last column from the release run's sign-off and
+``make b4-checks``, which equal those of ``b4_close4``.
 
 Closure by class
 ----------------

@@ -19,8 +19,8 @@ from its spare cells in the metal and via layers alone (specification, section
 Revision B1). The picture is revision B's top from run `rev_b_1.4` (commit
 a4b67a7). Release 1.6 adds the four-bank derivative of revision B1
 (`nhu_replica_b4`, `nhu_top_b4`), which splits each table into four banks on
-24 macros a partition and takes 16.2% more lookups under random traffic
-(specification, section Four-bank derivative), and times power over the
+24 macros a partition and takes 16.2% more lookups under random traffic (run
+`b4_pass3`, commit f0f6fbf; specification, section Four-bank derivative), and times power over the
 workload's full-offer window in every configuration.
 
 Release 1.6 was made by run `release_1.6`, from a fresh clone of commit
@@ -29,8 +29,8 @@ command's release mode gave SIGNOFF PASS for nine of the ten configurations,
 the project's checks passed on every top, and `make handoff` built all five
 hand-off sets (record [Release 1.6: the four-bank derivative](runs/release_1.6.rst)).
 Release 1.0's top (`nhu_top`) is not signed off at the window: its VSS drop is
-1.901% against the top's 1.9%, and it is kept as released and listed in
-`signoff/pending`. Release 1.1, the grade, revision B and revision B1 pass,
+1.901% against the top's 1.9% (run `release_1.6`, commit a409aab), and it is
+kept as released and listed in `signoff/pending`. Release 1.1, the grade, revision B and revision B1 pass,
 with routed DEF files byte-equal to release 1.5's. The
 [release history](runs/release_history.rst) describes releases 1.0 to 1.6.
 
@@ -66,14 +66,14 @@ are estimates.
 
 ## Open items
 
-- Release 1.0's top (`nhu_top`) misses the top's 1.9% VSS drop by 0.001% at the full-offer window's power (1.901% at 314.2 mW at `hold8319`, runs `window_1.6` and `release_1.6`), so it fails sign-off in release mode on its drop alone. It stays released as it was, and the miss is the row of `signoff/pending`. Release 1.1's top (1.861% VSS) and revision B1's top (1.330%) pass at the window.
+- Release 1.0's top (`nhu_top`) misses the top's 1.9% VSS drop by 0.001% at the full-offer window's power (1.901% at 314.2 mW at `hold8319`, runs `window_1.6` on the configurations of 3f9a1f6 and `release_1.6` at a409aab), so it fails sign-off in release mode on its drop alone. It stays released as it was, and the miss is the row of `signoff/pending`. Release 1.1's top (1.861% VSS) and revision B1's top (1.330%) pass at the window.
 - One whole `make handoff` run stopped without a message after the partition check of release 1.1's set, and `make handoff-1000` alone and `make handoff` again passed (working build at b98dae3's scripts, record *Four-bank derivative: closure*). The cause was not found. The release run's `make handoff` passed at the first attempt.
 - Three faults of the released RTL stand in every part and are not yet mended: at the third `core_clk` edge after `core_rst_n` falls, `lane_rsp_desc`, `lane_rsp_epoch` and `lane_rsp_tag` can hold a lost lookup's data while `lane_rsp_valid` is low, because the partition's response stage still loads at the second edge; a `DRAIN_LIMIT` lowered below a drain wait's count is not seen until the 16-bit count wraps, because the sequencer compares for equality; and the ring reset's synchronizer output reaches the ring node's registers asynchronously at its assertion, untimed, and `partition_reset_n` samples the core synchronizer's asynchronously cleared output.
 - Sign-off's mutant check keeps survivor 105 in the derivative's partition, an always-false term of the adjacency request that the write guard proof covers (`b4_close4`, d466e02; record *Four-bank derivative: first full pass and RTL freeze*).
-- The layout's timer correlates with sign-off within 2.5 ps on every judged path of the derivative but misses the 5 ps endpoint tolerance at one partition endpoint, `gen_lane[0].u_lane.credits_used[2]` hold at FF from `lane_req_valid[0]` (46.1 ps in the layout's timer, 38.7 ps in sign-off), so `make timer-correlation-b4` fails (`b4_close4`, d466e02). The cause is six RVT XOR2 and XNOR2 cells whose FF library has arcs that their SS library lacks: with both corners in one session, as the flow and the check load them, the layout tool times them at FF about 7 ps slower than sign-off does (record *Release 1.6: the four-bank derivative*, section Timer correlation of the derivative). The flow's hold repair at FF is optimistic through those cells in every part that uses RVT cells, and sign-off's hold holds on every released layout. The top's SRAM-pin hold cells of the derivative are still one a pin (212 cells at a median 13.8 ps, `release_1.6`, a409aab), each sized from its routed need.
+- The layout's timer correlates with sign-off within 2.5 ps on every judged path of the derivative but misses the 5 ps endpoint tolerance at one partition endpoint, `gen_lane[0].u_lane.credits_used[2]` hold at FF from `lane_req_valid[0]` (46.1 ps in the layout's timer, 38.7 ps in sign-off), so `make timer-correlation-b4` fails (`b4_close4`, d466e02) and is a row of `signoff/pending`. The cause is six RVT XOR2 and XNOR2 cells whose FF library has arcs that their SS library lacks: with both corners in one session, as the flow and the check load them, the layout tool times them at FF about 7 ps slower than sign-off does (7.16 ps on the failing path, on the layouts of `release_1.6`, a409aab; record *Release 1.6: the four-bank derivative*, section Timer correlation of the derivative). The flow's hold repair at FF is optimistic through those cells in every part that uses RVT cells, and sign-off's hold holds on every released layout. The top's SRAM-pin hold cells of the derivative are still one a pin (212 cells at a median 13.8 ps, `release_1.6`, a409aab), each sized from its routed need.
 - Three hold cell classes of revision B's levels keep more than 15 ps beyond the 5 ps margin at sign-off: the partition's update trunk (260 cells, median 20.9 ps beyond), the partition's SRAM pins (16 cells, 36.2 ps) and the top's SRAM pins (108 cells, 16.8 ps) (`release_1.4`, b7da297). The trim of run `rev_b_trim` failed.
 - The top's spare share is 6.33%, above the 3% to 5% first expected, because the 30 um reach needs 51 groups (`release_1.4`, b7da297).
-- The partition's view lumps 16 to 18 fF at `scan_in[0]` and `scan_in[1]`, so a direct user of the partition must drive them as strongly as the top's BUFx6f (integration notes).
+- The partition's view lumps 16 to 18 fF at `scan_in[0]` and `scan_in[1]`, so a direct user of the partition must drive them as strongly as the top's BUFx6f (revision B's partition, `release_1.4`, b7da297; integration notes).
 - The protocol models give a lost retire report no core reset, parity error or underflow to meet, and never write the live epoch's `INFLIGHT` register, and the testbench tests both. The testbench's first drain check case pauses traffic for a moment, and the derivative's case `check_traffic` covers the drain check under full offer. No port can tell a clear on its way from a core reset's own clear (interface specification, section In-flight count clear), so no case tries.
 - A count that judges the underflow with the update's stamps added (a net delta, `tests/cases/bench_check_traffic_net_delta.patch`) passes every run of the testbench but the derivative's case `check_traffic`, the review run's false retire sweep of revision B1's locked testbench included, because the sweep asks only for one change from underflow to cancel over its offsets (record *Four-bank derivative: drain check under full offer and the access window*).
 - An unclocked derivative SRAM holds its last word, so a readback captured a cycle late is caught only under traffic (design review, row G4).

@@ -13,6 +13,7 @@ include scripts/checks.mk
 -include tools/rev_b.mk
 -include tools/count_clear.mk
 -include tools/b4.mk
+include mend/mend.mk
 -include scripts/grade_checks.mk
 -include scripts/rev_b_checks.mk
 -include scripts/correlation.mk
@@ -33,7 +34,7 @@ bench:
 
 # function checks of the sign-off command
 .PHONY: signoff-function
-signoff-function: eco-src
+signoff-function: mend-src
 	$(SIGNOFF) run signoff/nhu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function_top
 	$(SIGNOFF) run signoff/nhu_replica.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function_replica
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function_eco
@@ -45,10 +46,10 @@ signoff-function: eco-src
 EARLY_TOP_CORES ?= 2
 EARLY_TOPS = nhu_top nhu_top-underflow_block nhu_top_1200 nhu_top_rev_b nhu_top_rev_b-count_clear nhu_top_b4
 EARLY_NETLIST_nhu_top = $(TOP_NETLIST)
-EARLY_NETLIST_nhu_top-underflow_block = $(ECO_NETLIST)
+EARLY_NETLIST_nhu_top-underflow_block = build/top_1_1/synth/nhu_top.v
 EARLY_NETLIST_nhu_top_1200 = build/top_1200/synth/nhu_top.v
 EARLY_NETLIST_nhu_top_rev_b = build/top_rev_b/synth/nhu_top.v
-EARLY_NETLIST_nhu_top_rev_b-count_clear = $(B1_NETLIST)
+EARLY_NETLIST_nhu_top_rev_b-count_clear = build/top_rev_b1/synth/nhu_top.v
 EARLY_NETLIST_nhu_top_b4 = build/top_b4/synth/nhu_top.v
 
 .PHONY: early early-tops-synth early-tops $(addprefix early-,$(EARLY_TOPS))
@@ -57,7 +58,7 @@ early: place-replica
 	$(MAKE) early-tops-synth
 	$(MAKE) -j 6 early-tops
 
-early-tops-synth: synth-top eco-synth synth-top-1200 synth-top-rev-b b1-synth synth-top-b4
+early-tops-synth: synth-top synth-top-1-1 synth-top-1200 synth-top-rev-b synth-top-rev-b1 synth-top-b4
 
 early-tops: $(addprefix early-,$(EARLY_TOPS))
 
@@ -70,7 +71,7 @@ $(addprefix early-,$(EARLY_TOPS)): early-%:
 # The 1.2 GHz grade in CI: the testbench at 833 ps, and the partition
 # through placement with its checks, equivalence and early sign-off run.
 .PHONY: ci-grade
-ci-grade: eco-src
+ci-grade: mend-src
 	$(SIGNOFF) run signoff/nhu_top_1200.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_function_top_1200
 	$(GRADE_MAKE) ci-flow $(GRADE_REPLICA_VARS)
 	$(SIGNOFF) run signoff/nhu_replica_1200.toml --early build/replica_1200/placed.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early_replica_1200
@@ -79,7 +80,7 @@ ci-grade: eco-src
 # equivalence, the spare check on the placed database and the early sign-off
 # run.
 .PHONY: ci-rev-b
-ci-rev-b:
+ci-rev-b: mend-src
 	$(REV_B_MAKE) ci-flow $(REV_B_REPLICA_VARS)
 	$(MAKE) spare-check-replica-rev-b SPARE_CHECK_DB=build/replica_rev_b/orfs/results/asap7/nhu_replica/base/3_place.odb SPARE_CHECK_PLACED=1
 	$(SIGNOFF) run signoff/nhu_replica_rev_b.toml --early build/replica_rev_b/placed.def -j $(SIGNOFF_CORES) --out build/signoff/ci_early_replica_rev_b
@@ -87,7 +88,7 @@ ci-rev-b:
 # Revision B1 in CI: sign-off's function checks of the patched sources and
 # the B1 cases of the patched testbench on the release 1.1 RTL.
 .PHONY: ci-rev-b1
-ci-rev-b1: b1-src
+ci-rev-b1: mend-src
 	$(SIGNOFF) run $(B1_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function_rev_b1
 
 # The four-bank derivative in CI: sign-off's function checks of its
@@ -95,7 +96,7 @@ ci-rev-b1: b1-src
 # the access rate of every macro in the peak workload, and its partition
 # through placement with its checks, equivalence and the early sign-off run.
 .PHONY: ci-b4 b4-unit
-ci-b4: b4-src
+ci-b4: mend-src
 	$(SIGNOFF) run signoff/nhu_top_b4.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_function_b4
 	$(MAKE) b4-unit b4-random b4-access
 	$(MAKE) ci-flow-b4
@@ -105,7 +106,7 @@ b4-unit: b4-src
 	$(MAKE) -f $(B4_SRC)/tb/unit.mk unit UNIT_OUT=$(B4_BUILD)/unit
 
 .PHONY: ci
-ci: signoff-function ci-flow early unit eco-unit eco-bench-released ci-grade ci-rev-b spare-check-b1-cases ci-rev-b1 b1-bench-released ci-b4
+ci: signoff-function ci-flow early unit eco-unit eco-bench-released ci-grade ci-rev-b ci-rev-b1 b1-bench-released ci-b4 mend-bench-released
 
 # Each release 1.1 case of the patched testbench, run alone on the released
 # RTL, must fail. ECO_BENCH_RTL names another RTL, for a bad input.
@@ -129,6 +130,27 @@ b1-bench-released: b1-src eco-src
 	rm -rf $(B1_BUILD)/bench_released
 	mkdir -p $(B1_BUILD)/bench_released
 	scripts/eco_bench_released.sh $(B1_SRC) $(B1_BENCH_RTL) $(B1_BUILD)/bench_released $(B1_CASES)
+
+# Each case of the mends, alone on a copy's RTL without the mends, must
+# fail: in the patched testbench of each of the four copies, where revision
+# B1 and the derivative carry them in their count_clear run. MEND_RTL names
+# another RTL for every copy, for a bad input.
+MEND_CASE_NAMES = lane_hold drain_lower ring_edges core_edges
+MEND_RTL ?=
+
+.PHONY: mend-bench-released
+mend-bench-released: mend-src
+	status=0; \
+	for lineage in $(MEND_LINEAGES); do \
+	  case $$lineage in release_1_0) rtl=$(NHU_ROOT)/rtl run=mend;; release_1_1) rtl=$(ECO_SRC)/rtl run=mend;; \
+	    rev_b1) rtl=$(B1_SRC)/rtl run=count_clear;; b4) rtl=$(B4_SRC)/rtl run=count_clear;; esac; \
+	  rm -rf $(MEND_BUILD)/$$lineage/bench_released; \
+	  mkdir -p $(MEND_BUILD)/$$lineage/bench_released; \
+	  echo "$$lineage:"; \
+	  scripts/eco_bench_released.sh $(MEND_BUILD)/$$lineage/src $(or $(MEND_RTL),$$rtl) $(MEND_BUILD)/$$lineage/bench_released run=$$run $(MEND_CASE_NAMES) \
+	    || status=1; \
+	done; \
+	exit $$status
 
 # The grade's partition pins, from release 1.0's routed partition; the
 # table is committed.
@@ -168,10 +190,10 @@ layouts:
 	$(MAKE) gds-top-rev-b views-top-rev-b
 	$(MAKE) final-replica-b4 views-replica-b4
 	$(MAKE) gds-top-b4 views-top-b4
+	$(MAKE) gds-top-1-1 views-top-1-1
+	$(MAKE) gds-top-rev-b1 views-top-rev-b1
 
 signoff: layouts
-	$(MAKE) eco-gds
-	$(MAKE) b1-gds b1-views
 	status=0; \
 	$(SIGNOFF) run signoff/nhu_replica.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/replica_full || status=1; \
 	$(SIGNOFF) run signoff/nhu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top_full || status=1; \
@@ -207,11 +229,11 @@ ECO_CHECKS = $(ECO_BUILD)/checks
 .PHONY: eco-checks
 eco-checks:
 	status=0; \
-	$(MAKE) check-floorplan-top TOP_CHECK_DB=$(ECO_FINAL)/nhu_top.odb || status=1; \
-	$(MAKE) scan-chains SCAN_CHAINS_DEF=$(ECO_FINAL)/nhu_top.def SCAN_CHAINS_REPORT=$(ECO_CHECKS)/scan_chains.txt || status=1; \
-	$(MAKE) project-checks CHECKS_BUILD=$(ECO_CHECKS) CHECKS_TOP_DEF=$(ECO_FINAL)/nhu_top.def \
+	$(MAKE) check-floorplan-top TOP_CHECK_DB=$(R11_TOP_BUILD)/final/nhu_top.odb || status=1; \
+	$(MAKE) scan-chains SCAN_CHAINS_DEF=$(R11_TOP_BUILD)/final/nhu_top.def SCAN_CHAINS_REPORT=$(ECO_CHECKS)/scan_chains.txt || status=1; \
+	$(MAKE) project-checks CHECKS_BUILD=$(ECO_CHECKS) CHECKS_TOP_DEF=$(R11_TOP_BUILD)/final/nhu_top.def \
 	  CHECKS_TOP_CHAINS=$(ECO_CHECKS)/scan_chains.txt FOUR_STATE_DESIGN=designs/nhu_top-$(ECO_NAME).json \
-	  FLAT_TOP_NETLIST=$(ECO_FINAL)/nhu_top.v FLAT_TOP_SPEF_slow=$(ECO_FINAL)/nhu_top.spef FLAT_TOP_SPEF_fast=$(ECO_FINAL)/nhu_top.spef \
+	  FLAT_TOP_NETLIST=$(R11_TOP_BUILD)/final/nhu_top.v FLAT_TOP_SPEF_slow=$(R11_TOP_BUILD)/final/nhu_top.spef FLAT_TOP_SPEF_fast=$(R11_TOP_BUILD)/final/nhu_top.spef \
 	  CHECKS_PICTURES=$(ECO_BUILD)/pictures \
 	  IR_MAPS_SIGNOFF_REPLICA=$(SIGNOFF_OUT)/replica_full IR_MAPS_SIGNOFF_TOP=$(SIGNOFF_OUT)/eco_full || status=1; \
 	exit $$status

@@ -1,16 +1,16 @@
 {
   "top": "nhu_replica",
   "files": [
-    "rtl/nhu_pkg.sv",
-    "rtl/nhu_clock_gate.sv",
-    "rtl/nhu_sram_256x64.sv",
-    "rtl/nhu_sram_256x128.sv",
-    "rtl/nhu_ecc_decoder.sv",
-    "rtl/nhu_replica_arbiter.sv",
-    "rtl/nhu_replica_queue.sv",
-    "rtl/nhu_replica_stage.sv",
-    "rtl/nhu_replica_lane.sv",
-    "rtl/nhu_replica.sv"
+    "build/mend/release_1_0/src/rtl/nhu_pkg.sv",
+    "build/mend/release_1_0/src/rtl/nhu_clock_gate.sv",
+    "build/mend/release_1_0/src/rtl/nhu_sram_256x64.sv",
+    "build/mend/release_1_0/src/rtl/nhu_sram_256x128.sv",
+    "build/mend/release_1_0/src/rtl/nhu_ecc_decoder.sv",
+    "build/mend/release_1_0/src/rtl/nhu_replica_arbiter.sv",
+    "build/mend/release_1_0/src/rtl/nhu_replica_queue.sv",
+    "build/mend/release_1_0/src/rtl/nhu_replica_stage.sv",
+    "build/mend/release_1_0/src/rtl/nhu_replica_lane.sv",
+    "build/mend/release_1_0/src/rtl/nhu_replica.sv"
   ],
   "inc": [],
   "clocks": [
@@ -28,24 +28,24 @@
   "bench": {
     "top": "nhu_tb",
     "files": [
-      "rtl/nhu_sync.sv",
-      "rtl/nhu_core_reset.sv",
-      "rtl/nhu_ring_node.sv",
-      "rtl/nhu_ring_core_side.sv",
-      "rtl/nhu_ring_interface.sv",
-      "rtl/nhu_request_dispatch.sv",
-      "rtl/nhu_status.sv",
-      "rtl/nhu_staging.sv",
-      "rtl/nhu_ecc_encoder.sv",
-      "rtl/nhu_sequencer.sv",
-      "rtl/nhu_update_bank.sv",
-      "rtl/nhu_update_trunk.sv",
-      "rtl/nhu_event_count.sv",
-      "rtl/nhu_drain_tracker.sv",
-      "rtl/nhu_top.sv",
-      "model/nhu_model.sv",
-      "tb/nhu_tb_pkg.sv",
-      "tb/nhu_tb.sv"
+      "build/mend/release_1_0/src/rtl/nhu_sync.sv",
+      "build/mend/release_1_0/src/rtl/nhu_core_reset.sv",
+      "build/mend/release_1_0/src/rtl/nhu_ring_node.sv",
+      "build/mend/release_1_0/src/rtl/nhu_ring_core_side.sv",
+      "build/mend/release_1_0/src/rtl/nhu_ring_interface.sv",
+      "build/mend/release_1_0/src/rtl/nhu_request_dispatch.sv",
+      "build/mend/release_1_0/src/rtl/nhu_status.sv",
+      "build/mend/release_1_0/src/rtl/nhu_staging.sv",
+      "build/mend/release_1_0/src/rtl/nhu_ecc_encoder.sv",
+      "build/mend/release_1_0/src/rtl/nhu_sequencer.sv",
+      "build/mend/release_1_0/src/rtl/nhu_update_bank.sv",
+      "build/mend/release_1_0/src/rtl/nhu_update_trunk.sv",
+      "build/mend/release_1_0/src/rtl/nhu_event_count.sv",
+      "build/mend/release_1_0/src/rtl/nhu_drain_tracker.sv",
+      "build/mend/release_1_0/src/rtl/nhu_top.sv",
+      "build/mend/release_1_0/src/model/nhu_model.sv",
+      "build/mend/release_1_0/src/tb/nhu_tb_pkg.sv",
+      "build/mend/release_1_0/src/tb/nhu_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -59,12 +59,13 @@
       "+test=ecc +seed=6",
       "+test=core_reset +seed=7",
       "+test=review +seed=8",
-      "+test=ring +seed=9"
+      "+test=ring +seed=9",
+      "+test=mend +seed=14"
     ],
     "instance": "dut.u_replica0"
   },
   "spec": "doc/specification.rst",
-  "model": "model/nhu_model.sv",
+  "model": "build/mend/release_1_0/src/model/nhu_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128"

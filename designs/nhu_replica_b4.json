@@ -1,16 +1,16 @@
 {
   "top": "nhu_replica",
   "files": [
-    "build/b4/src/rtl/nhu_pkg.sv",
-    "build/b4/src/rtl/nhu_clock_gate.sv",
-    "build/b4/src/rtl/nhu_sram_128x64.sv",
-    "build/b4/src/rtl/nhu_sram_128x128.sv",
-    "build/b4/src/rtl/nhu_ecc_decoder.sv",
-    "build/b4/src/rtl/nhu_replica_arbiter.sv",
-    "build/b4/src/rtl/nhu_replica_queue.sv",
-    "build/b4/src/rtl/nhu_replica_stage.sv",
-    "build/b4/src/rtl/nhu_replica_lane.sv",
-    "build/b4/src/rtl/nhu_replica.sv"
+    "build/mend/b4/src/rtl/nhu_pkg.sv",
+    "build/mend/b4/src/rtl/nhu_clock_gate.sv",
+    "build/mend/b4/src/rtl/nhu_sram_128x64.sv",
+    "build/mend/b4/src/rtl/nhu_sram_128x128.sv",
+    "build/mend/b4/src/rtl/nhu_ecc_decoder.sv",
+    "build/mend/b4/src/rtl/nhu_replica_arbiter.sv",
+    "build/mend/b4/src/rtl/nhu_replica_queue.sv",
+    "build/mend/b4/src/rtl/nhu_replica_stage.sv",
+    "build/mend/b4/src/rtl/nhu_replica_lane.sv",
+    "build/mend/b4/src/rtl/nhu_replica.sv"
   ],
   "inc": [],
   "clocks": [
@@ -28,26 +28,26 @@
   "bench": {
     "top": "nhu_tb",
     "files": [
-      "build/b4/src/rtl/nhu_sync.sv",
-      "build/b4/src/rtl/nhu_core_reset.sv",
-      "build/b4/src/rtl/nhu_ring_node.sv",
-      "build/b4/src/rtl/nhu_ring_core_side.sv",
-      "build/b4/src/rtl/nhu_ring_interface.sv",
-      "build/b4/src/rtl/nhu_request_dispatch.sv",
-      "build/b4/src/rtl/nhu_status.sv",
-      "build/b4/src/rtl/nhu_staging.sv",
-      "build/b4/src/rtl/nhu_ecc_encoder.sv",
-      "build/b4/src/rtl/nhu_sequencer.sv",
-      "build/b4/src/rtl/nhu_update_bank.sv",
-      "build/b4/src/rtl/nhu_update_trunk.sv",
-      "build/b4/src/rtl/nhu_event_count.sv",
-      "build/b4/src/rtl/nhu_drain_tracker.sv",
-      "build/b4/src/rtl/nhu_sram_256x128.sv",
+      "build/mend/b4/src/rtl/nhu_sync.sv",
+      "build/mend/b4/src/rtl/nhu_core_reset.sv",
+      "build/mend/b4/src/rtl/nhu_ring_node.sv",
+      "build/mend/b4/src/rtl/nhu_ring_core_side.sv",
+      "build/mend/b4/src/rtl/nhu_ring_interface.sv",
+      "build/mend/b4/src/rtl/nhu_request_dispatch.sv",
+      "build/mend/b4/src/rtl/nhu_status.sv",
+      "build/mend/b4/src/rtl/nhu_staging.sv",
+      "build/mend/b4/src/rtl/nhu_ecc_encoder.sv",
+      "build/mend/b4/src/rtl/nhu_sequencer.sv",
+      "build/mend/b4/src/rtl/nhu_update_bank.sv",
+      "build/mend/b4/src/rtl/nhu_update_trunk.sv",
+      "build/mend/b4/src/rtl/nhu_event_count.sv",
+      "build/mend/b4/src/rtl/nhu_drain_tracker.sv",
+      "build/mend/b4/src/rtl/nhu_sram_256x128.sv",
       "tb/macros/fakeram_256x128.sv",
-      "build/b4/src/rtl/nhu_top.sv",
-      "build/b4/src/model/nhu_model.sv",
-      "build/b4/src/tb/nhu_tb_pkg.sv",
-      "build/b4/src/tb/nhu_tb.sv"
+      "build/mend/b4/src/rtl/nhu_top.sv",
+      "build/mend/b4/src/model/nhu_model.sv",
+      "build/mend/b4/src/tb/nhu_tb_pkg.sv",
+      "build/mend/b4/src/tb/nhu_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -69,7 +69,7 @@
     "instance": "dut.u_replica0"
   },
   "spec": "doc/specification.rst",
-  "model": "build/b4/src/model/nhu_model.sv",
+  "model": "build/mend/b4/src/model/nhu_model.sv",
   "macros": [
     "fakeram7_128x64"
   ],

@@ -1,31 +1,31 @@
 {
   "top": "nhu_top",
   "files": [
-    "build/eco/underflow_block/src/rtl/nhu_pkg.sv",
-    "build/eco/underflow_block/src/rtl/nhu_clock_gate.sv",
-    "build/eco/underflow_block/src/rtl/nhu_sram_256x64.sv",
-    "build/eco/underflow_block/src/rtl/nhu_sram_256x128.sv",
-    "build/eco/underflow_block/src/rtl/nhu_ecc_decoder.sv",
-    "build/eco/underflow_block/src/rtl/nhu_replica_arbiter.sv",
-    "build/eco/underflow_block/src/rtl/nhu_replica_queue.sv",
-    "build/eco/underflow_block/src/rtl/nhu_replica_stage.sv",
-    "build/eco/underflow_block/src/rtl/nhu_replica_lane.sv",
-    "build/eco/underflow_block/src/rtl/nhu_replica.sv",
-    "build/eco/underflow_block/src/rtl/nhu_sync.sv",
-    "build/eco/underflow_block/src/rtl/nhu_core_reset.sv",
-    "build/eco/underflow_block/src/rtl/nhu_ring_node.sv",
-    "build/eco/underflow_block/src/rtl/nhu_ring_core_side.sv",
-    "build/eco/underflow_block/src/rtl/nhu_ring_interface.sv",
-    "build/eco/underflow_block/src/rtl/nhu_request_dispatch.sv",
-    "build/eco/underflow_block/src/rtl/nhu_status.sv",
-    "build/eco/underflow_block/src/rtl/nhu_staging.sv",
-    "build/eco/underflow_block/src/rtl/nhu_ecc_encoder.sv",
-    "build/eco/underflow_block/src/rtl/nhu_sequencer.sv",
-    "build/eco/underflow_block/src/rtl/nhu_update_bank.sv",
-    "build/eco/underflow_block/src/rtl/nhu_update_trunk.sv",
-    "build/eco/underflow_block/src/rtl/nhu_event_count.sv",
-    "build/eco/underflow_block/src/rtl/nhu_drain_tracker.sv",
-    "build/eco/underflow_block/src/rtl/nhu_top.sv"
+    "build/mend/release_1_1/src/rtl/nhu_pkg.sv",
+    "build/mend/release_1_1/src/rtl/nhu_clock_gate.sv",
+    "build/mend/release_1_1/src/rtl/nhu_sram_256x64.sv",
+    "build/mend/release_1_1/src/rtl/nhu_sram_256x128.sv",
+    "build/mend/release_1_1/src/rtl/nhu_ecc_decoder.sv",
+    "build/mend/release_1_1/src/rtl/nhu_replica_arbiter.sv",
+    "build/mend/release_1_1/src/rtl/nhu_replica_queue.sv",
+    "build/mend/release_1_1/src/rtl/nhu_replica_stage.sv",
+    "build/mend/release_1_1/src/rtl/nhu_replica_lane.sv",
+    "build/mend/release_1_1/src/rtl/nhu_replica.sv",
+    "build/mend/release_1_1/src/rtl/nhu_sync.sv",
+    "build/mend/release_1_1/src/rtl/nhu_core_reset.sv",
+    "build/mend/release_1_1/src/rtl/nhu_ring_node.sv",
+    "build/mend/release_1_1/src/rtl/nhu_ring_core_side.sv",
+    "build/mend/release_1_1/src/rtl/nhu_ring_interface.sv",
+    "build/mend/release_1_1/src/rtl/nhu_request_dispatch.sv",
+    "build/mend/release_1_1/src/rtl/nhu_status.sv",
+    "build/mend/release_1_1/src/rtl/nhu_staging.sv",
+    "build/mend/release_1_1/src/rtl/nhu_ecc_encoder.sv",
+    "build/mend/release_1_1/src/rtl/nhu_sequencer.sv",
+    "build/mend/release_1_1/src/rtl/nhu_update_bank.sv",
+    "build/mend/release_1_1/src/rtl/nhu_update_trunk.sv",
+    "build/mend/release_1_1/src/rtl/nhu_event_count.sv",
+    "build/mend/release_1_1/src/rtl/nhu_drain_tracker.sv",
+    "build/mend/release_1_1/src/rtl/nhu_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,9 +55,9 @@
   "bench": {
     "top": "nhu_tb",
     "files": [
-      "build/eco/underflow_block/src/model/nhu_model.sv",
-      "build/eco/underflow_block/src/tb/nhu_tb_pkg.sv",
-      "build/eco/underflow_block/src/tb/nhu_tb.sv"
+      "build/mend/release_1_1/src/model/nhu_model.sv",
+      "build/mend/release_1_1/src/tb/nhu_tb_pkg.sv",
+      "build/mend/release_1_1/src/tb/nhu_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -73,12 +73,13 @@
       "+test=review +seed=8 +period_ns=0.833",
       "+test=ring +seed=9 +period_ns=0.833",
       "+test=underflow +seed=10 +period_ns=0.833",
-      "+test=underflow_meet +seed=11 +period_ns=0.833"
+      "+test=underflow_meet +seed=11 +period_ns=0.833",
+      "+test=mend +seed=14 +period_ns=0.833"
     ],
     "timescale": "1ns/100fs"
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/underflow_block/src/model/nhu_model.sv",
+  "model": "build/mend/release_1_1/src/model/nhu_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128",

@@ -1,31 +1,31 @@
 {
   "top": "nhu_top",
   "files": [
-    "build/eco/count_clear/src/rtl/nhu_pkg.sv",
-    "build/eco/count_clear/src/rtl/nhu_clock_gate.sv",
-    "build/eco/count_clear/src/rtl/nhu_sram_256x64.sv",
-    "build/eco/count_clear/src/rtl/nhu_sram_256x128.sv",
-    "build/eco/count_clear/src/rtl/nhu_ecc_decoder.sv",
-    "build/eco/count_clear/src/rtl/nhu_replica_arbiter.sv",
-    "build/eco/count_clear/src/rtl/nhu_replica_queue.sv",
-    "build/eco/count_clear/src/rtl/nhu_replica_stage.sv",
-    "build/eco/count_clear/src/rtl/nhu_replica_lane.sv",
-    "build/eco/count_clear/src/rtl/nhu_replica.sv",
-    "build/eco/count_clear/src/rtl/nhu_sync.sv",
-    "build/eco/count_clear/src/rtl/nhu_core_reset.sv",
-    "build/eco/count_clear/src/rtl/nhu_ring_node.sv",
-    "build/eco/count_clear/src/rtl/nhu_ring_core_side.sv",
-    "build/eco/count_clear/src/rtl/nhu_ring_interface.sv",
-    "build/eco/count_clear/src/rtl/nhu_request_dispatch.sv",
-    "build/eco/count_clear/src/rtl/nhu_status.sv",
-    "build/eco/count_clear/src/rtl/nhu_staging.sv",
-    "build/eco/count_clear/src/rtl/nhu_ecc_encoder.sv",
-    "build/eco/count_clear/src/rtl/nhu_sequencer.sv",
-    "build/eco/count_clear/src/rtl/nhu_update_bank.sv",
-    "build/eco/count_clear/src/rtl/nhu_update_trunk.sv",
-    "build/eco/count_clear/src/rtl/nhu_event_count.sv",
-    "build/eco/count_clear/src/rtl/nhu_drain_tracker.sv",
-    "build/eco/count_clear/src/rtl/nhu_top.sv"
+    "build/mend/rev_b1/src/rtl/nhu_pkg.sv",
+    "build/mend/rev_b1/src/rtl/nhu_clock_gate.sv",
+    "build/mend/rev_b1/src/rtl/nhu_sram_256x64.sv",
+    "build/mend/rev_b1/src/rtl/nhu_sram_256x128.sv",
+    "build/mend/rev_b1/src/rtl/nhu_ecc_decoder.sv",
+    "build/mend/rev_b1/src/rtl/nhu_replica_arbiter.sv",
+    "build/mend/rev_b1/src/rtl/nhu_replica_queue.sv",
+    "build/mend/rev_b1/src/rtl/nhu_replica_stage.sv",
+    "build/mend/rev_b1/src/rtl/nhu_replica_lane.sv",
+    "build/mend/rev_b1/src/rtl/nhu_replica.sv",
+    "build/mend/rev_b1/src/rtl/nhu_sync.sv",
+    "build/mend/rev_b1/src/rtl/nhu_core_reset.sv",
+    "build/mend/rev_b1/src/rtl/nhu_ring_node.sv",
+    "build/mend/rev_b1/src/rtl/nhu_ring_core_side.sv",
+    "build/mend/rev_b1/src/rtl/nhu_ring_interface.sv",
+    "build/mend/rev_b1/src/rtl/nhu_request_dispatch.sv",
+    "build/mend/rev_b1/src/rtl/nhu_status.sv",
+    "build/mend/rev_b1/src/rtl/nhu_staging.sv",
+    "build/mend/rev_b1/src/rtl/nhu_ecc_encoder.sv",
+    "build/mend/rev_b1/src/rtl/nhu_sequencer.sv",
+    "build/mend/rev_b1/src/rtl/nhu_update_bank.sv",
+    "build/mend/rev_b1/src/rtl/nhu_update_trunk.sv",
+    "build/mend/rev_b1/src/rtl/nhu_event_count.sv",
+    "build/mend/rev_b1/src/rtl/nhu_drain_tracker.sv",
+    "build/mend/rev_b1/src/rtl/nhu_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,9 +55,9 @@
   "bench": {
     "top": "nhu_tb",
     "files": [
-      "build/eco/count_clear/src/model/nhu_model.sv",
-      "build/eco/count_clear/src/tb/nhu_tb_pkg.sv",
-      "build/eco/count_clear/src/tb/nhu_tb.sv"
+      "build/mend/rev_b1/src/model/nhu_model.sv",
+      "build/mend/rev_b1/src/tb/nhu_tb_pkg.sv",
+      "build/mend/rev_b1/src/tb/nhu_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -78,7 +78,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/count_clear/src/model/nhu_model.sv",
+  "model": "build/mend/rev_b1/src/model/nhu_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128",

@@ -12,7 +12,12 @@ NHU_SLOW_LIBS = $(foreach vt,$(NHU_VT),$(foreach name,$(NHU_SLOW_LIB_NAMES),$(NH
 NHU_MACRO_LIBS = $(NHU_LIB_DIR)/fakeram_256x64.lib $(NHU_LIB_DIR)/fakeram_256x128.lib
 NHU_MACRO_LEFS = $(NHU_PLATFORM_DIR)/lef/fakeram_256x64.lef $(NHU_PLATFORM_DIR)/lef/fakeram_256x128.lef
 
+# The FF library of the RVT XOR2 and XNOR2 cells has arcs that their SS
+# library lacks, and a session that reads both corners drops them at FF, so
+# hold repair there would time those cells about 7 ps fast.
+NHU_DONT_USE_XOR_RVT = XOR2xp5_ASAP7_75t_R XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2xp5_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
+
 # Scan flops come in after the floorplan, and clock gates only from the RTL.
 # DFFHQx4 and DFFLQx4 have no scan twin. The tiny x1p and xp sizes crowd
 # the pins, as in the platform's own list.
-NHU_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+NHU_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* $(NHU_DONT_USE_XOR_RVT)

@@ -277,23 +277,45 @@ if {[info exists ::env(ROUTE_ECO_HOLD_TRIM)] && $::env(ROUTE_ECO_HOLD_TRIM) ne "
   eco_figures trimmed
 }
 
-# With ROUTE_ECO_SLEW_MEND naming a buffer, each driver over its slew limit
-# gets that buffer behind it, which takes the wire and the loads. The global
-# route's hold repair can leave a weak delay cell on two SRAM pins, and the
-# routed wire then puts its slew past the limit.
+# With ROUTE_ECO_SLEW_MEND naming a buffer, the net of each pin over its
+# slew limit gets that buffer at the centre of its loads, which then take a
+# short wire each. The global route's hold repair can leave a weak delay
+# cell on a long net, and a net that spans several SRAMs can be past the
+# limit at its far loads whatever drives it.
+proc load_centre {net_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]
+}
+
 if {[info exists ::env(ROUTE_ECO_SLEW_MEND)] && $::env(ROUTE_ECO_SLEW_MEND) ne ""} {
   with_output_to_variable violators { report_check_types -max_slew -violators -digits 3 }
   set slew_mended 0
+  set mended_nets {}
   foreach line [split $violators "\n"] {
     if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet $name]
-    if {![llength $pin] || [get_property $pin direction] ne "output"} {
-      puts "route eco: slew violation at $name is not at a cell output, left as it is"
+    if {![llength $pin]} {
+      puts "route eco: slew violation at $name is not at a cell pin, left as it is"
       continue
     }
     set net [get_full_name [get_nets -of_objects $pin]]
-    insert_buffer -net $net -buffer_cell $::env(ROUTE_ECO_SLEW_MEND) -buffer_name slew_mend -net_name slew_mend
-    puts "route eco: $::env(ROUTE_ECO_SLEW_MEND) behind $name"
+    if {[lsearch -exact $mended_nets $net] >= 0} continue
+    lappend mended_nets $net
+    set centre [load_centre $net]
+    insert_buffer -net $net -buffer_cell $::env(ROUTE_ECO_SLEW_MEND) -location $centre -buffer_name slew_mend -net_name slew_mend
+    puts [format "route eco: %s on %s at (%.1f, %.1f), over its limit at %s" $::env(ROUTE_ECO_SLEW_MEND) $net {*}$centre $name]
     incr slew_mended
   }
   puts "route eco: $slew_mended drivers over their slew limit buffered"

@@ -39,3 +39,6 @@ export NHU_REPAIR_TOOL_TCL = $(NHU_ROOT)/tools/repair_tool.tcl
 # Scan chains are ordered again after the clock tree, so that a hop stays on
 # one clock leaf or runs from a later leaf to an earlier one.
 export SCAN_ORDER_AFTER_TREE = 1
+
+# a buffer behind each routed driver whose net is over its slew limit
+export ROUTE_ECO_SLEW_MEND = BUFx2_ASAP7_75t_L

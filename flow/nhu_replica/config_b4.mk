@@ -28,9 +28,6 @@ export NHU_SPARES_TABLE = $(NHU_ROOT)/flow/nhu_replica/spares_b4.tsv
 export HOLD_AFTER_GLOBAL_ROUTE = 1
 export SCAN_IN_BUFFERS_TCL = $(NHU_ROOT)/flow/nhu_replica/scan_in_buffers.tcl
 
-# a driver over its slew limit on the routed database gets a buffer behind it
-export ROUTE_ECO_SLEW_MEND = BUFx2_ASAP7_75t_L
-
 # each SRAM is clocked through its wrapper's clock gate, 25 ps at FF ahead
 # of the mean register arrival (specification, section Four-bank
 # derivative, clock tree)

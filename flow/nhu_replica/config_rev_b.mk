@@ -13,7 +13,7 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 NHU_VT = RVT LVT SLVT
 
 # The delay cells HB1xp67 to HB4xp67 serve hold repair.
-override export DONT_USE_CELLS = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+override export DONT_USE_CELLS = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* $(NHU_DONT_USE_XOR_RVT)
 
 # lane valid inputs take their hold delay after the split
 export LANE_VALID_KEPT = 1
@@ -44,3 +44,6 @@ export POST_GLOBAL_PLACE_TCL = $(NHU_ROOT)/flow/nhu_replica/post_global_place_re
 export POST_RESIZE_TCL = $(NHU_ROOT)/flow/rev_b/post_resize.tcl
 export NHU_SPARES_TCL = $(NHU_ROOT)/flow/spares/spares.tcl
 export NHU_SPARES_TABLE = $(NHU_ROOT)/flow/nhu_replica/spares_rev_b.tsv
+
+# a buffer behind each routed driver whose net is over its slew limit
+export ROUTE_ECO_SLEW_MEND = BUFx2_ASAP7_75t_L

@@ -22,7 +22,7 @@ export LANE_HOLD_CHAINS = 0
 export PORT_BUFFER_VT = L
 
 # The delay cells HB1xp67 to HB4xp67 serve hold repair.
-override export DONT_USE_CELLS = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+override export DONT_USE_CELLS = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* $(NHU_DONT_USE_XOR_RVT)
 
 # The core registers hang on taps of the trunk beside the partition pins.
 export TOP_TRUNK_TAPS = 1

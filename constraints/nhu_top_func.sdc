@@ -85,13 +85,14 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
 
 # resets
 # Each reset is asynchronous and only clears the two stages of its own
-# synchronizer. It is bounded to one cycle of that domain, so that assertion
-# reaches both stages before the next edge. Release is synchronized, so no
-# hold check applies.
-set core_reset_sync [get_cells {u_core_reset.u_sync.first_stage* u_core_reset.u_sync.second_stage*}]
+# synchronizer, whose output one register stage samples at a clock edge. It
+# is bounded to one cycle of that domain, so that assertion reaches the
+# synchronizer and that stage before the next edge. Release is synchronized,
+# so no hold check applies.
+set core_reset_sync [get_cells {u_core_reset.u_sync.first_stage* u_core_reset.u_sync.second_stage* u_core_reset.assert_stage_n*}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_sync
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_sync
-set ring_reset_sync [get_cells {u_ring_interface.u_ring_reset_sync.first_stage* u_ring_interface.u_ring_reset_sync.second_stage*}]
+set ring_reset_sync [get_cells {u_ring_interface.u_ring_reset_sync.first_stage* u_ring_interface.u_ring_reset_sync.second_stage* u_ring_interface.ring_reset_n*}]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_sync
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
 

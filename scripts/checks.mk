@@ -27,8 +27,8 @@ CHECKS_LIBS_slow = $(NHU_SLOW_LIBS) $(NHU_MACRO_LIBS)
 CHECKS_LIBS_fast = $(subst _SS_,_FF_,$(NHU_SLOW_LIBS)) $(NHU_MACRO_LIBS)
 CHECKS_MACRO_MODELS ?= $(CHECKS_ROOT)/tb/macros/fakeram_256x64.sv $(CHECKS_ROOT)/tb/macros/fakeram_256x128.sv
 
-.PHONY: project-checks scan-shift four-state flat-timing vt-share ir-maps
-project-checks: scan-shift four-state flat-timing vt-share ir-maps
+.PHONY: project-checks scan-shift four-state flat-timing vt-share ir-maps reset-paths
+project-checks: scan-shift four-state flat-timing vt-share ir-maps reset-paths
 
 # Scan shift through every chain of the stitched netlists, partition alone
 # and top with its four copies. SCAN_SHIFT_EDIT names a script that edits
@@ -148,6 +148,24 @@ flat-timing:
 	python3 $(CHECKS_ROOT)/scripts/flat_timing.py $(FLAT_TARGETS) --data "$(notdir $(CHECKS_REPLICA_DEF)) and $(notdir $(CHECKS_TOP_DEF))" \
 	  --logs $(foreach corner,slow fast,$(foreach mode,func shift,$(FLAT_BUILD)/$(mode)_$(corner).log)) \
 	  > $(FLAT_BUILD)/summary.txt; status=$$?; cat $(FLAT_BUILD)/summary.txt; exit $$status
+
+# Registers that take a reset synchronizer's output straight, whose reset
+# assertion is therefore untimed, on the top's final netlist at SS. Only
+# the register stage behind each synchronizer may.
+RESET_PATHS_BUILD = $(CHECKS_BUILD)/reset_paths
+RESET_PATHS_REPLICA_LIB ?= $(dir $(CHECKS_REPLICA_LEF))nhu_replica_slow.lib
+
+reset-paths:
+	rm -rf $(RESET_PATHS_BUILD)
+	mkdir -p $(RESET_PATHS_BUILD)
+	CHECK_LEFS="$(CHECKS_LEFS) $(CHECKS_REPLICA_LEF)" CHECK_LIBS="$(CHECKS_LIBS_slow) $(RESET_PATHS_REPLICA_LIB)" \
+	  CHECK_DEF=$(CHECKS_TOP_DEF) CHECK_SPEF=$(FLAT_TOP_SPEF_slow) CHECK_SDC=$(FLAT_SDC_func) \
+	  CHECK_REPORT=$(RESET_PATHS_BUILD)/report.tsv \
+	  $(CHECKS_LAYOUT) $(CHECKS_ROOT)/scripts/reset_paths.tcl > $(RESET_PATHS_BUILD)/reset_paths.log 2>&1; \
+	status=$$?; \
+	grep "^reset_paths" $(RESET_PATHS_BUILD)/reset_paths.log || tail -5 $(RESET_PATHS_BUILD)/reset_paths.log; \
+	grep -q "^reset_paths: PASS" $(RESET_PATHS_BUILD)/reset_paths.log || status=1; \
+	exit $$status
 
 # SLVT share of each level and of the block
 vt-share:

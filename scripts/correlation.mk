@@ -56,10 +56,10 @@ CORRELATION_top_LIBS_fast ?= $(CORRELATION_RAM_128) $(CORRELATION_ROOT)/build/re
 CORRELATION_top_SIGNOFF ?= $(CORRELATION_ROOT)/build/signoff/top_full
 
 # release 1.1 top from the ECO
-CORRELATION_eco_DB ?= $(CORRELATION_ROOT)/build/eco/underflow_block/final/nhu_top.odb
-CORRELATION_eco_DEF ?= $(CORRELATION_ROOT)/build/eco/underflow_block/final/nhu_top.def
-CORRELATION_eco_SPEF ?= $(CORRELATION_ROOT)/build/eco/underflow_block/final/nhu_top.spef
-CORRELATION_eco_FLOW_SDC ?= $(CORRELATION_ROOT)/build/eco/underflow_block/orfs/results/asap7/nhu_top/base/6_final.sdc
+CORRELATION_eco_DB ?= $(CORRELATION_ROOT)/build/top_1_1/final/nhu_top.odb
+CORRELATION_eco_DEF ?= $(CORRELATION_ROOT)/build/top_1_1/final/nhu_top.def
+CORRELATION_eco_SPEF ?= $(CORRELATION_ROOT)/build/top_1_1/final/nhu_top.spef
+CORRELATION_eco_FLOW_SDC ?= $(CORRELATION_ROOT)/build/top_1_1/orfs/results/asap7/nhu_top/base/6_final.sdc
 CORRELATION_eco_SDC_func ?= $(CORRELATION_top_SDC_func)
 CORRELATION_eco_SDC_shift ?= $(CORRELATION_top_SDC_shift)
 CORRELATION_eco_LEFS ?= $(CORRELATION_top_LEFS)
@@ -138,7 +138,7 @@ CORRELATION_top_rev_b_SIGNOFF ?= $(CORRELATION_REV_B_SIGNOFF)/top_rev_b_full
 
 # Revision B1's top from the change's final database and its whole sign-off
 # run, with revision B's partition and constraints.
-CORRELATION_REV_B1_TOP ?= $(CORRELATION_ROOT)/build/eco/count_clear
+CORRELATION_REV_B1_TOP ?= $(CORRELATION_ROOT)/build/top_rev_b1
 CORRELATION_REV_B1_BUILD ?= $(CORRELATION_ROOT)/build/timer_correlation/rev_b1
 CORRELATION_top_rev_b1_PLAIN ?= 1
 CORRELATION_top_rev_b1_DB ?= $(CORRELATION_REV_B1_TOP)/final/nhu_top.odb

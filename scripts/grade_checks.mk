@@ -21,7 +21,7 @@ GRADE_CHECKS_BUILD ?= $(GRADE_CHECKS_ROOT)/build/checks_1200
 GRADE_CHECKS_PICTURES ?= $(GRADE_CHECKS_ROOT)/runs
 else ifeq ($(GRADE_CHECKS_DATA),release_1.1)
 GRADE_CHECKS_REPLICA = $(GRADE_CHECKS_ROOT)/build/replica
-GRADE_CHECKS_TOP_FINAL = $(GRADE_CHECKS_ROOT)/build/eco/underflow_block/final
+GRADE_CHECKS_TOP_FINAL = $(GRADE_CHECKS_ROOT)/build/top_1_1/final
 GRADE_CHECKS_DESIGN = designs/nhu_top-underflow_block.json
 GRADE_CHECKS_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_top_func.sdc
 GRADE_CHECKS_REPLICA_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_replica_func.sdc
@@ -53,7 +53,7 @@ GRADE_CHECKS_PICTURE_PREFIX ?= checks_rev_b
 GRADE_CHECKS_FLAT_TARGETS = --setup-target 30 --hold-target 5 --offset-limit 10
 else ifeq ($(GRADE_CHECKS_DATA),rev_b1)
 GRADE_CHECKS_REPLICA = $(GRADE_CHECKS_ROOT)/build/replica_rev_b
-GRADE_CHECKS_TOP_FINAL = $(GRADE_CHECKS_ROOT)/build/eco/count_clear/final
+GRADE_CHECKS_TOP_FINAL = $(GRADE_CHECKS_ROOT)/build/top_rev_b1/final
 GRADE_CHECKS_DESIGN = designs/nhu_top_rev_b-count_clear.json
 GRADE_CHECKS_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_top_rev_b_func.sdc
 GRADE_CHECKS_REPLICA_SDC = $(GRADE_CHECKS_ROOT)/constraints/nhu_replica_rev_b_func.sdc
@@ -66,8 +66,6 @@ GRADE_CHECKS_BUILD ?= $(GRADE_CHECKS_ROOT)/build/checks_rev_b1
 GRADE_CHECKS_PICTURES ?= $(GRADE_CHECKS_ROOT)/runs
 GRADE_CHECKS_PICTURE_PREFIX ?= checks_rev_b1
 GRADE_CHECKS_FLAT_TARGETS = --setup-target 30 --hold-target 5 --offset-limit 10
-# the two clear strobes of revision B1 are on scan chains
-export CHAIN_SPARES = $(shell awk -F'\t' '$$1 ~ /_flop$$/ {print $$1}' $(GRADE_CHECKS_ROOT)/eco/count_clear/mapping.tsv)
 else ifeq ($(GRADE_CHECKS_DATA),b4)
 GRADE_CHECKS_REPLICA = $(GRADE_CHECKS_ROOT)/build/replica_b4
 GRADE_CHECKS_TOP_FINAL = $(GRADE_CHECKS_ROOT)/build/top_b4/final
@@ -119,7 +117,7 @@ GRADE_CHECKS_VARS = CHECKS_BUILD=$(GRADE_CHECKS_BUILD) FLAT_TARGETS="$(GRADE_CHE
   $(GRADE_CHECKS_MACROS)
 
 GRADE_CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-GRADE_CHECKS = scan-chains scan-shift four-state flat-timing vt-share ir-maps lane-inputs hold-cells
+GRADE_CHECKS = scan-chains scan-shift four-state flat-timing vt-share ir-maps lane-inputs hold-cells reset-paths
 
 # revision B's spare checks run in the same loop
 ifdef GRADE_CHECKS_SPARES
@@ -133,7 +131,7 @@ endif
 # equal to its RTL, because its chains and repairs change after the clock
 # tree.
 .PHONY: grade-checks
-grade-checks: eco-src
+grade-checks: mend-src
 	@failed=""; \
 	$(GRADE_CHECKS_MAKE) check-floorplan $(GRADE_CHECKS_FLOW_REPLICA) REPLICA_CHECK_DB=$(GRADE_CHECKS_REPLICA_FINAL)/nhu_replica.odb \
 	  || failed="$$failed check-floorplan"; \
@@ -159,7 +157,7 @@ rev-b1-checks:
 
 # the same on the four-bank derivative's levels
 .PHONY: b4-checks
-b4-checks: b4-src
+b4-checks: mend-src
 	$(GRADE_CHECKS_MAKE) grade-checks GRADE_CHECKS_DATA=b4
 
 # No cell but the port buffer between a lane input port and its partition

@@ -11,7 +11,7 @@ SPARE_CHECK_EDIT ?=
 SPARE_CHECK_PLACED ?=
 SPARE_CHECK_REPLICA_DB = $(REV_B_CHECKS_ROOT)/build/replica_rev_b/orfs/results/asap7/nhu_replica/base/6_final.odb
 SPARE_CHECK_TOP_DB = $(REV_B_CHECKS_ROOT)/build/top_rev_b/orfs/results/asap7/nhu_top/base/6_final.odb
-SPARE_CHECK_B1_DB = $(REV_B_CHECKS_ROOT)/build/eco/count_clear/final/nhu_top.odb
+SPARE_CHECK_B1_DB = $(REV_B_CHECKS_ROOT)/build/top_rev_b1/final/nhu_top.odb
 SPARE_CHECK_B1_MAPPING = $(REV_B_CHECKS_ROOT)/eco/count_clear/mapping.tsv
 
 # $(call spare-check,LEVEL,DATABASE,TABLE,LANE_BUFFERS,MAPPING)
@@ -38,10 +38,9 @@ spare-check-replica-rev-b:
 spare-check-top-rev-b:
 	$(call spare-check,nhu_top_rev_b,$(or $(SPARE_CHECK_DB),$(SPARE_CHECK_TOP_DB)),$(REV_B_CHECKS_ROOT)/flow/nhu_top/spares_rev_b.tsv,1)
 
-# revision B1's top: the spares of its mapping as their rows say, the rest
-# as revision B's
+# revision B1's top, implemented again with revision B's spare table
 spare-check-top-rev-b1:
-	$(call spare-check,nhu_top_rev_b-count_clear,$(or $(SPARE_CHECK_DB),$(SPARE_CHECK_B1_DB)),$(REV_B_CHECKS_ROOT)/flow/nhu_top/spares_rev_b.tsv,1,$(SPARE_CHECK_B1_MAPPING))
+	$(call spare-check,nhu_top_rev_b-count_clear,$(or $(SPARE_CHECK_DB),$(SPARE_CHECK_B1_DB)),$(REV_B_CHECKS_ROOT)/flow/nhu_top/spares_rev_b.tsv,1)
 
 # the four-bank derivative's levels against their own tables
 .PHONY: spare-check-replica-b4 spare-check-top-b4

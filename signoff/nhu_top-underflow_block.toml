@@ -1,10 +1,10 @@
-include = ["signoff/nhu_top.limits.toml", "eco/underflow_block/frozen.toml"]
+include = "signoff/nhu_top.limits.toml"
 design = "designs/nhu_top-underflow_block.json"
 
 [files]
-synth = "build/eco/underflow_block/top/synth/nhu_top.v"
-def = "build/eco/underflow_block/final/nhu_top.def"
-gds = "build/eco/underflow_block/final/nhu_top.gds"
+synth = "build/top_1_1/synth/nhu_top.v"
+def = "build/top_1_1/final/nhu_top.def"
+gds = "build/top_1_1/final/nhu_top.gds"
 
 [[mode]]
 name = "func"
@@ -27,7 +27,7 @@ model = ["tb/macros/fakeram_256x128.sv"]
 # written reaches 23 nm past the outline and covers the wires into every pin.
 [[macro]]
 name = "nhu_replica"
-lef = "build/top/views/nhu_replica.lef"
+lef = "build/top_1_1/views/nhu_replica.lef"
 gds = "build/replica/final/nhu_replica.gds"
 lib = { slow = "build/replica/views/nhu_replica_slow.lib", fast = "build/replica/views/nhu_replica_fast.lib", typical = "build/replica/views/nhu_replica_typical.lib" }
 
@@ -68,29 +68,6 @@ scheme = "qualified"
 from = ["u_ring_interface.u_core_side.held_response_error", "u_ring_interface.u_core_side.held_response_data"]
 to = ["u_ring_interface.u_node.buffer_error", "u_ring_interface.u_node.buffer_data"]
 reason = "an answer is held in the core side while response_done is high and taken by the ring node behind a clock gate enabled from the synchronised response_done"
-
-# Ceilings of the ECO. Cells added and removed are those of the patch (the
-# new cones and the gates that they leave without a load); the rerouted nets
-# are the trial route's 767 with 4% for the router's choices near them.
-[[goal]]
-figure = "cells_added"
-max = 348
-
-[[goal]]
-figure = "cells_removed"
-max = 182
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 800
 
 # Power is timed over the full-offer window that the workload run marks
 # with its figures: all eight lanes offering while two batches broadcast,

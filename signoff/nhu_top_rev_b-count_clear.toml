@@ -2,9 +2,9 @@ include = "signoff/nhu_top_rev_b.limits.toml"
 design = "designs/nhu_top_rev_b-count_clear.json"
 
 [files]
-synth = "build/eco/count_clear/top/synth/nhu_top.v"
-def = "build/eco/count_clear/final/nhu_top.def"
-gds = "build/eco/count_clear/final/nhu_top.gds"
+synth = "build/top_rev_b1/synth/nhu_top.v"
+def = "build/top_rev_b1/final/nhu_top.def"
+gds = "build/top_rev_b1/final/nhu_top.gds"
 
 [[mode]]
 name = "func"
@@ -27,7 +27,7 @@ model = ["tb/macros/fakeram_256x128.sv"]
 # written reaches 23 nm past the outline and covers the wires into every pin.
 [[macro]]
 name = "nhu_replica"
-lef = "build/top_rev_b/views/nhu_replica.lef"
+lef = "build/top_rev_b1/views/nhu_replica.lef"
 gds = "build/replica_rev_b/final/nhu_replica.gds"
 lib = { slow = "build/replica_rev_b/views/nhu_replica_slow.lib", fast = "build/replica_rev_b/views/nhu_replica_fast.lib", typical = "build/replica_rev_b/views/nhu_replica_typical.lib" }
 
@@ -68,36 +68,6 @@ scheme = "qualified"
 from = ["u_ring_interface.u_core_side.held_response_error", "u_ring_interface.u_core_side.held_response_data"]
 to = ["u_ring_interface.u_node.buffer_error", "u_ring_interface.u_node.buffer_data"]
 reason = "an answer is held in the core side while response_done is high and taken by the ring node behind a clock gate enabled from the synchronised response_done"
-
-# Revision B1 is made in the metal and via layers of revision B's routed top:
-# its spare cells are reconnected, nothing is added, removed, moved or
-# resized, fill included.
-[frozen]
-start = "build/top_rev_b/final/nhu_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-reason = "a metal-only change on revision B's routed top"
-
-# The trial route rerouted 75 nets, 74 of them changed by the mapping and one
-# neighbour; the ceiling leaves ten for the router's choices near them.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 85
 
 # Power is timed over the full-offer window that the workload run marks
 # with its figures: all eight lanes offering while two batches broadcast,

@@ -21,10 +21,10 @@ HANDOFF_OUT ?= $(NHU_ROOT)/build/handoff
 HANDOFF_WORK ?= $(NHU_ROOT)/build/handoff_work
 HANDOFF_GRADE = 1.0 GHz, release 1.1
 HANDOFF_CLOCK = core_clk 1000
-HANDOFF_NOTE = Release 1.1: the top is the ECO $(ECO_NAME) on the routed top of release 1.0, with the same pins and outline; the partition is release 1.0's.
+HANDOFF_NOTE = Release 1.1: the top is implemented from release 1.1's sources with release 1.0's top flow, outline, pins and grid, and the partition is release 1.0's.
 HANDOFF_REPLICA_FINAL = $(REPLICA_FINAL)
 HANDOFF_REPLICA_VIEWS = $(REPLICA_VIEWS)
-HANDOFF_TOP_FINAL ?= $(ECO_FINAL)
+HANDOFF_TOP_FINAL ?= $(NHU_ROOT)/build/top_1_1/final
 HANDOFF_TOP_LAYOUT_LEF = $(TOP_LAYOUT_LEF)
 HANDOFF_SDC_nhu_replica_func = $(NHU_ROOT)/constraints/nhu_replica_func.sdc
 HANDOFF_SDC_nhu_top_func = $(NHU_ROOT)/constraints/nhu_top_func.sdc
@@ -36,8 +36,8 @@ HANDOFF_PICTURE_PREFIX = checks
 HANDOFF_LEF_LEVELS = nhu_replica nhu_top nhu_top_release_1_0
 HANDOFF_MADE_REPLICA = make final-replica
 HANDOFF_MADE_REPLICA_VIEWS = make views-replica
-HANDOFF_MADE_TOP = make eco-gds
-HANDOFF_MADE_TOP_VIEWS = make eco-views
+HANDOFF_MADE_TOP = make gds-top-1-1
+HANDOFF_MADE_TOP_VIEWS = make views-top-1-1
 HANDOFF_MADE_MAPS = make ir-maps
 HANDOFF_MADE_DROP = make signoff
 
@@ -101,10 +101,10 @@ HANDOFF_OUT ?= $(NHU_ROOT)/build/handoff_rev_b1
 HANDOFF_WORK ?= $(NHU_ROOT)/build/handoff_rev_b1_work
 HANDOFF_GRADE = 1.0 GHz, revision B1 (release 1.5)
 HANDOFF_CLOCK = core_clk 1000
-HANDOFF_NOTE = Revision B1 is revision B with the in-flight count clear and the REVISION register, made in the metal and via layers of revision B's routed top by reconnecting its spare cells. Its base layers and its partition are revision B's, and it is the 1.0 GHz part from release 1.5 on. The partition inside nhu_top.gds is checked against this set's nhu_replica.gds, which is revision B's.
+HANDOFF_NOTE = Revision B1 is revision B with the in-flight count clear and the REVISION register. Its top is implemented from its sources with revision B's top flow, outline, pins and grid, its partition is revision B's, and it is the 1.0 GHz part from release 1.5 on. The partition inside nhu_top.gds is checked against this set's nhu_replica.gds, which is revision B's.
 HANDOFF_REPLICA_FINAL = $(NHU_ROOT)/build/replica_rev_b/final
 HANDOFF_REPLICA_VIEWS = $(NHU_ROOT)/build/replica_rev_b/views
-HANDOFF_TOP_FINAL ?= $(NHU_ROOT)/build/eco/count_clear/final
+HANDOFF_TOP_FINAL ?= $(NHU_ROOT)/build/top_rev_b1/final
 HANDOFF_TOP_LAYOUT_LEF = $(NHU_ROOT)/build/top_rev_b/views/nhu_replica.lef
 HANDOFF_SDC_nhu_replica_func = $(NHU_ROOT)/constraints/nhu_replica_rev_b_func.sdc
 HANDOFF_SDC_nhu_top_func = $(NHU_ROOT)/constraints/nhu_top_rev_b_func.sdc
@@ -116,8 +116,8 @@ HANDOFF_PICTURE_PREFIX = checks_rev_b1
 HANDOFF_LEF_LEVELS = nhu_replica nhu_top nhu_top_release_1_0 nhu_replica_release_1_0
 HANDOFF_MADE_REPLICA = make final-replica-rev-b
 HANDOFF_MADE_REPLICA_VIEWS = make views-replica-rev-b
-HANDOFF_MADE_TOP = make b1-gds
-HANDOFF_MADE_TOP_VIEWS = make b1-views
+HANDOFF_MADE_TOP = make gds-top-rev-b1
+HANDOFF_MADE_TOP_VIEWS = make views-top-rev-b1
 HANDOFF_MADE_MAPS = make rev-b1-checks
 HANDOFF_MADE_DROP = the sign-off runs of the partition of revision B and the top of revision B1
 HANDOFF_IR_MAPS_VARS = CHECKS_BUILD=$(NHU_ROOT)/build/checks_rev_b1 \
@@ -194,7 +194,7 @@ $(HANDOFF_REPLICA_VIEWS)/nhu_replica.lef $(HANDOFF_REPLICA_LIBS) &: $(HANDOFF_RE
 	$(HANDOFF_MAKE) views-replica
 
 $(HANDOFF_TOP_VIEWS) &: $(HANDOFF_TOP_FINAL)/nhu_top.gds $(HANDOFF_REPLICA_LIBS)
-	$(HANDOFF_MAKE) eco-views
+	$(HANDOFF_MAKE) views-top-1-1
 
 # The sign-off runs analyze the drop at the workload's power, which the maps
 # scale to 1.25 times peak. make signoff makes both runs.

@@ -95,30 +95,38 @@ Clocks and resets
 
 ``core_clk`` runs at 1.0 GHz and ``ring_clk`` at 250 MHz. The two are
 asynchronous. Every register of a domain is reset synchronously, from a
-two-stage synchronizer that is cleared asynchronously by the reset input.
+register stage behind a two-stage synchronizer that the reset input clears
+asynchronously, so the domain takes and leaves its reset at clock edges.
 The held data registers of the ring crossing are the exception. They are
 loaded only with a new request or answer, and the other domain can still be
 sampling them for a few of its cycles after a reset, so a reset there would
 corrupt a transfer. Both clocks must run while their reset is asserted.
 
-Core domain. The synchronizer output passes one register stage in the top and
-one more in the top or in each partition, so every core register leaves reset
-in the same cycle. Counting rising edges of ``core_clk``:
+Core domain. The synchronizer output passes two register stages in the top
+and one more in the top or in each partition, so every core register enters
+and leaves reset in the same cycle. Counting rising edges of ``core_clk``:
 
-- Lookups sampled at the third and later edges after ``core_rst_n`` falls are
-  refused (``lane_req_ready`` is low). Lookups accepted at the first and
-  second edges are lost without a response, as is every lookup still in
-  flight. Responses of lookups in flight can still appear up to the second
-  edge, and none appears from the third.
-- Once ``core_rst_n`` is sampled high, the domain leaves reset at the fourth
-  edge. The first lookup that could be accepted is sampled at the fifth edge.
-  Because the lanes are disabled by the reset, ``lane_req_ready`` stays low
-  until software enables the lanes.
+- Lookups sampled at the fourth and later edges after ``core_rst_n`` falls
+  are refused (``lane_req_ready`` is low). Lookups accepted at the first to
+  third edges are lost without a response, as is every lookup still in
+  flight. Responses of lookups in flight can still appear up to the third
+  edge, and none appears from the fourth.
+- Counting from the edge at which ``core_rst_n`` is first sampled high, the
+  domain leaves reset at the fifth edge. The lanes are disabled by the reset,
+  so a lookup sampled at the sixth edge, in the first cycle after the reset,
+  is refused, and ``lane_req_ready`` stays low until software enables the
+  lanes.
 
-Ring domain. The synchronizer output resets the ring registers directly.
-Flits sampled from the first rising edge of ``ring_clk`` after
-``ring_rst_n`` falls, through the second edge at which it is sampled high,
-are dropped and not forwarded. The flit sampled at the third edge is taken.
+A fall of ``core_rst_n`` shortly before an edge can count from the next edge,
+because the register stage behind the synchronizer samples it.
+
+Ring domain. The synchronizer output resets the ring registers through one
+register stage. The node still handles the flit sampled at the first rising
+edge of ``ring_clk`` after ``ring_rst_n`` falls, but a request that this flit
+completes is dropped. Flits sampled from the second edge after the fall,
+through the third edge at which ``ring_rst_n`` is sampled high, are dropped
+and not forwarded. The flit sampled at the fourth edge is taken. A fall of
+``ring_rst_n`` shortly before an edge can likewise count from the next edge.
 After a ring reset the node drops every flit until one with ``sop``.
 
 What each reset does alone:
@@ -134,10 +142,10 @@ core_rst_n alone    Clears the epoch (to 0), both in-flight counts, the staging 
                     an error response (see Ring responses).
 ring_rst_n alone    Drops flits that arrive during it and abandons a packet in progress, so a
                     partial entry load is never written. The response buffer is cleared. A
-                    request that the core had already taken is still carried out, and its
-                    response is lost. A request whose last flit arrived within two ring
-                    cycles before the reset may be carried out or dropped, and is never
-                    answered. The core domain is not affected.
+                    request whose last flit was sampled before the first edge after
+                    ``ring_rst_n`` falls is still carried out, and its response is lost. A
+                    request whose last flit is sampled at that edge is dropped. The core
+                    domain is not affected.
 ==================  ===========================================================================
 
 Table contents survive both resets, but after a core reset the two slots of
@@ -177,8 +185,10 @@ followed as read.
 
 Each lane returns its responses in request order. There is no order between
 lanes. When ``lane_rsp_valid`` is low, ``lane_rsp_desc``, ``lane_rsp_epoch``
-and ``lane_rsp_tag`` keep the values of the lane's last response (zero after
-a core reset). There is no backpressure on responses.
+and ``lane_rsp_tag`` keep the values of the lane's last response. After a
+core reset they read zero from the fifth edge after ``core_rst_n`` falls
+(section Clocks and resets) until the lane's next response. There is no
+backpressure on responses.
 
 Latency. Without a bank conflict, and without a readback at the macros the
 lookup reads (at its banks in the four-bank derivative), a lookup accepted in
@@ -283,10 +293,16 @@ A batch goes through these steps:
 Writes of one batch to one entry take effect in order, so the last wins.
 ``STATUS.EPOCH`` changes when the flip is sent. A drain wait counts the
 cycles of step 2 or 5 in which the drain is not met, step 5 from the cycle
-after the flip cycle. It sets ``DRAIN_TIMEOUT`` in its cycle
-``DRAIN_LIMIT + 1`` and keeps waiting, with ``STATUS.DRAINING`` set until the
-drain ends. A parity error found in step 2 refuses the batch at once, without
-waiting for the drain.
+after the flip cycle. It sets ``DRAIN_TIMEOUT`` in the first of these cycles
+in which the cycles already counted are at or above ``DRAIN_LIMIT``, which
+under an unchanged limit is its cycle ``DRAIN_LIMIT + 1``. It then keeps
+waiting, with ``STATUS.DRAINING`` set from the next cycle until the drain
+ends. A write of ``DRAIN_LIMIT`` that reaches the status unit in cycle ``w``
+applies from cycle ``w + 1``, also to a wait in progress. A limit at or below
+the cycles that the wait has already counted therefore sets
+``DRAIN_TIMEOUT`` in cycle ``w + 1``, and ``ERROR.DRAIN_TIMEOUT`` and
+``STATUS.DRAINING`` read 1 from cycle ``w + 2``. A parity error found in
+step 2 refuses the batch at once, without waiting for the drain.
 
 Readbacks and lane-enable operations are sent on the update bus only while
 the sequencer is idle or in a drain wait, never from the start of a
@@ -493,7 +509,12 @@ Bit     Meaning
 15      Valid: a response was waiting (otherwise the flit and data are zero)
 14      Error: the request was not carried out
 13      Set when the core domain has been in reset since the last response
-        that carried this bit was consumed, power-up included
+        that carried this bit was consumed, power-up included. A ring reset
+        that begins more than five ring cycles after the core domain left
+        reset clears it, and one that begins within five ring cycles of that
+        may clear it. The core domain leaves reset at the fifth ``core_clk``
+        edge from the one that first samples ``core_rst_n`` high (section
+        Clocks and resets)
 12      A request was dropped because one was outstanding or waiting
 11:8    Command of the request answered
 7:0     Register address of a REG_READ or REG_WRITE, else zero
@@ -573,7 +594,7 @@ Bit    Name             Meaning
                         and by APPLY_PARITY (in release 1.1 also by
                         RETIRE_UNDERFLOW)
 3      BUSY             A batch is committed and not yet applied in full
-4      DRAINING         The sequencer waits for a drain longer than DRAIN_LIMIT
+4      DRAINING         The current drain wait has set DRAIN_TIMEOUT and goes on
 5      STOPPED          An in-flight count is at or above the stop level
 6      COUNTING         Retire reports are counted (see Retire reports)
 9:8    BUFFER0          0 free, 1 loading, 2 committed, 3 applying
@@ -672,8 +693,8 @@ Core reset in mid-traffic                   As the reset table. Lookups in fligh
                                             retires, if any arrive, are discarded without error.
 Ring reset in mid-packet                    The packet is abandoned; the next packet with sop is
                                             taken.
-Lookup in the first cycle after core reset  Refused: the lanes are disabled.
-Flit in the first cycle after ring reset    Taken if it has sop (third edge, see above).
+Lookup in the first cycle after core reset  Refused: the lanes are disabled (sixth edge, see above).
+Flit in the first cycle after ring reset    Taken if it has sop (fourth edge, see above).
 ==========================================  =========================================================
 
 Start-up

@@ -230,11 +230,14 @@ Skew across both levels         100 ps
 The two shares leave 100 ps of the flat limit for the 5% derate and for
 balancing the levels against each other. ``ring_clk`` has its own small tree
 in the west column, and both modes shift at 100 MHz on both clocks. Each reset
-is released through a two-stage synchronizer in its own domain, and the core
-reset reaches every core register of both levels through stages of equal
-depth, as the interface specification, section Clocks and resets, requires.
-Functional registers use it synchronously, and a clock gate is held open while
-reset is asserted.
+passes a two-stage synchronizer in its own domain, which the reset input clears
+asynchronously, and at least one register stage behind it, so every other
+register takes both the assertion and the release at a clock edge through
+timed paths. The core reset reaches every core register of both levels through
+stages of equal depth (two in the top, then one in the top or in each
+partition), as the interface specification, section Clocks and resets,
+requires. Functional registers use it synchronously, and a clock gate is held
+open while reset is asserted.
 
 Clock tree of the 1.2 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1984,7 +1987,7 @@ slot, and the batch is dropped. Run: underflow_meet, case readback.
 Ring reset alone while blocked. Lookups are offered on every lane at half
 rate, a batch is in the loading buffer, and an underflow sets the bit. A
 ring reset of three ring cycles follows, and the header of a COMMIT is the
-first flit taken after it, at the third edge. The commit is refused with an
+first flit taken after it, at the fourth edge. The commit is refused with an
 error response and ``COMMIT_REFUSED``. ``ERROR``, ``STATUS`` and ``BATCH``
 read as the model gives them, so the bit and the block are kept, and the
 loading buffer keeps its entries, which reach both slots once the bit is

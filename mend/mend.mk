@@ -34,7 +34,7 @@ $(MEND_BUILD)/$(1)/src/applied: $(MEND_BUILD)/$(1)/stamps/src $(MEND_BASE_DONE_$
 	rm -rf $(MEND_BUILD)/$(1)/src
 	mkdir -p $(MEND_BUILD)/$(1)/src
 	cp -r $(MEND_BASE_$(1))/rtl $(MEND_BASE_$(1))/tb $(MEND_BASE_$(1))/model $(MEND_BUILD)/$(1)/src/
-	for patch in $(call mend-patches,$(1)); do patch -p1 -s -d $(MEND_BUILD)/$(1)/src < $$$$patch || exit 1; done
+	for patch in $(call mend-patches,$(1)); do patch -p1 -s --no-backup-if-mismatch -d $(MEND_BUILD)/$(1)/src < $$$$patch || exit 1; done
 	touch $$@
 endef
 

@@ -41,6 +41,8 @@ export MACRO_PLACE_HALO = 2 2
 export TAPCELL_TCL = $(FLOW_COMMON)/tapcell.tcl
 export PDN_TCL = $(FLOW_TOP)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_TOP)/post_pdn.tcl
+# the topmost row takes no cell (post_pdn.tcl)
+export TOP_ROW_BLOCKED = 1
 
 # placement
 export PLACE_DENSITY = 0.50

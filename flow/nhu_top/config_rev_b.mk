@@ -21,6 +21,9 @@ export LANE_HOLD_CHAINS = 0
 # hold budget assumes
 export PORT_BUFFER_VT = L
 
+# Spare groups stand in the topmost row, so it stays open to placement.
+export TOP_ROW_BLOCKED = 0
+
 # The delay cells HB1xp67 to HB4xp67 serve hold repair.
 override export DONT_USE_CELLS = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* $(NHU_DONT_USE_XOR_RVT)
 

@@ -8,17 +8,17 @@ verified from. The constants named here are in the design package
 
 Release 1.0 is the RTL in ``rtl/``. Release 1.1 differs from it only in what
 a retire underflow does to updates, as section Retire underflow block
-describes, and is built as an ECO on the routed top
-(``eco/underflow_block/``). Revision B, the 1.0 GHz part from release 1.4 on,
-has release 1.1's function. Revision B1 (release 1.5) adds a clear of the idle
-epoch's in-flight count and a revision register to it, as section In-flight
-count clear describes, and is made in the metal layers of revision B
-(``eco/count_clear/``). The four-bank derivative (release 1.6) has revision
-B1's function with four banks per table in place of two, and is built from
-revision B1's sources with patches of its own (``derivative/b4/``). It
-differs only in where entries lie (section Lookup lanes), in the cycle that a
-readback takes (section Requests that meet) and in the value of ``REVISION``
-(section Registers). Everything else holds for all of them.
+describes, and its sources add the patches in ``eco/underflow_block/``.
+Revision B, the 1.0 GHz part from release 1.4 on, has release 1.1's function.
+Revision B1 (release 1.5) adds a clear of the idle epoch's in-flight count and
+a revision register to it, as section In-flight count clear describes, with
+the patches in ``eco/count_clear/``. The four-bank derivative (release 1.6)
+has revision B1's function with four banks per table in place of two, and is
+built from revision B1's sources with patches of its own
+(``derivative/b4/``). It differs only in where entries lie (section Lookup
+lanes), in the cycle that a readback takes (section Requests that meet) and in
+the value of ``REVISION`` (section Registers). Everything else holds for all
+of them.
 
 Ports of nhu_top
 ----------------
@@ -578,7 +578,8 @@ Address   Name           Type  Content
                                buffer number, [10] no buffer free for loading
                                (bits [9:0] then read zero)
 0x0B      REVISION       RO    [15:8] product, 0 for two banks and 1 for four
-                               banks. [7:0] metal revision. Revision B1: 0x0001.
+                               banks. [7:0] revision within the product.
+                               Revision B1: 0x0001.
                                Four-bank derivative: 0x0100. Revision B and
                                earlier releases do not list it, so it reads 0
 ========  =============  ====  =====================================================

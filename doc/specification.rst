@@ -181,8 +181,12 @@ term ``flip_issue`` (flip state and no block) gates the flip on the bus and
 the epoch toggle together. Bus fields follow the word that is ready, and only
 ``bus_valid`` and the clearing of ``INJECT`` follow the write that is issued,
 so the block changes few registers. The underflow event clears
-``TABLES_LOADED`` beside ``APPLY_PARITY``. No flip-flop is added. Release
-1.1 is built as an ECO on the released top (``eco/underflow_block/``).
+``TABLES_LOADED`` beside ``APPLY_PARITY``. No flip-flop is added. The
+change is a patch on a copy of the released RTL (``eco/underflow_block/``).
+Release 1.1's top is implemented from those sources with release 1.0's top
+flow, outline, pins and grid into ``build/top_1_1``, and its partition is
+release 1.0's. The earlier ECO stages in ``flow/eco``, which start from
+release 1.0's routed top, run at commit 68088ab.
 
 In-flight limit
 ---------------
@@ -416,10 +420,10 @@ Revision B is the 1.0 GHz block built again from the sources to GDS on a new
 base, and is the 1.0 GHz part from release 1.4 on. It holds release 1.1's
 function (the released RTL with the locked release 1.1 patches, applied to a
 copy) and adds spare groups to both levels, so that a later functional change
-can be made in the metal and via layers alone. Release 1.1 is release 1.0's
-layouts with an ECO, and it has no spare cells. Outline, partition shape,
-pins, channels, power grid, bumps, layers, the top's port budgets and the
-chain order between the levels are those of release 1.0. The levels are
+can be made in the metal and via layers alone. Release 1.1 runs release
+1.0's flows, and neither of its levels has spare cells. Outline, partition
+shape, pins, channels, power grid, bumps, layers, the top's port budgets and
+the chain order between the levels are those of release 1.0. The levels are
 ``nhu_replica_rev_b`` and ``nhu_top_rev_b``, and their cells keep the names
 ``nhu_replica`` and ``nhu_top``. Releases 1.0 and 1.1 and the 1.2 GHz grade
 are still built from their own constraints and settings, which revision B
@@ -428,16 +432,18 @@ leaves as they are.
 =================  ======================================  ==========================================
 Item               Release 1.1                             Revision B
 =================  ======================================  ==========================================
-How built          Release 1.0's layouts with an ECO       The whole flow from the patched sources,
-                                                           both levels
+How built          Release 1.0's partition, and the top    The whole flow from the patched sources,
+                   from the patched sources with release   both levels
+                   1.0's top flow
 Cells              Mostly RVT, buffers for hold            RVT base with LVT and SLVT where RVT is
                                                            short, the kit's delay cells for hold
 Top's clock        Balanced at a fixed offset from the     Taps on the partitions' trunk
                    partition's view
 Hold repair        One port reference for both corners     One margin of 5 ps, port delays read one
                                                            corner at a time
-Lane input hold    870 hold cells at the top between the   Only the port buffer between port and
-                   lane ports and the partition pins       pin, hold taken inside the partition
+Lane input hold    Hold cells at the top between the lane  Only the port buffer between port and
+                   ports and the partition pins (870 in    pin, hold taken inside the partition
+                   release 1.0)
 Scan order         By placement, before the tree           Again after the tree
 Spare cells        None                                    18 groups in the partition, 51 at the top
 =================  ======================================  ==========================================
@@ -642,295 +648,52 @@ the chains alone.
 Revision B1
 -----------
 
-Revision B1 is release 1.5. It is revision B's top with the in-flight count
-clear and the ``REVISION`` register of the interface specification (section
-In-flight count clear), made in the metal and via layers alone from revision
-B's spare cells. Every cell keeps its place and master, so cells added,
-removed, moved and resized are all zero, fill included. The partition is
-revision B's. The level is ``nhu_top_rev_b-count_clear``, its cells keep the
-names ``nhu_top`` and ``nhu_replica``, and its clocks, modes, constraints and
-port budgets are revision B's. Revision B stays built and signed off.
+Revision B1 is release 1.5. It is revision B with the in-flight count clear
+and the ``REVISION`` register of the interface specification (section
+In-flight count clear). The level is ``nhu_top_rev_b-count_clear``, its cells
+keep the names ``nhu_top`` and ``nhu_replica``, and its clocks, modes,
+constraints and port budgets are revision B's. Revision B stays built and
+signed off.
 
-The change lives in ``eco/count_clear/``. Its RTL patch is applied to a copy
-of the released sources after release 1.1's patches, and is written to the
-netlist that the spare cells can build: one register stage per epoch for the
-clear, and the clear entering each count register through its synchronous
-reset term. The patched sources are synthesized with revision B's recipe, and
-sign-off takes that netlist as the level's synthesized netlist. Two tables
-state the change: the mapping table (spare cell, role, input nets, output
-net) and the pin table, which lists the existing pins that move onto new
-nets.
-
-The sign-off configuration of revision B1 includes revision B's top limits
-unchanged. Its frozen table starts from revision B's routed top and keeps the
-ports, pins, pin order, outline, base layers and clock tree. Its goals are
-zero cells added, removed, moved and resized, and at most 85 rerouted nets,
-which is the trial route's 75 and ten for the router's choices near them.
-
-Mapping
-~~~~~~~
-
-The change uses 36 spare cells of 7 of the top's 51 groups (``g00``, ``g01``,
-``g12``, ``g13``, ``g14``, ``g25`` and ``g46``). An AOI22 with only A1 and A2
-connected serves as a NAND2, and an OAI22 with only A1 and A2 connected as a
-NOR2. The OAI22 of ``g12`` uses all four inputs, with B1 and B2 on one net.
-Inputs that a row does not list stay on the group's ties, and a role that
-ends in "low" is active low.
-
-The decode takes the outputs of the ring interface's request registers
-(``request_valid``, ``request_command`` and ``request_address`` of
-``u_ring_interface.u_core_side``) and the sequencer's ``epoch`` register,
-which the status unit reads in the same cycle. These are scan flops with an
-inverted output only, so the decode is built from their complements. The
-read of ``REVISION`` is decoded from the same registers and joins bit 0 of the
-read value ahead of the status unit's read data register. Reads of 0x0B
-return zero in revision B, so that one bit gives 0x0001.
-
-===================  ======================================  =========================
-Cell                 Role                                    Output net
-===================  ======================================  =========================
-``spare_g00_nand0``  Address bits 7 and 6 both zero, low     ``b1_addr_76``
-``spare_g00_aoi``    Address bits 5 and 4 both zero, low     ``b1_addr_54``
-``spare_g00_nor1``   Address bits 7 to 4 zero                ``b1_addr_high_zero``
-``spare_g00_nand1``  Address bits 7 to 4 and 2 zero, low     ``b1_addr_bit2``
-``spare_g00_oai``    Address 0x08 to 0x0B                    ``b1_addr_inflight``
-``spare_g12_aoi``    Command bits 3 and 2 zero, low          ``b1_command_high``
-``spare_g12_nor1``   Request valid, command below 4          ``b1_request``
-``spare_g12_nand1``  Request to 0x08 to 0x0B, low            ``b1_request_inflight_n``
-``spare_g13_inv0``   Command bit 0                           ``b1_command0``
-``spare_g13_aoi``    Write command, low                      ``b1_write_n``
-``spare_g14_nor1``   Write to 0x08 to 0x0B                   ``b1_write_inflight``
-``spare_g14_aoi``    Write to INFLIGHT0 or INFLIGHT1, low    ``b1_write_count_n``
-``spare_g46_inv0``   Live epoch                              ``b1_epoch``
-``spare_g46_nand0``  Address bit 0 low and epoch 1, low      ``b1_select0_n``
-``spare_g46_oai``    Clear request of epoch 0                ``b1_clear_request0``
-``spare_g46_inv1``   Address bit 0                           ``b1_address0``
-``spare_g46_aoi``    Address bit 0 high and epoch 0, low     ``b1_select1_n``
-``spare_g46_nor0``   Clear request of epoch 1                ``b1_clear_request1``
-``spare_g13_inv1``   Command bit 1                           ``b1_command1``
-``spare_g13_nand1``  Read command, low                       ``b1_read_n``
-``spare_g12_nor0``   Read of 0x08 to 0x0B                    ``b1_read_inflight``
-``spare_g14_inv1``   Address bit 1                           ``b1_address1``
-``spare_g14_nand1``  Address bits 1 and 0 high, low          ``b1_revision_address_n``
-``spare_g12_nand0``  Read out of reset, low                  ``b1_revision_read_n``
-``spare_g12_inv1``   Read data bit 0 as released, low        ``b1_read_data0_n``
-``spare_g12_oai``    Read data bit 0 with REVISION           ``b1_read_data0``
-``spare_g46_flop``   Clear strobe of epoch 0, low            ``b1_clear0_n``
-``spare_g12_buf``    Scan delay ahead of the epoch 1 strobe  ``b1_scan_delay1``
-``spare_g12_flop``   Clear strobe of epoch 1, low            ``b1_clear1_n``
-``spare_g46_nand1``  Core reset or clear of epoch 0          ``b1_reset0``
-``spare_g01_inv1``   Count 0 out of reset                    ``b1_reset_n0``
-``spare_g01_nand1``  Count 0 underflow select                ``b1_underflow_keep0``
-``spare_g01_aoi``    Core reset or clear of epoch 1          ``b1_reset1``
-``spare_g01_inv0``   Count 1 out of reset                    ``b1_reset_n1``
-``spare_g25_inv1``   Count 1 underflow                       ``b1_underflow1``
-``spare_g25_aoi``    Count 1 underflow select                ``b1_underflow_keep1``
-===================  ======================================  =========================
+The sources are the released RTL with release 1.1's patches and revision
+B1's patch in ``eco/count_clear/``, applied to a copy. The top is implemented
+from them with revision B's top flow, outline, pins, grid and spare groups
+into ``build/top_rev_b1`` (``make gds-top-rev-b1`` and
+``views-top-rev-b1``), and the partition is revision B's. The sign-off
+configuration of revision B1 includes revision B's top limits unchanged. The
+stages of the earlier change in the metal and via layers of revision B's
+routed top (``flow/b1``) run at commit 68088ab.
 
 Register stages
 ~~~~~~~~~~~~~~~
 
 A write that reaches the status unit in core cycle ``t`` is decoded into
 ``count_clear_request[e]`` in cycle ``t`` and registered in one flop per
-epoch, which drives the clear in cycle ``t + 1``. The count register of that
-epoch takes zero at the end of cycle ``t + 1`` through its synchronous reset
-term, so ``INFLIGHT0`` or ``INFLIGHT1`` reads zero from cycle ``t + 2``. The
-decode and the strobe each have a whole core cycle. ``spare_g46_flop`` holds
-the request of epoch 0 and ``spare_g12_flop`` that of epoch 1. Their clear
-strobes leave the flops' inverted outputs and are active low.
+epoch in the drain tracker, which drives the clear in cycle ``t + 1``. The
+count register of that epoch takes zero at the end of cycle ``t + 1``
+through its synchronous reset term, so ``INFLIGHT0`` or ``INFLIGHT1`` reads
+zero from cycle ``t + 2``. The decode and the strobe each have a whole core
+cycle. The clear drops that update's stamps and retires of the epoch, and an
+underflow in the same update is still reported, because it is judged on the
+count before the clear.
 
 The two flops have no reset. Their D is the decoded write, which is low from
 the first clock of a core reset, and the count's own reset wins over a clear,
-so a strobe held over from before the reset does no harm. Their clocks are on
-the tree as revision B built it, and their scan pins are placed on chains as
-section Scan describes.
+so a strobe held over from before the reset does no harm.
 
-Insertion point
-~~~~~~~~~~~~~~~
+A read of ``REVISION`` (0x0B) returns 0x0001, where revision B and earlier
+releases return zero, so software can tell the parts apart.
 
-In revision B's netlist, synthesis merged each count's synchronous reset with
-the underflow select of its four low bits. For epoch 0 the core reset enters
-through an OR2 (reset or underflow) that feeds all sixteen count bits, and
-through a NAND2 (the underflow select without reset) that feeds the four low
-bits and the ``RETIRE_UNDERFLOW`` register. For epoch 1 it enters through an
-AND2 that feeds all sixteen bits and an OR2 that feeds the four low bits and
-``RETIRE_UNDERFLOW``.
-
-The gated reset (core reset or that epoch's clear) goes onto the gate that
-feeds only the count. It cannot go onto the shared gate, because
-``RETIRE_UNDERFLOW`` would then take a clear as a reset and lose an underflow
-of the same update. That shared term is therefore rebuilt from spares with
-the gated reset for the count bits alone, and the four count pins of each
-epoch move onto it. ``RETIRE_UNDERFLOW`` keeps the plain core reset. The
-clear thus zeroes the count and drops that update's stamps and retires of
-the epoch, while its underflow is still reported. The clamp select of the
-count is not touched (finding C1). It comes at the end of the ripple compare
-on the count loop's long path, where a spare x1 gate costs 40 to 55 ps at SS.
-
-The pin table moves thirteen existing pins:
-
-===============================================  ======================  ==========================================
-Pin                                              New net                 Function
-===============================================  ======================  ==========================================
-``_09988_/A``                                    ``b1_reset0``           Epoch 0 reset term, sixteen count bits
-``_09991_/A1``                                   ``b1_underflow_keep0``  Epoch 0 underflow select, low count bits
-``_09994_/A1``                                   ``b1_underflow_keep0``  Epoch 0 underflow select, low count bits
-``_09997_/B``                                    ``b1_underflow_keep0``  Epoch 0 underflow select, low count bits
-``_10001_/A1``                                   ``b1_underflow_keep0``  Epoch 0 underflow select, low count bits
-``_10054_/A``                                    ``b1_reset_n1``         Epoch 1 reset term, sixteen count bits
-``_10058_/A1``                                   ``b1_underflow_keep1``  Epoch 1 underflow select, low count bits
-``_10061_/A1``                                   ``b1_underflow_keep1``  Epoch 1 underflow select, low count bits
-``_10063_/B``                                    ``b1_underflow_keep1``  Epoch 1 underflow select, low count bits
-``_10067_/A1``                                   ``b1_underflow_keep1``  Epoch 1 underflow select, low count bits
-``u_status.register_read_data[0]$_SDFF_PP0_/D``  ``b1_read_data0``       ``REVISION`` on read data bit 0
-``u_status.error_bits[1]$_SDFF_PP0_/SI``         ``b1_clear0_n``         Scan chain 3 after the epoch 0 strobe
-``u_sequencer.code_word[41]$_DFF_P_/SI``         ``b1_clear1_n``         Scan chain 6 after the epoch 1 strobe
-===============================================  ======================  ==========================================
-
-Scan
-~~~~
-
-Both strobe flops join scan chains in the metal (SI from the chain's
-previous flop, the inverted output into the next flop's SI, SE on that
-flop's scan enable net), so the top keeps full scan. The top's own share of
-core chains 0 to 7 was 224 in chains 0 and 1 and 223 in the other six, and
-the floorplan check allows a spread of one. The flops therefore go into two
-different chains that held 223 (finding C2):
-
-==================  =====  ========================================  ===============================
-Flop                Chain  Previous                                  Next
-==================  =====  ========================================  ===============================
-``spare_g46_flop``  3      The hold buffer after                     ``u_status.error_bits[1]``
-                           ``u_update_trunk.u_bank1.out_word[21]``
-``spare_g12_flop``  6      ``spare_g12_buf``, after                  ``u_sequencer.code_word[41]``
-                           ``u_sequencer.code_word[10]``
-==================  =====  ========================================  ===============================
-
-The clock of ``spare_g12_flop`` arrives later than that of
-``u_sequencer.code_word[10]``. Without a delay the hop into it kept +3.9 ps
-of shift hold at FF, below the +5 ps that the top must keep, so the spare
-buffer ``spare_g12_buf`` is connected ahead of its SI, and the hop keeps
-+16.9 ps. The hops out of the two flops keep +56.5 ps and +39.4 ps. The top's
-shares of chains 0 to 7 become 224, 224, 223, 224, 223, 223, 224 and 223.
-The floorplan check and the scan checks admit exactly the spare flops that
-the mapping table names (``CHAIN_SPARES``), and a chain through any other
-spare flop still fails.
-
-Layout
+Spares
 ~~~~~~
 
-The change runs as stages on a copy of revision B's routed top database, each
-writing a database of its own. Every object is found by name.
-
-================  ==========================================================  ===========================================
-Stage             Work                                                        Result
-================  ==========================================================  ===========================================
-Connect           Connects the spares of the mapping table and moves the      36 spares, 13 pins
-                  pins of the pin table, each checked against the net that
-                  it is on before it moves
-Equivalence gate  The connected netlist is proven equal to the patched        Passed in 16 s
-                  sources, with scan held off and the partitions as boxes.
-                  Routing starts only after the proof
-Route             The changed nets lose their wiring and are routed           74 changed nets, 75 nets with new wiring
-                  incrementally. Every other wire stays unless the router     (one a neighbour), no DRC violation
-                  needs its track
-Timing            The open extractor's parasitics and the flow's timing       See below
-                  setup at SS and FF, with every spare output timed
-Final             The flow's final report and GDS, with revision B's fill
-                  cells
-================  ==========================================================  ===========================================
-
-The timing stage times the path through every spare output, setup at SS and
-hold at FF, so that the spare's own delay is in the figure. A connection is
-kept only with at least 30 ps of setup and positive hold, and the stage lists
-every spare below that. The same stage runs on revision B's database for
-comparison, with the same extraction:
-
-===================  ==========  ===========
-Worst slack          Revision B  Revision B1
-===================  ==========  ===========
-Setup at SS          +82.5 ps    +82.2 ps
-Hold at FF           +8.4 ps     +8.3 ps
-===================  ==========  ===========
-
-Every spare output keeps at least 209.9 ps of setup at SS and positive hold at
-FF. These figures are the layout flow's estimate, and sign-off times the
-level with its own parasitics.
-
-Spare check
-~~~~~~~~~~~
-
-Revision B1's top is checked with ``make spare-check-top-rev-b1`` against the
-top's spare table and the mapping of the change (``eco/count_clear/mapping.tsv``).
-A spare that the mapping names must keep its table cell, position and
-orientation. Each input that its row lists must be on the row's source, which
-is either a ``b1_`` net driven by another row's output or the net on a named
-pin of an existing cell (``@INST/PIN``, the name taken exactly). Inputs that the
-row does not list stay on their ties, and the flop's clock stays on the tree.
-The spare's output must be the only driver of its ``b1_`` net, and that net
-must have at least one load. Every other spare is held to revision B's rules,
-so the two flops of the mapping may sit on scan chains while a chain through
-any other spare flop still fails. The report lists the used spares with
-their cell, master, role, inputs, output and position. Without a mapping the
-check is revision B's, unchanged.
-
-In addition to revision B's failures, the check fails on the cases below.
-
-=========================  ===================================================
-Item                       Failure
-=========================  ===================================================
-Mapping file               Missing, a header other than ``spare role inputs
-                           output``, a line without four tab-separated fields,
-                           or an input item that is not ``PIN=SOURCE``
-Mapping row                Names a cell outside the spare table or a tie cell,
-                           a pin that is not an input, an unknown source (a
-                           ``b1_`` net that no row drives, a missing cell, a
-                           spare, a pin without a net), or an output that is
-                           not a ``b1_`` net or that another row gives
-Used spare                 A listed input off its source's net, the output off
-                           its ``b1_`` net, a second driver on that net, or no
-                           load
-Spare outside the mapping  An input off its tie (used without a row), or an
-                           output loaded while every input is tied
-``b1_`` nets               A ``b1_`` net in the database that no row drives
-=========================  ===================================================
-
-The bad inputs run in CI on revision B's placed partition, because CI does
-not build revision B1's top. ``make spare-check-b1-cases`` applies a fixture
-of three spares of group ``g01`` (a NAND2 decoding two register outputs, a
-NOR2 used as an inverter, and the flop, stitched into the chain ahead of
-``upd_index_q[2]``) and runs the cases below. It fails if the fixture does not
-pass, if a bad input does not give its failure, or if a case cannot run.
-
-=======================  ===================================  =====================================================
-Case                     Input                                Expected result
-=======================  ===================================  =====================================================
-Fixture                  Fixture edit and its mapping         PASS
-Missing row              The mapping without the flop's row   ``spare_g01_flop: used but in no mapping row``
-Unconnected row          The mapping with a row for           ``spare_g01_nand1: input A on spare_g01_hi, not
-                         ``spare_g01_nand1``, left tied       b1_fixture_decode as its mapping row says``
-Unused spare loaded      The fixture edit, then               ``spare_g01_xor: unused, its inputs tied, but
-                         ``spare_g01_xor`` driving a scan     loaded``
-                         input
-=======================  ===================================  =====================================================
-
-Checks
-~~~~~~
-
-The project's checks pass on revision B1's top: both floorplan checks, scan
-shift through every chain of both levels, the four-state run, flat timing
-with revision B's targets, the SLVT share, the lane input check, the hold
-cells and the spare checks. Flat timing moves as follows (revision B from
-run ``release_1.4``):
-
-=====================  ==========  ===========
-Flat timing            Revision B  Revision B1
-=====================  ==========  ===========
-func, setup at SS      +46.6 ps    +46.2 ps
-func, hold at FF       +6.8 ps     +6.8 ps
-shift, setup at SS     +730.1 ps   +729.6 ps
-shift, hold at FF      +6.8 ps     +6.8 ps
-=====================  ==========  ===========
+Revision B1's top holds revision B's 51 spare groups at the positions that
+Spare groups of revision B lists for the top, and none of them is used. Every
+input stays on its group's ties, every output is open, and no spare flop
+stands on a scan chain. ``make spare-check-top-rev-b1`` holds the routed top
+to revision B's rules (section Revision B, Spare groups), and ``make
+rev-b1-checks`` runs revision B's project checks on revision B1's top, this
+spare check included.
 
 Four-bank derivative
 --------------------
@@ -1071,10 +834,10 @@ REVISION and staging depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``REVISION`` (0x0B) reads 0x0100. Bits 15:8 give the product, 0 for two banks
-and 1 for four, and bits 7:0 the metal revision, 0 for the derivative's base.
-A later metal revision of either product then gets a value of its own. The
-value 0x0002 would have been the natural one for a second metal revision of
-the two-bank part (finding D7).
+and 1 for four, and bits 7:0 the revision within the product, 0 for the
+derivative's first. A later revision of either product then gets a value of
+its own. The value 0x0002 would have been the natural one for a later
+revision of the two-bank part (finding D7).
 
 The staging buffers stay 256 entries deep, and a batch holds at most 256 entry
 writes. The released reference model, testbench and parity unit bench used
@@ -1357,7 +1120,7 @@ detailed router cleared all of them.
 Power and drop. Each partition carries 48 mW of macros against revision B's 44
 mW, and its logic is expected to grow by about 10%, from 26 to 29 mW. The plan
 puts the block near 4 x 77 mW and the top's 22 mW, about 330 mW against
-revision B1's 302.7 mW. Drop scales by about 0.0064% per milliwatt on this
+revision B's 302.7 mW. Drop scales by about 0.0064% per milliwatt on this
 grid, which puts the block near 2.1% on VSS at 1.25 times peak against 3%, and
 the partition near 0.35% at 1.25 times peak (revision B: 0.32%) against 0.63%,
 which is the partition's 0.5% at peak.

@@ -219,7 +219,7 @@ signoff: layouts
 	$(MAKE) handoff-cases HANDOFF_SET=b4 || status=1; \
 	exit $$status
 
-# The project's checks on the ECO's top: its floorplan, scan shift through
+# The project's checks on release 1.1's top: its floorplan, scan shift through
 # the chains traced in its own database, the four-state run of the patched
 # RTL, flat timing with the partition, the Vt share and the drop maps from
 # its own sign-off run.

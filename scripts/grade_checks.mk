@@ -1,7 +1,7 @@
 GRADE_CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # The project's checks on the 1.2 GHz grade. Release databases can stand in
-# for the grade's: release_1.1 (the released partition and the ECO's top)
+# for the grade's: release_1.1 (release 1.0's partition and release 1.1's top)
 # for a dry run, and release_1.0, whose top has four to eight hold buffers
 # on every lane input, as the bad input of the lane input check. rev_b runs
 # the same checks on revision B's databases, with its spare checks.

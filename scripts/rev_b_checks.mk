@@ -12,7 +12,6 @@ SPARE_CHECK_PLACED ?=
 SPARE_CHECK_REPLICA_DB = $(REV_B_CHECKS_ROOT)/build/replica_rev_b/orfs/results/asap7/nhu_replica/base/6_final.odb
 SPARE_CHECK_TOP_DB = $(REV_B_CHECKS_ROOT)/build/top_rev_b/orfs/results/asap7/nhu_top/base/6_final.odb
 SPARE_CHECK_B1_DB = $(REV_B_CHECKS_ROOT)/build/top_rev_b1/final/nhu_top.odb
-SPARE_CHECK_B1_MAPPING = $(REV_B_CHECKS_ROOT)/eco/count_clear/mapping.tsv
 
 # $(call spare-check,LEVEL,DATABASE,TABLE,LANE_BUFFERS,MAPPING)
 define spare-check

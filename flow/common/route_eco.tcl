@@ -322,6 +322,24 @@ if {[info exists ::env(ROUTE_ECO_SLEW_MEND)] && $::env(ROUTE_ECO_SLEW_MEND) ne "
   eco_figures buffered
 }
 
+# ROUTE_ECO_TAP_DELAY names a clock tap of the trunk and a buffer, which goes
+# ahead of the tap on its trunk input. It serves a tap that flat timing reads
+# early on the routed database, which the tree's estimate did not see.
+if {[info exists ::env(ROUTE_ECO_TAP_DELAY)] && $::env(ROUTE_ECO_TAP_DELAY) ne ""} {
+  lassign $::env(ROUTE_ECO_TAP_DELAY) tap_name tap_buffer
+  set tap [$block findInst $tap_name]
+  set trunk [[$tap findITerm A] getNet]
+  set kept [$trunk isDoNotTouch]
+  $trunk setDoNotTouch 0
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$tap getLocation] tap_x tap_y
+  insert_buffer -buffer_cell $tap_buffer -load_pins [list $tap_name/A] \
+    -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] -buffer_name tap_delay -net_name tap_delay
+  $trunk setDoNotTouch $kept
+  puts "route eco: $tap_buffer ahead of $tap_name"
+  eco_figures delayed
+}
+
 # Hold is mended only at the endpoints that miss it at FF, each with one
 # delay cell ahead of its pin where setup at SS keeps its margin, because
 # the global route's hold repair stops at its buffer limit with a few

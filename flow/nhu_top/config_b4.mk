@@ -22,3 +22,10 @@ export HOLD_AFTER_GLOBAL_ROUTE = 1
 # delay cells of the repair before routing are sized again from the routed
 # need, keeping 1.5 ps over the routed repair's aim
 export ROUTE_ECO_HOLD_TRIM = 8
+
+# Flat timing read the third trunk tap 11.8 ps before the partitions' mean
+# at SS and 7.7 ps at FF on the routed top (run mend_1.7), past the 10 ps of
+# the taps' target, so the routed database's repair puts a buffer ahead of
+# it. An LVT BUFx2 moved it to 10.0 ps after the mean at SS; the SLVT one
+# adds less.
+export ROUTE_ECO_TAP_DELAY = clk_core_tap_2 BUFx2_ASAP7_75t_SL

@@ -33,7 +33,11 @@ export PDN_TCL = $(NHU_ROOT)/flow/nhu_replica/pdn.tcl
 export POST_PDN_TCL = $(FLOW_COMMON)/post_pdn.tcl
 
 # placement
-export PRE_IO_PLACEMENT_TCL = $(NHU_ROOT)/flow/nhu_replica/pins.tcl
+# The pins stay where release 1.0's routed partition has them (the table of
+# make frozen-pins), so that every layout of release 1.0's partition keeps
+# its abstract's pins and the top's pins above them.
+export PRE_IO_PLACEMENT_TCL = $(NHU_ROOT)/flow/nhu_replica/pins_frozen.tcl
+export FROZEN_PINS = $(NHU_ROOT)/flow/nhu_replica/frozen_pins.tsv
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.50

@@ -50,8 +50,7 @@ REPLICA_FLOORPLAN_INPUTS = $(REPLICA_NETLIST) $(REPLICA_SDC) $(REPLICA_CONFIG) \
   $(filter-out %/views.tcl $(ROUTE_ECO_SCRIPTS),$(wildcard $(NHU_ROOT)/flow/common/*.tcl)) $(NHU_ROOT)/flow/nhu_replica/floorplan.tcl \
   $(NHU_ROOT)/flow/nhu_replica/pdn.tcl $(REPLICA_FLOORPLAN_EXTRA)
 REPLICA_PLACE_INPUTS = $(REPLICA_STAMPS)/floorplan $(NHU_ROOT)/flow/nhu_replica/pins.tcl \
-  $(if $(REPLICA_ROUTE_ECO),$(NHU_ROOT)/flow/nhu_replica/pins_frozen.tcl $(NHU_ROOT)/flow/nhu_replica/frozen_pins.tsv) \
-  $(REPLICA_PLACE_EXTRA)
+  $(NHU_ROOT)/flow/nhu_replica/pins_frozen.tcl $(NHU_ROOT)/flow/nhu_replica/frozen_pins.tsv $(REPLICA_PLACE_EXTRA)
 
 $(eval $(call content-stamp,$(REPLICA_STAMPS)/synth,$(REPLICA_SYNTH_INPUTS)))
 $(eval $(call content-stamp,$(REPLICA_STAMPS)/floorplan,$(REPLICA_FLOORPLAN_INPUTS)))

@@ -8,9 +8,13 @@ revision B in the metal and via layers alone as revision B1, which is the
 1.0 GHz part from then on. Releases 1.2 and 1.3 added and rebuilt a 1.2 GHz
 speed grade of release 1.1, and release 1.6 added a four-bank derivative of
 revision B1 and timed power over the workload's full-offer window in every
-configuration. Every release was built and signed off from a fresh clone,
-and ``make signoff`` still builds and signs off the levels of every part.
-Since the window, release 1.0's top misses its drop limit by 0.001%.
+configuration. Every release was built and signed off from a fresh clone.
+In release 1.6, release 1.0's top missed its drop limit at the window by
+0.001%. After release 1.6, every part's sources took the mends of three RTL
+faults, and ``make signoff`` builds and signs off the mended levels of every
+part, with release 1.1's and revision B1's tops as full layouts (record
+*Mends of three RTL faults in every product*); no release has been made of
+them.
 
 +---------+-------------------------------+--------------------------------+--------------------------------------+
 | Release | Part                          | Levels                         | Runs and commits                     |

@@ -121,3 +121,13 @@ release_1.6,nhu_top_rev_b,sign-off,90.1,0,8.0,,0,121706,"release run: SIGNOFF PA
 release_1.6,nhu_top_rev_b-count_clear,sign-off,89.7,0,8.0,,0,121706,"release run: SIGNOFF PASS, 312.44 mW; DEF 7893ab264b1d equal to release 1.5; make rev-b1-checks and the B1 cases on the release 1.1 RTL PASS, whole drop 1.82% VDD, 1.98% VSS"
 release_1.6,nhu_replica_b4,sign-off,76.1,0,6.7,,0,19973,"release run: SIGNOFF PASS in release mode, shift +7534.1 / +6.7 ps, 75.18 mW, drop 0.297%; DEF ef3405324aef equal to b4_close4"
 release_1.6,nhu_top_b4,sign-off,92.9,0,6.6,,0,123989,"release run: SIGNOFF PASS in release mode, shift +735.2 / +6.6 ps, 323.49 mW, drop 1.322%; DEF 8e9ef9d873f7 equal to b4_close4; make b4-checks PASS, flat +59.9 / +7.6 ps, whole drop 1.77% VDD, 2.02% VSS; make handoff built all five sets in 9 min 49 s"
+mend_1.7,nhu_replica,sign-off,76.1,0,14.5,,0,19510,"mend_1.7 at fdaf250: SIGNOFF PASS, shift +7495.8 / +14.5, 72.78 mW, drop 0.258%"
+mend_1.7,nhu_top,sign-off,50.0,0,12.6,,0,121706,"mend_1.7 at fdaf250: SIGNOFF PASS, shift +761.9 / +9.9, 314.52 mW, drop 1.337%"
+mend_1.7,nhu_top-underflow_block,sign-off,72.7,0,16.2,,0,121706,"mend_1.7 at fdaf250: SIGNOFF PASS, shift +763.1 / +16.2, 314.18 mW, drop 1.337%"
+mend_1.7,nhu_replica_1200,sign-off,29.0,0,5.5,,0,19510,"mend_1.7 at fdaf250: SIGNOFF PASS, shift +7582.0 / +5.5, 86.55 mW, drop 0.308%"
+mend_1.7,nhu_top_1200,sign-off,32.6,0,4.9,,0,121706,"mend_1.7 at fdaf250: SIGNOFF PASS, shift +795.8 / +4.9, 373.00 mW, drop 1.588%"
+mend_1.7,nhu_replica_rev_b,sign-off,82.1,0,5.7,,0,19510,"mend_1.7 at fdaf250: SIGNOFF PASS, shift +7506.8 / +5.7, 72.47 mW, drop 0.258%"
+mend_1.7,nhu_top_rev_b,sign-off,93.8,0,7.1,,0,121706,"mend_1.7 at fdaf250: SIGNOFF PASS, shift +753.0 / +7.1, 312.40 mW, drop 1.330%"
+mend_1.7,nhu_top_rev_b-count_clear,sign-off,90.5,0,8.3,,0,121706,"mend_1.7 at fdaf250: SIGNOFF PASS, shift +752.1 / +8.3, 312.40 mW, drop 1.330%"
+mend_1.7,nhu_replica_b4,sign-off,57.1,0,7.0,,0,19973,"mend_1.7 at fdaf250: SIGNOFF PASS, shift +7465.3 / +7.0, 75.43 mW, drop 0.304%"
+mend_1.7,nhu_top_b4,sign-off,79.9,0,6.3,,0,123989,"mend_1.7 at fdaf250: SIGNOFF PASS, shift +729.3 / +6.3, 324.44 mW, drop 1.326%"

@@ -138,8 +138,9 @@ core_rst_n alone    Clears the epoch (to 0), both in-flight counts, the staging 
                     queued batch, the error and status registers, the lane enable and the
                     tables-loaded flag. Lookups in flight are lost. Retire reports are
                     discarded until software enables the lanes. The ring side answers every
-                    request that was outstanding or arrives before the core leaves reset with
-                    an error response (see Ring responses).
+                    request that was outstanding or arrives before the crossing has reopened
+                    with an error response (see Core reset seen from the ring, section
+                    Register ring).
 ring_rst_n alone    Drops flits that arrive during it and abandons a packet in progress, so a
                     partial entry load is never written. The response buffer is cleared. A
                     request whose last flit was sampled before the first edge after
@@ -529,9 +530,10 @@ an unknown command code gets no response and is not recorded as a drop.
 Core reset seen from the ring. The core holds its reset indication, and keeps
 its side of the crossing closed, until the ring domain has acknowledged it.
 The ring side then answers the outstanding request, if any, with an error
-response, and answers every request until the core has left reset with an
-error response. So even a reset of a single core cycle always ends an
-outstanding request.
+response, and answers with an error response every request whose last flit
+is sampled before the crossing has reopened, at most five ring cycles after
+the core domain leaves reset. So even a reset of a single core cycle always
+ends an outstanding request.
 
 Registers
 ---------
@@ -682,7 +684,8 @@ register                                    error. In revision B1 the count and 
 Count clear during a core reset             A write whose clear reaches the tracker in a reset
                                             cycle is answered with an error and the reset bit.
                                             Both counts read zero after the reset and no clear
-                                            follows. A write sent after the core has left reset is
+                                            follows. A write whose last flit is sampled more than
+                                            five ring cycles after the core domain has left reset is
                                             carried out as usual.
 Ring reset in a REG_WRITE to INFLIGHT0      The packet is abandoned and no clear follows. The count
                                             and a drain that it holds are unchanged, and the next

@@ -102,7 +102,6 @@ its top is a new layout, so every mask differs from revision B's.
 - The grade's hand-off SDC at FF read `scan_out[0]` at -0.5 ps of hold against +5.5 ps at sign-off, because numeric port delays carry no common clock path credit (`release_1.3`, hand-off at eb7c6cc). It was not measured again on the mended layouts.
 - SRAM views are typical only, DRC runs on sampled windows and the kit has no antenna rules. The listing of SRAM paths at the kit's TT-to-SS factor of 1.42 was not made again on the mended layouts; flat timing of the derivative at that factor keeps +131.8 ps of setup at SS (`b4-checks`, run `mend_1.7`, fdaf250).
 - Cell counts stay below the plan's estimates, and no logic was added to reach a size: the derivative's partition has 10,203 logic cells and its top 6,022 at sign-off (run `mend_1.7`, fdaf250), against about 22,000 and 15,000 in the plan.
-- In the interface specification, the reset table points to a section Ring responses that does not exist (the text meant is the paragraph Core reset seen from the ring, section Register ring), and for a few ns after a core reset ends a ring request can still be answered with an error although the table says a write sent after the core has left reset is carried out. Both were found while measuring the mended reset edges and are not corrected.
 - The specification's run time of `make signoff` (about 170 minutes) was measured when it ran the ECO stages instead of two full top flows; it was not measured again.
 
 ## Build and test

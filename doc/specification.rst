@@ -185,8 +185,16 @@ so the block changes few registers. The underflow event clears
 change is a patch on a copy of the released RTL (``eco/underflow_block/``).
 Release 1.1's top is implemented from those sources with release 1.0's top
 flow, outline, pins and grid into ``build/top_1_1``, and its partition is
-release 1.0's. The earlier ECO stages in ``flow/eco``, which start from
-release 1.0's routed top, run at commit 68088ab.
+release 1.0's. One stage on the routed database is its own: it reads the
+hold slack of each core scan output from flat timing of both levels at FF,
+in both modes, and puts buffers ahead of each output that keeps less than
+5.5 ps there, each buffer's delay read from the top's own timing. The top's
+own timing counts these outputs from the top's registers, which the FF
+corner clocks about 30 ps before the partitions' registers that set the flat
+reference, and the chains that end behind the ring interface's clock gates
+run earlier still, so the two fixed buffers of release 1.0's flow at each
+output do not serve every chain. The earlier ECO stages in ``flow/eco``,
+which start from release 1.0's routed top, run at commit 68088ab.
 
 In-flight limit
 ---------------
@@ -369,7 +377,9 @@ clock-gate enables and the registers. The top's registers take their clock
 from taps on the trunk beside the partition pins (section Clock tree of the
 1.2 GHz grade). The partition places every signal pin at
 its position in release 1.0's routed partition, so both abstracts keep
-release 1.0's pins. A last repair on the routed database times the layout
+release 1.0's pins, and buffers each scan input at its pin, so that the
+partition's views give the top one buffer input there and no lumped wire.
+A last repair on the routed database times the layout
 with the open extractor's parasitics as sign-off does. It makes delay cells
 one size smaller where hold at FF keeps the hold margin, on paths that miss
 setup and on output paths within 60 ps of it. It mends hold with one delay

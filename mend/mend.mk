@@ -52,7 +52,9 @@ $(foreach lineage,$(MEND_LINEAGES),$(eval $(addprefix $(NHU_ROOT)/,$(filter buil
 # revision B's, each from its own mended copy. The ECO of release 1.1 and
 # the metal change of revision B1 are no longer built.
 R11_TOP_BUILD = $(NHU_ROOT)/build/top_1_1
-R11_TOP_VARS = TOP_BUILD=$(R11_TOP_BUILD) TOP_DESIGN=$(NHU_ROOT)/designs/nhu_top-underflow_block.json \
+# Release 1.1's top also mends hold at its core scan outputs on the routed
+# database, against flat timing of both levels (flow/nhu_top/scan_out_eco.tcl).
+R11_TOP_VARS = TOP_BUILD=$(R11_TOP_BUILD) TOP_DESIGN=$(NHU_ROOT)/designs/nhu_top-underflow_block.json TOP_SCAN_OUT_ECO=1 \
   TOP_IMAGE=$(NHU_ROOT)/runs/nhu_top-underflow_block_placed.png \
   TOP_ROUTED_IMAGE=$(NHU_ROOT)/runs/nhu_top-underflow_block_routed.png \
   TOP_SMALL_IMAGE=$(NHU_ROOT)/runs/nhu_top-underflow_block.png

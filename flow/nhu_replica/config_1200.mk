@@ -40,5 +40,8 @@ export NHU_REPAIR_TOOL_TCL = $(NHU_ROOT)/tools/repair_tool.tcl
 # one clock leaf or runs from a later leaf to an earlier one.
 export SCAN_ORDER_AFTER_TREE = 1
 
+# each scan input buffered at its pin, for the top's views
+export SCAN_IN_BUFFERS_TCL = $(NHU_ROOT)/flow/nhu_replica/scan_in_buffers_grade.tcl
+
 # a buffer behind each routed driver whose net is over its slew limit
 export ROUTE_ECO_SLEW_MEND = BUFx2_ASAP7_75t_L

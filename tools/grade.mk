@@ -16,6 +16,7 @@ GRADE_REPLICA_VARS = NHU_VT="$(GRADE_VT)" REPLICA_ROUTE_ECO=1 \
   REPLICA_CONFIG=$(NHU_ROOT)/flow/nhu_replica/config_$(GRADE).mk \
   REPLICA_SDC=$(NHU_ROOT)/constraints/nhu_replica_$(GRADE)_func.sdc \
   REPLICA_DESIGN=$(NHU_ROOT)/designs/nhu_replica_$(GRADE).json \
+  REPLICA_PLACE_EXTRA=$(NHU_ROOT)/flow/nhu_replica/scan_in_buffers_grade.tcl \
   REPLICA_IMAGE=$(NHU_ROOT)/runs/nhu_replica_$(GRADE)_placed.png \
   REPLICA_ROUTED_IMAGE=$(NHU_ROOT)/runs/nhu_replica_$(GRADE)_routed.png
 

@@ -8,8 +8,8 @@ HANDOFF_MODES = func shift
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(NHU_ROOT)/Makefile
 
 # Each part has a set of its own. HANDOFF_SET 1000 is release 1.1: the top
-# comes from the ECO's database and its own sign-off run, the partition from
-# its released run. HANDOFF_SET 1200 is the 1.2 GHz grade and rev_b is
+# comes from its own layout and sign-off run, the partition from release
+# 1.0's. HANDOFF_SET 1200 is the 1.2 GHz grade and rev_b is
 # revision B of the 1.0 GHz part, each with both levels from its own build
 # folders. rev_b1 is revision B1: revision B's top changed in the metal and
 # via layers, over revision B's partition. b4 is the four-bank derivative,
@@ -21,7 +21,7 @@ HANDOFF_OUT ?= $(NHU_ROOT)/build/handoff
 HANDOFF_WORK ?= $(NHU_ROOT)/build/handoff_work
 HANDOFF_GRADE = 1.0 GHz, release 1.1
 HANDOFF_CLOCK = core_clk 1000
-HANDOFF_NOTE = Release 1.1: the top is implemented from release 1.1's sources with release 1.0's top flow, outline, pins and grid, and the partition is release 1.0's.
+HANDOFF_NOTE = Release 1.1: the top is implemented from release 1.1's sources with release 1.0's top flow, outline, pins and grid, and a stage on the routed database that buffers the core scan outputs for hold in flat timing of both levels; the partition is release 1.0's.
 HANDOFF_REPLICA_FINAL = $(REPLICA_FINAL)
 HANDOFF_REPLICA_VIEWS = $(REPLICA_VIEWS)
 HANDOFF_TOP_FINAL ?= $(NHU_ROOT)/build/top_1_1/final

@@ -384,7 +384,12 @@ with the open extractor's parasitics as sign-off does. It makes delay cells
 one size smaller where hold at FF keeps the hold margin, on paths that miss
 setup and on output paths within 60 ps of it. It mends hold with one delay
 cell at each endpoint that comes within 0.5 ps of the margin, never ahead of
-a partition pin, and repairs slew.
+a partition pin, and repairs slew. After it, the top's route stage mends hold
+at the core scan outputs against flat timing with LVT buffers, as release
+1.1's top does (section Top units, paragraph Update block): the top's
+registers run about 8 ps before the partitions' at FF, and the register that
+ends one chain, behind the sequencer's readback clock gate, about 40 ps before
+the top's mean.
 
 Every stage that repairs hold keeps one margin of 5 ps over sign-off's
 requirement, which already holds the 10 ps hold uncertainty, and adds no

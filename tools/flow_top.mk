@@ -120,7 +120,10 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call top-gate,4_cts)
 # With TOP_SCAN_OUT_ECO, hold at the core scan outputs is mended on the
 # routed database against flat timing of both levels at FF, read in both
 # modes from the routed top and the partition's final netlist and
-# parasitics, with one session a mode (flow/nhu_top/scan_out_eco.tcl).
+# parasitics, with one session a mode (flow/nhu_top/scan_out_eco.tcl). It
+# starts from the filled routed database, or from the last repair's where
+# TOP_ROUTE_ECO runs that, and runs again when the content of its scripts or
+# of the partition's netlist and parasitics changes.
 SCAN_OUT_ECO_SCRIPTS = $(addprefix $(NHU_ROOT)/flow/nhu_top/,scan_out_level.tcl scan_out_flat.tcl scan_out_eco.tcl) \
   $(NHU_ROOT)/scripts/extract_spef.tcl
 SCAN_OUT_WORK = $(TOP_BUILD)/scan_out_eco
@@ -128,12 +131,21 @@ SCAN_OUT_REPLICA_FINAL = $(dir $(TOP_REPLICA_GDS))
 SCAN_OUT_HOLD_MARGIN ?= 5.5
 SCAN_OUT_SETUP_KEEP ?= 100
 SCAN_OUT_BUFFER ?= BUFx2_ASAP7_75t_R
+SCAN_OUT_SDC_func ?= $(TOP_SDC)
+SCAN_OUT_SDC_shift ?= $(NHU_ROOT)/constraints/nhu_top_shift.sdc
+SCAN_OUT_DERATE_SDC ?= $(NHU_ROOT)/constraints/nhu_flat_derate.sdc
+SCAN_OUT_START = $(if $(TOP_ROUTE_ECO),5_4_route_eco,5_3_fillcell)
+SCAN_OUT_START_SDC = $(if $(TOP_ROUTE_ECO),5_4_route_eco.sdc,5_1_grt.sdc)
 SCAN_OUT_LOGS = $(TOP_BUILD)/orfs/logs/asap7/nhu_top/base
+ifneq ($(TOP_SCAN_OUT_ECO),)
+$(eval $(call content-stamp,$(TOP_STAMPS)/scan_out,$(SCAN_OUT_ECO_SCRIPTS) $(SCAN_OUT_SDC_func) $(SCAN_OUT_SDC_shift) \
+  $(SCAN_OUT_DERATE_SDC) $(SCAN_OUT_REPLICA_FINAL)nhu_replica.v $(SCAN_OUT_REPLICA_FINAL)nhu_replica.spef))
+endif
 
 define scan-out-eco
 	rm -rf $(SCAN_OUT_WORK)
 	mkdir -p $(SCAN_OUT_WORK)
-	SCAN_OUT_DB=$(TOP_RESULTS)/5_3_fillcell.odb SCAN_OUT_NETLIST=$(SCAN_OUT_WORK)/nhu_top.v SCAN_OUT_DEF=$(SCAN_OUT_WORK)/nhu_top.def \
+	SCAN_OUT_DB=$(TOP_RESULTS)/$(SCAN_OUT_START).odb SCAN_OUT_NETLIST=$(SCAN_OUT_WORK)/nhu_top.v SCAN_OUT_DEF=$(SCAN_OUT_WORK)/nhu_top.def \
 	  $(LAYPNR) -exit -no_splash $(NHU_ROOT)/flow/nhu_top/scan_out_level.tcl > $(SCAN_OUT_WORK)/level.log 2>&1 \
 	  || { tail -5 $(SCAN_OUT_WORK)/level.log; exit 1; }
 	EXTRACT_LEFS="$(ROUTE_ECO_LEFS) $(TOP_LAYOUT_LEF)" EXTRACT_DEF=$(SCAN_OUT_WORK)/nhu_top.def EXTRACT_WIRE_RC=$(NHU_PLATFORM_DIR)/setRC.tcl \
@@ -141,18 +153,18 @@ define scan-out-eco
 	  $(OPENROAD) -no_splash -no_init -threads $(TOP_CORES) -exit $(NHU_ROOT)/scripts/extract_spef.tcl \
 	  > $(SCAN_OUT_WORK)/extract.log 2>&1 || { tail -5 $(SCAN_OUT_WORK)/extract.log; exit 1; }
 	for mode in func shift; do \
+	  case $$mode in func) sdc=$(SCAN_OUT_SDC_func);; shift) sdc=$(SCAN_OUT_SDC_shift);; esac; \
 	  SCAN_OUT_LEFS="$(ROUTE_ECO_LEFS) $(NHU_MACRO_LEFS)" SCAN_OUT_LIBS="$(NHU_VIEW_LIBS_fast) $(NHU_MACRO_LIBS)" \
 	  SCAN_OUT_REPLICA_NETLIST=$(SCAN_OUT_REPLICA_FINAL)nhu_replica.v SCAN_OUT_REPLICA_SPEF=$(SCAN_OUT_REPLICA_FINAL)nhu_replica.spef \
 	  SCAN_OUT_NETLIST=$(SCAN_OUT_WORK)/nhu_top.v SCAN_OUT_SPEF=$(SCAN_OUT_WORK)/nhu_top.spef \
-	  SCAN_OUT_SDC="$(NHU_ROOT)/constraints/nhu_top_$$mode.sdc $(NHU_ROOT)/constraints/nhu_flat_derate.sdc" \
-	  SCAN_OUT_TABLE=$(SCAN_OUT_WORK)/flat_$$mode.txt \
+	  SCAN_OUT_SDC="$$sdc $(SCAN_OUT_DERATE_SDC)" SCAN_OUT_TABLE=$(SCAN_OUT_WORK)/flat_$$mode.txt \
 	  $(LAYPNR) -exit -no_splash -threads $(TOP_CORES) $(NHU_ROOT)/flow/nhu_top/scan_out_flat.tcl > $(SCAN_OUT_WORK)/flat_$$mode.log 2>&1 \
 	    || { tail -5 $(SCAN_OUT_WORK)/flat_$$mode.log; exit 1; }; \
 	  test -s $(SCAN_OUT_WORK)/flat_$$mode.txt || { echo "scan_out eco: no flat table in $$mode mode"; exit 1; }; \
 	done
 	rm -f $(TOP_RESULTS)/5_4_scan_out_eco.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(NHU_ROOT)/flow/nhu_top/scan_out_eco.tcl RUN_LOG_NAME_STEM=5_4_scan_out_eco \
-	  SCAN_OUT_START=5_3_fillcell SCAN_OUT_START_SDC=5_1_grt.sdc SCAN_OUT_SPEF=$(SCAN_OUT_WORK)/nhu_top.spef \
+	  SCAN_OUT_START=$(SCAN_OUT_START) SCAN_OUT_START_SDC=$(SCAN_OUT_START_SDC) SCAN_OUT_SPEF=$(SCAN_OUT_WORK)/nhu_top.spef \
 	  SCAN_OUT_FLAT="$(SCAN_OUT_WORK)/flat_func.txt $(SCAN_OUT_WORK)/flat_shift.txt" \
 	  SCAN_OUT_HOLD_MARGIN=$(SCAN_OUT_HOLD_MARGIN) SCAN_OUT_SETUP_KEEP=$(SCAN_OUT_SETUP_KEEP) SCAN_OUT_BUFFER=$(SCAN_OUT_BUFFER) > /dev/null
 	@test -f $(TOP_RESULTS)/5_4_scan_out_eco.odb || { tail -30 $(SCAN_OUT_LOGS)/5_4_scan_out_eco.log; echo "scan_out eco failed"; exit 1; }
@@ -163,13 +175,14 @@ endef
 
 # detailed route and fill cells
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(if $(TOP_ROUTE_ECO),$(ROUTE_ECO_SCRIPTS)) \
-  $(if $(TOP_SCAN_OUT_ECO),$(SCAN_OUT_ECO_SCRIPTS) $(TOP_REPLICA_GDS))
+  $(if $(TOP_SCAN_OUT_ECO),$(TOP_STAMPS)/scan_out)
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
 ifneq ($(TOP_ROUTE_ECO),)
 	$(call route-eco,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_BUILD)/orfs/logs/asap7/nhu_top/base,$(ROUTE_ECO_LEFS) $(TOP_LAYOUT_LEF),$(TOP_SDC))
-else ifneq ($(TOP_SCAN_OUT_ECO),)
+endif
+ifneq ($(TOP_SCAN_OUT_ECO),)
 	$(call scan-out-eco)
-else
+else ifeq ($(TOP_ROUTE_ECO),)
 	$(TOP_ORFS) do-5_route do-5_route.sdc
 endif
 

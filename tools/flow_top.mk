@@ -27,6 +27,8 @@ TOP_REPLICA_VIEWS ?= $(NHU_ROOT)/build/replica/views
 TOP_REPLICA_LEF ?= $(TOP_REPLICA_VIEWS)/nhu_replica.lef
 TOP_REPLICA_LIB ?= $(wildcard $(TOP_REPLICA_VIEWS)/nhu_replica_slow.lib)
 TOP_REPLICA_FAST_LIB ?= $(wildcard $(TOP_REPLICA_VIEWS)/nhu_replica_fast.lib)
+# the partition's final layout, whose GDS the top's merges
+TOP_REPLICA_GDS ?= $(NHU_ROOT)/build/replica/final/nhu_replica.gds
 TOP_MACRO_LIBS = $(NHU_LIB_DIR)/fakeram_256x128.lib $(TOP_REPLICA_LIB)
 
 # The layout reads a copy of the abstract whose obstructions end at the
@@ -210,7 +212,6 @@ $(TOP_EQUIV)/%.txt: $(TOP_RESULTS)/%.odb
 
 # GDS with the partitions' own layout merged in, and the files that sign-off reads
 TOP_FINAL = $(TOP_BUILD)/final
-TOP_REPLICA_GDS ?= $(NHU_ROOT)/build/replica/final/nhu_replica.gds
 
 .PHONY: gds-top
 gds-top: $(TOP_FINAL)/nhu_top.gds

@@ -13,8 +13,10 @@ In release 1.6, release 1.0's top missed its drop limit at the window by
 0.001%. After release 1.6, every part's sources took the mends of three RTL
 faults, and ``make signoff`` builds and signs off the mended levels of every
 part, with release 1.1's and revision B1's tops as full layouts (record
-*Mends of three RTL faults in every product*); no release has been made of
-them.
+*Mends of three RTL faults in every product*). Release 1.1's top and both
+grade levels were then laid out again with their scan ports mended (record
+*Scan port mends of release 1.1's top and the 1.2 GHz grade*). No release
+has been made of them.
 
 +---------+-------------------------------+--------------------------------+--------------------------------------+
 | Release | Part                          | Levels                         | Runs and commits                     |

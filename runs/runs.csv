@@ -131,3 +131,6 @@ mend_1.7,nhu_top_rev_b,sign-off,93.8,0,7.1,,0,121706,"mend_1.7 at fdaf250: SIGNO
 mend_1.7,nhu_top_rev_b-count_clear,sign-off,90.5,0,8.3,,0,121706,"mend_1.7 at fdaf250: SIGNOFF PASS, shift +752.1 / +8.3, 312.40 mW, drop 1.330%"
 mend_1.7,nhu_replica_b4,sign-off,57.1,0,7.0,,0,19973,"mend_1.7 at fdaf250: SIGNOFF PASS, shift +7465.3 / +7.0, 75.43 mW, drop 0.304%"
 mend_1.7,nhu_top_b4,sign-off,79.9,0,6.3,,0,123989,"mend_1.7 at fdaf250: SIGNOFF PASS, shift +729.3 / +6.3, 324.44 mW, drop 1.326%"
+ports_1.8,nhu_top-underflow_block,sign-off,72.7,0,16.2,,0,121706,"ports_1.8 at c159384: SIGNOFF PASS, shift +763.1 / +16.2, 314.18 mW, drop 1.337%; flat hold +16.7 (was -2.6 in mend_1.7)"
+ports_1.8,nhu_replica_1200,sign-off,21.6,0,5.6,,0,19510,"ports_1.8 at c159384: SIGNOFF PASS, shift +7608.1 / +5.6, 86.55 mW, drop 0.308%; scan inputs buffered"
+ports_1.8,nhu_top_1200,sign-off,24.0,0,5.8,,0,121706,"ports_1.8 at c159384: SIGNOFF PASS, shift +803.1 / +5.8, 373.03 mW, drop 1.588%; flat +16.6 / +4.9; hand-off port timing within 6.4 ps"

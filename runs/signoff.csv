@@ -19,18 +19,18 @@ nhu_replica_1200,bench_latency_cycles,8
 nhu_replica_1200,bench_lookups_per_cycle,8
 nhu_replica_1200,bench_window_end_ns,10409
 nhu_replica_1200,bench_window_start_ns,4185
-nhu_replica_1200,cell_area_um2,1846.64
+nhu_replica_1200,cell_area_um2,1847.5
 nhu_replica_1200,core_area_um2,19509.8
 nhu_replica_1200,die_area_um2,19509.8
 nhu_replica_1200,excepted_endpoints,0
 nhu_replica_1200,exceptions,2
-nhu_replica_1200,hold_slack_ns,0.005524
+nhu_replica_1200,hold_slack_ns,0.005556
 nhu_replica_1200,period_ns,0.833
-nhu_replica_1200,power_mw,86.545
-nhu_replica_1200,setup_slack_ns,0.029015
+nhu_replica_1200,power_mw,86.5525
+nhu_replica_1200,setup_slack_ns,0.021558
 nhu_replica_1200,synth_cells,9218
 nhu_replica_1200,timed_endpoints,13920
-nhu_replica_1200,wire_length_um,191072
+nhu_replica_1200,wire_length_um,190859
 nhu_replica_b4,bench_latency_cycles,8
 nhu_replica_b4,bench_lookups_per_cycle,8
 nhu_replica_b4,bench_window_end_ns,20899
@@ -84,7 +84,7 @@ nhu_top-underflow_block,bench_latency_cycles,8
 nhu_top-underflow_block,bench_lookups_per_cycle,8
 nhu_top-underflow_block,bench_window_end_ns,10893
 nhu_top-underflow_block,bench_window_start_ns,4394
-nhu_top-underflow_block,cell_area_um2,1782.78
+nhu_top-underflow_block,cell_area_um2,1783
 nhu_top-underflow_block,core_area_um2,121243
 nhu_top-underflow_block,die_area_um2,121706
 nhu_top-underflow_block,excepted_endpoints,5342
@@ -96,24 +96,24 @@ nhu_top-underflow_block,power_mw,314.182
 nhu_top-underflow_block,setup_slack_ns,0.072692
 nhu_top-underflow_block,synth_cells,6030
 nhu_top-underflow_block,timed_endpoints,15647
-nhu_top-underflow_block,wire_length_um,171883
+nhu_top-underflow_block,wire_length_um,171886
 nhu_top_1200,bench_latency_cycles,8
 nhu_top_1200,bench_lookups_per_cycle,8
 nhu_top_1200,bench_window_end_ns,10409
 nhu_top_1200,bench_window_start_ns,4185
-nhu_top_1200,cell_area_um2,1429.53
+nhu_top_1200,cell_area_um2,1425.44
 nhu_top_1200,core_area_um2,121243
 nhu_top_1200,die_area_um2,121706
 nhu_top_1200,excepted_endpoints,5342
 nhu_top_1200,exceptions,21
-nhu_top_1200,hold_slack_ns,0.004926
+nhu_top_1200,hold_slack_ns,0.005813
 nhu_top_1200,max_delays_ns,15.833
 nhu_top_1200,period_ns,0.833
-nhu_top_1200,power_mw,373.002
-nhu_top_1200,setup_slack_ns,0.032606
-nhu_top_1200,synth_cells,6021
+nhu_top_1200,power_mw,373.026
+nhu_top_1200,setup_slack_ns,0.024025
+nhu_top_1200,synth_cells,6017
 nhu_top_1200,timed_endpoints,15647
-nhu_top_1200,wire_length_um,170983
+nhu_top_1200,wire_length_um,170241
 nhu_top_b4,bench_latency_cycles,8
 nhu_top_b4,bench_lookups_per_cycle,8
 nhu_top_b4,bench_window_end_ns,20899

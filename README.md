@@ -30,9 +30,14 @@ behind each reset synchronizer gives every register of both domains its reset
 at a clock edge through timed paths, one edge later than before (interface
 specification, sections Lookup lanes, Batches, and Clocks and resets). Run
 `mend_1.7` (commit fdaf250) laid out every level of the ten configurations again from the
-mended sources and gave SIGNOFF PASS for all ten. The project's checks passed
-on every top but release 1.1's, whose flat timing misses hold by 2.6 ps at one
-scan output (record [Mends of three RTL faults in every product](runs/mend_1.7.rst)).
+mended sources and gave SIGNOFF PASS for all ten (record [Mends of three RTL
+faults in every product](runs/mend_1.7.rst)). Run `ports_1.8` (commit c159384)
+laid out release 1.1's top and both levels of the grade again: a stage on the
+routed database buffers the core scan outputs for hold in flat timing of both
+levels, and the grade's partition buffers its scan inputs for its views. The
+three gave SIGNOFF PASS, the project's checks pass on every top, and all five
+hand-off sets are built and checked (record [Scan port mends of release 1.1's
+top and the 1.2 GHz grade](runs/ports_1.8.rst)).
 Release 1.1's top and revision B1's top are now full layouts of their sources.
 The stages of release 1.1's ECO and of revision B1's change in the metal and
 via layers, which started from the released routed databases, stay in the
@@ -46,7 +51,7 @@ whose layouts do not carry the mends.
 Slack is setup at SS and hold at FF at 1.0 GHz with 5% OCV and 30 ps setup
 and 10 ps hold uncertainty, and revision B's margins apply to every level in
 both modes. Every figure below comes from run `mend_1.7` at commit
-fdaf250 (seven configurations at 07bc6ae, which differs only in release 1.0's partition flow): the whole sign-off run of each level and the project's checks on
+fdaf250 (seven configurations at 07bc6ae, which differs only in release 1.0's partition flow), except the rows of the second table that name run `ports_1.8` at commit c159384: the whole sign-off run of each level and the project's checks on
 its top. Timing through the SRAMs, power and drop rest on typical-only SRAM
 views and fixed SRAM power, so these figures are estimates.
 
@@ -68,38 +73,36 @@ views and fixed SRAM power, so these figures are estimates.
 | Power at the full-offer window | none | block 312.4 mW, partition 72.5 mW | block 324.4 mW, partition 75.4 mW with its SRAM clocks gated |
 | Sign-off | SIGNOFF PASS at every level | PASS for `nhu_top_rev_b-count_clear` and `nhu_replica_rev_b` | PASS for `nhu_replica_b4` and `nhu_top_b4` |
 
-The other configurations in the same run, all SIGNOFF PASS:
+The other configurations, all SIGNOFF PASS, in the run that each row names:
 
-| Configuration | Setup / hold, func (ps) | Power (mW) | Drop at peak |
-|---|---|---|---|
-| `nhu_replica` | +76.1 / +14.5 | 72.8 | 0.258% |
-| `nhu_top` | +50.0 / +12.6 | 314.5 | 1.337% |
-| `nhu_top-underflow_block` | +72.7 / +16.2 | 314.2 | 1.337% |
-| `nhu_replica_1200` | +29.0 / +5.5 | 86.5 | 0.308% |
-| `nhu_top_1200` | +32.6 / +4.9 | 373.0 | 1.588% |
-| `nhu_replica_rev_b` | +82.1 / +5.7 | 72.5 | 0.258% |
-| `nhu_top_rev_b` | +93.8 / +7.1 | 312.4 | 1.330% |
+| Configuration | Run | Setup / hold, func (ps) | Power (mW) | Drop at peak |
+|---|---|---|---|---|
+| `nhu_replica` | `mend_1.7` | +76.1 / +14.5 | 72.8 | 0.258% |
+| `nhu_top` | `mend_1.7` | +50.0 / +12.6 | 314.5 | 1.337% |
+| `nhu_top-underflow_block` | `ports_1.8` | +72.7 / +16.2 | 314.2 | 1.337% |
+| `nhu_replica_1200` | `ports_1.8` | +21.6 / +5.6 | 86.6 | 0.308% |
+| `nhu_top_1200` | `ports_1.8` | +24.0 / +5.8 | 373.0 | 1.588% |
+| `nhu_replica_rev_b` | `mend_1.7` | +82.1 / +5.7 | 72.5 | 0.258% |
+| `nhu_top_rev_b` | `mend_1.7` | +93.8 / +7.1 | 312.4 | 1.330% |
 
 Revision B1 is no longer a change in the metal and via layers of revision B:
 its top is a new layout, so every mask differs from revision B's.
 
 ## Open items
 
-- Release 1.1's top fails the project's flat timing check: hold is -2.6 ps at FF in both modes on the path from `u_ring_interface.u_core_side.held_response_data[27]` to `scan_out[0]`, where the top's own sign-off keeps +16.2 ps (`eco-checks`, run `mend_1.7`, fdaf250). It is a row of `signoff/pending`. No repair was tried: release 1.0's top flow has no repair on the routed database.
-- One whole `make handoff` run stopped without a message after the partition check of release 1.1's set, and `make handoff-1000` alone and `make handoff` again passed (working build at b98dae3's scripts, record *Four-bank derivative: closure*). The cause was not found. `make handoff` built and checked the sets of release 1.1, revision B, revision B1 and the derivative, and `handoff-cases` passed on revision B1's and the derivative's sets (run `mend_1.7`, fdaf250); the grade's set fails its port timing check (below).
+- One whole `make handoff` run stopped without a message after the partition check of release 1.1's set, and `make handoff-1000` alone and `make handoff` again passed (working build at b98dae3's scripts, record *Four-bank derivative: closure*). The cause was not found. `make handoff` built and checked all five sets, the grade's included, at commit c159384 (run `ports_1.8`).
 - The reference model marks a batch that a core reset abandoned as unknown again at every later core reset, so a testbench case that follows a core reset with more resets must mark such batches known once it has loaded their entries again, as revision B1's and the derivative's mend cases do (found while writing them; the model is not changed).
 - Sign-off's mutant check keeps survivor 104 in the partitions of releases 1.0 and 1.1, the grade and revision B, and survivor 105 in the derivative's partition, each an always-false term of the adjacency request that the write guard proof covers, and the staging unit's known survivor (31) at every top, whose state the unit proofs show unreachable (run `mend_1.7`, fdaf250; records *Four-bank derivative: first full pass and RTL freeze* and *Mutant survivors and the tests that answer them*).
 - Hold cells at revision B1's levels by class at FF (run `mend_1.7`, fdaf250): the partition's update trunk 136 cells at a median 23.9 ps and its SRAM pins 68 cells at 31.9 ps, the top's SRAM pins 275 cells at 49.3 ps, each well beyond the 5 ps margin. The derivative's top keeps 118 cells on its SRAM pins at a median 11.8 ps. Each is sized from its routed need.
 - The top's spare share is 6.33%, above the 3% to 5% first expected, because the 30 um reach needs 51 groups (`release_1.4`, b7da297); the spare tables are unchanged.
-- The partition's view lumps 16 to 18 fF at `scan_in[0]` and `scan_in[1]`, so a direct user of the partition must drive them as strongly as the top's BUFx6f (revision B's partition, `release_1.4`, b7da297; integration notes). It was not measured again on the mended layouts.
+- The partition's view lumps 16 to 18 fF at `scan_in[0]` and `scan_in[1]`, so a direct user of the partition must drive them as strongly as the top's BUFx6f (revision B's partition, `release_1.4`, b7da297; integration notes). It was not measured again on the mended layouts. The grade's and the derivative's partitions buffer their scan inputs, and the grade's view gives them 1.14 fF (run `ports_1.8`).
 - The protocol models give a lost retire report no core reset, parity error or underflow to meet, and never write the live epoch's `INFLIGHT` register, and the testbench tests both. The testbench's first drain check case pauses traffic for a moment, and the derivative's case `check_traffic` covers the drain check under full offer. No port can tell a clear on its way from a core reset's own clear (interface specification, section In-flight count clear), so no case tries.
 - A count that judges the underflow with the update's stamps added (a net delta, `tests/cases/bench_check_traffic_net_delta.patch`) passes every run of the testbench but the derivative's case `check_traffic`, the review run's false retire sweep of revision B1's locked testbench included, because the sweep asks only for one change from underflow to cancel over its offsets (record *Four-bank derivative: drain check under full offer and the access window*).
 - An unclocked derivative SRAM holds its last word, so a readback captured a cycle late is caught only under traffic (design review, row G4).
 - The release 1.1 function, which every later part keeps, cannot undo the harm of a single false retire, which is done before the underflow is seen (interface specification, section Retire underflow block).
-- At the 1.2 GHz grade's top, 307 hold cells on the SRAM pins keep a median 47.4 ps of hold at FF, and its flat hold is +3.0 ps at FF, within the grade's own limits but below revision B's 5 ps margin, which the grade does not take (run `mend_1.7`, fdaf250).
-- The grade's hand-off set fails its port timing check: the top's Liberty view times `scan_in[1]` at 60.9 ps of setup and 156.9 ps of hold at SS where flat timing reads 75.4 and 144.4 ps, beyond the check's 10 ps (`make handoff-1200`, run `mend_1.7`, fdaf250). The grade's partition has no buffer at its scan inputs, so its view lumps their load (see the item on `scan_in` above); the derivative's partition, which buffers them, passes. The grade's set is not handed over until this is mended. Sign-off passes at both of the grade's levels.
-- The grade top's clock tap `clk_core_tap_1` runs 10.6 ps before the partitions' mean at FF (run `mend_1.7`, fdaf250); the grade has no tap target.
-- The grade's hand-off SDC at FF read `scan_out[0]` at -0.5 ps of hold against +5.5 ps at sign-off, because numeric port delays carry no common clock path credit (`release_1.3`, hand-off at eb7c6cc). It was not measured again on the mended layouts.
+- At the 1.2 GHz grade's top, 212 hold cells on the SRAM pins keep a median 32.2 ps of hold at FF, and its flat hold is +4.9 ps at FF and its flat setup +16.6 ps at SS, within the grade's own limits but below revision B's margins of 5 and 30 ps, which the grade does not take (`grade-checks`, run `ports_1.8`, c159384).
+- The grade top's clock tap `clk_core_tap_0` runs 11.2 ps before the partitions' mean at SS (run `ports_1.8`, c159384); the grade has no tap target.
+- The grade's hand-off SDC reads the top's least output setup at SS at -2.7 ps and its least output hold at FF at +5.9 ps, because numeric port delays carry no common clock path credit: its outputs read 1.9 to 45.2 ps below sign-off's, within that credit, and the read-back passes (`make handoff-1200`, run `ports_1.8`, c159384).
 - SRAM views are typical only, DRC runs on sampled windows and the kit has no antenna rules. The listing of SRAM paths at the kit's TT-to-SS factor of 1.42 was not made again on the mended layouts; flat timing of the derivative at that factor keeps +131.8 ps of setup at SS (`b4-checks`, run `mend_1.7`, fdaf250).
 - Cell counts stay below the plan's estimates, and no logic was added to reach a size: the derivative's partition has 10,203 logic cells and its top 6,022 at sign-off (run `mend_1.7`, fdaf250), against about 22,000 and 15,000 in the plan.
 - The specification's run time of `make signoff` (about 170 minutes) was measured when it ran the ECO stages instead of two full top flows; it was not measured again.

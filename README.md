@@ -101,6 +101,7 @@ its top is a new layout, so every mask differs from revision B's.
 - An unclocked derivative SRAM holds its last word, so a readback captured a cycle late is caught only under traffic (design review, row G4).
 - The release 1.1 function, which every later part keeps, cannot undo the harm of a single false retire, which is done before the underflow is seen (interface specification, section Retire underflow block).
 - At the 1.2 GHz grade's top, 212 hold cells on the SRAM pins keep a median 32.2 ps of hold at FF, and its flat hold is +4.9 ps at FF and its flat setup +16.6 ps at SS, within the grade's own limits but below revision B's margins of 5 and 30 ps, which the grade does not take (`grade-checks`, run `ports_1.8`, c159384).
+- On release 1.1's top, the flow's final SPEF, which the project's flat timing check reads, gives the core scan outputs 10.5 to 12.4 ps more hold at FF than the extraction by `scripts/extract_spef.tcl`, which the scan output stage reads; on the grade's top the two differ by 1.1 ps at `scan_out[0]`. The stage therefore mends against the stricter figure. The cause of the difference was not found (run `ports_1.8`, c159384).
 - The grade top's clock tap `clk_core_tap_0` runs 11.2 ps before the partitions' mean at SS (run `ports_1.8`, c159384); the grade has no tap target.
 - The grade's hand-off SDC reads the top's least output setup at SS at -2.7 ps and its least output hold at FF at +5.9 ps, because numeric port delays carry no common clock path credit: its outputs read 1.9 to 45.2 ps below sign-off's, within that credit, and the read-back passes (`make handoff-1200`, run `ports_1.8`, c159384).
 - SRAM views are typical only, DRC runs on sampled windows and the kit has no antenna rules. The listing of SRAM paths at the kit's TT-to-SS factor of 1.42 was not made again on the mended layouts; flat timing of the derivative at that factor keeps +131.8 ps of setup at SS (`b4-checks`, run `mend_1.7`, fdaf250).

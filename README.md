@@ -77,13 +77,13 @@ The other configurations, all SIGNOFF PASS, in the run that each row names:
 
 | Configuration | Run | Setup / hold, func (ps) | Power (mW) | Drop at peak |
 |---|---|---|---|---|
-| `nhu_replica` | `mend_1.7` | +76.1 / +14.5 | 72.8 | 0.258% |
-| `nhu_top` | `mend_1.7` | +50.0 / +12.6 | 314.5 | 1.337% |
-| `nhu_top-underflow_block` | `ports_1.8` | +72.7 / +16.2 | 314.2 | 1.337% |
-| `nhu_replica_1200` | `ports_1.8` | +21.6 / +5.6 | 86.6 | 0.308% |
-| `nhu_top_1200` | `ports_1.8` | +24.0 / +5.8 | 373.0 | 1.588% |
-| `nhu_replica_rev_b` | `mend_1.7` | +82.1 / +5.7 | 72.5 | 0.258% |
-| `nhu_top_rev_b` | `mend_1.7` | +93.8 / +7.1 | 312.4 | 1.330% |
+| `nhu_replica` | `mend_1.7`, fdaf250 | +76.1 / +14.5 | 72.8 | 0.258% |
+| `nhu_top` | `mend_1.7`, fdaf250 | +50.0 / +12.6 | 314.5 | 1.337% |
+| `nhu_top-underflow_block` | `ports_1.8`, c159384 | +72.7 / +16.2 | 314.2 | 1.337% |
+| `nhu_replica_1200` | `ports_1.8`, c159384 | +21.6 / +5.6 | 86.6 | 0.308% |
+| `nhu_top_1200` | `ports_1.8`, c159384 | +24.0 / +5.8 | 373.0 | 1.588% |
+| `nhu_replica_rev_b` | `mend_1.7`, 07bc6ae | +82.1 / +5.7 | 72.5 | 0.258% |
+| `nhu_top_rev_b` | `mend_1.7`, 07bc6ae | +93.8 / +7.1 | 312.4 | 1.330% |
 
 Revision B1 is no longer a change in the metal and via layers of revision B:
 its top is a new layout, so every mask differs from revision B's.
@@ -95,7 +95,7 @@ its top is a new layout, so every mask differs from revision B's.
 - Sign-off's mutant check keeps survivor 104 in the partitions of releases 1.0 and 1.1, the grade and revision B, and survivor 105 in the derivative's partition, each an always-false term of the adjacency request that the write guard proof covers, and the staging unit's known survivor (31) at every top, whose state the unit proofs show unreachable (run `mend_1.7`, fdaf250; records *Four-bank derivative: first full pass and RTL freeze* and *Mutant survivors and the tests that answer them*).
 - Hold cells at revision B1's levels by class at FF (run `mend_1.7`, fdaf250): the partition's update trunk 136 cells at a median 23.9 ps and its SRAM pins 68 cells at 31.9 ps, the top's SRAM pins 275 cells at 49.3 ps, each well beyond the 5 ps margin. The derivative's top keeps 118 cells on its SRAM pins at a median 11.8 ps. Each is sized from its routed need.
 - The top's spare share is 6.33%, above the 3% to 5% first expected, because the 30 um reach needs 51 groups (`release_1.4`, b7da297); the spare tables are unchanged.
-- The partition's view lumps 16 to 18 fF at `scan_in[0]` and `scan_in[1]`, so a direct user of the partition must drive them as strongly as the top's BUFx6f (revision B's partition, `release_1.4`, b7da297; integration notes). It was not measured again on the mended layouts. The grade's and the derivative's partitions buffer their scan inputs, and the grade's view gives them 1.14 fF (run `ports_1.8`).
+- The partition's view lumps 16 to 18 fF at `scan_in[0]` and `scan_in[1]`, so a direct user of the partition must drive them as strongly as the top's BUFx6f (revision B's partition, `release_1.4`, b7da297; integration notes). It was not measured again on the mended layouts. The grade's and the derivative's partitions buffer their scan inputs, and the grade's view gives them 1.14 fF (run `ports_1.8`, c159384).
 - The protocol models give a lost retire report no core reset, parity error or underflow to meet, and never write the live epoch's `INFLIGHT` register, and the testbench tests both. The testbench's first drain check case pauses traffic for a moment, and the derivative's case `check_traffic` covers the drain check under full offer. No port can tell a clear on its way from a core reset's own clear (interface specification, section In-flight count clear), so no case tries.
 - A count that judges the underflow with the update's stamps added (a net delta, `tests/cases/bench_check_traffic_net_delta.patch`) passes every run of the testbench but the derivative's case `check_traffic`, the review run's false retire sweep of revision B1's locked testbench included, because the sweep asks only for one change from underflow to cancel over its offsets (record *Four-bank derivative: drain check under full offer and the access window*).
 - An unclocked derivative SRAM holds its last word, so a readback captured a cycle late is caught only under traffic (design review, row G4).
